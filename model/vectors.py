@@ -1,0 +1,112 @@
+import multiprocessing
+import pathlib
+import random
+import sys
+
+from model.codes import CODES, COLUMNS, code_number
+from model.ldpc import decode, transmit
+
+REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
+CASES = REPOSITORY / "tests" / "cases"
+LIMITS = range(1, 9)
+DRAIN_COLUMNS = 20
+WORKERS = 4
+
+# Eb/N0 in dB for the three codewords of each rate in the mixed set
+MIXED_SNR = {"1/2": (1.5, 2.5, 4.0), "2/3": (2.5, 3.5, 5.0),
+             "3/4": (3.0, 4.0, 5.5), "5/6": (3.5, 4.5, 6.0)}
+WORKLOAD_SNR = 0.5           # 1944 rate 1/2, where no iteration's checks hold
+R56_SNR = 3.75               # 1944 rate 5/6, where most codewords converge
+OFFSET2_CODES = ((8, 2.5), (11, 4.5), (0, 3.0), (5, 3.5), (10, 4.0), (3, 4.5))
+
+
+def mixed():
+    generator = random.Random(8021101)
+    items = []
+    for round_number in range(3):
+        for code in CODES:
+            snr = MIXED_SNR[code.rate][round_number]
+            items.append((code.number, transmit(code, snr, generator)[2]))
+    return items, 1
+
+
+def workload():
+    generator = random.Random(8021102)
+    number = code_number(1944, "1/2")
+    items = []
+    while len(items) < 32:
+        llr = transmit(number, WORKLOAD_SNR, generator)[2]
+        result = decode(number, llr, limit=8, early_stop=True)
+        # replace any codeword whose checks all hold in some iteration
+        if not any(all(held) for held in result.iteration_checks):
+            items.append((number, llr))
+    return items, 1
+
+
+def r56():
+    generator = random.Random(8021103)
+    number = code_number(1944, "5/6")
+    return [(number, transmit(number, R56_SNR, generator)[2]) for _ in range(32)], 1
+
+
+def offset2():
+    generator = random.Random(8021104)
+    return [(number, transmit(number, snr, generator)[2]) for number, snr in OFFSET2_CODES], 2
+
+
+SETS = {"mixed": mixed, "workload": workload, "r56": r56, "offset2": offset2}
+
+
+def runs(task):
+    number, llr, offset = task
+    out = []
+    for early_stop in (False, True):
+        for limit in LIMITS:
+            result = decode(number, llr, limit=limit, early_stop=early_stop, offset=offset)
+            out.append((result.cycles, result.iterations, int(result.parity_ok), result.information))
+    return out
+
+
+def lane_word(values, width):
+    word = 0
+    for k, value in enumerate(values):
+        word |= (int(value) & ((1 << width) - 1)) << (width * k)
+    return word
+
+
+def render(items, offset, pool=None):
+    tasks = [(number, llr, offset) for number, llr in items]
+    outcomes = pool.map(runs, tasks) if pool else [runs(task) for task in tasks]
+    files = {"count.hex": [f"{len(items):08x}"], "code.hex": [], "llr.hex": [],
+             "result.hex": [], "bits.hex": []}
+    for (number, llr), outcome in zip(items, outcomes):
+        code = CODES[number]
+        z = code.z
+        files["code.hex"].append(f"{number:x}")
+        for j in range(COLUMNS):
+            files["llr.hex"].append(f"{lane_word(llr[j * z:(j + 1) * z], 5):0102x}")
+        for cycles, iterations, parity_ok, information in outcome:
+            if cycles >= 1 << 16:
+                raise ValueError("decode time does not fit 16 bits")
+            files["result.hex"].append(f"{cycles:04x}{iterations:x}{parity_ok:x}")
+        for _, _, _, information in outcome:
+            for j in range(DRAIN_COLUMNS):
+                bits = information[j * z:(j + 1) * z] if j < code.information_columns else []
+                files["bits.hex"].append(f"{lane_word(bits, 1):021x}")
+    return {name: "\n".join(lines) + "\n" for name, lines in files.items()}
+
+
+def generate(names, root, workers=WORKERS):
+    with multiprocessing.Pool(workers) as pool:
+        for name in names:
+            items, offset = SETS[name]()
+            folder = pathlib.Path(root) / name
+            folder.mkdir(parents=True, exist_ok=True)
+            for filename, text in render(items, offset, pool).items():
+                (folder / filename).write_text(text)
+            print(f"wrote {folder} ({len(items)} codewords, offset {offset})")
+
+
+if __name__ == "__main__":
+    root = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else CASES
+    generate(list(SETS), root)
