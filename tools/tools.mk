@@ -1,0 +1,96 @@
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# SOURCES
+ENGINE_RTL ?= rtl/ldpc_engine.sv $(filter-out rtl/ldpc_engine.sv,$(wildcard rtl/eng_*.sv)) \
+              $(wildcard rtl/sram_1r1w_*.sv) rtl/cg_icg.sv rtl/sync_2ff.sv
+TOP_RTL ?= $(wildcard rtl/*.sv)
+REGFILE_VIEWS ?= build/views/fakeregfile_64x64.lib build/views/fakeregfile_128x64.lib
+
+# LIBRARIES
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS := $(KIT_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+             $(KIT_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+             $(KIT_LIB)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+             $(KIT_LIB)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+             $(KIT_LIB)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz
+
+# SYNTHESIS
+# gatesyn tools/synth.tcl TOP OUT_DIR SDC BLACKBOXES SOURCES..
+build/synth/ldpc_engine/synth.v: tools/synth.tcl tools/libraries.tcl constraints/ldpc_engine.sdc $(ENGINE_RTL) $(REGFILE_VIEWS)
+	rm -rf $(@D)
+	gatesyn tools/synth.tcl ldpc_engine $(@D) constraints/ldpc_engine.sdc "" $(ENGINE_RTL) > $(@D).log 2>&1 \
+	    || { tail -20 $(@D).log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $(@D).log
+
+build/synth/ancud_ldpc/synth.v: tools/synth.tcl tools/libraries.tcl constraints/ancud_ldpc.sdc $(TOP_RTL) $(REGFILE_VIEWS)
+	rm -rf $(@D)
+	gatesyn tools/synth.tcl ancud_ldpc $(@D) constraints/ancud_ldpc.sdc ldpc_engine $(TOP_RTL) > $(@D).log 2>&1 \
+	    || { tail -20 $(@D).log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $(@D).log
+
+.PHONY: synth
+synth: build/synth/ldpc_engine/synth.v build/synth/ancud_ldpc/synth.v
+
+# CELLS BY UNIT
+# A second build keeps the units apart for counting. Its total lies within 3% of the flat netlist's.
+ENGINE_UNITS := sched/* shifter/* syndrome/* load/* drain/* $(foreach lane,$(shell seq 0 80),gen_lane[$(lane)].lane/*)
+TOP_UNITS := u_ingress/* u_dispatch/* u_release/* u_budget/* u_egress/* u_regs/* u_cdc/* u_status/* u_reset/*
+
+build/synth/units/ldpc_engine.txt: tools/units.tcl tools/unit_table.tcl build/synth/ldpc_engine/synth.v
+	rm -rf build/synth/units/ldpc_engine
+	mkdir -p build/synth/units
+	gatesyn tools/units.tcl ldpc_engine build/synth/units/ldpc_engine constraints/ldpc_engine.sdc "" \
+	    "$(ENGINE_UNITS)" $(ENGINE_RTL) > build/synth/units/ldpc_engine.log 2>&1 \
+	    || { tail -20 build/synth/units/ldpc_engine.log; exit 1; }
+	tclsh tools/unit_table.tcl build/synth/units/ldpc_engine/cells_by_module.txt ldpc_engine > $@
+	cat $@
+
+build/synth/units/ancud_ldpc.txt: tools/units.tcl tools/unit_table.tcl build/synth/ancud_ldpc/synth.v
+	rm -rf build/synth/units/ancud_ldpc
+	mkdir -p build/synth/units
+	gatesyn tools/units.tcl ancud_ldpc build/synth/units/ancud_ldpc constraints/ancud_ldpc.sdc ldpc_engine \
+	    "$(TOP_UNITS)" $(TOP_RTL) > build/synth/units/ancud_ldpc.log 2>&1 \
+	    || { tail -20 build/synth/units/ancud_ldpc.log; exit 1; }
+	tclsh tools/unit_table.tcl build/synth/units/ancud_ldpc/cells_by_module.txt ancud_ldpc > $@
+	cat $@
+
+.PHONY: synth-units
+synth-units: build/synth/units/ldpc_engine.txt build/synth/units/ancud_ldpc.txt
+
+# EQUIVALENCE
+# eqcheck refuses paths through the build link and inputs in its own folder, so each job runs in the real
+# folder with its inputs one level below. Scan outputs are taken off both sides, and only exit 0 passes.
+# Where the reference holds an x (a read past the end of an array), the netlist's choice there is let pass.
+# The top has two clocks, so its job turns the control rule off and leaves the crossings to sign-off.
+EQUIV_SOURCES_ldpc_engine := $(ENGINE_RTL)
+EQUIV_CLOCKS_ldpc_engine := clk_core
+EQUIV_SOURCES_ancud_ldpc := $(TOP_RTL)
+EQUIV_BOXES_ancud_ldpc := --blackbox ldpc_engine
+EQUIV_CLOCKS_ancud_ldpc := clk_core, clk_cfg
+EQUIV_EXTRA_ancud_ldpc := control_rule: off
+
+build/synth/equiv/%/pass: build/synth/%/synth.v tools/eqcheck_job.yaml tools/drop_port.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	gatesyn ref --top $* $(addprefix --lib ,$(CELL_LIBS) $(REGFILE_VIEWS)) $(EQUIV_BOXES_$*) \
+	    --remove-port scan_out --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(EQUIV_SOURCES_$*)
+	tclsh tools/drop_port.tcl build/synth/$*/synth.v scan_out $(@D)/in/net.v
+	cp -r build/synth/$*/stages $(@D)/in/stages
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/in/ref.findings; \
+	    then golden_x=dont_care; else golden_x=free; fi; \
+	sed -e 's|@TOP@|$*|' -e 's|@CLOCKS@|$(EQUIV_CLOCKS_$*)|' -e "s|@GOLDEN_X@|$$golden_x|" \
+	    -e 's|@LIBS@|$(subst $(space),$(comma) ,$(CELL_LIBS) $(abspath $(REGFILE_VIEWS)))|' \
+	    tools/eqcheck_job.yaml > $(@D)/job.yaml
+	$(if $(EQUIV_EXTRA_$*),echo '$(EQUIV_EXTRA_$*)' >> $(@D)/job.yaml)
+	cd $$(realpath $(@D)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	    status=$$?; tail -1 eqcheck.out; test $$status -eq 0
+	touch $@
+
+.PHONY: equiv
+equiv: build/synth/equiv/ldpc_engine/pass build/synth/equiv/ancud_ldpc/pass
+
+# LAYOUT
+# The layout stages are OpenROAD Tcl; the router runs them one session a stage with a pinned thread count.
+PNR = laypnr -threads $(PD_THREADS) -no_splash -exit
