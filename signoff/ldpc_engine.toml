@@ -16,6 +16,25 @@ name = "shift"
 sdc = ["constraints/ldpc_engine.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# Engine port budgets: every port is registered on both sides, and the top's spine wires take the larger share
+# of the cycle (doc/plan.rst, engine port budgets).
+[[timing.port]]
+name = ["ld_*", "st_*", "ctl_*", "dr_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"

@@ -1,0 +1,122 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all ci test test-model bench early check-floorplan place synth equiv views vectors model signoff clean FORCE
+
+PYTHON ?= python3
+PD_THREADS ?= 8
+export PD_THREADS
+export QT_QPA_PLATFORM := offscreen
+export MACRO_LIBS := $(abspath build/views/fakeregfile_64x64.lib build/views/fakeregfile_128x64.lib)
+
+all: place
+
+# CONTENT KEYS
+# A stage reruns when the content of its inputs changes, not their dates: each stage depends on a key
+# file that is rewritten only when the checksums of its inputs differ from the last run.
+define content_key
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# REGISTER-FILE VIEWS
+# Sign-off adds the specification's power to each register file, so the flow reads copies without the
+# kit's placeholder power groups.
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+build/views/%.lib: $(KIT_LIB_DIR)/%.lib scripts/strip_macro_power.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/strip_macro_power.tcl $< $@
+
+views: build/views/fakeregfile_64x64.lib build/views/fakeregfile_128x64.lib
+
+# MODEL, TABLES AND VECTORS
+vectors:
+	$(PYTHON) -m model.tables
+	$(PYTHON) -m model.vectors
+
+test-model:
+	@mkdir -p build/model
+	$(PYTHON) -m pytest model/tests -q -p no:cacheprovider | tee build/model/pytest.txt
+
+include model/murphi/murphi.mk
+
+# The protocol models run outside continuous integration (Debian package rumur).
+model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(MAKE) model-murphi
+
+# SYNTHESIS AND EQUIVALENCE (tool recipes)
+include tools/tools.mk
+
+# LAYOUT STAGES
+define stage_rules
+build/pd/$(1)/$(2).key: $(3) flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(wildcard flow/common/*.tcl) FORCE
+	$$(content_key)
+
+build/pd/$(1)/$(2).odb: build/pd/$(1)/$(2).key
+	@mkdir -p build/pd/$(1)/logs
+	$$(PNR) flow/$(1)/$(2).tcl > build/pd/$(1)/logs/$(2).log 2>&1 || { tail -30 build/pd/$(1)/logs/$(2).log; exit 1; }
+endef
+
+REGFILE_VIEWS := build/views/fakeregfile_64x64.lib build/views/fakeregfile_128x64.lib
+ENGINE_INPUTS := build/synth/ldpc_engine/synth.v constraints/ldpc_engine.sdc $(REGFILE_VIEWS)
+TOP_INPUTS := build/synth/ancud_ldpc/synth.v constraints/ancud_ldpc.sdc build/pd/engine/ldpc_engine.lef $(REGFILE_VIEWS)
+
+$(eval $(call stage_rules,engine,1_floorplan,$(ENGINE_INPUTS)))
+$(eval $(call stage_rules,engine,2_macros,build/pd/engine/1_floorplan.odb))
+$(eval $(call stage_rules,engine,3_taps,build/pd/engine/2_macros.odb))
+$(eval $(call stage_rules,engine,4_grid,build/pd/engine/3_taps.odb))
+$(eval $(call stage_rules,engine,5_pins,build/pd/engine/4_grid.odb))
+$(eval $(call stage_rules,engine,6_scan_swap,build/pd/engine/5_pins.odb))
+$(eval $(call stage_rules,engine,7_place_initial,build/pd/engine/6_scan_swap.odb))
+$(eval $(call stage_rules,engine,8_scan_stitch,build/pd/engine/7_place_initial.odb))
+$(eval $(call stage_rules,engine,9_place,build/pd/engine/8_scan_stitch.odb))
+
+$(eval $(call stage_rules,top,1_floorplan,$(TOP_INPUTS)))
+$(eval $(call stage_rules,top,2_macros,build/pd/top/1_floorplan.odb))
+$(eval $(call stage_rules,top,3_taps,build/pd/top/2_macros.odb))
+$(eval $(call stage_rules,top,4_grid,build/pd/top/3_taps.odb))
+$(eval $(call stage_rules,top,5_pins,build/pd/top/4_grid.odb))
+$(eval $(call stage_rules,top,6_scan_swap,build/pd/top/5_pins.odb))
+$(eval $(call stage_rules,top,7_place_initial,build/pd/top/6_scan_swap.odb))
+$(eval $(call stage_rules,top,8_scan_stitch,build/pd/top/7_place_initial.odb))
+$(eval $(call stage_rules,top,9_place,build/pd/top/8_scan_stitch.odb))
+
+build/pd/engine/ldpc_engine.lef: build/pd/engine/9_place.odb flow/engine/11_abstract.tcl
+	$(PNR) flow/engine/11_abstract.tcl > build/pd/engine/logs/11_abstract.log 2>&1 || { tail -30 build/pd/engine/logs/11_abstract.log; exit 1; }
+
+build/pd/%/congestion.done: build/pd/%/9_place.odb
+	$(PNR) flow/$*/10_congestion.tcl > build/pd/$*/logs/10_congestion.log 2>&1 || { tail -30 build/pd/$*/logs/10_congestion.log; exit 1; }
+	touch $@
+
+build/pd/%/image.done: build/pd/%/9_place.odb
+	openroad -no_init -exit flow/$*/12_image.tcl > build/pd/$*/logs/12_image.log 2>&1 || { tail -30 build/pd/$*/logs/12_image.log; exit 1; }
+	touch $@
+
+place-engine: build/pd/engine/9_place.odb
+place-top: build/pd/top/9_place.odb
+place: place-engine place-top
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: build/pd/engine/9_place.odb
+	CHECK_LEVEL=engine CHECK_DEF=build/pd/engine/9_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-top: build/pd/top/9_place.odb
+	CHECK_LEVEL=top CHECK_DEF=build/pd/top/9_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+
+# SIGN-OFF
+bench:
+	signoff run signoff/ldpc_engine.toml --only lock,design,bench
+	signoff run signoff/ancud_ldpc.toml --only lock,design,bench
+
+early: build/pd/engine/9_place.odb build/synth/ancud_ldpc/synth.v
+	signoff run signoff/ldpc_engine.toml --early build/pd/engine/9_place.def
+	signoff run signoff/ancud_ldpc.toml --early build/synth/ancud_ldpc/synth.v
+
+# CONTINUOUS INTEGRATION
+ci: test-model bench equiv check-floorplan early
+
+clean:
+	rm -rf build/*
