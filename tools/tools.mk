@@ -19,13 +19,13 @@ CELL_LIBS := $(KIT_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 # SYNTHESIS
 # gatesyn tools/synth.tcl TOP OUT_DIR SDC BLACKBOXES SOURCES..
 build/synth/ldpc_engine/synth.v: tools/synth.tcl tools/libraries.tcl constraints/ldpc_engine.sdc $(ENGINE_RTL) $(REGFILE_VIEWS)
-	rm -rf $(@D)
+	rm -rf $(@D) && mkdir -p $(@D)
 	gatesyn tools/synth.tcl ldpc_engine $(@D) constraints/ldpc_engine.sdc "" $(ENGINE_RTL) > $(@D).log 2>&1 \
 	    || { tail -20 $(@D).log; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $(@D).log
 
 build/synth/ancud_ldpc/synth.v: tools/synth.tcl tools/libraries.tcl constraints/ancud_ldpc.sdc $(TOP_RTL) $(REGFILE_VIEWS)
-	rm -rf $(@D)
+	rm -rf $(@D) && mkdir -p $(@D)
 	gatesyn tools/synth.tcl ancud_ldpc $(@D) constraints/ancud_ldpc.sdc ldpc_engine $(TOP_RTL) > $(@D).log 2>&1 \
 	    || { tail -20 $(@D).log; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $(@D).log
@@ -72,7 +72,7 @@ EQUIV_CLOCKS_ancud_ldpc := clk_core, clk_cfg
 EQUIV_EXTRA_ancud_ldpc := control_rule: off
 
 build/synth/equiv/%/pass: build/synth/%/synth.v tools/eqcheck_job.yaml tools/drop_port.tcl
-	rm -rf $(@D)
+	rm -rf $(@D) && mkdir -p $(@D)
 	mkdir -p $(@D)/in
 	gatesyn ref --top $* $(addprefix --lib ,$(CELL_LIBS) $(REGFILE_VIEWS)) $(EQUIV_BOXES_$*) \
 	    --remove-port scan_out --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(EQUIV_SOURCES_$*)
