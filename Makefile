@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci test test-model bench early check-floorplan place synth equiv views vectors model signoff clean FORCE
+.PHONY: all ci test test-model bench early gate check-floorplan check-floorplan-top place place-engine place-top synth equiv views vectors model signoff clean FORCE
 
 PYTHON ?= python3
 PD_THREADS ?= 8
@@ -62,7 +62,7 @@ endef
 
 REGFILE_VIEWS := build/views/fakeregfile_64x64.lib build/views/fakeregfile_128x64.lib
 ENGINE_INPUTS := build/synth/ldpc_engine/synth.v constraints/ldpc_engine.sdc $(REGFILE_VIEWS)
-TOP_INPUTS := build/synth/ancud_ldpc/synth.v constraints/ancud_ldpc.sdc build/pd/engine/ldpc_engine.lef $(REGFILE_VIEWS)
+TOP_INPUTS := build/synth/ancud_ldpc/synth.v constraints/ancud_ldpc.sdc build/pd/engine/ldpc_engine.lef build/pd/engine/ldpc_engine.lib $(REGFILE_VIEWS)
 
 $(eval $(call stage_rules,engine,1_floorplan,$(ENGINE_INPUTS)))
 $(eval $(call stage_rules,engine,2_macros,build/pd/engine/1_floorplan.odb))
@@ -84,8 +84,16 @@ $(eval $(call stage_rules,top,7_place_initial,build/pd/top/6_scan_swap.odb))
 $(eval $(call stage_rules,top,8_scan_stitch,build/pd/top/7_place_initial.odb))
 $(eval $(call stage_rules,top,9_place,build/pd/top/8_scan_stitch.odb))
 
-build/pd/engine/ldpc_engine.lef: build/pd/engine/9_place.odb flow/engine/11_abstract.tcl
+build/pd/engine/ldpc_engine.lef build/pd/engine/ldpc_engine.lib &: build/pd/engine/9_place.odb flow/engine/11_abstract.tcl
 	$(PNR) flow/engine/11_abstract.tcl > build/pd/engine/logs/11_abstract.log 2>&1 || { tail -30 build/pd/engine/logs/11_abstract.log; exit 1; }
+
+# The gates fail the flow on an unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro, an unconnected supply or a lost flop name.
+build/pd/%/gate.pass: build/pd/%/9_place.odb flow/%/gate.tcl flow/common/gate.tcl
+	$(PNR) flow/$*/gate.tcl > build/pd/$*/logs/gate.log 2>&1 || { grep -E "FAIL|Error" build/pd/$*/logs/gate.log | head -30; exit 1; }
+	touch $@
+
+gate: build/pd/engine/gate.pass
 
 build/pd/%/congestion.done: build/pd/%/9_place.odb
 	$(PNR) flow/$*/10_congestion.tcl > build/pd/$*/logs/10_congestion.log 2>&1 || { tail -30 build/pd/$*/logs/10_congestion.log; exit 1; }
@@ -116,7 +124,7 @@ early: build/pd/engine/9_place.odb build/synth/ancud_ldpc/synth.v
 	signoff run signoff/ancud_ldpc.toml --early build/synth/ancud_ldpc/synth.v
 
 # CONTINUOUS INTEGRATION
-ci: test-model bench equiv check-floorplan early
+ci: test-model bench equiv gate check-floorplan early
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,16 @@
+source [file dirname [info script]]/../common/stage.tcl
+source $flow_dir/common/query.tcl
+source $flow_dir/common/image.tcl
+
+open_picture engine 9_place
+save_picture engine ldpc_engine.png {
+  sched*         {230 60 60}
+  shifter*       {60 140 255}
+  gen_lane*      {60 190 60}
+  load*          {240 220 40}
+  drain*         {230 90 230}
+  syndrome*      {40 220 220}
+  gen_posterior* {250 150 40}
+  gen_v2c*       {180 120 60}
+  gen_message*   {200 170 120}
+}

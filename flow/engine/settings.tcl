@@ -1,0 +1,95 @@
+# INPUTS
+
+set design ldpc_engine
+set netlist $repo_dir/build/synth/ldpc_engine/synth.v
+if {[info exists ::env(ENGINE_NETLIST)]} {
+  set netlist $::env(ENGINE_NETLIST)
+}
+set sdc_file $repo_dir/constraints/ldpc_engine.sdc
+if {[info exists ::env(ENGINE_SDC)]} {
+  set sdc_file $::env(ENGINE_SDC)
+}
+
+# FLOORPLAN
+
+# The outline follows the netlist until it is frozen here (the plan's estimate was 133 x 118 um).
+set die_width {}
+set die_height {}
+set aspect_offset 15.7             ;# engine width less height that makes the top's die 2:1
+set target_utilization 0.47
+set utilization_tolerance 0.015
+set region_density_limit 0.55
+set growth_allowance 1.035         ;# buffers of placement repair, 3.4% on the first placed run
+set tap_share 1.01                 ;# taps and end caps against the cell area
+set x_grid 0.432                   ;# common multiple of the site and the M3 and M5 pitches
+set y_grid 0.54                    ;# two rows, so that a mirrored copy keeps its rails
+
+# Datapath band along the south edge. Its height follows the shifter's worst east-west cut.
+set band_min_height 45.36
+
+# Macro stacks, west to east. Each stack is {orientation south_macro north_macro}; a macro is named by
+# its array and index, and found through the instance patterns below.
+set stacks {
+  {MY post0 v2c0} {R0 message0 message1}
+  {MY post1 v2c1} {R0 post2 v2c2}
+  {MY post3 v2c3} {R0 message2 message3}
+  {MY post4 v2c4} {R0 post5 v2c5}
+  {MY post6 v2c6} {R0 message4 message5}
+  {R0 post7 v2c7}
+}
+set array_patterns {
+  post    {*gen_posterior\[%d\].*}
+  v2c     {*gen_v2c\[%d\].*}
+  message {*gen_message\[%d\].*}
+}
+set macro_stack_gap 0.048          ;# between the two macros of a stack, keeps both on the M4 pin tracks
+set macro_halo 0.54                ;# rows kept off the macro edges
+set macro_grid {0.054 0.048}       ;# corners on the sites and the M4 pin tracks
+
+# TAPS
+
+set tap_distance 25
+
+# POWER GRID
+
+# M5 straps stand only over the stacks, where M5 carries no lane wiring, and run down through the band.
+# M6 straps stand only over the macro rows, and one pair under the band feeds the M5 straps from the south.
+set rail_width 0.018
+set m5_strap_width 0.504
+set m5_strap_pitch 2.16
+set m5_pin_edge_margin 0.3         ;# M5 kept clear of the macros' pin edge
+set m6_strap_width 0.544
+set m6_strap_pitch 5.4
+set m6_south_offset 0.54
+
+# PINS
+
+# Every pin is on the south edge, on a vertical layer so that the spine reaches it straight. Lane buses
+# stand under the posterior macro of their lane, the rest in the middle.
+set pin_layer M5
+set pin_fallback_layer M3          ;# where an M5 strap meets the edge
+set pin_depth 0.4
+set pin_margin 1.0
+set lane_buses {ld_data 5 dr_data 1}
+set lane_bits 6                    ;# posterior bits a lane, 64 to a macro
+
+# SCAN
+
+set scan_chains 4
+set scan_enable_port scan_en
+set scan_enable_max_fanout 100     ;# loads on any net of the scan enable's buffer tree
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_exclude_patterns {}       ;# registers kept out of the chains
+set scan_last_exclude_patterns {*_sync.first*}  ;# first stages of the synchronizers
+set scan_walk_row 5.4              ;# height of the serpentine's rows
+# Four chains are fixed by the engine's ports, so the length follows the flop count: 6,841 flops give 1,710
+# a chain, 14% above the plan's estimate of about 1,500. The bound is the target with 15% to spare.
+set scan_max_chain 1725
+
+# PLACEMENT
+
+set place_density 0.55
+set signal_layers M2-M6
+set clock_layers M4-M6
+set repair_dont_use {*_ASAP7_75t_SL *_ASAP7_75t_R}  ;# repairs at placement use the base flavour

@@ -1,0 +1,71 @@
+source [file dirname [info script]]/../common/stage.tcl
+source $flow_dir/common/query.tcl
+source $flow_dir/top/settings.tcl
+
+open_stage top 3_taps
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+
+set m7_spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}]
+set m8_spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}]
+set m9_spacing [expr {$bump_pitch - $m9_strap_width}]
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_spacing -pitch $m7_strap_pitch \
+  -offset [expr {$m7_strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_spacing -pitch $m8_strap_pitch \
+  -offset [expr {$m8_strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_spacing \
+  -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_offset - $m9_strap_width / 2}] -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+# The default via arrays between M8 and M9 break the cut spacing rules.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ENGINES
+
+# The engines' M6 pins are reached from the M7 straps that pass over them. Via arrays between M6 and
+# M7 get a wider cut pitch, because the default one breaks the via spacing rule.
+define_pdn_grid -name engines -macro -cells $engine_master -grid_over_boundary -voltage_domains CORE \
+  -halo {0 0 0 0}
+add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# BUMPS
+
+# Each bump feeds the M9 strap under it at three points along its footprint.
+set bump_file [build_dir top]/bumps.toml
+set channel [open $bump_file w]
+set sources {VDD {} VSS {}}
+set column 0
+for {set x $bump_offset} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+  set net [expr {$column % 2 ? "VSS" : "VDD"}]
+  for {set y $bump_offset} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+    foreach dy [list [expr {-$bump_footprint / 2}] 0 [expr {$bump_footprint / 2}]] {
+      set point_y [expr {min(max($y + $dy, 0.5), $die_height - 0.5)}]
+      dict lappend sources $net [format {["M9", %.3f, %.3f]} $x $point_y]
+    }
+  }
+  incr column
+}
+puts $channel "\[power.sources\]"
+dict for {net points} $sources {
+  puts $channel "$net = \[[join $points {, }]\]"
+}
+close $channel
+puts "bump sources: [expr {[llength [dict get $sources VDD]] / 3}] VDD and\
+  [expr {[llength [dict get $sources VSS]] / 3}] VSS bumps in $bump_file"
+
+save_stage top 4_grid

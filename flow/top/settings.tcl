@@ -1,0 +1,86 @@
+# INPUTS
+
+set design ancud_ldpc
+set netlist $repo_dir/build/synth/ancud_ldpc/synth.v
+if {[info exists ::env(TOP_NETLIST)]} {
+  set netlist $::env(TOP_NETLIST)
+}
+set sdc_file $repo_dir/constraints/ancud_ldpc.sdc
+if {[info exists ::env(TOP_SDC)]} {
+  set sdc_file $::env(TOP_SDC)
+}
+set engine_master ldpc_engine
+set engine_lef [build_dir engine]/ldpc_engine.lef
+if {[info exists ::env(ENGINE_LEF)]} {
+  set engine_lef $::env(ENGINE_LEF)
+}
+set engine_model [file rootname $engine_lef].lib
+
+# FLOORPLAN
+
+# Eight engine slots in two rows of four, pins toward the spine between the rows. The die is always
+# sized for eight; with fewer engines the free slots at the east end of the south row hold the east-end
+# logic. The channel is the narrowest multiple of 0.432 um (sites and the M3 and M5 pitches) above
+# 6 um, and the spine a whole number of row pairs near 40 um.
+set engine_columns 4
+set channel_width 6.048
+set spine_height 40.5
+set engine_pattern {*g_engine\[%d\].u_engine}
+set engine_slots {
+  0 {0 north} 1 {1 north} 2 {2 north} 3 {3 north}
+  4 {0 south} 5 {1 south} 6 {2 south} 7 {3 south}
+}
+set min_engines 6
+set east_region east_logic
+set east_units {u_egress.* u_regs.* u_cdc.* u_status.* u_budget.* u_reset.*}
+set east_unit_exceptions {u_egress.g_column* *.column_*}
+set engine_halo 0.54
+set engine_grid {0.432 0.54}       ;# engine corners on the engine's own sites, tracks and row pairs
+set region_density_limit 0.55
+set max_channel 12.0
+set aspect_limits {1.9 2.1}
+
+# TAPS
+
+set tap_distance 25
+
+# POWER GRID
+
+# Bumps stand at 50 um in both directions, the first column and row 25 um in, columns alternating VDD
+# and VSS. M9 runs under each column, M8 across, and M7 reaches the engines' M6 pins and the rails.
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_footprint 16.0            ;# the bump's contact along its strap, fed at three points
+set m9_strap_width 8.0
+set m8_strap_width 1.6
+set m8_strap_pitch 10.0
+set m7_strap_width 0.544
+set m7_strap_pitch 5.4
+set rail_width 0.018
+
+# PINS
+
+set west_pins {llr_*}
+set east_pins {out_* dl_strobe cfg_* clk_core clk_cfg rst_core_n rst_cfg_n test_mode scan_en}
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M5 M7}
+
+# SCAN
+
+set scan_own_chains {32 33 34 35 36 37 38 39}
+set scan_enable_port scan_en
+set scan_enable_max_fanout 100     ;# loads on any net of the scan enable's buffer tree
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_exclude_patterns {u_reset.u_*}  ;# the reset synchronizers, bypassed in test mode, stay out of the chains
+set scan_last_exclude_patterns {*_sync.first*}
+set scan_walk_row 5.4
+set scan_chain_target 1500
+set scan_max_chain 1650            ;# the target with a tenth to spare
+
+# PLACEMENT
+
+set place_density 0.55
+set signal_layers M2-M7
+set clock_layers M4-M7
+set repair_dont_use {*_ASAP7_75t_SL *_ASAP7_75t_R}
