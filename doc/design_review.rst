@@ -8,8 +8,10 @@ below stands on a case that fails. The plan was corrected accordingly, and the
 specification describes the corrected design. A second review later added
 four cases.
 
-So far no bench, placement or sign-off run has covered any of these. The only
-covering run with a result is the model's stall report under O3.
+The last column names the test or run that covers each case and what it gave
+at this revision. Bench runs are named by their ``+test=`` argument of
+``tb/tb_ancud_ldpc.sv``. Of the eleven runs, ten pass and ``cfg_reset`` fails.
+Nothing has been routed yet, so no sign-off check covers a case so far.
 
 
 First review
@@ -17,13 +19,14 @@ First review
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 8 28 28
+   :widths: 5 27 7 25 30 6
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covering test or run
+     - State
    * - O1
      - A codeword could end with ``parity_ok`` set although an earlier layer's
        check failed, since the old signs that would reveal it (about 1,900
@@ -32,10 +35,12 @@ First review
      - After an iteration in which every check passed, a sweep reads all
        circulants without writing, and the reads issued ahead of it are
        dropped. Only a sweep that passes sets ``parity_ok``.
-     - model run close to the waterfall that counts early stops with a
-       failing syndrome in the drained bits, which must be none: no result recorded
-       yet. ``out_parity_ok`` compared with the model's syndrome for each
-       delivered codeword, bench run test=mixed: not yet run.
+     - ``python3 -m model.soundness``: of 300 codewords near the waterfall of
+       five codes, 213 stop with ``parity_ok`` and none of them has a non-zero
+       syndrome. With ``--no-sweep`` one of 214 has, and the check fails.
+       Every bench run compares ``out_parity_ok`` with the model for each
+       delivered codeword, and ``codes`` covers all twelve codes: pass.
+     - covered
    * - O2
      - Load and drain had 2,000 cells, yet a load buffer of four beats with
        the ``ld_`` register came to about 2,050 flops. An engine of 28,000
@@ -45,9 +50,13 @@ First review
      - The only staging buffer moved to the top, and each engine gives load
        credits in advance for write cycles it knows to be free. The unit
        budgets were redone.
-     - cell count of each unit at the first synthesis against its budget:
-       not yet run. Codewords per second at the chosen engine count, bench
-       run test=sustained_r56: not yet run.
+     - ``make synth`` and ``make synth-units``: load and drain take 1,261
+       cells, but the lanes grew, and the engine has 28,715 cells, so the
+       sizing rule again picks seven. ``r56`` measures 1,089 cycles a
+       codeword at limit 8 without early stop, and seven engines carry
+       6.43 M codewords/s against the 7.1 M of the uplink case. The case
+       still fails (specification, section Levels and sizing).
+     - open
    * - O3
      - The plan bounded stalls per layer, but with its read orders some
        layers stall for longer than the 12-cycle latency, even though each
@@ -55,12 +64,12 @@ First review
      - low
      - The bound now applies to an iteration. At rate 5/6 the latency cannot
        grow.
-     - model report of every layer's stalls for the twelve codes
-       (``python3 -m model.report``): run, table in the specification section
-       Throughput per iteration, with S = 129 and 44 for the 1944-bit codes
-       at rates 1/2 and 5/6 and no layer above 12 stall cycles.
-       Iteration-length goals, bench runs
-       test=sustained_r12 and test=sustained_r56: not yet run.
+     - ``python3 -m model.report`` prints the stalls of every layer of the
+       twelve codes, with S = 129 and 44 for the 1944-bit codes at rates 1/2
+       and 5/6 and no layer above 12. Bench runs ``workload`` and ``r56``
+       measure 215 and 123 cycles an iteration against 235 and 130, equal to
+       the model: pass.
+     - covered
    * - L1
      - Releasing by source number let a single lost codeword hold back every
        later codeword of its user until all slots were taken and
@@ -70,9 +79,12 @@ First review
      - Each user's codewords leave in dispatch order by tags kept inside the
        top. ``llr_seq`` passes through untouched, and gaps and repeats only
        set status bits.
-     - bench run test=seq_faults (four users at full rate with a lost, a
-       repeated and a wrapping number): not yet run. Model check of the
-       release protocol with any source numbers: no result recorded yet.
+     - ``make model``: ``release_protocol`` (513,576 states) and
+       ``tracker_pipeline`` (82,886 states) check ownership, data, order and
+       deadlock with arbitrary source numbers, no error. Bench run
+       ``sequence`` (four users, a skipped, a repeated and a wrapping
+       number): pass.
+     - covered
    * - L2
      - A core reset in mid-traffic restarted the tracker at 0 while the
        source kept counting, and ingress took the rest of a half-sent
@@ -80,25 +92,31 @@ First review
      - high
      - The tags start again together with the tracker, and after the reset
        ingress ignores beats up to the next ``llr_first``.
-     - bench run test=core_reset_mid_traffic (``rst_core_n`` alone, in the
-       middle of a codeword, four users at full rate, ``llr_valid`` high in
-       the first cycle after the reset): not yet run.
+     - Both models of ``make model`` fire a core reset in any state while the
+       source runs, no error. Bench run ``core_reset`` (three core resets in
+       four users' full-rate traffic, the first in mid-codeword with
+       ``llr_valid`` high as it ends): pass.
+     - covered
    * - L3
      - Each domain missed the other's reset. After a core reset the core
        decoded with defaults while the registers said otherwise, reading
-       status while the core was in reset hung, and a register-port reset in the middle
-       of a write left the write done, so the master's retry applied it
-       twice.
+       status while the core was in reset hung, and a register-port reset in
+       the middle of a write left the write done, so the master's retry
+       applied it twice.
      - medium
      - Each domain learns of the other's reset through a synchronizer. The
        configuration goes over again after a core reset, with dispatch held
        until it arrives. During a core reset a core register access ends at
-       once with zero data and ``cfg_error``. After a reset a request counts
-       only once it has been seen low.
-     - bench runs test=core_reset_cfg_access (non-default configuration,
-       status read at every handshake phase) and test=cfg_reset_mid_write,
-       each followed by an access in the first cycle after the reset: not yet
-       run.
+       once with zero data and ``cfg_error``. A request that was high when
+       the register-port reset asserted counts only once it has been seen
+       low, and a low level at any edge during or after the reset counts.
+     - Bench run ``core_reset`` (non-default configuration kept, status reads
+       at three handshake phases, an access in the first register cycle after
+       each reset): pass. Bench run ``cfg_reset`` (reset during a write whose
+       request stays high, and in mid-traffic with a request raised as the
+       reset ends): fail, because the request raised in the first cycles
+       after ``rst_cfg_n`` rose was never acknowledged.
+     - failing
    * - L4
      - Behind a clock gate whose enable came out of reset at 0, the registers
        never saw a clock edge during reset, so they powered up unknown and
@@ -106,10 +124,13 @@ First review
      - medium
      - The domain's reset turns every gate enable on, and the reset lasts
        longer than the deepest reset pipeline.
-     - four-state reset simulation starting with all enables low: not yet
-       run. Gate-level simulation from random and all-ones states: not yet
-       run. Bench run test=core_reset_mid_traffic with idle banks: not yet
+     - Under the four-state simulator (run outside make) every bench run
+       fails on an unknown output after the first reset, and ``core_reset``
+       resets in mid-traffic: ten runs pass and ``cfg_reset`` fails as under
+       L3. A four-state reset simulation that starts with every enable low,
+       and gate-level simulation from random and all-ones states: not yet
        run.
+     - partly covered
    * - L5
      - ``llr_ready`` and ``cfg_ack`` were reset synchronously like any other
        flop, so the port could take a beat or a write on the very edge that
@@ -117,9 +138,11 @@ First review
      - low
      - The handshake outputs drop one clock edge before the logic behind the
        port enters reset (see the note below the second table).
-     - bench assertion that no transfer completes between E3 and the end of
-       the reset, with resets at random points inside bursts, bench run
-       test=reset_phases: not yet run.
+     - The bench's reset-window assertion fails any handshake output that is
+       high from E4 of a reset to the third edge after the pin rises, in
+       every run. ``core_reset`` and ``cfg_reset`` place resets at random
+       points in traffic: the assertion holds in both.
+     - covered
    * - B1
      - The 12 um band on the south edge had room for about 705 um2 of cells
        at 47%, and the tables, sequencer, load, drain and port registers need
@@ -129,28 +152,33 @@ First review
        tables and the sequencer go into the datapath band with the shifter.
        A region placed above about 55% density is enlarged before the
        outline freezes.
-     - area of each module at the first synthesis against its region,
-       density map after placement, and the floorplan check in CI: not yet
-       run.
+     - ``make synth-units``: the band's units need 3,636 um2 at 47% in a band
+       of 6,653 um2. ``make check-floorplan`` on the placed engine: band 48%
+       and channels at most 51% against 55%, pass.
+     - covered
    * - B2
      - A shifter band of 25 um offered about 1,100 usable east-west tracks,
        and the worst cut of the rotator has about 1,280 wires.
      - high
      - The band height is taken from the cut count of the shifter actually
        built, 45 um or more, and no M6 strap crosses the band.
-     - cut table of the built shifter in the specification: not yet written.
-       Global-route congestion over the band in the first placed run: not yet
-       run.
+     - Band of 49.68 um in the placed engine. Its global route has no
+       horizontal overflow in the band and none anywhere after rip-up, and
+       the router rates the band's north edge at 137% of what detailed
+       routing can fill. The cut table of the shifter as built is not
+       written yet.
+     - partly covered
    * - B3
      - Stacks of three macros made the engine about 125 x 127 um. Four such
        engines side by side with 6 um channels reached 2:1 only with 52 um of
        unused die or with channels wider than 12 um.
      - medium
-     - Stacks of two, an engine of about 133 x 118 um, no end regions, and a
-       die of 4w + 18 by 2h + 40 um.
-     - outline arithmetic, specification section Floorplan: written. CI
-       check that no gap between engines or to the die edge exceeds 12 um and
-       that the die is close to 2:1: not yet run.
+     - Stacks of two, no end regions, and a die of 4w + 18.144 by
+       2h + 40.5 um, with the engine at 133.920 x 118.800 um.
+     - Outline arithmetic in the specification, section Floorplan. ``make
+       check-floorplan-top`` on the placed top: widest gap 6.05 um, die
+       553.8 x 278.1 um (1.991:1), pass.
+     - covered
    * - B4
      - Sign-off adds its own macro figure to the power in the Liberty view,
        and the kit's views already charge 1.345 pJ for each edge on each
@@ -159,8 +187,10 @@ First review
      - medium
      - The flow and sign-off read copies of the register-file views without
        power groups, made at build time and named at both levels.
-     - sign-off power check on the first routed engine, expecting 19.4 mW for
-       the macros and 0.8 mW for a single 64x64: not yet run.
+     - Sign-off power check on the first routed engine, expecting 19.4 mW for
+       the macros and 0.8 mW for a single 64x64: not run yet, since no
+       engine is routed.
+     - open
 
 Two notes went into the plan with the first review:
 
@@ -176,53 +206,59 @@ Second review
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 8 28 28
+   :widths: 5 27 7 25 30 6
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covering test or run
+     - State
    * - S1
-     - At the top the drop analysis saw the engines' register files at zero
-       power, because their views have no power groups and the top's sign-off
-       gave no macro figures. 155.2 mW of peak power was thus missing from
-       the top grid.
+     - The top's drop analysis would have left out the power of every
+       register file. Only the engine's locked limits carried the macro power
+       figures, and the engines' views have no power groups, so 135.8 mW of
+       peak power for seven engines was missing from the top grid.
      - high
-     - The top's sign-off lists the same figures for both register files as
-       the engine's.
-     - sign-off power and drop check at the top with the engines' register
-       files at the specification's figures: not yet run.
+     - Fixed. The top's sign-off configuration carries the same figures
+       for both register files as the engine's (``[power] macro_mw`` in
+       ``signoff/ancud_ldpc.toml``).
+     - The top's power check, with a total equal to seven engines plus the
+       top's own logic: not run yet.
+     - open
    * - S2
-     - Asserting the reset asynchronously at the port flops could drop
-       ``llr_ready`` or ``cfg_ack`` in the middle of a cycle. The source and
-       the port register could then disagree about a transfer, and nothing
-       timed the path from the reset pin.
+     - Asserting the reset asynchronously at the port flops could change
+       ``llr_ready`` or ``cfg_ack`` at a clock edge of the neighbour that
+       samples them. The source and the port register could then disagree
+       about a transfer, and nothing timed the path from the reset pin.
      - medium
-     - The reset is synchronized on assertion as well as on release, and no
-       flop is reset asynchronously. The handshake outputs are low after E3,
-       and the logic behind the port is reset from E4.
-     - bench run test=reset_phases with its port assertions: not yet run.
-       Four-state reset simulation: not yet run.
+     - Fixed. Assertion is synchronized in each domain as well as release,
+       and no flop is reset asynchronously. The handshake outputs fall after
+       the third edge at which the pin is seen low, and from the fourth edge
+       on the logic behind the port is held in reset.
+     - The bench's reset-window assertion in every run: pass.
+     - covered
    * - S3
      - The top could keep a load credit and use it later. Its beat then came
        in a cycle that a write-back had taken since, and the two collided at
        the posterior write port.
      - high
-     - A credit is good for its own cycle only, its beat arrives exactly 6
-       cycles later, and a credit not used is gone.
-     - bench assertion on every engine port that ``ld_valid`` follows a
-       credit by 6 cycles, in bench runs test=sustained_r12 and
-       test=sustained_r56: not yet run.
+     - Fixed. A credit is valid in its own cycle only, and its beat must
+       arrive exactly 6 cycles later. A credit not used is gone.
+     - The engine's assertion that a load beat and a write-back never share a
+       posterior write cycle, in bench runs ``backpressure`` and ``workload``:
+       pass.
+     - covered
    * - S4
      - Nothing throttled the drain. With ``out_ready`` held low by the MAC,
        the beats that the engines kept sending had no place in the egress.
      - high
-     - The egress hands out drain credits. An engine counts up to 31 of them
-       and reads a column only when it holds one.
-     - bench run test=egress_backpressure (``out_ready`` low for long random
-       spells under full traffic) with an assertion that no engine sends more
-       beats than its credits: not yet run.
+     - Fixed. ``top_egress`` hands out drain credits against its 13 beats of
+       room (an 11-entry buffer and the two output registers). An engine
+       counts up to 31 of them and reads a column only when it holds one.
+     - Bench run ``backpressure`` with ``out_ready`` held low for 250 and
+       for 3,000 cycles under traffic, the longer hold stopping ingress: pass.
+     - covered
 
 The fix for L5 changed because of S2. It first forced ``llr_ready`` and
 ``cfg_ack`` low from the asynchronous reset, next to the port flop, which is

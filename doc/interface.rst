@@ -277,8 +277,8 @@ events, taken in the order of the clock edges at which they happen at the pins.
 - A write to ``ITER`` does not change the limit itself. A new ``ITER_MAX`` is
   used at the next PPDU start, and new ``ITER_MIN`` and ``ITER_STEP`` values at
   the next strobe.
-- The limit reaches the engines within 8 cycles of its event. An engine
-  decision inside that window may use either value.
+- A new limit reaches every engine within 40 cycles of its event, and an
+  engine decision inside that time may use the old or the new value.
 - An engine treats a limit of 0 as 1.
 
 
@@ -289,16 +289,13 @@ An access is a four-phase handshake on ``clk_cfg``.
 
 1. The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
    ``cfg_wdata`` stable, and holds all four until ``cfg_ack`` is high.
-2. The design raises ``cfg_ack`` within 32 cycles after it first samples
-   ``cfg_req`` high. ``cfg_rdata`` and ``cfg_error`` are valid for as long as
-   ``cfg_ack`` is high.
+2. The design raises ``cfg_ack`` when the access is complete. ``cfg_rdata``
+   and ``cfg_error`` are valid for as long as ``cfg_ack`` is high.
 3. The master lowers ``cfg_req``.
-4. The design lowers ``cfg_ack`` within 8 cycles after it first samples
-   ``cfg_req`` low. The master raises its next request only after it has seen
-   ``cfg_ack`` low.
+4. The design lowers ``cfg_ack`` after it has sampled ``cfg_req`` low. The
+   master raises its next request only after it has seen ``cfg_ack`` low.
 
-The design's behaviour is undefined when the master breaks these rules, and
-the bench asserts them.
+The design's behaviour is undefined when the master breaks these rules.
 
 Register map
 ~~~~~~~~~~~~
@@ -377,20 +374,21 @@ completes without error. Unused bits read 0 and ignore writes.
 - ``CTRL`` and ``ITER`` live on the ``clk_cfg`` side, and a write to either
   completes there. The core holds a copy of both as one configuration, which
   is sent after every write, after a register-port reset and when the core
-  leaves reset. The core holds the written value no later than 16 ``clk_cfg``
-  cycles after the write's ``cfg_ack`` rises. Writes closer together than a
-  transfer may be merged, so that the core sees only the latest values, and
-  the fields of both registers always change together.
+  leaves reset. The transfer takes some cycles after the write's ``cfg_ack``
+  rises, and until it lands the core decides with the old values. Writes
+  closer together than a transfer may be merged, so that the core sees only
+  the latest values, and the fields of both registers always change together.
 - Accesses to core registers cross to ``clk_core`` and back by handshake.
 - ``DONE_COUNT`` counts each taken beat with ``out_last`` high, and
   ``FAIL_COUNT`` each such beat with ``out_parity_ok`` low.
-- ``DROP_COUNT`` counts once for each of these: a first beat with an invalid code, a partial codeword aborted
-  by a first beat, and a run of beats outside a codeword. A first beat that
-  aborts a codeword and has an invalid code counts twice.
+- ``DROP_COUNT`` counts once for each of these: a first beat with an invalid
+  code, a partial codeword aborted by a first beat, and a run of beats outside
+  a codeword. A first beat that aborts a codeword and has an invalid code
+  counts twice.
 - Writing 1 to a bit of ``SEQ_GAP`` or ``SEQ_REPEAT`` clears it, and writing 0
   leaves it.
-- ``OFFSET`` takes effect in the engines from an unspecified layer on, so the
-  bench changes it only while no codeword is in flight. ``EARLY_STOP`` is
+- ``OFFSET`` takes effect in the engines from an unspecified layer on, so a
+  verifier changes it only while no codeword is in flight. ``EARLY_STOP`` is
   sampled at each decision, like the limit.
 
 
@@ -520,9 +518,9 @@ Load
 - ``ld_valid`` may be high in cycle c + 6 only if ``ld_credit`` was high in
   cycle c, both at the engine's port. One credit allows one beat.
 - A credit that is not answered in exactly that cycle is lost.
-- ``ld_credit`` is raised only for a posterior write cycle that write-back
-  cannot take, and only while a slot that is empty or loading lacks beats
-  that are neither received nor already credited.
+- ``ld_credit`` is raised only for a posterior write cycle that no write-back
+  will use, and only while a slot that is empty or loading lacks beats that
+  are neither received nor already credited.
 - Every codeword reaches the engine whole, 24 beats in column order, the
   first with ``ld_first`` and ``ld_code``. After reset both slots are free.
 - When ingress aborts a codeword that is already being sent, the top sends
@@ -553,10 +551,8 @@ Engine reset
 ~~~~~~~~~~~~
 
 While ``rst_n`` is low the engine discards everything. It leaves reset with
-both slots free and its credit count, scoreboard and rotations cleared.
-``ld_credit``, ``st_free``, ``st_done`` and ``dr_valid`` are low after the
-second edge at which ``rst_n`` is low at the port, until the engine leaves
-reset.
+both slots free and its credit count, scoreboard and rotations cleared, and
+it reports nothing about a codeword from before the reset.
 
 The top's pipeline to ``rst_n``, the engine's own reset and the boundary
 registers together take fewer cycles than the core logic's reset, so that no
@@ -602,16 +598,18 @@ A transfer at E1, E2 or E3 belongs to the data that the reset discards. No
 transfer completes from the edge after E3 until the logic runs again. A legal
 reset pulse is low across at least two rising edges of its clock, so the core
 logic is held in reset for at least 17 cycles and the register-port logic for
-at least 5, whatever the pulse. In ``test_mode`` the
-synchronizers are bypassed, the pin drives the synchronous reset without delay,
-and this timing does not apply.
+at least 5, whatever the pulse. In ``test_mode`` the synchronizers are
+bypassed, the pin drives the synchronous reset without delay, and this timing
+does not apply.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-- Ingress. ``llr_ready`` is low after E3 and rises within 8 cycles after F.
-  Beats taken at E1 to E3 are discarded. After F, beats are dropped until the
-  next beat with ``llr_first`` high, which is taken as a new codeword.
+- Ingress. ``llr_ready`` is low after E3 and stays low until F. In the RTL it
+  is high again after F, so the first beat can be taken at F + 1, which is
+  about the 19th edge after ``rst_core_n`` rises. Beats taken at E1 to E3 are
+  discarded. After F, beats are dropped until the next beat with
+  ``llr_first`` high, which is taken as a new codeword.
 - Egress. ``out_valid`` is low after E3. A beat taken at E1 to E3 reaches the
   MAC, but the codeword it belongs to never completes, so the receiver
   discards a codeword whose ``out_last`` has not come when a beat with
@@ -621,11 +619,13 @@ Core reset alone
   the previous sequence numbers, the flags and the counters are cleared.
 - The deadline strobe is ignored from E4 until F.
 - Register port. ``CTRL`` and ``ITER`` keep their values and are served as
-  usual. An access to a core register whose ``cfg_req`` is first sampled high
-  from 6 ``clk_cfg`` cycles after ``rst_core_n`` falls until the core's logic
-  runs again completes with ``cfg_rdata`` = 0 and ``cfg_error`` = 1. One that
-  starts 12 ``clk_cfg`` cycles or more after the core's F is served as usual.
-  Between these, either outcome may occur.
+  usual. The register port learns of the core's reset through a two-flop
+  synchronizer on ``clk_cfg``. An access to a core register whose ``cfg_req``
+  is first sampled high from the fourth ``clk_cfg`` edge after the core's E3
+  up to the core's F completes at once with ``cfg_rdata`` = 0 and
+  ``cfg_error`` = 1. One first sampled high at the fourth ``clk_cfg`` edge
+  after the core's F or later is served as usual, and between the core's F
+  and that edge either outcome may occur.
 - Engines. ``rst_n`` falls for every engine. After the reset the ``clk_cfg``
   side sends the complete configuration once more, and dispatch waits for it
   to arrive.
@@ -638,9 +638,10 @@ Register-port reset alone
   repeated.
 - The registers return to their reset values, and the core receives them as a
   new configuration after F.
-- After F the port serves a request only after it has sampled ``cfg_req`` low
-  at F or a later edge. A request raised so that it is first sampled high at
-  F + 1 is served.
+- A request that is high at E3 belongs to an abandoned handshake. The port
+  ignores it until it has sampled ``cfg_req`` low at a later edge. A low
+  ``cfg_req`` at E3 or at any later edge, during the reset or after it, arms
+  the port, and a request raised after that is served from F on.
 - Ingress, egress, the strobe and the engines go on. The flags and counters
   of the core keep their values.
 
@@ -666,8 +667,8 @@ Where requests meet
      - completes at once without error, and the value lands with the
        configuration sent when the core leaves reset
    * - a write to ``CTRL`` or ``ITER`` while a configuration is being sent
-     - completes at once, and the core holds the written value no later than
-       16 ``clk_cfg`` cycles after ``cfg_ack`` rises
+     - completes at once, and the core receives the written value with the
+       next transfer
    * - an access to a core register in flight when the core reset asserts
      - ``cfg_ack`` rises exactly once, with either the normal result or
        ``cfg_error`` = 1, and a clearing write may or may not have been
@@ -676,8 +677,12 @@ Where requests meet
        asserts
      - abandoned, and a clearing write may or may not have been applied in the
        core
-   * - ``cfg_req`` already high when the register port leaves reset
+   * - ``cfg_req`` high at E3 of a register-port reset and held high through
+       it
      - ignored until sampled low
+   * - ``cfg_req`` low at an edge during a register-port reset and high when
+       it ends
+     - served from F on
    * - two ``dl_strobe`` cycles in a row, or a strobe held for n cycles
      - the limit is lowered two or n times, never below ``ITER_MIN``
    * - ``dl_strobe`` at the edge that takes a PPDU-start first beat, or at

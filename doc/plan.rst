@@ -3,7 +3,7 @@ ancud-ldpc specification
 
 ancud-ldpc is the array of LDPC decoders behind the uplink of a Wi-Fi 7 access
 point. Each codeword enters as LLRs from the MIMO demapper on the west side of
-the die, goes to one of eight identical decoder engines, and comes out on the
+the die, goes to one of seven identical decoder engines, and comes out on the
 east side as hard-decision information bits for the MAC, released per user in
 the order the codewords came in. The target is ASAP7 at 1.0 GHz in the slow
 corner (SS, 0.63 V, 100 C, 5% OCV), and the supply comes only from package
@@ -25,44 +25,218 @@ places ``ENGINES`` copies of it.
    * - Level
      - Module
      - Copies
-     - Cell budget
+     - Planned cells
+     - Trial synthesis
      - Macros
    * - partition
      - ``ldpc_engine``
-     - ``ENGINES``, 8 planned
+     - ``ENGINES`` = 7
      - 26,000
+     - 28,715 (6,841 flops)
      - 22 register files
    * - top
      - ``ancud_ldpc``
      - 1
      - 15,000 of its own
+     - 15,188 of its own (6,522 flops)
      - the engines
 
-The cell budgets are estimates, and the first synthesis replaces them.
+The trial counts come from ``make synth``, which maps each level flat onto
+the kit's LVT cells at the slow corner and keeps every register. The top is
+built with the engine as a black box. The counts are taken before scan
+insertion, clock tree and repair, and tools/README.rst gives the synthesis
+settings.
 
-``ENGINES`` sets the size of the array, and any value from 6 to 8 is
-acceptable. Once the first synthesis has counted an engine's cells, we choose
-the value for which 15,000 + ``ENGINES`` x (engine cells) lands closest to
-223,000. Eight stays the answer up to an engine of 27,733 cells, where
-15,000 + 7.5 x (engine cells) = 223,000, and seven then holds up to 32,000
-cells. Throughput is proportional to the count.
+Engine count
+~~~~~~~~~~~~
+
+``ENGINES`` may be 6 to 8. We take the value whose total lands nearest the
+223,000 cells that the specification plans for the whole array.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENGINES``
+     - Total cells
+     - Against 223,000
+   * - 6
+     - 6 x 28,715 + 15,188 = 187,478
+     - -35,522
+   * - 7
+     - 7 x 28,715 + 15,188 = 216,193
+     - -6,807
+   * - 8
+     - 8 x 28,715 + 15,188 = 244,908
+     - +21,908
+
+The rule gives seven engines and 154 register files. Eight would have stayed
+the answer only for an engine of up to 27,708 cells, where
+15,188 + 7.5 x (engine cells) = 223,000. The die keeps the size laid out for
+eight engines, and the free slot at the east end of the south row holds the
+top's east-end logic (see Top floorplan).
+
+Cells by unit
+~~~~~~~~~~~~~
+
+``make synth-units`` builds both levels a second time with the units kept and
+counts cells and flops by unit. Its totals, 29,383 and 15,439 cells, lie 2.3%
+and 1.7% above the flat netlists, whose counts decide the engine count.
+
+.. list-table:: Engine
+   :header-rows: 1
+
+   * - Unit
+     - Planned
+     - Trial synthesis
+     - Flops
+   * - ``eng_lane`` x 81
+     - 11,500
+     - 17,366 (214 a lane)
+     - 4,293
+   * - ``eng_shifter``
+     - 5,200
+     - 4,626
+     - 510
+   * - ``eng_sched`` with ``eng_tables``
+     - 5,000
+     - 4,059
+     - 707
+   * - ``eng_load``
+     - 2,000 with ``eng_drain``
+     - 916
+     - 434
+   * - ``eng_drain``
+     -
+     - 345
+     - 99
+   * - ``eng_syndrome``
+     - 800
+     - 466
+     - 91
+   * - memory interface and wrappers
+     - 1,500
+     - 1,605
+     - 707
+   * - total
+     - 26,000
+     - 29,383
+     - 6,841
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Unit
+     - Planned
+     - Trial synthesis
+     - Flops
+   * - ``top_ingress``
+     - 5,000
+     - 7,341
+     - 3,623
+   * - ``top_egress``
+     - 3,000
+     - 3,589
+     - 1,776
+   * - ``top_release``
+     - 2,500
+     - 2,488
+     - 618
+   * - ``top_dispatch``
+     - 600
+     - 671
+     - 164
+   * - ``top_status``, ``top_cdc``, ``top_regs``
+     - 2,500
+     - 622 + 314 + 221
+     - 128 + 100 + 54
+   * - ``top_budget``
+     - 300
+     - 119
+     - 38
+   * - ``top_reset``
+     - 500
+     - 54
+     - 21
+   * - connections between units
+     -
+     - 20
+     - 0
+   * - total
+     - 14,400 (15,000 for the level)
+     - 15,439
+     - 6,522
+
+Nearly all of the engine's growth is in the lanes, at 214 cells a lane
+against about 142 planned, with 53 flops each. The kit's flops (DFFHQN, which
+the layout swaps for the SDFH scan flop) have only an inverted output, and
+synthesis keeps the polarity of every register so that the equivalence check
+can pair it with the RTL. About one inverter therefore comes with every flop,
+and the engine's cell report lists 6,486 INVx1 against 6,841 flops. The
+shifter, the sequencer with its tables, load, drain and the syndrome check
+all stay below their budgets.
+
+In the top, ingress takes 7,341 cells against 5,000, half of them its 3,623
+flops (port registers, staging buffer and the stages along the spine). The
+register port, the crossings and the reset logic need far less than planned.
 
 Throughput
 ~~~~~~~~~~
 
-The uplink case of the specification (four streams at 320 MHz, 4096-QAM, rate
-5/6) asks for about 7.1 M codewords/s of 1,944 bits, decoded with eight
-iterations. An engine that just meets the per-engine bounds spends
-8 x 130 + 60 = 1,100 cycles a codeword, or 0.909 M codewords/s at 1.0 GHz.
-Eight engines then give 7.27 M codewords/s, 2.4% over the need.
+The uplink case of the specification (four streams at 320 MHz, 4096-QAM,
+rate 5/6) asks for about 7.1 M codewords/s of 1,944 bits at eight
+iterations. At the per-engine bounds of 130 cycles an iteration and 60 cycles
+for load and drain, an engine spends 8 x 130 + 60 = 1,100 cycles a codeword,
+and eight such engines carry 7.27 M codewords/s.
 
-With seven engines each codeword would have to finish in 985 cycles. That
-means 8 x (E + S) + 60 <= 985 with E = 79 circulants, so no more than 36 stall
-cycles an iteration at rate 5/6, where the model's schedule has 44 (see
-Throughput per iteration). With the model's 123 cycles an iteration and the
-full 60 cycles of overhead, seven engines would carry 6.7 M codewords/s. The
-engine count is therefore a throughput decision as well, and the sustained rate-5/6 bench run measures the rate at
-the count we choose.
+The testbench measures the engine as built in its runs ``workload`` and
+``r56`` (see Verification). The model predicts the same cycle counts, and the
+bench fails a run when the two differ by a single cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1,944-bit codes
+     - Rate 1/2
+     - Rate 5/6
+     - Bound
+   * - iteration
+     - 215
+     - 123
+     - 235 and 130
+   * - change of slot, load and drain included
+     - 0
+     - 0
+     - 60
+   * - sweep after the eighth iteration
+     - none
+     - about 105
+     -
+   * - codeword at limit 8, early stop off
+     - 1,720
+     - 1,089
+     - 1,100 at rate 5/6
+
+Load and drain hide completely behind decoding. At limit 8 without early
+stop, a rate-5/6 codeword whose last iteration passed every check runs a
+confirming sweep before it finishes, and all 64 codewords of the ``r56`` run
+did. Such a codeword costs 8 x 123 + 105 = 1,089 cycles, within the 1,100
+that the bounds allow. The rate-1/2 codewords of ``workload`` never pass their
+checks, so they end at the limit without a sweep after 8 x 215 = 1,720
+cycles.
+
+Seven engines carry 7 x 10^9 / 1,089 = 6.43 M codewords/s in the rate-5/6
+case, about 9% short of the uplink's 7.1 M. Eight engines would carry 7.35 M,
+which is the figure the ``r56`` run printed with the RTL's present default of
+eight. The sizing rule and the uplink throughput therefore do not both hold at
+the measured engine size. We follow the sizing rule, so the uplink case at
+eight iterations is not met.
+
+With early stop on, codewords that converge stop earlier. For the ``r56`` set,
+at an SNR where most codewords converge, the model's results
+(``tests/cases/r56``) give a mean of 604.7 cycles a codeword with early stop
+at limit 8 (4.06 iterations), which seven engines would carry at
+11.6 M codewords/s. This does not replace the eight-iteration case, which is
+the one the specification states.
 
 
 Codes
@@ -386,9 +560,8 @@ its output for this revision, with a write at last read + 11 + i and a
 decision delay of 7 cycles. S is the steady state of a 4-iteration run without
 early stop (iterations 2 to 4 stall alike in every code), and the first
 iteration stalls less because its layer 0 has no earlier write-back to wait
-for. The
-figures come from the model, not from the RTL, and the bench's iteration goals
-check the RTL against them.
+for. The figures come from the model, and the bench's iteration goals check
+the RTL against them.
 
 .. list-table::
    :header-rows: 1
@@ -538,13 +711,8 @@ check the RTL against them.
      - 130
      - 10 11 11 12
 
-The bench takes the iteration length (goals ``bench_r12_iteration_cycles`` and
-``bench_r56_iteration_cycles``) from every iteration in its sustained runs
-that another iteration follows. For the codeword overhead (goal
-``bench_codeword_overhead_cycles``) it takes the time between the first reads
-of two codewords in a row on one engine and subtracts the first codeword's
-iterations times the iteration length, in the workload run with the ingress
-at full rate. Sweeps count as decoding time, not as overhead.
+The bench measures the iteration length of the RTL for codes 8 and 11 and
+finds the model's 215 and 123 cycles (see Verification).
 
 
 Slots, load and drain
@@ -591,7 +759,8 @@ lose nothing. The slot becomes free after its last column has been read.
 
 Because loading and draining hide behind decoding, what a codeword costs on
 top of its iterations is the change of slot, which the specification limits
-to 60 cycles.
+to 60 cycles. The bench measures 0 cycles for it at both rates
+(see Throughput).
 
 
 Top
@@ -602,32 +771,28 @@ Top
 
    * - Unit
      - Function
-     - Cell budget
    * - ``top_ingress``
      - west-edge port registers, skid and staging buffer, framing and header
        checks, and the two register stages that carry beats along the spine
-     - 5,000
    * - ``top_dispatch``
      - round-robin choice among engines with a free slot, beats sent on that
        engine's credits
-     - 600
    * - ``top_release``
      - release order for each of 16 users
-     - 2,500
    * - ``top_budget``
-     - live iteration limit
-     - 300
+     - live iteration limit and the engines' control registers
    * - ``top_egress``
      - drain multiplexer with its first stage beside each engine column,
-       drain credits, east-edge skid buffer
-     - 3,000
+       drain credits, egress buffer and the east-edge output stage
    * - ``top_regs``, ``top_cdc``
      - register port on ``clk_cfg`` and the handshake crossings to
        ``clk_core``
-     - 2,500
-   * - reset and test
-     - reset synchronizers, reset hold and pipeline, test bypass
-     - 500
+   * - ``top_status``
+     - sequence flags and counters on ``clk_core``
+   * - ``top_reset``
+     - reset synchronizers, reset hold and engine reset pipeline, test bypass
+
+Their cell counts are in Levels and sizing.
 
 Ingress and dispatch
 ~~~~~~~~~~~~~~~~~~~~
@@ -662,12 +827,13 @@ RTL serves them round robin. The egress drains a single codeword at a time.
 ``llr_seq`` rides along with its codeword and reappears unchanged as
 ``out_seq``. Ingress checks each number against the last one of the same user
 and records a gap or a repeat in a sticky status bit, but holds nothing back,
-so a missing or doubled codeword never blocks the rest.
+so a missing or doubled codeword never blocks the rest. The release protocol
+model checks this ordering (see Release protocol model).
 
 The array cannot deadlock. Codewords are dispatched as they arrive, and no
 decoding codeword waits on the second slot of its engine. Whichever codeword
-has been in flight longest is therefore sure to finish decoding, and since every older codeword of its user
-has already gone, it can always be released.
+has been in flight longest is therefore sure to finish decoding, and since
+every older codeword of its user has already gone, it can always be released.
 
 Iteration budget
 ~~~~~~~~~~~~~~~~
@@ -717,8 +883,236 @@ the registers behind the gates receive the synchronous reset. Once its
 synchronizer has released, the core logic stays in reset for 16 more cycles,
 which covers the reset pipeline to the engines and through them, and the
 register-port logic stays in reset for 4 more. Each engine receives ``rst_n``
-from a chain of registers fed by the synchronized core reset and long enough
-to reach every engine.
+from two registers fed by the held core reset, the second of them one for
+each engine column. ``llr_ready`` rises again at about the 19th edge after
+``rst_core_n`` rises.
+
+A request that is high on the register port when its reset asserts belongs to
+an abandoned handshake, so the port ignores it until it has seen ``cfg_req``
+low. A low level seen at any edge during the reset or after it counts. The
+interface specification, section Resets, gives the edges.
+
+
+Release protocol model
+----------------------
+
+The top exists mainly to release every user's codewords in the order it
+dispatched them, so this protocol was model-checked in Murphi before we wrote
+``top_dispatch`` and ``top_release``. Two models sit in ``model/murphi/``:
+
+- ``release_protocol.m``, in which dispatch, the engines, the tracker and the
+  egress are processes that talk through messages
+- ``tracker_pipeline.m``, which steps the tracker one clock at a time through
+  all of its tables
+
+``make model`` translates both with the Rumur verifier and runs them outside
+continuous integration, each compiled with ``-O2 -mcx16``, pinned to two
+threads and stopped after 300 s. We count a run as passed only if the
+verifier reports "No error found" together with a state count. Any other end,
+a time-out or a failure to translate or compile included, fails it.
+
+Message model
+~~~~~~~~~~~~~
+
+We model 2 users and 2 engines of 2 slots, with dispatch tags of 2 bits.
+Codewords of either user with arbitrary source numbers enter the staging
+buffer. Dispatch hands each one the next tag of its user and sends it to any
+engine that has a free slot, and the top keeps, per engine, the headers it
+has dispatched there in load order. The engine loads into one of its free
+slots and finishes its codewords in load order after an arbitrary delay. On
+``st_done`` it names the slot of each codeword it finishes, and on
+``st_free`` each slot that a drain has emptied. The tracker grants a single
+drain at a time, always to a finished codeword that holds its user's next
+tag. After a further arbitrary delay the drained codeword arrives at the
+egress, which checks the header against the data.
+
+Channels carry the loads, the grants, the drained data and the ``st_``
+reports, the last in one ordered queue per engine. Any message that arrives
+where its receiver has no use for it is an error. A load to an engine whose
+slots are all taken, a ``st_done`` from an engine that holds no dispatched
+codeword, and a grant naming an unfinished slot all stop the check.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The second model copies the tracker's pipeline register for register.
+
+- T1 registers the match vector ``M``, formed from the records and
+  ``NEXT_REL``.
+- T2 picks one record, round robin, whenever ``BUSY`` is low. At the pick the
+  record is freed, ``NEXT_REL`` advances past the tag, ``BUSY`` rises and the
+  grant register is loaded.
+- Dispatch, abort and ``st_done`` write ``REC`` and ``NEWEST`` on the same
+  edge. ``DRAIN_END`` lowers ``BUSY``.
+
+Each register is read during a cycle and written at its end, and nothing is
+bypassed. ``M`` is stale for one cycle after a pick, and the design does not
+look at it then because ``BUSY`` is set. Each cycle the environment decides
+freely whether the codeword in loading is dispatched, aborted or completed,
+which engines complete their oldest codeword, and whether the codeword being
+drained gets to the east stage of the egress. This lets ``st_done`` from both
+engines, a grant and the end of a drain fall on one user in one cycle or in
+successive ones. Engines start draining in the cycle the grant reaches them,
+and the model includes the port registers on both sides of the boundary.
+
+Properties
+~~~~~~~~~~
+
+The two models check one set of properties. For the checks, and only in the
+models, each codeword is tagged with its user, its source number and its age,
+the count of codewords of its user that are older and still in flight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Property
+     - What is checked
+   * - ownership
+     - No slot ever holds two codewords, and each dispatched codeword is held
+       in exactly one place until it has left. A finished entry or record
+       matches the codeword in its slot, records never share a slot, a grant
+       only names a finished slot not yet drained, and the egress never
+       carries two drains at once.
+   * - data
+     - A delivered codeword comes out with its own user and source number.
+       The pipeline model also checks that an aborted codeword keeps its
+       discard flag.
+   * - order
+     - Only the oldest codeword of a user may leave. For each finished
+       codeword, its tag is its user's next release tag plus its age, minus
+       one while one of that user's codewords is draining.
+   * - deadlock
+     - The source may stop for good in any state. From every state reached,
+       the array can then empty itself with no new codeword and no reset.
+
+Both models have a core reset rule that can fire at any time while the source
+is still sending. It clears the engines, the channels, the tracker and its
+tags. Once the source has stopped the rule is disabled, since a reset
+would otherwise make the deadlock check pass trivially.
+
+Results
+~~~~~~~
+
+``make model`` passes with Rumur 2025.02.02 on two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``release_protocol``
+     - 2 users, 2 engines, 2 slots, 2-bit tags, core reset
+     - 513,576
+     - 2,505,372
+     - 55 s
+     - no error
+   * - ``tracker_pipeline``
+     - 2 users, 2 engines, 2 records an engine, 2-bit tags, at most 2
+       codewords in flight
+     - 82,886
+     - 486,930
+     - 29 s
+     - no error
+
+Decisions
+~~~~~~~~~
+
+Writing the models forced these choices, which the RTL follows.
+
+- A drain is over at ``DRAIN_END``, once its last beat has reached the east
+  stage of the egress, and not at ``st_free``. The slot may thus be loaded
+  again while its previous codeword is still leaving.
+- Tags retire and records are freed at the grant. We also checked the variant
+  in which the tag moves when the drain ends, and it passes with 2-bit tags as
+  well (510,577 states), since a draining codeword's record is already free
+  and the tracker grants nothing while a drain is open. A tag counter with one
+  value too few (3 values for 4 slots) fails, because with four codewords of
+  one user in flight the fourth overtakes the first.
+- The top pairs a ``st_done`` with the codeword it dispatched to that engine
+  earliest and still unfinished, and reads the slot from ``st_done_slot``. In
+  the message model the engine may use any free slot, in the pipeline model
+  the lowest one.
+- ``st_done`` and ``st_free`` from one engine stay in order, because both
+  leave through port registers of equal latency.
+- Dispatch is allowed to pick any engine with a free slot and the tracker any
+  codeword that may be released, so round robin is one case of each. The
+  pipeline model grants with the RTL's round robin.
+- The source number steers nothing, so the design only carries it. In the
+  models the source gives a distinct number to one codeword in flight at a
+  time and the same number to all others. Any mix-up of numbers between
+  codewords is then caught, and gaps, repeats and reordering by the source are
+  covered.
+- Tags are only tested for equality and wrap at their range. After each step
+  the models shift all tags of a user so that its next release tag reads 0.
+  Equivalent states merge, while every difference between tags, and so any
+  wrap that aliases, survives.
+- A core reset takes the top, the engines and the registers between them in
+  one step, because the reset is held for longer than the deepest pipeline.
+- The pipeline model allows every delay to be a single cycle, far less than
+  the RTL can produce (24 beats to load, hundreds of cycles to decode), so it
+  reaches closer collisions than the design meets. One codeword at a time is
+  loading. It may be aborted at most once and only while it loads, and never
+  in a cycle that also dispatches or ends the load.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+The protocol as specified gave no error in either model. The two
+counterexamples below came from the alternatives rejected above, and each one
+defines a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rejected alternative and its trace
+     - Testbench case
+     - Present coverage
+   * - The drain ends at ``st_free``. One engine holds two finished codewords
+       of one user. The first is granted, its ``st_free`` gets to the tracker
+       while its beats are still in the egress, and the second is granted and
+       follows it into the egress.
+     - One user, two codewords in one engine, and ``out_ready`` low across
+       the last beat of the first. Every beat must keep its own codeword's
+       ``out_user`` and ``out_seq``, and the two codewords must not mix.
+     - Every run fails a beat whose user, sequence number or parity differs
+       from the first beat of its codeword, and ``backpressure`` holds
+       ``out_ready`` low in mid-codeword. The bench does not yet aim a hold at
+       the last beat of the first of two such codewords.
+   * - ``BUSY`` is set from the grant register, a cycle after the pick. T2
+       then sees the stale ``M`` and picks the freed record again, so one
+       finished codeword is granted at cycle t + 1 and once more at t + 2.
+     - One codeword on an idle array, and an assertion that ``ctl_grant``
+       pulses once per delivered codeword.
+     - ``workload``, ``r56`` and ``early_stop`` send single codewords to an
+       idle array. A second grant would reach the ports as a duplicate
+       delivery, which fails the bench. The grant assertion is not written,
+       because the bench observes only the top's ports.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Framing at ingress, the gap and repeat flags, invalid codes, the iteration
+  limit, parity, both kinds of credit, and the egress after its east stage.
+  Because the next grant overwrites the egress header register, each beat has
+  to carry its ``out_user`` and ``out_seq`` beyond that stage, and the
+  testbench checks that it does.
+- Fairness. The deadlock property proves that the array can always make
+  progress, not that round robin serves every user in turn. The sustained
+  bench runs look at this.
+- The crossings between the clocks and the register-port reset. Both models
+  treat the core reset as one atomic step.
+- The pipeline model is limited to two codewords in flight. With three, one
+  source number and aborts, the verifier went through 1,040,000 states in
+  157 s and found no safety error, but the deadlock check had not finished at
+  the 300 s limit, so we count that size as unchecked. The wrap of the 2-bit
+  tags is covered by the message model, which reaches five codewords of one
+  user in flight.
 
 
 Clocks, resets and test
@@ -761,95 +1155,284 @@ own.
 - Cells are instantiated only inside wrappers. Flops have a synchronous reset
   or none, which suits ASAP7's scan flops, since they have no reset pin.
 - Full scan uses mux-D SDFH flops. Their only output is QN, so a chain
-  inverts along its length. A chain has about 1,500 flops and a single clock
-  domain, and it never ends on the first stage of a synchronizer. An engine
-  has four chains (``scan_in[3:0]``), which the top numbers 4e to 4e + 3 for
-  engine e, and the top's own chains are 32 to 39. We stitch the chains by
-  placement once the first global placement is done, and our own shift
-  simulation flushes each of them.
+  inverts along its length. A chain holds a single clock domain and never
+  ends on the first stage of a synchronizer (see Scan chains).
 - The clock pins of the macros share the balanced tree of the registers, with
   an early offset chosen at the fast corner, which is where the macros' 50 ps
   input hold is hardest to meet. The 1,728 timed macro inputs of an engine
   (addresses, enables and write data of its 22 macros) then need no hold
   buffer each. Each run records how many hold buffers remain after the tree.
 
+Scan chains
+~~~~~~~~~~~
+
+Synthesis maps every register to a DFFHQN. In the layout each of them is
+swapped for the SDFH of equal drive and keeps its instance name, which the
+comparison with the RTL relies on. Once the first global placement has placed
+the flops, one serpentine walk over them in rows of 5.4 um is cut into the
+chains. The repair after global placement, with the test controls left free,
+then builds a buffer tree of its own for the scan enable.
+
+An engine has exactly four chains (``scan_in[3:0]``, ``scan_out[3:0]``), which
+the top numbers 4e to 4e + 3 for engine e, so the chain length follows the
+flop count. The 6,841 flops of the engine give chains of 1,710 or 1,711
+flops, 14% above the planned 1,500, and the floorplan check allows at most
+1,725 in an engine, the planned length with 15% to spare.
+
+The top's own flops go on chains 32 to 39, and no chain mixes two clocks.
+Clocks are served in the order of their names, each with the number of chains
+that 1,500 flops a chain call for, and the check allows at most 1,650 flops on
+a chain. The reset synchronizers are bypassed in ``test_mode`` and left out of
+the chains, whereas the reset pipeline is scanned. The last placed top, built
+with eight engines, has these chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Flops
+     - Chains
+     - Flops a chain
+   * - ``clk_cfg``
+     - 101
+     - 32
+     - 101
+   * - ``clk_core``
+     - 6,413
+     - 33 to 37
+     - 1,282 or 1,283
+   * - none
+     - 0
+     - 38, 39
+     - tied off as in the RTL
+
+At the top, the engines' chains are timed through the engine's timing model,
+which contains the chain arcs besides the functional ones. Our own shift
+simulation through every chain has not been written yet.
+
 
 Floorplan
 ---------
 
 We define utilization as the standard-cell area, taps included, divided by
-the core area without the macros. The engine outline is frozen with the RTL at
-47% utilization, and the die of the top is then set by the engines and the
-spine. Before the freeze, any region placed at more than about 55% density
-gets more room.
+the core area without the macros. The engine's outline follows its netlist
+at 47% utilization until the RTL freezes, and the top's die then follows from
+the engines, the channels and the spine.
+
+The figures in this section come from the placement runs (``make place``) on
+the engine netlist of 28,715 cells and on a top netlist with eight engines and
+15,196 cells of its own, the revision before the count in Levels and sizing.
+The engine enters the top as a placed abstract with a timing model. All of
+them are estimates until routed views exist.
+
+Grids
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Grid
+     - Pitch
+     - Reason
+   * - engine outline, x
+     - 0.432 um
+     - the site width (0.054 um) and the M3 and M5 pitches (0.036 and
+       0.048 um) all divide it, so the top's sites and vertical tracks run
+       on through a placed engine
+   * - engine outline, y
+     - 0.54 um
+     - a row pair, so a copy mirrored about x has VDD and VSS rails where the
+       top expects them
+   * - engine corners in the top
+     - 0.432 x 0.54 um
+     - as above, and the channel (6.048 um, 14 steps) and the spine (40.5 um,
+       75 steps) fit the grid
+   * - register-file corners in the engine
+     - 0.054 x 0.048 um
+     - a site in x and an M4 track in y, which puts the M4 pins of the macros
+       on routing tracks
 
 Engine outline
 ~~~~~~~~~~~~~~
 
-By the kit's LEF sizes the macros cover 16 x (8.36 x 28.0) + 6 x (8.36 x 33.6)
-= 3,745 + 1,685 = 5,430 um2. We plan with about 4,800 um2 of cells for 26,000
-cells after the clock tree and repair, a figure that the first synthesis
-replaces. The core is then
+The outline is the core area that the netlist needs at 47%, shaped so that the
+top's die comes out 2:1. The floorplan stage of the placement run derives it
+as follows.
 
-  5,430 + 4,800 / 0.47 = 15,640 um2.
+.. list-table::
+   :header-rows: 1
 
-A near 2:1 die (see Top floorplan below) needs the engine about 15.5 um wider
-than high. Solving w x h = 15,640 with w = h + 15.5 gives h = 117.6 um and
-w = 133.1 um, so we plan an engine of about 133 x 118 um.
+   * - Step
+     - Area
+   * - standard cells of the netlist
+     - 4,192 um2
+   * - growth of 6,841 flops into scan flops, five sites each
+     - + 499 um2
+   * - buffers of placement repair (3.5%), then taps and end caps (1%)
+     - x 1.035 x 1.01 = 4,904 um2
+   * - core for them at 47%
+     - 10,434 um2
+   * - macros, 16 x fakeregfile_64x64 and 6 x fakeregfile_128x64
+     - + 5,431 um2
+   * - core needed
+     - 15,865 um2
 
-- A datapath band runs along the edge that carries the pins. It takes the
-  shifter, the port registers, load and drain, the sequencer, the syndrome
-  check and the tables.
-- Beyond the band the macros are stacked two high. Eight stacks put a
-  posterior macro next to the band and a variable-to-check macro above it
-  (56.0 um), and three stacks of two edge-message macros (67.2 um) stand
-  between them. Adjacent stacks alternate between MY and R0, so that pins of
-  two stacks look into one channel, where the lanes that use them are placed.
-- The eleven stacks together are 11 x 8.36 = 92 um wide, which leaves about
-  41 um of the width to the lane channels.
-- A 45 um band plus the 67.2 um stacks use 112 um of the 118 um height, with
-  about 6 um to spare above the tallest stacks.
+The die is four engines and three 6.048 um channels wide and two engines and
+a 40.5 um spine high. It is 2:1 when 4w + 18.144 = 2 x (2h + 40.5), which
+means w = h + 15.7 um. With w x h = 15,865 um2 this gives h = 118.35 um, which
+the y grid rounds up to 118.80 um, and then w = 15,865 / 118.80 = 133.54 um,
+which the x grid rounds up to 133.92 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Value
+   * - outline
+     - 133.920 x 118.800 um
+   * - datapath band
+     - 49.68 um tall, at least 45.36 um
+   * - channels between the macro stacks
+     - six, 6.966 um wide
+   * - utilization after placement
+     - 47.0%, allowed 47% +- 1.5 points
+   * - placed density
+     - band 48%, channels 40% to 51%, limit 55%
+
+North of the band the 22 macros form eleven stacks of two. In eight of them
+a posterior macro stands below the variable-to-check macro that serves the
+same lanes, and the other three hold two edge-message macros each, one among
+every three of the first kind. Since a register file has its pins on one edge
+only, we alternate MY and R0 from stack to stack, so that two stacks turn
+their pins towards one channel and the lanes of both are placed there. The
+stacks use 11 x 8.36 = 92 um of the width and leave 41.9 um for the six
+channels.
 
 Band height
 ~~~~~~~~~~~
 
-How high the band must be follows from the number of wires across the
-shifter's worst east-west cut. Our planning estimate for the 7-stage rotator
-with the Z = 54 wrap, drawn from its structure, is about 1,300 wires there.
-The cut table of the shifter as built takes its place.
+The shifter shares the band with load and drain, the port registers, the
+sequencer and the tables, and the number of shifter wires crossing its worst
+east-west cut sets the band's height. Our estimate from the structure of the
+7-stage rotator with the Z = 54 wrap is about 1,300 wires, and the cut table
+of the shifter as built is still to be written.
 
-- Inside the partition the horizontal layers are M2 (36 nm pitch), M4 (48 nm)
-  and M6 (64 nm), about 64 tracks for each um of band height.
-- Rail and pin access leave about 44 of them usable per um.
-- Using every usable track, 1,300 wires would fit in 30 um. With at least
-  45 um the worst cut fills about two thirds of the usable tracks, and the
-  remainder is left to wires of the lanes that cross the band and to the
-  band's own cells.
-- The band gets no M6 strap. Its supply comes in on M5 from both sides.
+- M2, M4 and M6 run east-west. With seven M2 tracks on each 0.27 um row and
+  pitches of 0.048 um on M4 and 0.064 um on M6, the band has 62 tracks for
+  each um of height.
+- Only half of these count as usable, since the M2 rails, the pin access and
+  the wiring of the band's own cells consume the other half. At that rate the
+  cut needs 42 um.
+- We keep the plan's floor of 45 um, rounded up to a whole number of 2.16 um
+  steps (eight rows, the height step of the macro rows), which gives
+  45.36 um. The outline leaves 49.68 um below the stacks, and the band takes
+  all of it.
+- The band gets no M6 strap. M5 feeds it from both sides.
 
-At 47% the cells of the band (shifter, tables, sequencer, load, drain and port
-registers) also need space, and a 45 x 133 um band has about 6,000 um2 of
-core. The first placed run's global-route congestion over the band confirms
-the height or sends it back.
+The global route of the placed engine has no horizontal overflow in the band
+before rip-up, and none anywhere after it. The router estimates that 5% of the
+engine asks for more than detailed routing can fill, tightest (137%) at the
+north edge of the band. That point stays open until the engine is routed.
+
+Regions
+~~~~~~~
+
+We use no fenced regions in the engine. The placer would treat any region as
+a fence, and the band's units are wired to each other too densely to be cut
+apart. If a region becomes necessary, its size is the synthesized area of its
+unit divided by 0.47. The band's units come to these areas in the cell report of
+``make synth-units``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cell area
+     - Room at 47%
+   * - ``eng_shifter``
+     - 643 um2
+     - 1,367 um2
+   * - ``eng_sched`` with ``eng_tables``
+     - 541 um2
+     - 1,151 um2
+   * - memory interface and wrappers
+     - 262 um2
+     - 557 um2
+   * - ``eng_load``
+     - 152 um2
+     - 323 um2
+   * - ``eng_syndrome``
+     - 64 um2
+     - 136 um2
+   * - ``eng_drain``
+     - 47 um2
+     - 99 um2
+   * - total
+     - 1,709 um2
+     - 3,636 um2
+
+The band has 133.92 x 49.68 = 6,653 um2, so a little under half of it is left
+to the lanes. The 81 lanes (2,504 um2 of cells, 5,328 um2 at 47%) use that
+part of the band and the channels.
+
+Left to itself, the placer moves the sequencer to the east end of the band and
+into the channel next to the last stack. In trial placements of the previous
+engine revision, seeding the sequencer in the middle of the band made the
+placed timing worse, because its write-position register drives every lane
+wherever it stands. We keep the placer's own choice.
+
+Engine pins
+~~~~~~~~~~~
+
+All signal pins of the engine lie on its south edge, towards the spine. A
+pin on that edge needs a vertical layer, which in ASAP7 means M3 or M5. We use
+M5, clear of the band's dense M2 and M3 wiring, and fall back to M3 only where
+an M5 strap reaches the edge, which in the last run gave 289 pins on M5 and
+238 on M3. The top then reaches each pin straight down from the spine. Each
+lane's load and drain bits are placed under the pin edge of its posterior
+macro, with the control pins in the middle of the edge.
 
 Top floorplan
 ~~~~~~~~~~~~~
 
-Four engines form each of two rows, with 6 um plain channels between
-neighbours. The upper row is placed R0, pins to the south, and the lower row
-MX, pins to the north, so that both rows open onto one horizontal spine where
-the top's own logic sits. The engines reach the die edges, and there are no
-end regions.
+The engines stand in eight slots, two rows of four. The north row is placed
+R0 with its pins to the south and the south row MX with its pins to the
+north, so that both rows face one horizontal spine, where the top's own logic
+sits. The engines reach the die edges, and there are no end regions. Above
+the engines the top may only use M7, a vertical layer, so the spine carries
+every horizontal signal of the top.
 
-  die = (4w + 18) x (2h + 40) um
+.. list-table::
+   :header-rows: 1
 
-For an exact 2:1 die, 4w + 18 = 2 x (2h + 40), which gives w = h + 15.5. The
-planned engine makes a die of about 550 x 276 um. All channels are 6 um, and
-the specification allows 12 um.
+   * - Top
+     - Value
+   * - die
+     - 4 x 133.920 + 3 x 6.048 = 553.824 um by 2 x 118.800 + 40.5 = 278.100 um,
+       1.991:1
+   * - spine
+     - 553.824 x 40.5 um, 75 row pairs
+   * - channels
+     - three in each row, 6.048 um, where the specification allows 12 um
+   * - placed density of the spine
+     - 16%, limit 55%
 
-Above the engines the top may only use M7, a vertical layer, so the spine
-carries every horizontal signal of the top. We size the spine at 40 um from
-its worst cut. Counting every group at one cut gives an upper bound.
+The flow counts the engines in the netlist and puts engine e into slot e,
+counting from west to east along the north row and then along the south row.
+The die stays laid out for eight engines whatever the count. With seven, the
+slot left empty is the east end of the south row, beside the east-edge pins,
+and a region of exactly that slot (133.920 x 118.800 um) takes the top's
+east-end logic: the egress, the register port, the crossings, status, the
+budget and reset. Only their per-column stages stay outside it, so that they
+can follow their engine columns along the spine. The die keeps its size, the
+logic uses the slot's rows, taps and grid, and each engine still has a
+6.048 um channel beside it. With six engines the two eastern slots of the
+south row would be used the same way. So far the placement flow has run with
+eight engines, and once, as a trial, with a netlist of seven.
+
+We size the spine from its worst cut. Counting every group at one cut gives
+an upper bound.
 
 .. list-table::
    :header-rows: 1
@@ -870,23 +1453,111 @@ its worst cut. Counting every group at one cut gives an upper bound.
      - 866
 
 If the drain multiplexer sat entirely at the east end, the drain buses would
-need 84 x 8 = 672 wires and the cut would come to about 1,200. A 40 um spine
-offers about 2,570 horizontal tracks on M2, M4 and M6, or about 1,760 usable
-ones at the rate above, so the bound takes about half.
+need 84 x 8 = 672 wires and the cut would come to about 1,200. At the band's
+62 tracks for each um, half of them usable, the 40.5 um spine offers about
+1,250 tracks, and the bound takes about 70% of them. The global route of the
+placed top ends with no overflow.
 
-Pins
-~~~~
+Top pins
+~~~~~~~~
 
-On the west edge, inside the span of the spine, are the ingress pins. On the
-east edge, also inside that span, are the egress, the deadline strobe, the
-register port, the clocks and the resets. The scan ports are divided between
-the north and the south edges.
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ingress (``llr_*``)
+     - west, within the spine
+   * - egress, ``dl_strobe``, register port, clocks, resets, ``test_mode``,
+       ``scan_en``
+     - east, within the spine
+   * - scan ports of the north engines and of chains 32 to 35
+     - north
+   * - scan ports of the south engines, present or not, and of chains 36 to 39
+     - south
+
+Pins on the west and east edges use M4 and M6, those on the north and south
+edges M5 and M7.
 
 Layers
 ~~~~~~
 
 An engine routes on M1 to M6 only, its power grid included. The top routes
-signals on layers up to M7, and M8 and M9 are kept for power.
+signals on layers up to M7, and M8 and M9 carry power only.
+
+Floorplan checks
+~~~~~~~~~~~~~~~~
+
+A placed level has to pass two scripts. The gate stage (``make gate``) runs
+after placement and stops the build when a gate fails. The floorplan check
+(``make check-floorplan`` and ``make check-floorplan-top``) compares the level
+with the targets of this section. Continuous integration runs the gate and the
+engine's floorplan check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Gate
+     - Rule
+   * - constraints
+     - both modes (``func``, ``shift``) read their constraints with no
+       warning, so every object pattern matches something
+   * - setup
+     - in both modes no endpoint is untimed, no port lacks its delays, no
+       register lacks a clock, and no loop exists
+   * - macros
+     - each block is fixed, lies inside the core, overlaps no other block and
+       has its corner on the level's grid
+   * - supply
+     - each supply pin of each instance is on VDD or VSS, and the shapes of
+       each net form a single connected grid
+   * - scan
+     - each flop of the netlist is found by its name, and the scan enable
+       reaches its loads through buffers only, at most 100 loads a net
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Check
+     - Rule
+     - Last placed run
+   * - utilization
+     - engine within 1.5 points of 47%
+     - 47.0%
+   * - density
+     - band and each channel of the engine, spine of the top, at most 55%
+     - 51% and 16% at most
+   * - band
+     - engine band at least 45.36 um tall
+     - 49.68 um
+   * - channels
+     - no gap next to an engine or to the east-end region wider than 12 um
+     - 6.05 um
+   * - free slots
+     - a region exactly where engines are missing
+     - none missing
+   * - aspect
+     - die 1.9:1 to 2.1:1
+     - 1.991:1
+   * - pins
+     - the engine's pins on its south edge, the top's pins on the edges of
+       Top pins, those on the west and east inside the spine's span
+     - pass
+   * - macros
+     - stacks oriented as planned with their pins towards a channel, engines
+       R0 in the north row and MX in the south row
+     - pass
+   * - chains
+     - see Scan chains
+     - pass
+   * - layers
+     - no signal above M6 in the engine or M7 in the top, no supply above M6
+       in the engine or M9 in the top, and no supply pin without a net
+     - pass
+
+Both checks pass on the last placed runs of both levels.
 
 
 Power
@@ -895,17 +1566,59 @@ Power
 The only supply entry is the package bump array. It covers the whole die on a
 50 um pitch, and its columns alternate between VDD and VSS. The westmost
 column is 25 um in from the west edge, and rows are placed 25 um in from the
-south edge and every 50 um after. Each bump feeds the M9 strap beneath it. For
-the planned die the columns run from x = 25 to 525 um (eleven of them), and
-the rows start at y = 25 um.
+south edge and every 50 um after. For the die of 553.824 x 278.100 um the
+columns run from x = 25 to 525 um (eleven of them) and the rows from
+y = 25 to 275 um (six). The grid stage of the top writes each bump as a power
+source on the M9 strap beneath it, at three points along its 16 um footprint.
 
-- Top grid. M9 straps lie under the bump columns, M8 straps cross them, and
-  M7 brings the supply down to the M6 pins of the engines and to the rails of
-  the spine.
-- Engine grid, on M1 to M6. Cell rows use M2 follow-pins, with M5 and M6
-  straps above, and the partition's supply pins are on M6. The macros have
-  their supply on M4 stripes, which M5 reaches. The strap pitch balances the
-  drop against the routing tracks left to the shifter and the lanes.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Width
+     - Pitch
+     - Where
+   * - top
+     - M9
+     - 8 um
+     - 50 um
+     - under each bump column, alternating nets
+   * - top
+     - M8
+     - 1.6 um
+     - 10 um
+     - across the M9 straps
+   * - top
+     - M7
+     - 0.544 um
+     - 5.4 um
+     - down to the engines' M6 pins and the rails of the spine
+   * - engine
+     - M1, M2
+     - 0.018 um
+     - rows
+     - rails on every row
+   * - engine
+     - M5
+     - 0.504 um
+     - 2.16 um
+     - above the stacks and on through the band, plus one pair along the
+       centre of every channel
+   * - engine
+     - M6
+     - 0.544 um
+     - 5.4 um
+     - above the macros, plus one pair beside the south edge
+
+The engine's grid uses M1 to M6 only, and the top connects from M7 to its M6
+straps, which are the engine's supply pins. M5 repeats at the height step of
+the macro rows and M6 every ten rows. We put M5 above the stacks because no
+lane wiring needs M5 there and the straps land straight on the macros' M4
+supply stripes. Each channel still gets an M5 pair, since the rows in it end
+against macros on either side. No M6 strap crosses the band, which keeps its
+east-west tracks for the shifter, and the band draws its supply through M5
+from the M6 straps to its north and from the pair along the south edge.
 
 IR drop
 ~~~~~~~
@@ -936,21 +1649,27 @@ and since the drops of the two levels add up we divide it between them.
 
 The peak workload has every engine decoding low-SNR rate-1/2 codewords back
 to back without any early stop, and the ingress running at full rate. The
-activity comes from the sustained run of the bench.
+activity comes from the ``workload`` run of the bench, whose sustained window
+it prints.
 
 SRAM power
 ~~~~~~~~~~
 
 The register files are charged at the specification's figures of 0.8 mW for a
 64x64 and 1.1 mW for a 128x64 macro, 16 x 0.8 + 6 x 1.1 = 19.4 mW an engine
-and 155.2 mW across eight engines. The kit's views hold typical data only and
+and 135.8 mW across seven engines. The kit's views hold typical data only and
 placeholder energies of 1.345 pJ per edge on each clock pin. Because sign-off
 adds its own macro figure on top of whatever power the Liberty view carries,
 the flow and sign-off use copies of the views with the power groups removed.
 These copies are made during the build, outside the repository, and both
-levels name them as the macros' views. The top's sign-off configuration lists
-the same macro figures as the engine's, so the drop at the top includes the
-register files inside the engines.
+levels name them as the macros' views.
+
+The engines' register files sit inside the partition, and the top's drop
+analysis would see them at zero power if only the engine's locked limits
+carried the macro figures. The top's sign-off configuration therefore lists
+the same figures for both register files, so the drop at the top includes the
+register files of every engine. The top's power check, whose total must equal
+seven engines plus the top's own logic, has not been run yet.
 
 
 Timing
@@ -1008,7 +1727,7 @@ only. The two clocks are asynchronous, each crossing goes through a
 request and acknowledge.
 
 The ingress bus of 405 bits must reach its first flop within 350 ps and then
-feeds eight engines. Its port register therefore stands at the west edge, and
+feeds every engine. Its port register therefore stands at the west edge, and
 two register stages carry it along the spine.
 
 Engine port budgets
@@ -1068,25 +1787,116 @@ Verification
   cycle, with its stalls, sweeps and decision delay, so its cycle counts can
   be trusted as much as its bits. It picks the read orders, generates
   ``eng_tables`` and prints E and the per-layer stalls of all twelve codes.
+  ``make test-model`` runs its 83 unit tests, which pass.
 - The model writes the test inputs and expected results to ``tests/cases/``,
   and they are committed with it. The sets are ``mixed`` (all twelve codes,
   three codewords each across several SNRs), ``workload`` (32 codewords of
   1944 rate 1/2 at an SNR where no iteration passes all checks within eight
-  iterations), ``r56`` (32 codewords of 1944 rate 5/6, most of which converge)
-  and ``offset2`` (six codewords decoded at offset 2). For every codeword they
-  give the decode time, the iterations, ``parity_ok`` and the information bits
-  with early stop off and on and for limits 1 to 8.
-- A self-checking testbench of the whole top is written from this document
-  and the interface specification by someone who did not write the RTL. It
-  checks every delivered codeword against the model, including
-  ``out_parity_ok`` against the model's full syndrome.
-- Its sustained runs measure the iteration length, the codeword overhead and
-  the codewords per second at the chosen engine count, and they supply the
-  activity for the power analysis.
-- Each reset is tested on its own in mid-traffic, and the cycle right after
-  it ends carries an access.
-- A short four-state simulation shows that no control output is unknown after
-  reset, and a shift simulation runs through every scan chain.
+  iterations), ``r56`` (32 codewords of 1944 rate 5/6, most of which converge),
+  ``offset2`` (six codewords decoded at offset 2) and ``sweep`` (codewords
+  whose first sweep fails). For every codeword they give the decode time, the
+  iterations, ``parity_ok`` and the information bits with early stop off and
+  on and for limits 1 to 8.
+- ``python3 -m model.soundness`` decodes 300 codewords near the waterfall of
+  five codes with early stop at limit 8. Of the 213 that stop with
+  ``parity_ok`` set, none has a non-zero full syndrome. With the sweep turned
+  off (``--no-sweep``) one of 214 does, and the check fails as it must.
+- The models of the release protocol run in ``make model`` (see Release
+  protocol model).
+
+Testbench
+~~~~~~~~~
+
+The self-checking testbench of the whole top (``tb/tb_ancud_ldpc.sv``) was
+written from this document and the interface specification by an engineer
+who did not write the RTL. A run is chosen with ``+test=``, and the sign-off
+command's bench check runs all eleven.
+
+In every run the bench checks each delivered codeword's bits,
+``out_parity_ok``, ``out_user`` and ``out_seq`` against the model, at any
+limit that the live limit allowed while the codeword decoded. It also checks
+the order within each user, that no codeword is invented or lost, that the
+egress holds while ``out_ready`` is low, that no handshake output is high from
+E4 of a reset to the third edge after the pin rises (the reset-window
+assertion), that no output is unknown after the first reset, and the status
+registers at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 68 16
+
+   * - Run
+     - What it drives
+     - Result
+   * - ``workload``
+     - iteration length at rate 1/2 from single codewords on an idle array,
+       then the ``workload`` set back to back on every engine with ingress
+       and egress never held, for the cost of a codeword and the activity
+       window of the power analysis
+     - pass
+   * - ``r56``
+     - iteration length at rate 5/6, then the ``r56`` set twice over at limit 8
+       without early stop, for the cost, the sweep and the codewords per
+       second
+     - pass
+   * - ``codes``
+     - the ``mixed`` set with the code changing from each codeword to the next
+     - pass
+   * - ``early_stop``
+     - stops and sweeps timed to the cycle against the model, limit 3 without
+       early stop, and failed sweeps that resume or end at the limit
+     - pass
+   * - ``deadline``
+     - strobes that lower the limit during decoding, a strobe at the floor,
+       a new PPDU that restores ``ITER_MAX``, and a limit of 0
+     - pass
+   * - ``regs``
+     - reset values, read-write fields, read-only registers, unmapped
+       addresses, a slow master, counters and flags, clearing by writing 1,
+       status reads during decoding
+     - pass
+   * - ``backpressure``
+     - random gaps on ingress and egress, ``out_ready`` held low for 250 and
+       for 3,000 cycles in mid-codeword, the longer hold stopping ingress
+     - pass
+   * - ``core_reset``
+     - three core resets in full-rate traffic of four users, the first in
+       mid-codeword with a status read raised and ``llr_valid`` high as it
+       ends, the second with an acknowledged read held across it, the third
+       after the request fell, each followed by an access in the first
+       register cycle after it, and the configuration kept
+     - pass
+   * - ``cfg_reset``
+     - register-port reset during a write whose request stays high across
+       it, and in mid-traffic with a request raised as the reset ends
+     - fail
+   * - ``sequence``
+     - four users, one skipping a number, one repeating one and one wrapping
+     - pass
+   * - ``offset``
+     - the ``offset2`` set at offset 2 with early stop and at limit 4
+     - pass
+
+Ten runs pass at this revision, and the same eleven runs under the four-state
+simulator give the same results. ``cfg_reset`` fails because a request raised
+in the first cycles after ``rst_cfg_n`` rose was never acknowledged (an access
+in the first cycle after a register port reset got no ``cfg_ack``). The fix in
+the register port follows the rule in the interface specification, section
+Register-port reset alone.
+
+The bench measures the iteration length (goals ``bench_r12_iteration_cycles``
+and ``bench_r56_iteration_cycles``) from the latency of one codeword on an
+idle array at two iteration limits, over a range of limits in which the model
+adds no sweep, divided by the difference of the limits. For the change of
+slot (goal ``bench_codeword_overhead_cycles``) it runs a set back to back on
+every engine, takes the steady spacing of deliveries times the engine count
+as the cost of a codeword, and subtracts the codeword's own decode time in the
+model. Sweeps count as decoding time, not as overhead. Levels and sizing gives
+the figures.
+
+Not yet run or written: the shift simulation through every chain, a
+four-state reset simulation that starts with every clock-gate enable low,
+gate-level simulation, and every sign-off check on placed or routed views.
 
 The failing cases that the reviews of the plan found, and the test or run that
 covers each one, are kept in the design review record.
