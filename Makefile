@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci test test-model bench early gate check-floorplan check-floorplan-top place place-engine place-top synth equiv views vectors model signoff clean FORCE
+.PHONY: all ci test test-model bench early gate gate-top check-floorplan check-floorplan-top place place-engine place-top synth equiv views vectors model signoff clean FORCE
 
 PYTHON ?= python3
 PD_THREADS ?= 8
@@ -95,6 +95,8 @@ build/pd/%/gate.pass: build/pd/%/9_place.odb flow/%/gate.tcl flow/common/gate.tc
 
 gate: build/pd/engine/gate.pass
 
+gate-top: build/pd/top/gate.pass
+
 build/pd/%/congestion.done: build/pd/%/9_place.odb
 	$(PNR) flow/$*/10_congestion.tcl > build/pd/$*/logs/10_congestion.log 2>&1 || { tail -30 build/pd/$*/logs/10_congestion.log; exit 1; }
 	touch $@
@@ -124,7 +126,7 @@ early: build/pd/engine/9_place.odb build/synth/ancud_ldpc/synth.v
 	signoff run signoff/ancud_ldpc.toml --early build/synth/ancud_ldpc/synth.v
 
 # CONTINUOUS INTEGRATION
-ci: test-model bench equiv gate check-floorplan early
+ci: test-model bench equiv gate gate-top check-floorplan check-floorplan-top early
 
 clean:
 	rm -rf build/*

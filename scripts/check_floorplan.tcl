@@ -509,6 +509,60 @@ if {$level eq "engine"} {
   }
   verdict floorplan:macros [expr {[llength $wrong] == 0}] "north row R0, south row MX [join $wrong {, }]"
 
+  # Engines 2c and 2c+1 share one load and drain stage, so they must stand one above the other.
+  set wrong {}
+  for {set index 0} {$index + 1 < $engines} {incr index 2} {
+    set north [lindex [insts_matching [list [format $engine_pattern $index]]] 0]
+    set south [lindex [insts_matching [list [format $engine_pattern [expr {$index + 1}]]]] 0]
+    if {$north eq "" || $south eq ""} {
+      lappend wrong "engines $index and [expr {$index + 1}] not found"
+      continue
+    }
+    lassign [box_um [$north getBBox]] nx1 ny1
+    lassign [box_um [$south getBBox]] sx1 sy1
+    if {abs($nx1 - $sx1) > 1e-3 || $ny1 <= $sy1} {
+      lappend wrong "engines $index and [expr {$index + 1}]"
+    }
+  }
+  verdict floorplan:columns [expr {[llength $wrong] == 0}] "engine pairs north over south [join $wrong {, }]"
+
+  # Every register that a west pin drives stands in the ingress region.
+  set west_boxes {}
+  foreach region [$block getRegions] {
+    if {[$region getName] eq $west_region} {
+      foreach box [$region getBoundaries] {
+        lappend west_boxes [box_um $box]
+      }
+    }
+  }
+  set outside {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![matches_name [$bterm getName] $west_pins] || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      incr count
+      lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+      set inside 0
+      foreach box $west_boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 >= $bx1 - 1e-3 && $x2 <= $bx2 + 1e-3 && $y1 >= $by1 - 1e-3 && $y2 <= $by2 + 1e-3} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        lappend outside [format "%s at %.1f" [$inst getName] $x1]
+      }
+    }
+  }
+  verdict floorplan:ingress [expr {$count > 0 && [llength $west_boxes] > 0 && [llength $outside] == 0}] \
+    "$count first registers of the west pins, [llength $outside] outside region $west_region [lrange $outside 0 2]"
+
   set value [density $die_lx $spine_low $die_ux $spine_high]
   verdict floorplan:density [expr {$value <= $region_density_limit}] \
     [format "spine %.0f%%, limit %.0f%%" [expr {100 * $value}] [expr {100 * $region_density_limit}]]

@@ -18,7 +18,7 @@ proc save_picture {level png colours {area {}}} {
     set area [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
   }
   lassign $area area_lx area_ly area_ux area_uy
-  set width 1200
+  set width 1000
   set scale [expr {$width / ($area_ux - $area_lx)}]
   set height [expr {int(ceil(($area_uy - $area_ly) * $scale))}]
   set rows [lrepeat $height [string repeat [binary format c3 {0 0 0}] $width]]

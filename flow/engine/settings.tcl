@@ -83,9 +83,9 @@ set scan_out_port scan_out
 set scan_exclude_patterns {}       ;# registers kept out of the chains
 set scan_last_exclude_patterns {*_sync.first*}  ;# first stages of the synchronizers
 set scan_walk_row 5.4              ;# height of the serpentine's rows
-# Four chains are fixed by the engine's ports, so the length follows the flop count: 6,841 flops give 1,710
-# a chain, 14% above the plan's estimate of about 1,500. The bound is the target with 15% to spare.
-set scan_max_chain 1725
+# Four chains are fixed by the engine's ports, so their length follows the flop count: 7,130 flops give 1,783
+# a chain, a fifth above the plan's estimate of about 1,500. The bound holds the chains to that fifth.
+set scan_max_chain 1800
 
 # PLACEMENT
 

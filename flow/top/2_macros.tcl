@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common/stage.tcl
 source $flow_dir/common/query.tcl
+source $flow_dir/common/regions.tcl
 source $flow_dir/top/settings.tcl
 
 open_stage top 1_floorplan
@@ -10,8 +11,8 @@ set engine_height [microns [$master getHeight]]
 
 # ENGINES
 
-# The engine count is read from the netlist. Engine e takes slot e, so fewer engines leave the east
-# end of the south row free.
+# The engine count is read from the netlist. Engine e takes slot e, so fewer engines leave the slots of
+# the east column free, south first.
 set engines [llength [insts_of_master $engine_master]]
 if {$engines < $min_engines || $engines > [dict size $engine_slots]} {
   error "$engines engines in the netlist, $min_engines to [dict size $engine_slots] fit the floorplan"
@@ -45,31 +46,58 @@ dict for {index slot} $engine_slots {
 
 # EAST-END LOGIC
 
-# Free slots at the east end of the south row, with the channels between them, take the top's own
-# east-end logic, so that the die keeps its size and no gap opens beside the engines. The per-column
-# stages of those units stay free to follow their engine columns along the spine.
+# Free slots, all in the east column, take the top's own east-end logic, so that the die keeps its size
+# and no gap opens beside the engines. The load and drain stages of the other columns stay free to
+# follow their engines along the spine, but those of the east column join the region: with one engine
+# left there, nothing else holds them under their column.
+set groups {}
 if {[llength $free_slots] > 0} {
-  set boxes [lmap slot $free_slots {slot_box $slot}]
-  set region_lx [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
-  set region_ux [microns [[$block getDieArea] xMax]]
-  set region_uy $engine_height
-  foreach slot $free_slots {
-    if {[lindex $slot 1] ne "south"} {
-      error "free slot $slot is not in the south row"
-    }
-  }
   set region [odb::dbRegion_create $block $east_region]
-  odb::dbBox_create $region [dbu $region_lx] 0 [dbu $region_ux] [dbu $region_uy]
+  foreach slot $free_slots {
+    if {[lindex $slot 0] != $engine_columns - 1} {
+      error "free slot $slot is not in the east column"
+    }
+    lassign [slot_box $slot] x1 y1 x2 y2
+    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  }
   set group [odb::dbGroup_create $region $east_region]
-  set members 0
   foreach inst [insts_matching $east_units] {
     if {![matches_pattern [$inst getName] $east_unit_exceptions]} {
       $group addInst $inst
-      incr members
     }
   }
-  puts [format "%d free slots: region %s %.3f 0 %.3f %.3f um holds %d cells" [llength $free_slots] \
-    $east_region $region_lx $region_ux $region_uy $members]
+  set east_column [expr {$engine_columns - 1}]
+  foreach inst [insts_matching [lmap pattern $column_units {format $pattern $east_column}]] {
+    $group addInst $inst
+  }
+  lappend groups $group
 }
+
+# INGRESS
+
+# The ingress's port registers, staging FIFO and broadcast stage stand at the west end of the spine,
+# beside their pins, because the specification leaves 350 ps from a pin to its first register.
+set west_group [odb::dbGroup_create [odb::dbRegion_create $block $west_region] $west_region]
+foreach inst [insts_matching $west_units] {
+  if {![matches_pattern [$inst getName] $west_unit_exceptions]} {
+    $west_group addInst $inst
+  }
+}
+lappend groups $west_group
+
+# GATES OF THE REGIONS
+
+set added [add_group_logic $groups $region_neutral]
+foreach group $groups count $added {
+  puts [format "region %s: %d cells, %d of them gates, %.1f um2" [$group getName] \
+    [llength [$group getInsts]] $count [group_area $group]]
+}
+
+# The ingress region spans the spine's height and is as wide as its cells need at the region fill.
+set spine_low $engine_height
+set west_width [snap_up [expr {[group_area $west_group] / ($region_fill * $spine_height)}] 0.432]
+odb::dbBox_create [$west_group getRegion] 0 [dbu $spine_low] [dbu $west_width] \
+  [dbu [expr {$spine_low + $spine_height}]]
+puts [format "region %s: 0 %.3f %.3f %.3f um" $west_region $spine_low $west_width [expr {$spine_low + $spine_height}]]
 
 save_stage top 2_macros

@@ -19,21 +19,31 @@ set engine_model [file rootname $engine_lef].lib
 # FLOORPLAN
 
 # Eight engine slots in two rows of four, pins toward the spine between the rows. The die is always
-# sized for eight; with fewer engines the free slots at the east end of the south row hold the east-end
-# logic. The channel is the narrowest multiple of 0.432 um (sites and the M3 and M5 pitches) above
-# 6 um, and the spine a whole number of row pairs near 40 um.
+# sized for eight; with fewer engines the free slots of the east column hold the east-end logic. The
+# channel is the narrowest multiple of 0.432 um (sites and the M3 and M5 pitches) above 6 um, and the
+# spine a whole number of row pairs near 40 um.
 set engine_columns 4
 set channel_width 6.048
 set spine_height 40.5
 set engine_pattern {*g_engine\[%d\].u_engine}
+# Engines 2c and 2c+1 share the load and drain stages of column c, so they take its north and south slots.
 set engine_slots {
-  0 {0 north} 1 {1 north} 2 {2 north} 3 {3 north}
-  4 {0 south} 5 {1 south} 6 {2 south} 7 {3 south}
+  0 {0 north} 1 {0 south} 2 {1 north} 3 {1 south}
+  4 {2 north} 5 {2 south} 6 {3 north} 7 {3 south}
 }
 set min_engines 6
 set east_region east_logic
-set east_units {u_egress.* u_regs.* u_cdc.* u_status.* u_budget.* u_reset.*}
-set east_unit_exceptions {u_egress.g_column* *.column_*}
+# The budget and the reset stand outside the east region, since they drive every engine column and
+# every register of the top. The drop counter of the status block counts ingress events only, so it
+# stands with the ingress.
+set east_units {u_egress.* u_regs.* u_cdc.* u_status.*}
+set east_unit_exceptions {u_egress.g_column* *.column_* {u_status.g_count\[2\].*}}
+set west_region ingress_west
+set west_units {u_ingress.* {u_status.g_count\[2\].*}}
+set west_unit_exceptions {u_ingress.g_column* u_ingress.ld_valid* u_ingress.broadcast_valid*}
+set column_units {{u_ingress.g_column\[%d\].*} {u_egress.g_column\[%d\].*}}
+set region_neutral {u_reset.*}     ;# registers that do not tie a gate to a unit
+set region_fill 0.4                ;# cells over region area before the scan swap, which adds about a fifth
 set engine_halo 0.54
 set engine_grid {0.432 0.54}       ;# engine corners on the engine's own sites, tracks and row pairs
 set region_density_limit 0.55
