@@ -49,7 +49,8 @@ for model in $models; do
   elif [ $code -eq 0 ] && grep -q "No error found" "$log" && [ -n "$states" ]; then
     echo "PASS: $model, $states, $seconds s"
   else
-    reason=$(grep -m1 -A2 "error trace for\|violated" "$log" | grep -v "^$" | tail -1 | sed 's/^[[:space:]]*//')
+    reason=$(grep -m1 -A2 "error trace for" "$log" | grep -v "^$" | tail -1 | sed 's/^[[:space:]]*//')
+    reason=${reason:-$(grep -m1 "violated" "$log" | sed 's/^[[:space:]]*//; s/:$//')}
     echo "FAIL: $model (exit $code) ${reason:-no verdict}, see $log"
     status=1
   fi

@@ -41,6 +41,7 @@ type
     tag: tag_t;
     drop: boolean;
     slot: slot_t;
+    next: boolean;                -- tag is its user's next to release
   end;
 
   disp_event_t: record
@@ -61,6 +62,11 @@ type
     slot: slot_t;
   end;
 
+  picked_t: record
+    valid: boolean;
+    index: index_t;
+  end;
+
   grant_t: record
     valid: boolean;
     engine: engine_t;
@@ -68,6 +74,7 @@ type
     user: user_t;
     seq: seq_t;
     drop: boolean;
+    release_tag: tag_t;           -- granted tag plus one
   end;
 
   slot_grant_t: record
@@ -108,9 +115,9 @@ type
     rec: array [engine_t] of array [position_t] of record_t;
     newest: array [engine_t] of position_t;
     next_rel: array [user_t] of tag_t;
-    match: array [engine_t] of array [position_t] of boolean;
     busy: boolean;
-    rr: index_t;
+    mask: array [index_t] of boolean;
+    picked: picked_t;
     -- event and port registers
     disp: disp_event_t;
     abort: engine_event_t;
@@ -125,7 +132,8 @@ type
     egress_header: header_t;
     -- checks
     outstanding: array [user_t] of outstanding_t;
-    retired: retired_t;           -- granted, tag retired, not yet at the east stage
+    retired: retired_t;           -- tag retired, not yet at the east stage
+    last_pick: index_t;           -- round robin by index
   end;
 
 -- STATE
@@ -154,7 +162,7 @@ begin
       undefine now.rec[e][p].tag;
       undefine now.rec[e][p].drop;
       undefine now.rec[e][p].slot;
-      now.match[e][p] := false;
+      undefine now.rec[e][p].next;
     end;
     now.done[e].valid := false;
     undefine now.done[e].slot;
@@ -169,7 +177,12 @@ begin
   end;
 
   now.busy := false;
-  now.rr := RECORDS - 1;
+  for i: index_t do
+    now.mask[i] := false;
+  end;
+  now.picked.valid := false;
+  undefine now.picked.index;
+  now.last_pick := RECORDS - 1;
   now.disp.valid := false;
   undefine now.disp.engine;
   undefine now.disp.user;
@@ -184,6 +197,7 @@ begin
   undefine now.grant.user;
   undefine now.grant.seq;
   undefine now.grant.drop;
+  undefine now.grant.release_tag;
   now.path.valid := false;
   undefine now.path.data;
   now.egress_header.valid := false;
@@ -204,6 +218,14 @@ end;
 function position_of(i: index_t): position_t;
 begin
   return i % SLOTS;
+end;
+
+function matching(i: index_t): boolean;
+begin
+  if now.rec[engine_of(i)][position_of(i)].state = RecordDone then
+    return now.rec[engine_of(i)][position_of(i)].next;
+  end;
+  return false;
 end;
 
 function loading(): boolean;
@@ -268,6 +290,11 @@ begin
           now.disp.tag := (now.disp.tag + TAGS - shift) % TAGS;
         end;
       end;
+      if now.grant.valid then
+        if now.grant.user = u then
+          now.grant.release_tag := (now.grant.release_tag + TAGS - shift) % TAGS;
+        end;
+      end;
       for e: engine_t do
         for p: position_t do
           if now.rec[e][p].state != RecordFree then
@@ -320,13 +347,15 @@ end;
 -- ONE CLOCK CYCLE
 --
 -- Every register reads its inputs from now and writes next, so that no write
--- is seen in the cycle that makes it. The parameters are the environment's
--- choices for the cycle: a dispatch (choice 0 is none, else engine and
--- number, with the user in its own parameter), an abort or the end
--- of the loading codeword, which engines finish their oldest codeword, and
--- whether the drained codeword reaches the east stage of the egress. An
--- engine drains in the cycle that its grant arrives. The drain's own length
--- is folded into the wait for the east stage.
+-- is seen in the cycle that makes it. The one exception is the dispatch
+-- bypass, which compares the new tag with the release update of the same
+-- edge. The parameters are the environment's choices for the cycle: a
+-- dispatch (choice 0 is none, else engine and number, with the user in its
+-- own parameter), an abort, the end of the loading codeword or both, which
+-- engines finish their oldest codeword, and whether the drained codeword
+-- reaches the east stage of the egress. An engine drains in the cycle that
+-- its grant arrives. The drain's own length is folded into the wait for the
+-- east stage.
 
 ruleset choice: 0..ENGINES * SEQS; user: user_t;
         abort_now: boolean; load_end: boolean;
@@ -335,10 +364,9 @@ ruleset choice: 0..ENGINES * SEQS; user: user_t;
   rule "clock"
     (choice = 0 | (source_open & !loading() & total_in_flight() < CAP &
                    ((choice - 1) % SEQS = 0 | !marked_in_flight()))) &
-    (!abort_now | (choice = 0 & !load_end &
-                   exists e: engine_t do exists s: slot_t do
-                     now.slot[e][s].state = Loading & !now.slot[e][s].data.aborted
-                   endexists endexists)) &
+    (!abort_now | exists e: engine_t do exists s: slot_t do
+                    now.slot[e][s].state = Loading & !now.slot[e][s].data.aborted
+                  endexists endexists) &
     (!load_end | loading()) &
     (!finish0 | oldest_loaded(0)) &
     (!finish1 | oldest_loaded(1)) &
@@ -353,6 +381,7 @@ ruleset choice: 0..ENGINES * SEQS; user: user_t;
     u: user_t;
     q: seq_t;
     s: slot_t;
+    t: tag_t;
     found: boolean;
     finish: array [engine_t] of boolean;
   begin
@@ -360,49 +389,88 @@ ruleset choice: 0..ENGINES * SEQS; user: user_t;
     finish[0] := finish0;
     finish[1] := finish1;
 
-    -- T1 match
-    for x: engine_t do
-      for y: position_t do
-        next.match[x][y] := now.rec[x][y].state = RecordDone &
-                            now.rec[x][y].tag = now.next_rel[now.rec[x][y].user];
-      end;
-    end;
-
-    -- T2 grant
+    -- P pick
     pick := false;
     if !now.busy then
-      for k: 1..RECORDS do
-        if !pick then
-          i := (now.rr + k) % RECORDS;
-          if now.match[engine_of(i)][position_of(i)] then
-            pick := true;
-          end;
+      for k: index_t do
+        if !pick & now.mask[k] & matching(k) then
+          pick := true;
+          i := k;
+        end;
+      end;
+      for k: index_t do
+        if !pick & matching(k) then
+          pick := true;
+          i := k;
         end;
       end;
     end;
 
+    assert !now.drain_end | now.busy "drain end with no drain granted";
     if pick then
+      -- same pick as round robin by index
+      found := false;
+      for k: 1..RECORDS do
+        if !found & matching((now.last_pick + k) % RECORDS) then
+          found := true;
+          assert i = (now.last_pick + k) % RECORDS "pick skips a record that is next in round robin";
+        end;
+      end;
+      next.last_pick := i;
+      next.picked.valid := true;
+      next.picked.index := i;
+      next.busy := true;
+    else
+      next.picked.valid := false;
+      undefine next.picked.index;
+      if now.drain_end then
+        next.busy := false;
+      end;
+    end;
+
+    -- U release update
+    if now.grant.valid then
+      u := now.grant.user;
+      t := now.grant.release_tag;
+      assert !now.picked.valid "a second record picked before the release update";
+      next.next_rel[u] := t;
+      for x: engine_t do
+        for y: position_t do
+          if now.rec[x][y].state != RecordFree then
+            if now.rec[x][y].user = u & now.rec[x][y].tag = t then
+              next.rec[x][y].next := true;
+            end;
+          end;
+        end;
+      end;
+      assert !now.retired.valid "a second tag retired before the first drain ended";
+      next.retired.valid := true;
+      next.retired.user := u;
+    end;
+
+    -- G grant
+    if now.picked.valid then
+      i := now.picked.index;
       e := engine_of(i);
       p := position_of(i);
-      assert now.rec[e][p].state = RecordDone "grant picks a record that is not done";
+      assert now.rec[e][p].state = RecordDone "grant of a record that is not done";
       next.rec[e][p].state := RecordFree;
       undefine next.rec[e][p].user;
       undefine next.rec[e][p].seq;
       undefine next.rec[e][p].tag;
       undefine next.rec[e][p].drop;
       undefine next.rec[e][p].slot;
-      next.next_rel[now.rec[e][p].user] := (now.rec[e][p].tag + 1) % TAGS;
-      next.busy := true;
-      next.rr := i;
+      undefine next.rec[e][p].next;
+      for k: index_t do
+        next.mask[k] := k > i;
+      end;
       next.grant.valid := true;
       next.grant.engine := e;
       next.grant.slot := now.rec[e][p].slot;
       next.grant.user := now.rec[e][p].user;
       next.grant.seq := now.rec[e][p].seq;
       next.grant.drop := now.rec[e][p].drop;
-      assert !now.retired.valid "a second tag retired before the first drain ended";
-      next.retired.valid := true;
-      next.retired.user := now.rec[e][p].user;
+      next.grant.release_tag := (now.rec[e][p].tag + 1) % TAGS;
     else
       next.grant.valid := false;
       undefine next.grant.engine;
@@ -410,18 +478,24 @@ ruleset choice: 0..ENGINES * SEQS; user: user_t;
       undefine next.grant.user;
       undefine next.grant.seq;
       undefine next.grant.drop;
+      undefine next.grant.release_tag;
     end;
 
     -- tracker updates from events
     if now.disp.valid then
       e := now.disp.engine;
+      u := now.disp.user;
+      t := now.disp.tag;
       p := (now.rec[e][0].state = RecordFree) ? 0 : 1;
       assert now.rec[e][p].state = RecordFree "dispatch finds no free record";
       next.rec[e][p].state := RecordLoaded;
-      next.rec[e][p].user := now.disp.user;
+      next.rec[e][p].user := u;
       next.rec[e][p].seq := now.disp.seq;
-      next.rec[e][p].tag := now.disp.tag;
+      next.rec[e][p].tag := t;
       next.rec[e][p].drop := false;
+      -- bypass of the release update at this edge
+      next.rec[e][p].next := (t = now.next_rel[u]) |
+                             (now.grant.valid & now.grant.user = u & now.grant.release_tag = t);
       next.newest[e] := p;
     end;
 
@@ -448,11 +522,6 @@ ruleset choice: 0..ENGINES * SEQS; user: user_t;
         next.rec[x][p].state := RecordDone;
         next.rec[x][p].slot := now.done[x].slot;
       end;
-    end;
-
-    if now.drain_end then
-      assert now.busy "drain end with no drain granted";
-      next.busy := false;
     end;
 
     -- dispatch counters
@@ -634,6 +703,14 @@ invariant "a done record describes the codeword in its slot"
          now.rec[e][p].drop = now.slot[e][now.rec[e][p].slot].data.aborted &
          now.rec[e][p].tag = tag_of_age(now.slot[e][now.rec[e][p].slot].data.user,
                                         now.slot[e][now.rec[e][p].slot].data.age))
+    endforall
+  endforall;
+
+invariant "a record is marked next exactly when its tag is next"
+  forall e: engine_t do
+    forall p: position_t do
+      now.rec[e][p].state != RecordFree ->
+        (now.rec[e][p].next = (now.rec[e][p].tag = now.next_rel[now.rec[e][p].user]))
     endforall
   endforall;
 
