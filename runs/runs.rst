@@ -1,0 +1,30 @@
+Runs
+====
+
+Placed runs at SS, ideal clocks, 5% OCV and 30 ps setup uncertainty. Hold, routing and DRC
+are not reached yet, so those columns are empty. Overflow is the global route's after
+rip-up. Area is the die and the standard-cell utilization that the flow reports.
+
+==========  ===============================  ==========  =======  ==========  ====  ========  ===  ===============================
+level       run                              stage       WNS ps   TNS ps      hold  overflow  DRC  area
+==========  ===============================  ==========  =======  ==========  ====  ========  ===  ===============================
+engine      first placement, first RTL       placement   -363     -77,900           0              141.3 x 125.8 um, 47.1%
+engine      r1 (area rework)                 placement   -350.8   -97,584                          27,805 cells
+engine      r3 (write-back a cycle deeper)   placement   -150.8   -3,179                           28,830 cells
+engine      r7                               placement   -71.7    -1,718            0              133.9 x 118.8 um, 47.0%
+engine      r13                              placement   +1.9     0                                29,703 cells
+engine      r20, commit 505cfc5              placement   +18.3    0                 0              135.6 x 120.4 um, 47.0%
+top         first RTL, eight engines         placement   -741     -80,600           0              583.2 x 292.1 um
+top         tracker re-pipelined             placement   -88.2    -1,700            0              553.8 x 278.1 um
+top         seven engines                    placement   -107.5   -4,300                           553.8 x 278.1 um
+top         ingress region                   placement   -69.9    -181              0              560.7 x 281.3 um
+top         head copy, commit 1c2194c        placement   +100.1   0                 0              560.7 x 281.3 um, 1.993:1
+==========  ===============================  ==========  =======  ==========  ====  ========  ===  ===============================
+
+Records of the runs that decided something:
+
+- ``trial_synthesis.rst``: cell counts by unit and the engine count
+- ``engine_placed_timing.rst``: the engine from -351 ps to +18 ps
+- ``top_placed_timing.rst``: the top from -741 ps to +100 ps
+- ``bench_cfg_reset.rst``: the register-port reset bug found by the bench
+- ``equivalence.rst``: the equivalence check's unknowns
