@@ -9,9 +9,11 @@ specification describes the corrected design. A second review later added
 four cases.
 
 The last column names the test or run that covers each case and what it gave
-at this revision. Bench runs are named by their ``+test=`` argument of
-``tb/tb_ancud_ldpc.sv``. Of the eleven runs, ten pass and ``cfg_reset`` fails.
-Nothing has been routed yet, so no sign-off check covers a case so far.
+at commit 1c2194c. Bench runs are named by their ``+test=`` argument of
+``tb/tb_ancud_ldpc.sv``, and all eleven pass at both levels
+(``signoff run signoff/NAME.toml --only design,bench``). Nothing has been
+routed yet, so no sign-off check on a routed view covers a case so far.
+Mutants, coverage and gate-level simulation have not been run.
 
 
 First review
@@ -51,11 +53,15 @@ First review
        credits in advance for write cycles it knows to be free. The unit
        budgets were redone.
      - ``make synth`` and ``make synth-units``: load and drain take 1,261
-       cells, but the lanes grew, and the engine has 28,715 cells, so the
-       sizing rule again picks seven. ``r56`` measures 1,089 cycles a
-       codeword at limit 8 without early stop, and seven engines carry
-       6.43 M codewords/s against the 7.1 M of the uplink case. The case
-       still fails (specification, section Levels and sizing).
+       cells, but the lanes grew, and the engine of the placed timing
+       closure has 30,052 cells, so the sizing rule picks seven
+       (7 x 30,052 + 15,273 = 225,637). At limit 8 without early stop a
+       rate-5/6 codeword takes 1,089 cycles by the model, and ``r56``
+       measures 123 cycles an iteration, equal to the model, and a steady
+       cost of 1,161 cycles that still includes the stagger between engines.
+       Seven engines carry 6.43 M codewords/s by the model and 6.03 M by the
+       bench, against the 7.1 M of the uplink case. The case still fails
+       (specification, section Levels and sizing).
      - open
    * - O3
      - The plan bounded stalls per layer, but with its read orders some
@@ -80,10 +86,12 @@ First review
        top. ``llr_seq`` passes through untouched, and gaps and repeats only
        set status bits.
      - ``make model``: ``release_protocol`` (513,576 states) and
-       ``tracker_pipeline`` (82,886 states) check ownership, data, order and
-       deadlock with arbitrary source numbers, no error. Bench run
-       ``sequence`` (four users, a skipped, a repeated and a wrapping
-       number): pass.
+       ``tracker_pipeline`` of the three-stage tracker (86,154 states) check
+       ownership, data, order and deadlock with arbitrary source numbers, no
+       error. Planted faults in the tracker model (a missing dispatch bypass,
+       ``BUSY`` a stage late, a ``MASK`` that does not move) are each caught.
+       Bench run ``sequence`` (four users, a skipped, a repeated and a
+       wrapping number): pass.
      - covered
    * - L2
      - A core reset in mid-traffic restarted the tracker at 0 while the
@@ -114,9 +122,11 @@ First review
        at three handshake phases, an access in the first register cycle after
        each reset): pass. Bench run ``cfg_reset`` (reset during a write whose
        request stays high, and in mid-traffic with a request raised as the
-       reset ends): fail, because the request raised in the first cycles
-       after ``rst_cfg_n`` rose was never acknowledged.
-     - failing
+       reset ends): pass. It first failed, since a request raised in the
+       first seven ``clk_cfg`` cycles after ``rst_cfg_n`` rose was never
+       acknowledged, and the register port was fixed (run record Register
+       access in the first cycle after a register-port reset).
+     - covered
    * - L4
      - Behind a clock gate whose enable came out of reset at 0, the registers
        never saw a clock edge during reset, so they powered up unknown and
@@ -126,10 +136,11 @@ First review
        longer than the deepest reset pipeline.
      - Under the four-state simulator (run outside make) every bench run
        fails on an unknown output after the first reset, and ``core_reset``
-       resets in mid-traffic: ten runs pass and ``cfg_reset`` fails as under
-       L3. A four-state reset simulation that starts with every enable low,
-       and gate-level simulation from random and all-ones states: not yet
-       run.
+       resets in mid-traffic. Those runs were made before the register-port
+       fix, when ten passed and ``cfg_reset`` failed as under L3, and have
+       not been repeated since. A four-state reset simulation that starts with
+       every enable low has no project script yet, and gate-level simulation
+       from random and all-ones states has not been run.
      - partly covered
    * - L5
      - ``llr_ready`` and ``cfg_ack`` were reset synchronously like any other
@@ -152,9 +163,10 @@ First review
        tables and the sequencer go into the datapath band with the shifter.
        A region placed above about 55% density is enlarged before the
        outline freezes.
-     - ``make synth-units``: the band's units need 3,636 um2 at 47% in a band
-       of 6,653 um2. ``make check-floorplan`` on the placed engine: band 48%
-       and channels at most 51% against 55%, pass.
+     - ``make synth-units`` on the first engine RTL: the band's units need
+       3,636 um2 at 47%, against 7,032 um2 in the band of the present
+       outline. ``make check-floorplan`` on the placed engine of commit
+       505cfc5: band 49% and channels at most 53% against 55%, pass.
      - covered
    * - B2
      - A shifter band of 25 um offered about 1,100 usable east-west tracks,
@@ -162,11 +174,11 @@ First review
      - high
      - The band height is taken from the cut count of the shifter actually
        built, 45 um or more, and no M6 strap crosses the band.
-     - Band of 49.68 um in the placed engine. Its global route has no
+     - Band of 51.84 um in the placed engine. Its global route has no
        horizontal overflow in the band and none anywhere after rip-up, and
-       the router rates the band's north edge at 137% of what detailed
+       the router rates the band's north edge at 125% of what detailed
        routing can fill. The cut table of the shifter as built is not
-       written yet.
+       written yet, and the engine has not been routed.
      - partly covered
    * - B3
      - Stacks of three macros made the engine about 125 x 127 um. Four such
@@ -174,10 +186,11 @@ First review
        unused die or with channels wider than 12 um.
      - medium
      - Stacks of two, no end regions, and a die of 4w + 18.144 by
-       2h + 40.5 um, with the engine at 133.920 x 118.800 um.
-     - Outline arithmetic in the specification, section Floorplan. ``make
-       check-floorplan-top`` on the placed top: widest gap 6.05 um, die
-       553.8 x 278.1 um (1.991:1), pass.
+       2h + 40.5 um, with the engine outline derived from its netlist.
+     - Outline arithmetic in the specification, section Floorplan, which
+       gives 135.648 x 120.420 um for the engine of commit 505cfc5. ``make
+       check-floorplan-top`` on the placed top of commit 1c2194c: widest gap
+       6.05 um, die 560.7 x 281.3 um (1.993:1), pass.
      - covered
    * - B4
      - Sign-off adds its own macro figure to the power in the Liberty view,

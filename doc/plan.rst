@@ -32,26 +32,29 @@ places ``ENGINES`` copies of it.
      - ``ldpc_engine``
      - ``ENGINES`` = 7
      - 26,000
-     - 28,715 (6,841 flops)
+     - 30,052 (7,130 flops)
      - 22 register files
    * - top
      - ``ancud_ldpc``
      - 1
      - 15,000 of its own
-     - 15,188 of its own (6,522 flops)
+     - 15,273 of its own (6,522 flops)
      - the engines
 
 The trial counts come from ``make synth``, which maps each level flat onto
 the kit's LVT cells at the slow corner and keeps every register. The top is
 built with the engine as a black box. The counts are taken before scan
 insertion, clock tree and repair, and tools/README.rst gives the synthesis
-settings.
+settings. The engine's count is that of the netlist whose placed timing
+closes (see Placed timing). The top's count was taken before its last timing
+fix, and the top of that fix has 15,048 cells and 6,478 flops of its own.
 
 Engine count
 ~~~~~~~~~~~~
 
 ``ENGINES`` may be 6 to 8. We take the value whose total lands nearest the
-223,000 cells that the specification plans for the whole array.
+223,000 cells that the specification plans for the whole array. The run
+record Trial synthesis and the engine count gives these totals.
 
 .. list-table::
    :header-rows: 1
@@ -60,27 +63,31 @@ Engine count
      - Total cells
      - Against 223,000
    * - 6
-     - 6 x 28,715 + 15,188 = 187,478
-     - -35,522
+     - 6 x 30,052 + 15,273 = 195,585
+     - -27,415
    * - 7
-     - 7 x 28,715 + 15,188 = 216,193
-     - -6,807
+     - 7 x 30,052 + 15,273 = 225,637
+     - +2,637
    * - 8
-     - 8 x 28,715 + 15,188 = 244,908
-     - +21,908
+     - 8 x 30,052 + 15,273 = 255,689
+     - +32,689
 
-The rule gives seven engines and 154 register files. Eight would have stayed
-the answer only for an engine of up to 27,708 cells, where
-15,188 + 7.5 x (engine cells) = 223,000. The die keeps the size laid out for
-eight engines, and the free slot at the east end of the south row holds the
-top's east-end logic (see Top floorplan).
+The rule gives seven engines and 154 register files. With the top at
+15,273 cells, seven stays the answer for any engine from 27,697 to 31,958
+cells, the points where 15,273 + 7.5 or 6.5 x (engine cells) reaches 223,000.
+The top of the last timing fix (15,048 cells) moves the total of seven
+engines to 225,412 and changes nothing. The rule already gave seven at the
+first trial count of 28,715 cells an engine. The die keeps the size laid out
+for eight engines, and the free slot holds the top's east-end logic (see Top
+floorplan).
 
 Cells by unit
 ~~~~~~~~~~~~~
 
 ``make synth-units`` builds both levels a second time with the units kept and
-counts cells and flops by unit. Its totals, 29,383 and 15,439 cells, lie 2.3%
-and 1.7% above the flat netlists, whose counts decide the engine count.
+counts cells by unit. For the engine of the placed timing closure it totals
+30,547 cells, 1.6% above the flat netlist, whose count decides the engine
+count.
 
 .. list-table:: Engine
    :header-rows: 1
@@ -88,41 +95,49 @@ and 1.7% above the flat netlists, whose counts decide the engine count.
    * - Unit
      - Planned
      - Trial synthesis
-     - Flops
    * - ``eng_lane`` x 81
      - 11,500
-     - 17,366 (214 a lane)
-     - 4,293
+     - 18,071 (223 a lane)
    * - ``eng_shifter``
      - 5,200
-     - 4,626
-     - 510
+     - 4,683
    * - ``eng_sched`` with ``eng_tables``
      - 5,000
-     - 4,059
-     - 707
+     - 4,351
    * - ``eng_load``
      - 2,000 with ``eng_drain``
      - 916
-     - 434
    * - ``eng_drain``
      -
      - 345
-     - 99
    * - ``eng_syndrome``
      - 800
-     - 466
-     - 91
+     - 457
    * - memory interface and wrappers
      - 1,500
-     - 1,605
-     - 707
+     - 1,724
    * - total
      - 26,000
-     - 29,383
-     - 6,841
+     - 30,547
 
-.. list-table:: Top
+Nearly all of the engine's growth is in the lanes, at 223 cells a lane
+against about 142 planned, with 53 flops each (4,293 of the engine's 7,130).
+The kit's flops (DFFHQN, which the layout swaps for the SDFH scan flop) have
+only an inverted output, and synthesis keeps the polarity of every register
+so that the equivalence check can pair it with the RTL. About one inverter
+therefore comes with every flop. The cell report of run r7 of the engine's
+timing closure lists 6,486 INVx1 against 6,841 flops. The shifter, the
+sequencer with its tables, load, drain and the syndrome check all stay below
+their budgets. Against the first units build (17,366 cells in the lanes and
+4,059 in the sequencer), the lanes grew by about 700 cells and the sequencer
+by about 300 in the timing closure, which moved the write-back compare a
+cycle earlier and split the table lookup.
+
+No units build of the present top has been recorded. The table below is from
+the first top RTL, before the release tracker was re-pipelined and before the
+ingress head copy and the reset copies were added.
+
+.. list-table:: Top, first RTL
    :header-rows: 1
 
    * - Unit
@@ -166,15 +181,6 @@ and 1.7% above the flat netlists, whose counts decide the engine count.
      - 15,439
      - 6,522
 
-Nearly all of the engine's growth is in the lanes, at 214 cells a lane
-against about 142 planned, with 53 flops each. The kit's flops (DFFHQN, which
-the layout swaps for the SDFH scan flop) have only an inverted output, and
-synthesis keeps the polarity of every register so that the equivalence check
-can pair it with the RTL. About one inverter therefore comes with every flop,
-and the engine's cell report lists 6,486 INVx1 against 6,841 flops. The
-shifter, the sequencer with its tables, load, drain and the syndrome check
-all stay below their budgets.
-
 In the top, ingress takes 7,341 cells against 5,000, half of them its 3,623
 flops (port registers, staging buffer and the stages along the spine). The
 register port, the crossings and the reset logic need far less than planned.
@@ -189,8 +195,9 @@ for load and drain, an engine spends 8 x 130 + 60 = 1,100 cycles a codeword,
 and eight such engines carry 7.27 M codewords/s.
 
 The testbench measures the engine as built in its runs ``workload`` and
-``r56`` (see Verification). The model predicts the same cycle counts, and the
-bench fails a run when the two differ by a single cycle.
+``r56`` (see Verification), and the model gives the cycle count of every
+codeword. The figures below are from the bench at commit 1c2194c
+(``signoff run signoff/ancud_ldpc.toml --only design,bench``).
 
 .. list-table::
    :header-rows: 1
@@ -199,37 +206,46 @@ bench fails a run when the two differ by a single cycle.
      - Rate 1/2
      - Rate 5/6
      - Bound
-   * - iteration
+   * - iteration, bench and model
      - 215
      - 123
      - 235 and 130
-   * - change of slot, load and drain included
-     - 0
-     - 0
-     - 60
-   * - sweep after the eighth iteration
+   * - sweep after the eighth iteration, model
      - none
      - about 105
      -
-   * - codeword at limit 8, early stop off
-     - 1,720
-     - 1,089
+   * - codeword at limit 8, early stop off, model
+     - 8 x 215 = 1,720
+     - 8 x 123 + 105 = 1,089
      - 1,100 at rate 5/6
+   * - steady cost a codeword and engine, bench
+     - 1,964
+     - 1,161
+     -
 
-Load and drain hide completely behind decoding. At limit 8 without early
-stop, a rate-5/6 codeword whose last iteration passed every check runs a
-confirming sweep before it finishes, and all 64 codewords of the ``r56`` run
-did. Such a codeword costs 8 x 123 + 105 = 1,089 cycles, within the 1,100
-that the bounds allow. The rate-1/2 codewords of ``workload`` never pass their
-checks, so they end at the limit without a sweep after 8 x 215 = 1,720
-cycles.
+At limit 8 without early stop, a rate-5/6 codeword whose last iteration
+passed every check runs a confirming sweep before it finishes, and all 64
+codewords of the ``r56`` run did. By the model such a codeword costs
+1,089 cycles, within the 1,100 that the bounds allow. The rate-1/2 codewords
+of ``workload`` never pass their checks, so they end at the limit without a
+sweep.
+
+The steady cost that the bench prints lies 72 cycles above the model at rate
+5/6 and 244 above it at rate 1/2. The bench takes the mean spacing of
+deliveries between the end of the first round and the start of the last,
+times the engine count. That window does not cover a whole number of rounds
+of seven engines, so the figure carries part of the stagger between engines
+besides any real cost of the change of slot, and the two have not been told
+apart at this revision. The overhead goal (60 cycles) is therefore not shown
+to be met. The bench prints 177 cycles for it, which counts the sweep as
+well, and the goals check has not been run.
 
 Seven engines carry 7 x 10^9 / 1,089 = 6.43 M codewords/s in the rate-5/6
-case, about 9% short of the uplink's 7.1 M. Eight engines would carry 7.35 M,
-which is the figure the ``r56`` run printed with the RTL's present default of
-eight. The sizing rule and the uplink throughput therefore do not both hold at
-the measured engine size. We follow the sizing rule, so the uplink case at
-eight iterations is not met.
+case by the model, about 9% short of the uplink's 7.1 M, and 6.03 M by the
+bench's steady cost. Eight engines would carry 7.35 M by the model. The sizing
+rule and the uplink throughput therefore do not both hold at the measured
+engine size. We follow the sizing rule, so the uplink case at eight
+iterations is not met.
 
 With early stop on, codewords that converge stop earlier. For the ``r56`` set,
 at an SNR where most codewords converge, the model's results
@@ -757,10 +773,11 @@ the top sends one pulse for each beat it has room for on its way to the
 egress. The egress can thus wait on ``out_ready`` for any length of time and
 lose nothing. The slot becomes free after its last column has been read.
 
-Because loading and draining hide behind decoding, what a codeword costs on
-top of its iterations is the change of slot, which the specification limits
-to 60 cycles. The bench measures 0 cycles for it at both rates
-(see Throughput).
+Because loading and draining take only cycles that decoding leaves free, what
+a codeword costs on top of its iterations is the change of slot, which the
+specification limits to 60 cycles. The bench's figure for it still includes
+the stagger between engines (see Throughput), so the change of slot has not
+been measured on its own yet.
 
 
 Top
@@ -775,8 +792,8 @@ Top
      - west-edge port registers, skid and staging buffer, framing and header
        checks, and the two register stages that carry beats along the spine
    * - ``top_dispatch``
-     - round-robin choice among engines with a free slot, beats sent on that
-       engine's credits
+     - round-robin choice among engines with a free slot, a registered copy
+       of the staging buffer's head, beats sent on that engine's credits
    * - ``top_release``
      - release order for each of 16 users
    * - ``top_budget``
@@ -790,7 +807,8 @@ Top
    * - ``top_status``
      - sequence flags and counters on ``clk_core``
    * - ``top_reset``
-     - reset synchronizers, reset hold and engine reset pipeline, test bypass
+     - reset synchronizers, reset hold, a copy of the core reset for each
+       unit and engine column, engine reset pipeline, test bypass
 
 Their cell counts are in Levels and sizing.
 
@@ -803,6 +821,14 @@ looks for an engine with a free slot, starting with the one after the engine
 it chose last, and sends the beats to it over a load bus that all engines
 share, one beat for each of that engine's credits. ``llr_ready`` drops while
 the staging buffer has no room.
+
+The staging buffer stands in the ingress region at the west pins (see Top
+floorplan), and the dispatcher is placed further east along the spine. To keep
+the pop decision to one crossing between them, the dispatcher holds a
+registered copy of the buffer's head. Each cycle it loads the copy with the
+entry that its own pop leaves at the head, either the head itself or the entry
+behind it, both of which the buffer sends over. Assertions compare the copy
+with the buffer's live head.
 
 - Ingress takes in a codeword with an invalid code and throws it away without
   dispatching it.
@@ -882,10 +908,12 @@ A reset in either domain forces every clock-gate enable of that domain on, so
 the registers behind the gates receive the synchronous reset. Once its
 synchronizer has released, the core logic stays in reset for 16 more cycles,
 which covers the reset pipeline to the engines and through them, and the
-register-port logic stays in reset for 4 more. Each engine receives ``rst_n``
-from two registers fed by the held core reset, the second of them one for
-each engine column. ``llr_ready`` rises again at about the 19th edge after
-``rst_core_n`` rises.
+register-port logic stays in reset for 4 more. The held reset is registered
+once for every unit of the core and once for every engine column, all copies
+at the same depth, so that no single register drives the reset along the whole
+spine. Each engine receives ``rst_n`` from two further registers, the second
+of them one for each engine column. ``llr_ready`` rises again at about the
+19th edge after ``rst_core_n`` rises.
 
 A request that is high on the register port when its reset asserts belongs to
 an abandoned handshake, so the port ignores it until it has seen ``cfg_req``
@@ -898,7 +926,8 @@ Release protocol model
 
 The top exists mainly to release every user's codewords in the order it
 dispatched them, so this protocol was model-checked in Murphi before we wrote
-``top_dispatch`` and ``top_release``. Two models sit in ``model/murphi/``:
+``top_dispatch`` and ``top_release``, and checked again once the tracker had
+been re-pipelined for timing. Two models sit in ``model/murphi/``:
 
 - ``release_protocol.m``, in which dispatch, the engines, the tracker and the
   egress are processes that talk through messages
@@ -935,32 +964,50 @@ codeword, and a grant naming an unfinished slot all stop the check.
 Pipeline model
 ~~~~~~~~~~~~~~
 
-The second model copies the tracker's pipeline register for register.
+The second model copies the tracker's pipeline register for register. Each
+record carries a ``NEXT`` bit, which is set while the record's tag equals its
+user's next release tag, so the pick never compares tags. The tracker has
+three stages.
 
-- T1 registers the match vector ``M``, formed from the records and
-  ``NEXT_REL``.
-- T2 picks one record, round robin, whenever ``BUSY`` is low. At the pick the
-  record is freed, ``NEXT_REL`` advances past the tag, ``BUSY`` rises and the
-  grant register is loaded.
-- Dispatch, abort and ``st_done`` write ``REC`` and ``NEWEST`` on the same
-  edge. ``DRAIN_END`` lowers ``BUSY``.
+- Stage P picks a finished record whose ``NEXT`` bit is set, whenever
+  ``BUSY`` is low. The search takes the lowest such record above the last
+  grant, as marked by ``MASK``, and otherwise the lowest of all. The pick is
+  registered one-hot in ``PICKED`` and raises ``BUSY``.
+- Stage G reads the picked record, frees it, moves ``MASK`` past it and loads
+  the grant register with the record's fields and with ``RTAG``, its tag plus
+  one.
+- Stage U writes ``RTAG`` into the user's ``NEXT_REL`` and sets ``NEXT`` in
+  every record of that user whose tag equals ``RTAG``.
 
-Each register is read during a cycle and written at its end, and nothing is
-bypassed. ``M`` is stale for one cycle after a pick, and the design does not
-look at it then because ``BUSY`` is set. Each cycle the environment decides
-freely whether the codeword in loading is dispatched, aborted or completed,
-which engines complete their oldest codeword, and whether the codeword being
-drained gets to the east stage of the egress. This lets ``st_done`` from both
-engines, a grant and the end of a drain fall on one user in one cycle or in
-successive ones. Engines start draining in the cycle the grant reaches them,
-and the model includes the port registers on both sides of the boundary.
+Dispatch, abort and ``st_done`` write ``REC`` and ``NEWEST`` on the same edge
+as the stages, and ``DRAIN_END`` lowers ``BUSY``. A record filled at dispatch
+takes its ``NEXT`` bit from a compare of its tag with ``NEXT_REL``.
+
+Each register is read during a cycle and written at its end, with a single
+bypass. A record filled in the cycle in which stage U retires its user's tag
+compares its tag with ``RTAG`` as well, since the compare of stage U cannot
+see a record that is only being written. For two cycles after a pick, stage P
+still sees the picked record as finished and does not yet see the ``NEXT``
+bit of the user's following record. These are the only stale reads, and
+stage P ignores both because ``BUSY`` is high.
+
+Each cycle the environment decides freely whether the codeword in loading is
+dispatched, aborted or completed, which engines complete their oldest
+codeword, and whether the codeword being drained gets to the east stage of
+the egress. An abort may fall in the cycle that ends the load, so a dispatch
+can follow an abort by one cycle, as in the RTL. Reports of ``st_done`` from
+both engines, picks, tag updates, dispatches and drain ends can thus meet on
+one user in one cycle or in successive ones. Engines start draining in the
+cycle the grant reaches them, and the model includes the port registers on
+both sides of the boundary.
 
 Properties
 ~~~~~~~~~~
 
-The two models check one set of properties. For the checks, and only in the
-models, each codeword is tagged with its user, its source number and its age,
-the count of codewords of its user that are older and still in flight.
+The two models check one set of properties, and the pipeline model adds
+checks on its own tables. For the checks, and only in the models, each
+codeword is tagged with its user, its source number and its age, the count of
+codewords of its user that are older and still in flight.
 
 .. list-table::
    :header-rows: 1
@@ -973,7 +1020,9 @@ the count of codewords of its user that are older and still in flight.
        in exactly one place until it has left. A finished entry or record
        matches the codeword in its slot, records never share a slot, a grant
        only names a finished slot not yet drained, and the egress never
-       carries two drains at once.
+       carries two drains at once. In the pipeline model no second record is
+       picked before stage U has retired the first tag and its drain has
+       ended.
    * - data
      - A delivered codeword comes out with its own user and source number.
        The pipeline model also checks that an aborted codeword keeps its
@@ -981,7 +1030,12 @@ the count of codewords of its user that are older and still in flight.
    * - order
      - Only the oldest codeword of a user may leave. For each finished
        codeword, its tag is its user's next release tag plus its age, minus
-       one while one of that user's codewords is draining.
+       one while one of that user's codewords is draining. In the pipeline
+       model every record in use has ``NEXT`` set exactly when its tag equals
+       its user's ``NEXT_REL``.
+   * - round robin
+     - Pipeline model only. Each pick is the first releasable record after
+       the last grant, counted by record index with wrap-around.
    * - deadlock
      - The source may stop for good in any state. From every state reached,
        the array can then empty itself with no new codeword and no reset.
@@ -994,7 +1048,10 @@ would otherwise make the deadlock check pass trivially.
 Results
 ~~~~~~~
 
-``make model`` passes with Rumur 2025.02.02 on two threads.
+``make model`` passes with Rumur 2025.02.02 on two threads. The figures are
+those of ``model/murphi/run.sh`` as ``make model`` calls it, for the
+three-stage tracker. Run times vary by about 15 s with the load on the
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -1009,15 +1066,51 @@ Results
      - 2 users, 2 engines, 2 slots, 2-bit tags, core reset
      - 513,576
      - 2,505,372
-     - 55 s
+     - 45 s
      - no error
    * - ``tracker_pipeline``
      - 2 users, 2 engines, 2 records an engine, 2-bit tags, at most 2
        codewords in flight
-     - 82,886
-     - 486,930
-     - 29 s
+     - 86,154
+     - 562,934
+     - 45 s
      - no error
+
+To see that the pipeline model's checks can fail, we planted faults in copies
+of it and ran each with the same translation, compiler options and two
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - First check to fail
+     - States
+   * - no bypass at dispatch
+     - ``NEXT`` against ``NEXT_REL``
+     - 1,305
+   * - no bypass at dispatch, ``NEXT`` check removed
+     - deadlock
+     - 124,138
+   * - stage U sets ``NEXT`` only in finished records
+     - ``NEXT`` against ``NEXT_REL``
+     - 1,797
+   * - stage U sets ``NEXT`` only in finished records, ``NEXT`` check removed
+     - deadlock
+     - 135,370
+   * - ``BUSY`` raised by stage G instead of stage P
+     - second pick before the release update
+     - 1,842
+   * - ``MASK`` never moves
+     - round robin
+     - 13,851
+   * - ``MASK`` moves to the picked record instead of past it
+     - round robin
+     - 20,442
+
+Both ``MASK`` faults pass every other check, because the order in which
+releasable records are picked changes neither what is released nor whether
+it drains. The round-robin check was added for that reason.
 
 Decisions
 ~~~~~~~~~
@@ -1027,12 +1120,13 @@ Writing the models forced these choices, which the RTL follows.
 - A drain is over at ``DRAIN_END``, once its last beat has reached the east
   stage of the egress, and not at ``st_free``. The slot may thus be loaded
   again while its previous codeword is still leaving.
-- Tags retire and records are freed at the grant. We also checked the variant
-  in which the tag moves when the drain ends, and it passes with 2-bit tags as
-  well (510,577 states), since a draining codeword's record is already free
-  and the tracker grants nothing while a drain is open. A tag counter with one
-  value too few (3 values for 4 slots) fails, because with four codewords of
-  one user in flight the fourth overtakes the first.
+- Stage G frees the record and stage U retires the tag a cycle later. We also
+  checked, in the message model, the variant in which the tag moves when the
+  drain ends, and it passes with 2-bit tags as well (510,577 states), since a
+  draining codeword's record is already free and the tracker grants nothing
+  while a drain is open. A tag counter with one value too few (3 values for
+  4 slots) fails, because with four codewords of one user in flight the
+  fourth overtakes the first.
 - The top pairs a ``st_done`` with the codeword it dispatched to that engine
   earliest and still unfinished, and reads the slot from ``st_done_slot``. In
   the message model the engine may use any free slot, in the pipeline model
@@ -1041,30 +1135,39 @@ Writing the models forced these choices, which the RTL follows.
   leave through port registers of equal latency.
 - Dispatch is allowed to pick any engine with a free slot and the tracker any
   codeword that may be released, so round robin is one case of each. The
-  pipeline model grants with the RTL's round robin.
+  dispatcher registers its choice a cycle ahead from the free-slot counts and
+  ``st_free`` port registers of that cycle. No choice is made in the cycle
+  after a choice, so the registered choice always names an engine with a
+  free slot, and the models' free choice covers it. The pipeline model picks
+  with the RTL's ``MASK`` and checks the pick against round robin by index.
 - The source number steers nothing, so the design only carries it. In the
   models the source gives a distinct number to one codeword in flight at a
   time and the same number to all others. Any mix-up of numbers between
   codewords is then caught, and gaps, repeats and reordering by the source are
   covered.
 - Tags are only tested for equality and wrap at their range. After each step
-  the models shift all tags of a user so that its next release tag reads 0.
-  Equivalent states merge, while every difference between tags, and so any
-  wrap that aliases, survives.
+  the models shift all tags of a user, ``RTAG`` included, so that its next
+  release tag reads 0. Equivalent states merge, while every difference
+  between tags, and so any wrap that aliases, survives.
 - A core reset takes the top, the engines and the registers between them in
   one step, because the reset is held for longer than the deepest pipeline.
-- The pipeline model allows every delay to be a single cycle, far less than
+- The pipeline model allows most delays to be a single cycle, far less than
   the RTL can produce (24 beats to load, hundreds of cycles to decode), so it
   reaches closer collisions than the design meets. One codeword at a time is
-  loading. It may be aborted at most once and only while it loads, and never
-  in a cycle that also dispatches or ends the load.
+  loading. It may be aborted at most once and only while it loads, possibly
+  in the cycle that ends the load. ``DRAIN_END`` comes at least three cycles
+  after the grant register (grant port, drain, east stage), against at least
+  13 in the RTL, and the stale reads after a pick need only one.
+- Free records hold no fields in the pipeline model. The RTL's stage U also
+  compares free records, but their stale ``NEXT`` bit is overwritten when the
+  record is filled, so leaving them out removes no reachable behaviour.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-The protocol as specified gave no error in either model. The two
-counterexamples below came from the alternatives rejected above, and each one
-defines a testbench case.
+The protocol and the pipeline as specified gave no error in either model. The
+counterexamples below came from the alternatives rejected above and from the
+planted faults, and each one defines a testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -1084,9 +1187,21 @@ defines a testbench case.
        from the first beat of its codeword, and ``backpressure`` holds
        ``out_ready`` low in mid-codeword. The bench does not yet aim a hold at
        the last beat of the first of two such codewords.
-   * - ``BUSY`` is set from the grant register, a cycle after the pick. T2
-       then sees the stale ``M`` and picks the freed record again, so one
-       finished codeword is granted at cycle t + 1 and once more at t + 2.
+   * - No bypass at dispatch. A user's only codeword is aborted, finishes and
+       is picked. The user's next codeword is dispatched in the cycle of
+       stage G, so its record is filled as stage U retires the tag. The record
+       gets ``NEXT`` low although its tag has just become the next one, and
+       it is never picked.
+     - Two codewords of one user, with the first beat of the second held back
+       by a delay swept across the cycles around the grant of the first, so
+       that one run dispatches it in the cycle of stage G. Both codewords must
+       leave.
+     - The bench has no run that sweeps this delay. A codeword that is never
+       released would fail any run as a lost codeword, but no run is known to
+       hit that cycle.
+   * - ``BUSY`` is raised by stage G, a cycle after the pick. Stage P then
+       still sees the picked record as finished with ``NEXT`` set and picks
+       it again, so one codeword is granted twice.
      - One codeword on an idle array, and an assertion that ``ctl_grant``
        pulses once per delivered codeword.
      - ``workload``, ``r56`` and ``early_stop`` send single codewords to an
@@ -1102,17 +1217,20 @@ What the models leave out
   Because the next grant overwrites the egress header register, each beat has
   to carry its ``out_user`` and ``out_seq`` beyond that stage, and the
   testbench checks that it does.
-- Fairness. The deadlock property proves that the array can always make
-  progress, not that round robin serves every user in turn. The sustained
-  bench runs look at this.
+- Fairness under sustained load. The deadlock property proves that the array
+  can always make progress, and the round-robin property that every pick
+  follows the last grant in order. With two codewords in flight a releasable
+  record is passed over at most once (a probe with that assertion found no
+  error in 87,738 states), so the model cannot show that round robin serves
+  every user when many records compete. The sustained bench runs look at
+  this.
 - The crossings between the clocks and the register-port reset. Both models
   treat the core reset as one atomic step.
-- The pipeline model is limited to two codewords in flight. With three, one
-  source number and aborts, the verifier went through 1,040,000 states in
-  157 s and found no safety error, but the deadlock check had not finished at
-  the 300 s limit, so we count that size as unchecked. The wrap of the 2-bit
-  tags is covered by the message model, which reaches five codewords of one
-  user in flight.
+- The pipeline model is limited to two codewords in flight. With three, the
+  verifier had gone through 1,220,000 states in 228 s without an error, with
+  138,162 still queued, when the 300 s limit stopped it, so we count that size
+  as unchecked. The wrap of the 2-bit tags is covered by the message model,
+  which reaches five codewords of one user in flight.
 
 
 Clocks, resets and test
@@ -1174,17 +1292,18 @@ chains. The repair after global placement, with the test controls left free,
 then builds a buffer tree of its own for the scan enable.
 
 An engine has exactly four chains (``scan_in[3:0]``, ``scan_out[3:0]``), which
-the top numbers 4e to 4e + 3 for engine e, so the chain length follows the
-flop count. The 6,841 flops of the engine give chains of 1,710 or 1,711
-flops, 14% above the planned 1,500, and the floorplan check allows at most
-1,725 in an engine, the planned length with 15% to spare.
+the top numbers 4e to 4e + 3 for engine e. The ports fix the number of chains,
+so their length follows the flop count. The 7,130 flops of the placed engine
+give chains of 1,782 and 1,783 flops, about a fifth above the planned 1,500,
+and the floorplan check allows at most 1,800 in an engine. Shorter chains
+would need more engine ports.
 
 The top's own flops go on chains 32 to 39, and no chain mixes two clocks.
 Clocks are served in the order of their names, each with the number of chains
 that 1,500 flops a chain call for, and the check allows at most 1,650 flops on
 a chain. The reset synchronizers are bypassed in ``test_mode`` and left out of
-the chains, whereas the reset pipeline is scanned. The last placed top, built
-with eight engines, has these chains.
+the chains, whereas the reset pipeline and the copies of the core reset are
+scanned. The placed top of the last timing fix has six chains of its own.
 
 .. list-table::
    :header-rows: 1
@@ -1198,17 +1317,18 @@ with eight engines, has these chains.
      - 32
      - 101
    * - ``clk_core``
-     - 6,413
+     - 6,369
      - 33 to 37
-     - 1,282 or 1,283
+     - 1,273 or 1,274
    * - none
      - 0
      - 38, 39
      - tied off as in the RTL
 
 At the top, the engines' chains are timed through the engine's timing model,
-which contains the chain arcs besides the functional ones. Our own shift
-simulation through every chain has not been written yet.
+which contains the chain arcs besides the functional ones. No project script
+simulates a shift through every chain yet, so the chains are checked only for
+their flops and lengths, by the floorplan check.
 
 
 Floorplan
@@ -1220,10 +1340,10 @@ at 47% utilization until the RTL freezes, and the top's die then follows from
 the engines, the channels and the spine.
 
 The figures in this section come from the placement runs (``make place``) on
-the engine netlist of 28,715 cells and on a top netlist with eight engines and
-15,196 cells of its own, the revision before the count in Levels and sizing.
-The engine enters the top as a placed abstract with a timing model. All of
-them are estimates until routed views exist.
+the engine netlist of 30,052 cells (commit 505cfc5) and on the top of commit
+1c2194c, with seven engines and 15,048 cells of its own. The engine enters the
+top as a placed abstract with a timing model. All of them are estimates until
+routed views exist.
 
 Grids
 ~~~~~
@@ -1266,23 +1386,25 @@ as follows.
    * - Step
      - Area
    * - standard cells of the netlist
-     - 4,192 um2
-   * - growth of 6,841 flops into scan flops, five sites each
-     - + 499 um2
+     - 4,376 um2
+   * - growth of 7,130 flops into scan flops, five sites each
+     - + 520 um2
    * - buffers of placement repair (3.5%), then taps and end caps (1%)
-     - x 1.035 x 1.01 = 4,904 um2
+     - x 1.035 x 1.01 = 5,118 um2
    * - core for them at 47%
-     - 10,434 um2
+     - 10,889 um2
    * - macros, 16 x fakeregfile_64x64 and 6 x fakeregfile_128x64
      - + 5,431 um2
    * - core needed
-     - 15,865 um2
+     - 16,320 um2
 
 The die is four engines and three 6.048 um channels wide and two engines and
 a 40.5 um spine high. It is 2:1 when 4w + 18.144 = 2 x (2h + 40.5), which
-means w = h + 15.7 um. With w x h = 15,865 um2 this gives h = 118.35 um, which
-the y grid rounds up to 118.80 um, and then w = 15,865 / 118.80 = 133.54 um,
-which the x grid rounds up to 133.92 um.
+means w = h + 15.7 um. With w x h = 16,320 um2 this gives h = 120.14 um, which
+the y grid rounds up to 120.42 um, and then w = 16,320 / 120.42 = 135.53 um,
+which the x grid rounds up to 135.648 um. The first engine netlist (28,715
+cells, 6,841 flops) gave 133.920 x 118.800 um by the same steps, and the
+outline grew with the timing closure.
 
 .. list-table::
    :header-rows: 1
@@ -1290,15 +1412,15 @@ which the x grid rounds up to 133.92 um.
    * - Engine
      - Value
    * - outline
-     - 133.920 x 118.800 um
+     - 135.648 x 120.420 um
    * - datapath band
-     - 49.68 um tall, at least 45.36 um
+     - 51.84 um tall, at least 45.36 um
    * - channels between the macro stacks
-     - six, 6.966 um wide
+     - six, 7.236 um wide
    * - utilization after placement
      - 47.0%, allowed 47% +- 1.5 points
    * - placed density
-     - band 48%, channels 40% to 51%, limit 55%
+     - band 49%, channels 43% to 53%, limit 55%
 
 North of the band the 22 macros form eleven stacks of two. In eight of them
 a posterior macro stands below the variable-to-check macro that serves the
@@ -1306,7 +1428,7 @@ same lanes, and the other three hold two edge-message macros each, one among
 every three of the first kind. Since a register file has its pins on one edge
 only, we alternate MY and R0 from stack to stack, so that two stacks turn
 their pins towards one channel and the lanes of both are placed there. The
-stacks use 11 x 8.36 = 92 um of the width and leave 41.9 um for the six
+stacks use 11 x 8.36 = 92 um of the width and leave 43.7 um for the six
 channels.
 
 Band height
@@ -1326,23 +1448,26 @@ of the shifter as built is still to be written.
   cut needs 42 um.
 - We keep the plan's floor of 45 um, rounded up to a whole number of 2.16 um
   steps (eight rows, the height step of the macro rows), which gives
-  45.36 um. The outline leaves 49.68 um below the stacks, and the band takes
+  45.36 um. The outline leaves 51.84 um below the stacks, and the band takes
   all of it.
 - The band gets no M6 strap. M5 feeds it from both sides.
 
-The global route of the placed engine has no horizontal overflow in the band
-before rip-up, and none anywhere after it. The router estimates that 5% of the
-engine asks for more than detailed routing can fill, tightest (137%) at the
-north edge of the band. That point stays open until the engine is routed.
+The global route of the placed engine (stage ``10_congestion`` of
+``make place``) has no horizontal overflow in the band before rip-up, and
+none anywhere after it. The router estimates that 5.9% of the engine asks for
+more than detailed routing can fill, tightest (125%) at the north edge of the
+band. That point stays open until the engine is routed.
 
 Regions
 ~~~~~~~
 
-We use no fenced regions in the engine. The placer would treat any region as
-a fence, and the band's units are wired to each other too densely to be cut
+We use no fenced regions in the engine. The placer would treat any region as a
+fence, and the band's units are wired to each other too densely to be cut
 apart. If a region becomes necessary, its size is the synthesized area of its
-unit divided by 0.47. The band's units come to these areas in the cell report of
-``make synth-units``.
+unit divided by 0.47. The band's units come to these areas in the cell report
+of the first ``make synth-units`` build, on the first engine RTL. The timing
+closure has since added about 300 cells to the sequencer, and the areas were
+not reported again.
 
 .. list-table::
    :header-rows: 1
@@ -1372,8 +1497,8 @@ unit divided by 0.47. The band's units come to these areas in the cell report of
      - 1,709 um2
      - 3,636 um2
 
-The band has 133.92 x 49.68 = 6,653 um2, so a little under half of it is left
-to the lanes. The 81 lanes (2,504 um2 of cells, 5,328 um2 at 47%) use that
+The band has 135.648 x 51.84 = 7,032 um2, so about half of it is left to the
+lanes. The 81 lanes (2,504 um2 of cells, 5,328 um2 at 47%) use that
 part of the band and the channels.
 
 Left to itself, the placer moves the sequencer to the east end of the band and
@@ -1385,13 +1510,13 @@ wherever it stands. We keep the placer's own choice.
 Engine pins
 ~~~~~~~~~~~
 
-All signal pins of the engine lie on its south edge, towards the spine. A
-pin on that edge needs a vertical layer, which in ASAP7 means M3 or M5. We use
-M5, clear of the band's dense M2 and M3 wiring, and fall back to M3 only where
-an M5 strap reaches the edge, which in the last run gave 289 pins on M5 and
-238 on M3. The top then reaches each pin straight down from the spine. Each
-lane's load and drain bits are placed under the pin edge of its posterior
-macro, with the control pins in the middle of the edge.
+All signal pins of the engine lie on its south edge, towards the spine. A pin
+on that edge needs a vertical layer, which in ASAP7 means M3 or M5. We use M5,
+clear of the band's dense M2 and M3 wiring, and fall back to M3 only where an
+M5 strap reaches the edge, which in the placement of commit 505cfc5 gave 282
+of the 527 pins on M5 and 245 on M3. The top then reaches each pin straight
+down from the spine. Each lane's load and drain bits are placed under the pin
+edge of its posterior macro, with the control pins in the middle of the edge.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -1409,27 +1534,48 @@ every horizontal signal of the top.
    * - Top
      - Value
    * - die
-     - 4 x 133.920 + 3 x 6.048 = 553.824 um by 2 x 118.800 + 40.5 = 278.100 um,
-       1.991:1
+     - 4 x 135.648 + 3 x 6.048 = 560.736 um by 2 x 120.420 + 40.5 = 281.340 um,
+       1.993:1
    * - spine
-     - 553.824 x 40.5 um, 75 row pairs
+     - 560.736 x 40.5 um, 75 row pairs
    * - channels
      - three in each row, 6.048 um, where the specification allows 12 um
+   * - ingress region
+     - 46.224 x 40.5 um at the west end of the spine
+   * - east-end region
+     - the free slot, 135.648 x 120.420 um
    * - placed density of the spine
-     - 16%, limit 55%
+     - 11%, limit 55%
 
-The flow counts the engines in the netlist and puts engine e into slot e,
-counting from west to east along the north row and then along the south row.
-The die stays laid out for eight engines whatever the count. With seven, the
-slot left empty is the east end of the south row, beside the east-edge pins,
-and a region of exactly that slot (133.920 x 118.800 um) takes the top's
-east-end logic: the egress, the register port, the crossings, status, the
-budget and reset. Only their per-column stages stay outside it, so that they
-can follow their engine columns along the spine. The die keeps its size, the
-logic uses the slot's rows, taps and grid, and each engine still has a
-6.048 um channel beside it. With six engines the two eastern slots of the
-south row would be used the same way. So far the placement flow has run with
-eight engines, and once, as a trial, with a netlist of seven.
+The flow counts the engines in the netlist and puts engines 2c and 2c + 1
+into the north and south slots of column c, counting columns from the west.
+The two engines of a column share one load stage and one drain stage of the
+top, which then stand on the spine between them. The die stays laid out for
+eight engines whatever the count. With seven, the south slot of the east
+column (column 3) is left empty, beside the east-edge pins, and a region of
+exactly that slot takes the top's east-end logic: the egress, the register
+port, the crossings and status. The load and drain stages of the east column
+join it, since only one engine is left in that column, while those of columns
+0 to 2 are left free to settle under their own engines. The budget and the
+reset synchronizers stay outside the region, because they drive every column
+and every register of the top. The logic uses the slot's rows, taps and grid,
+and each engine still has a 6.048 um channel beside it. With six engines both
+slots of the east column would be used the same way.
+
+The ``llr_*`` inputs leave 350 ps from the pin to the first register (see Port
+budgets), too little to cross the spine. A second region at the west end of
+the spine, beside those pins, therefore holds the ingress port registers, the
+staging buffer, framing, the sequence check and the broadcast stage, together
+with the drop counter of status, which counts ingress events only. The region
+spans the spine's height and is as wide as its cells need at 40% before the
+scan swap, 46.224 um in the placement of commit 1c2194c. Every first register
+of a west pin then lies within 46 um of its pin.
+
+Only registers and clock gates carry their unit's name in the flat netlist.
+The flow therefore adds to a region every gate whose registers on both sides
+belong to that region, so that a unit's own logic is not pushed out of it.
+In that placement the east-end region held 4,455 cells (846 um2) and the
+ingress region 3,673 cells (743 um2).
 
 We size the spine from its worst cut. Counting every group at one cut gives
 an upper bound.
@@ -1443,9 +1589,9 @@ an upper bound.
      - 410
    * - live limit, offset, early stop
      - 8
-   * - per-engine signals, 14 x 8 (``ld_valid``, ``ld_credit``, ``st_free``,
-       ``st_done`` with slot, parity and a 4-bit count, ``ctl_grant`` with
-       slot, drain credit, ``rst_n``)
+   * - per-engine signals for eight engines, 14 x 8 (``ld_valid``,
+       ``ld_credit``, ``st_free``, ``st_done`` with slot, parity and a 4-bit
+       count, ``ctl_grant`` with slot, drain credit, ``rst_n``)
      - 112
    * - drain buses after the first mux stage, 84 x 4 columns
      - 336
@@ -1455,8 +1601,12 @@ an upper bound.
 If the drain multiplexer sat entirely at the east end, the drain buses would
 need 84 x 8 = 672 wires and the cut would come to about 1,200. At the band's
 62 tracks for each um, half of them usable, the 40.5 um spine offers about
-1,250 tracks, and the bound takes about 70% of them. The global route of the
-placed top ends with no overflow.
+1,250 tracks, and the bound takes about 70% of them. Before rip-up, the global
+route of the placed top overflows horizontally in 5,106 gcells of the spine,
+so every east-west signal of the top is competing for the spine's tracks.
+After rip-up no overflow is left, and the router rates 1.7% of the die above
+what detailed routing can fill, tightest (114%) where the spine meets the pin
+edge of the south row.
 
 Top pins
 ~~~~~~~~
@@ -1488,11 +1638,11 @@ signals on layers up to M7, and M8 and M9 carry power only.
 Floorplan checks
 ~~~~~~~~~~~~~~~~
 
-A placed level has to pass two scripts. The gate stage (``make gate``) runs
-after placement and stops the build when a gate fails. The floorplan check
-(``make check-floorplan`` and ``make check-floorplan-top``) compares the level
-with the targets of this section. Continuous integration runs the gate and the
-engine's floorplan check.
+A placed level has to pass two scripts. The gate stage (``make gate`` and
+``make gate-top``) runs after placement and stops the build when a gate
+fails. The floorplan check (``make check-floorplan`` and
+``make check-floorplan-top``) compares the level with the targets of this
+section. Continuous integration runs both at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -1528,19 +1678,25 @@ engine's floorplan check.
      - 47.0%
    * - density
      - band and each channel of the engine, spine of the top, at most 55%
-     - 51% and 16% at most
+     - 53% and 11% at most
    * - band
      - engine band at least 45.36 um tall
-     - 49.68 um
+     - 51.84 um
    * - channels
      - no gap next to an engine or to the east-end region wider than 12 um
      - 6.05 um
    * - free slots
      - a region exactly where engines are missing
-     - none missing
+     - one slot, one region
+   * - columns
+     - engines 2c and 2c + 1 at the same x, the first north of the second
+     - pass
+   * - ingress
+     - every register driven by a west input pin inside the ingress region
+     - 1,298 registers, none outside
    * - aspect
      - die 1.9:1 to 2.1:1
-     - 1.991:1
+     - 1.993:1
    * - pins
      - the engine's pins on its south edge, the top's pins on the edges of
        Top pins, those on the west and east inside the spine's span
@@ -1550,14 +1706,16 @@ engine's floorplan check.
        R0 in the north row and MX in the south row
      - pass
    * - chains
-     - see Scan chains
-     - pass
+     - every flop on a chain, at most 1,800 flops a chain in the engine and
+       1,650 in the top (see Scan chains)
+     - 1,783 and 1,274 at most
    * - layers
      - no signal above M6 in the engine or M7 in the top, no supply above M6
        in the engine or M9 in the top, and no supply pin without a net
      - pass
 
-Both checks pass on the last placed runs of both levels.
+Both scripts pass on the placed engine of commit 505cfc5 and the placed top
+of commit 1c2194c (``make place``, then both checks).
 
 
 Power
@@ -1566,7 +1724,7 @@ Power
 The only supply entry is the package bump array. It covers the whole die on a
 50 um pitch, and its columns alternate between VDD and VSS. The westmost
 column is 25 um in from the west edge, and rows are placed 25 um in from the
-south edge and every 50 um after. For the die of 553.824 x 278.100 um the
+south edge and every 50 um after. For the die of 560.736 x 281.340 um the
 columns run from x = 25 to 525 um (eleven of them) and the rows from
 y = 25 to 275 um (six). The grid stage of the top writes each bump as a power
 source on the M9 strap beneath it, at three points along its 16 um footprint.
@@ -1780,6 +1938,61 @@ kit's SS LVT Liberty with a 5% late derate and the platform's wire RC.
   ``scan_out`` has a false path.
 
 
+Placed timing
+~~~~~~~~~~~~~
+
+Both levels meet 1.0 ns at SS after placement, timed with 5% OCV derates,
+30 ps setup uncertainty and ideal clocks (``make place``, report
+``9_place_setup.rpt``). The top is timed on the engine's abstract and timing
+model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Cells
+     - Outline
+     - WNS
+     - TNS
+   * - engine
+     - 505cfc5
+     - 30,052
+     - 135.6 x 120.4 um, 47.0%
+     - +18.3 ps
+     - 0
+   * - top
+     - 1c2194c
+     - 15,048 of its own
+     - 560.7 x 281.3 um, 1.993:1
+     - +100.1 ps
+     - 0
+
+The engine started at -351 ps. Its write-back position was broadcast to all
+81 lanes and then compared, muxed, added and saturated in the same cycle, and
+the sequencer's table lookup took 22 levels of logic. The compare now happens
+a cycle earlier from a copy of the position, the variable-to-check row is
+registered ahead of the write-back arithmetic, and the table is split into
+twelve copies with a constant code. None of this moves a cycle at the ports
+or in the model. The engine's margin is thin (43 endpoints lie within 60 ps),
+and paths near the limit moved by 20 to 90 ps between runs with unrelated
+netlist changes.
+
+The top started at -741 ps, through the release tracker's single-cycle match
+and pick, which led to the three-stage tracker of Release protocol model.
+With seven engines the ``llr_*`` inputs then missed until the ingress region
+was added (see Top floorplan). The last fix took the pop of the staging
+buffer off a round trip across the spine. The dispatcher keeps a registered
+copy of the buffer's head and chooses between the head and the entry behind
+it, and each unit and engine column of the core takes its own copy of the
+core reset, since a single register had 552 loads along the spine.
+
+Hold, the fast corner, clock trees, scan shift timing and extracted
+parasitics have not been timed at either level, and the top has not been
+timed flat across the engines. The run records Engine placed timing at the
+slow corner and Top placed timing at the slow corner list every run.
+
+
 Verification
 ------------
 
@@ -1792,9 +2005,10 @@ Verification
   and they are committed with it. The sets are ``mixed`` (all twelve codes,
   three codewords each across several SNRs), ``workload`` (32 codewords of
   1944 rate 1/2 at an SNR where no iteration passes all checks within eight
-  iterations), ``r56`` (32 codewords of 1944 rate 5/6, most of which converge),
-  ``offset2`` (six codewords decoded at offset 2) and ``sweep`` (codewords
-  whose first sweep fails). For every codeword they give the decode time, the
+  iterations), ``r56`` (32 codewords of 1944 rate 5/6, most of which converge)
+  and ``offset2`` (six codewords decoded at offset 2). No committed set is
+  built around codewords whose first sweep fails. For every codeword they
+  give the decode time, the
   iterations, ``parity_ok`` and the information bits with early stop off and
   on and for limits 1 to 8.
 - ``python3 -m model.soundness`` decodes 300 codewords near the waterfall of
@@ -1810,7 +2024,9 @@ Testbench
 The self-checking testbench of the whole top (``tb/tb_ancud_ldpc.sv``) was
 written from this document and the interface specification by an engineer
 who did not write the RTL. A run is chosen with ``+test=``, and the sign-off
-command's bench check runs all eleven.
+command's bench check runs all eleven at either level
+(``signoff run signoff/NAME.toml --only design,bench`` for ``ldpc_engine``
+and ``ancud_ldpc``).
 
 In every run the bench checks each delivered codeword's bits,
 ``out_parity_ok``, ``out_user`` and ``out_seq`` against the model, at any
@@ -1843,8 +2059,8 @@ registers at the end.
      - the ``mixed`` set with the code changing from each codeword to the next
      - pass
    * - ``early_stop``
-     - stops and sweeps timed to the cycle against the model, limit 3 without
-       early stop, and failed sweeps that resume or end at the limit
+     - stops and sweeps of the ``r56`` set timed to the cycle against the
+       model, then the ``mixed`` set at limit 3 without early stop
      - pass
    * - ``deadline``
      - strobes that lower the limit during decoding, a strobe at the floor,
@@ -1869,7 +2085,7 @@ registers at the end.
    * - ``cfg_reset``
      - register-port reset during a write whose request stays high across
        it, and in mid-traffic with a request raised as the reset ends
-     - fail
+     - pass
    * - ``sequence``
      - four users, one skipping a number, one repeating one and one wrapping
      - pass
@@ -1877,26 +2093,32 @@ registers at the end.
      - the ``offset2`` set at offset 2 with early stop and at limit 4
      - pass
 
-Ten runs pass at this revision, and the same eleven runs under the four-state
-simulator give the same results. ``cfg_reset`` fails because a request raised
-in the first cycles after ``rst_cfg_n`` rose was never acknowledged (an access
-in the first cycle after a register port reset got no ``cfg_ack``). The fix in
-the register port follows the rule in the interface specification, section
-Register-port reset alone.
+All eleven runs pass at commit 1c2194c at both levels. The first full run
+had failed ``cfg_reset``, because a request raised 0 to 6 ``clk_cfg`` cycles
+after ``rst_cfg_n`` rose was never acknowledged. The flag that records a low
+``cfg_req`` was held clear for the whole stretched reset, so a low level seen
+during it was lost. The flag is now cleared only in the first cycle of the
+port reset, as the interface specification, section Register-port reset
+alone, requires (run record Register access in the first cycle after a
+register-port reset). The eleven runs were last made under the four-state
+simulator before that fix, when ten passed and ``cfg_reset`` failed the same
+way, and they have not been repeated there since.
 
 The bench measures the iteration length (goals ``bench_r12_iteration_cycles``
 and ``bench_r56_iteration_cycles``) from the latency of one codeword on an
 idle array at two iteration limits, over a range of limits in which the model
-adds no sweep, divided by the difference of the limits. For the change of
-slot (goal ``bench_codeword_overhead_cycles``) it runs a set back to back on
-every engine, takes the steady spacing of deliveries times the engine count
-as the cost of a codeword, and subtracts the codeword's own decode time in the
-model. Sweeps count as decoding time, not as overhead. Levels and sizing gives
-the figures.
+adds no sweep, divided by the difference of the limits. For the cost of a
+codeword it runs a set back to back on every engine and takes the mean
+spacing of deliveries times the engine count. At rate 5/6 it prints that cost
+less eight iterations as the goal ``bench_codeword_overhead_cycles``, so the
+sweep is counted in it, and the cost less the model's decode time as
+``r56_slot_change_cycles``. Levels and sizing gives the figures and the
+weakness of the window.
 
-Not yet run or written: the shift simulation through every chain, a
-four-state reset simulation that starts with every clock-gate enable low,
-gate-level simulation, and every sign-off check on placed or routed views.
+Not yet run: mutants, coverage, gate-level simulation, power, IR drop, clock
+trees, routing and every sign-off check on routed views. No project script
+exists yet for a shift simulation through every chain or for a four-state
+reset simulation that starts with every clock-gate enable low.
 
 The failing cases that the reviews of the plan found, and the test or run that
 covers each one, are kept in the design review record.

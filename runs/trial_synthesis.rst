@@ -4,13 +4,14 @@ Trial synthesis and the engine count
 We synthesized both levels flat with the LVT libraries at SS, registers kept by name and
 polarity (``make synth``), and counted cells by unit in a second build with the units kept
 (``make synth-units``, whose totals lie 2% to 6% above the flat netlists). The counts below
-are of the netlists committed with the placed timing closure.
+are of the engine committed with its placed timing closure (505cfc5) and the top of
+commit 1c2194c.
 
 ===========================  ===========  ===========  =========
 level                        cells        flops        plan
 ===========================  ===========  ===========  =========
 ``ldpc_engine``              30,052       7,130        26,000
-``ancud_ldpc``, its own      15,273       6,522        15,000
+``ancud_ldpc``, its own      15,048       6,478        15,000
 ===========================  ===========  ===========  =========
 
 ====================  =====================  ===========
@@ -37,9 +38,9 @@ The sizing rule takes the count from 6 to 8 whose total comes nearest 223,000 ce
 =======  ===========================  ==========
 count    total cells                  from 223k
 =======  ===========================  ==========
-6        6 x 30,052 + 15,273          -32,415
-7        7 x 30,052 + 15,273          +2,637
-8        8 x 30,052 + 15,273          +32,689
+6        6 x 30,052 + 15,048          -27,640
+7        7 x 30,052 + 15,048          +2,412
+8        8 x 30,052 + 15,048          +32,464
 =======  ===========================  ==========
 
 We set ``ENGINES = 7``. The rule already gave seven at the first count (28,715 cells an
