@@ -91,6 +91,31 @@ build/synth/equiv/%/pass: build/synth/%/synth.v tools/eqcheck_job.yaml tools/dro
 .PHONY: equiv
 equiv: build/synth/equiv/ldpc_engine/pass build/synth/equiv/ancud_ldpc/pass
 
+# EQUIVALENCE OF THE PLACED ENGINE
+# The netlist after global placement carries the scan flops, the stitched chains and the repair buffers;
+# with the scan enable held at 0 it must still equal the RTL. Synthesis's inner stages guide the proof,
+# since the registers keep their names through the scan swap.
+build/pd/engine/9_place.v: build/pd/engine/9_place.odb flow/common/write_netlist.tcl
+	NETLIST_LEVEL=engine NETLIST_STAGE=9_place $(PNR) flow/common/write_netlist.tcl > build/pd/engine/logs/9_netlist.log 2>&1
+
+build/pd/equiv/ldpc_engine/pass: build/pd/engine/9_place.v build/synth/ldpc_engine/synth.v tools/eqcheck_job.yaml tools/drop_port.tcl
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	gatesyn ref --top ldpc_engine $(addprefix --lib ,$(CELL_LIBS) $(REGFILE_VIEWS)) \
+	    --remove-port scan_out --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(ENGINE_RTL)
+	tclsh tools/drop_port.tcl build/pd/engine/9_place.v scan_out $(@D)/in/net.v
+	cp -r build/synth/ldpc_engine/stages $(@D)/in/stages
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/in/ref.findings; \
+	    then golden_x=dont_care; else golden_x=free; fi; \
+	sed -e 's|@TOP@|ldpc_engine|' -e 's|@CLOCKS@|clk_core|' -e "s|@GOLDEN_X@|$$golden_x|" \
+	    -e 's|@LIBS@|$(subst $(space),$(comma) ,$(CELL_LIBS) $(abspath $(REGFILE_VIEWS)))|' \
+	    tools/eqcheck_job.yaml > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	    status=$$?; tail -1 eqcheck.out; test $$status -eq 0
+	touch $@
+
+.PHONY: equiv-placed
+equiv-placed: build/pd/equiv/ldpc_engine/pass
+
 # LAYOUT
 # The layout stages are OpenROAD Tcl; the router runs them one session a stage with a pinned thread count.
 PNR = laypnr -threads $(PD_THREADS) -no_splash -exit
