@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci test test-model bench early gate gate-top check-floorplan check-floorplan-top place place-engine place-top synth equiv views vectors model signoff clean FORCE
+.PHONY: all ci test test-model bench early gate gate-top vt-share check-floorplan check-floorplan-top place place-engine place-top synth equiv views vectors model signoff clean FORCE
 
 PYTHON ?= python3
 PD_THREADS ?= 8
@@ -116,6 +116,11 @@ check-floorplan: build/pd/engine/9_place.odb
 check-floorplan-top: build/pd/top/9_place.odb
 	CHECK_LEVEL=top CHECK_DEF=build/pd/top/9_place.def openroad -no_init -exit scripts/check_floorplan.tcl
 
+# SLVT SHARE
+vt-share: build/pd/engine/9_place.odb build/pd/top/9_place.odb
+	$(PYTHON) scripts/vt_share.py build/pd/engine/9_place.def
+	$(PYTHON) scripts/vt_share.py build/pd/top/9_place.def
+
 # SIGN-OFF
 bench:
 	signoff run signoff/ldpc_engine.toml --only lock,design,bench
@@ -126,7 +131,7 @@ early: build/pd/engine/9_place.odb build/synth/ancud_ldpc/synth.v
 	signoff run signoff/ancud_ldpc.toml --early build/synth/ancud_ldpc/synth.v
 
 # CONTINUOUS INTEGRATION
-ci: test-model bench equiv gate gate-top check-floorplan check-floorplan-top early
+ci: test-model bench equiv equiv-placed gate gate-top check-floorplan check-floorplan-top vt-share early
 
 clean:
 	rm -rf build/*

@@ -13,3 +13,14 @@ engines as boxes, in 8 s (exit 0). A netlist with one lane gate changed from AND
 reported not equivalent (exit 1). The scan enable is held at 0 and the scan outputs are taken
 off both sides, and glitches on clocks and resets are not looked for, since the design has
 two clocks. The tool's own settings are in tools/.
+
+Placed netlist
+--------------
+
+Continuous integration also proves the engine's netlist after global placement equal to the
+RTL (``make equiv-placed``). That netlist carries the 7,130 scan flops, the stitched chains,
+the scan-enable tree and the repair buffers, and the proof holds the scan enable at 0. Run
+without synthesis's inner stages as guides, the check was still searching after 13 minutes
+and was stopped. With them, since the scan swap keeps every register's name, it ended
+EQUIVALENT (exit 0) in about 2 minutes on commit 1c2194c. The same job on a copy of the
+netlist with one AND2 changed to OR2 ended NOT-EQUIVALENT (exit 1).
