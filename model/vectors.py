@@ -19,6 +19,11 @@ WORKLOAD_SNR = 0.5           # 1944 rate 1/2, where no iteration's checks hold
 R56_SNR = 3.75               # 1944 rate 5/6, where most codewords converge
 OFFSET2_CODES = ((8, 2.5), (11, 4.5), (0, 3.0), (5, 3.5), (10, 4.0), (3, 4.5))
 
+# Codes and Eb/N0 at which a failed sweep turns up about once in 150 codewords
+SWEEP_CODES = ((0, 2.5), (0, 1.5), (4, 2.5), (8, 2.0))
+SEARCH_BATCH = 16
+SEARCH_DRAWS = 4096
+
 
 def mixed():
     generator = random.Random(8021101)
@@ -54,7 +59,35 @@ def offset2():
     return [(number, transmit(number, snr, generator)[2]) for number, snr in OFFSET2_CODES], 2
 
 
-SETS = {"mixed": mixed, "workload": workload, "r56": r56, "offset2": offset2}
+def failed_sweep(item):
+    number, llr = item
+    result = decode(number, llr, limit=8, early_stop=True)
+    candidates = [t + 1 for t, held in enumerate(result.iteration_checks) if all(held)]
+    # every candidate iteration sweeps until one sweep passes
+    return bool(candidates) and (candidates[0] < result.iterations or not result.parity_ok)
+
+
+def sweep():
+    generator = random.Random(8021105)
+    items = []
+    # Draws go in batches, and the first hit in draw order is taken, so the pool's size
+    # does not change the result.
+    with multiprocessing.Pool(WORKERS) as pool:
+        for number, snr in SWEEP_CODES:
+            found = None
+            for _ in range(SEARCH_DRAWS // SEARCH_BATCH):
+                batch = [(number, transmit(number, snr, generator)[2]) for _ in range(SEARCH_BATCH)]
+                hits = pool.map(failed_sweep, batch)
+                found = next((item for item, hit in zip(batch, hits) if hit), None)
+                if found is not None:
+                    break
+            if found is None:
+                raise RuntimeError(f"no failed sweep in {SEARCH_DRAWS} codewords of code {number} at {snr} dB")
+            items.append(found)
+    return items, 1
+
+
+SETS = {"mixed": mixed, "workload": workload, "r56": r56, "offset2": offset2, "sweep": sweep}
 
 
 def runs(task):

@@ -1,4 +1,6 @@
-from model.vectors import CASES, SETS, generate
+from model.codes import CODES, COLUMNS
+from model.ldpc import decode
+from model.vectors import CASES, SETS, failed_sweep, generate
 
 FILES = ("count.hex", "code.hex", "llr.hex", "result.hex", "bits.hex")
 
@@ -10,3 +12,30 @@ def test_vectors_are_current(tmp_path):
             fresh = (tmp_path / name / filename).read_bytes()
             committed = (CASES / name / filename).read_bytes()
             assert fresh == committed, f"{name}/{filename} differs from a fresh generation"
+
+
+def committed_items(name):
+    folder = CASES / name
+    numbers = [int(line, 16) for line in (folder / "code.hex").read_text().split()]
+    words = [int(line, 16) for line in (folder / "llr.hex").read_text().split()]
+    items = []
+    for c, number in enumerate(numbers):
+        z = CODES[number].z
+        llr = []
+        for word in words[COLUMNS * c:COLUMNS * (c + 1)]:
+            lanes = [(word >> (5 * k)) & 31 for k in range(z)]
+            llr.extend(value - 32 if value >= 16 else value for value in lanes)
+        items.append((number, llr))
+    return items
+
+
+def test_sweep_set_fails_sweeps():
+    items = committed_items("sweep")
+    assert all(failed_sweep(item) for item in items)
+    # at least one codeword resumes decoding after its failed sweep
+    resumed = 0
+    for number, llr in items:
+        result = decode(number, llr, limit=8, early_stop=True)
+        first = next(t + 1 for t, held in enumerate(result.iteration_checks) if all(held))
+        resumed += first < result.iterations
+    assert resumed > 0
