@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci test test-model bench early gate gate-top vt-share check-floorplan check-floorplan-top place place-engine place-top synth equiv views vectors model signoff clean FORCE
+.PHONY: all ci test test-model bench mutants early gate gate-top vt-share check-floorplan check-floorplan-top place place-engine place-top synth equiv views vectors model signoff clean FORCE
 
 PYTHON ?= python3
 PD_THREADS ?= 8
@@ -126,12 +126,16 @@ bench:
 	signoff run signoff/ldpc_engine.toml --only lock,design,bench
 	signoff run signoff/ancud_ldpc.toml --only lock,design,bench
 
+# The mutants draw over all the RTL at the top; each run repeats the bench many times (about 27 minutes).
+mutants:
+	signoff run signoff/ancud_ldpc.toml --only mutants --out build/signoff/ancud_ldpc.mutants -j 4
+
 early: build/pd/engine/9_place.odb build/synth/ancud_ldpc/synth.v
 	signoff run signoff/ldpc_engine.toml --early build/pd/engine/9_place.def
 	signoff run signoff/ancud_ldpc.toml --early build/synth/ancud_ldpc/synth.v
 
 # CONTINUOUS INTEGRATION
-ci: test-model bench equiv equiv-placed gate gate-top check-floorplan check-floorplan-top vt-share early
+ci: test-model bench mutants equiv equiv-placed gate gate-top check-floorplan check-floorplan-top vt-share early
 
 clean:
 	rm -rf build/*
