@@ -9,11 +9,12 @@ specification describes the corrected design. A second review later added
 four cases.
 
 The last column names the test or run that covers each case and what it gave
-at commit 1c2194c. Bench runs are named by their ``+test=`` argument of
+at commit d04a59f. Bench runs are named by their ``+test=`` argument of
 ``tb/tb_ancud_ldpc.sv``, and all eleven pass at both levels
-(``signoff run signoff/NAME.toml --only design,bench``). Nothing has been
-routed yet, so no sign-off check on a routed view covers a case so far.
-Mutants, coverage and gate-level simulation have not been run.
+(``signoff run signoff/NAME.toml --only design,bench``). Top-level mutants
+are caught 28 of 30 and 18 of 20 in control logic, and coverage reaches
+99.96% of lines and 99.81% of branches. No sign-off check on a routed view
+covers a case so far, and gate-level simulation has not been run.
 
 
 First review
@@ -41,7 +42,10 @@ First review
        five codes, 213 stop with ``parity_ok`` and none of them has a non-zero
        syndrome. With ``--no-sweep`` one of 214 has, and the check fails.
        Every bench run compares ``out_parity_ok`` with the model for each
-       delivered codeword, and ``codes`` covers all twelve codes: pass.
+       delivered codeword, ``codes`` covers all twelve codes, and
+       ``early_stop`` decodes the ``sweep`` set (checks that hold but a sweep
+       that fails, once with a resume and once at the limit) on every
+       engine, timed to the cycle: pass.
      - covered
    * - O2
      - Load and drain had 2,000 cells, yet a load buffer of four beats with
@@ -55,12 +59,11 @@ First review
      - ``make synth`` and ``make synth-units``: load and drain take 1,261
        cells, but the lanes grew, and the engine of the placed timing
        closure has 30,052 cells, so the sizing rule picks seven
-       (7 x 30,052 + 15,273 = 225,637). At limit 8 without early stop a
-       rate-5/6 codeword takes 1,089 cycles by the model, and ``r56``
-       measures 123 cycles an iteration, equal to the model, and a steady
-       cost of 1,161 cycles that still includes the stagger between engines.
-       Seven engines carry 6.43 M codewords/s by the model and 6.03 M by the
-       bench, against the 7.1 M of the uplink case. The case still fails
+       (7 x 30,052 + 15,048 = 225,412). At limit 8 without early stop a
+       rate-5/6 codeword takes 1,089 cycles, and ``r56`` measures 123 cycles
+       an iteration and a steady cost of 1,089 cycles, both equal to the
+       model, so load and drain cost nothing measurable. Seven engines carry
+       6.43 M codewords/s against the 7.1 M of the uplink case. The case still fails
        (specification, section Levels and sizing).
      - open
    * - O3

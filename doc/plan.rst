@@ -196,8 +196,8 @@ and eight such engines carry 7.27 M codewords/s.
 
 The testbench measures the engine as built in its runs ``workload`` and
 ``r56`` (see Verification), and the model gives the cycle count of every
-codeword. The figures below are from the bench at commit 1c2194c
-(``signoff run signoff/ancud_ldpc.toml --only design,bench``).
+codeword. The figures below are from the bench at commit d04a59f
+(``signoff run signoff/ancud_ldpc.toml --only bench``).
 
 .. list-table::
    :header-rows: 1
@@ -210,18 +210,22 @@ codeword. The figures below are from the bench at commit 1c2194c
      - 215
      - 123
      - 235 and 130
-   * - sweep after the eighth iteration, model
+   * - sweep after the eighth iteration, bench and model
      - none
-     - about 105
+     - 105
      -
    * - codeword at limit 8, early stop off, model
      - 8 x 215 = 1,720
      - 8 x 123 + 105 = 1,089
      - 1,100 at rate 5/6
    * - steady cost a codeword and engine, bench
-     - 1,964
-     - 1,161
+     - 1,720
+     - 1,089
      -
+   * - load, drain and change of slot, bench
+     - 0
+     - 0
+     - 60
 
 At limit 8 without early stop, a rate-5/6 codeword whose last iteration
 passed every check runs a confirming sweep before it finishes, and all 64
@@ -230,19 +234,15 @@ codewords of the ``r56`` run did. By the model such a codeword costs
 of ``workload`` never pass their checks, so they end at the limit without a
 sweep.
 
-The steady cost that the bench prints lies 72 cycles above the model at rate
-5/6 and 244 above it at rate 1/2. The bench takes the mean spacing of
-deliveries between the end of the first round and the start of the last,
-times the engine count. That window does not cover a whole number of rounds
-of seven engines, so the figure carries part of the stagger between engines
-besides any real cost of the change of slot, and the two have not been told
-apart at this revision. The overhead goal (60 cycles) is therefore not shown
-to be met. The bench prints 177 cycles for it, which counts the sweep as
-well, and the goals check has not been run.
+The bench takes the steady cost over whole rounds of seven deliveries, and
+it equals the model's own engine time for every codeword, so load, drain and
+the change of slot cost nothing measurable (goal
+``bench_codeword_overhead_cycles``, 0 against 60). The confirming sweep is
+not a load or drain cost and is printed on its own as ``r56_sweep_cycles``.
 
 Seven engines carry 7 x 10^9 / 1,089 = 6.43 M codewords/s in the rate-5/6
-case by the model, about 9% short of the uplink's 7.1 M, and 6.03 M by the
-bench's steady cost. Eight engines would carry 7.35 M by the model. The sizing
+case, about 9% short of the uplink's 7.1 M, and the bench measures the same
+(``r56_codewords_per_second``). Eight engines would carry 7.35 M by the model. The sizing
 rule and the uplink throughput therefore do not both hold at the measured
 engine size. We follow the sizing rule, so the uplink case at eight
 iterations is not met.
@@ -2000,14 +2000,16 @@ Verification
   cycle, with its stalls, sweeps and decision delay, so its cycle counts can
   be trusted as much as its bits. It picks the read orders, generates
   ``eng_tables`` and prints E and the per-layer stalls of all twelve codes.
-  ``make test-model`` runs its 83 unit tests, which pass.
+  ``make test-model`` runs its 84 unit tests, which pass.
 - The model writes the test inputs and expected results to ``tests/cases/``,
   and they are committed with it. The sets are ``mixed`` (all twelve codes,
   three codewords each across several SNRs), ``workload`` (32 codewords of
   1944 rate 1/2 at an SNR where no iteration passes all checks within eight
-  iterations), ``r56`` (32 codewords of 1944 rate 5/6, most of which converge)
-  and ``offset2`` (six codewords decoded at offset 2). No committed set is
-  built around codewords whose first sweep fails. For every codeword they
+  iterations), ``r56`` (32 codewords of 1944 rate 5/6, most of which
+  converge), ``offset2`` (six codewords decoded at offset 2) and ``sweep``
+  (four codewords whose checks all hold in some iteration but whose
+  confirming sweep fails, found by a seeded search). One of the last resumes
+  and converges, and one fails its sweep at the limit. For every codeword they
   give the decode time, the
   iterations, ``parity_ok`` and the information bits with early stop off and
   on and for limits 1 to 8.
@@ -2059,8 +2061,11 @@ registers at the end.
      - the ``mixed`` set with the code changing from each codeword to the next
      - pass
    * - ``early_stop``
-     - stops and sweeps of the ``r56`` set timed to the cycle against the
-       model, then the ``mixed`` set at limit 3 without early stop
+     - stops and sweeps of the ``r56`` set with early stop on and off, and of
+       the ``sweep`` set at limits 8 and 7 on every engine, each codeword timed
+       to the cycle against the model, then code pairs whose next codeword's
+       reads run up to the decision, and the ``mixed`` set at limit 3 without
+       early stop
      - pass
    * - ``deadline``
      - strobes that lower the limit during decoding, a strobe at the floor,
@@ -2093,7 +2098,8 @@ registers at the end.
      - the ``offset2`` set at offset 2 with early stop and at limit 4
      - pass
 
-All eleven runs pass at commit 1c2194c at both levels. The first full run
+All eleven runs pass at commit d04a59f at both levels, in 27.4 s of
+simulation together. The first full run
 had failed ``cfg_reset``, because a request raised 0 to 6 ``clk_cfg`` cycles
 after ``rst_cfg_n`` rose was never acknowledged. The flag that records a low
 ``cfg_req`` was held clear for the whole stretched reset, so a low level seen
@@ -2108,15 +2114,27 @@ The bench measures the iteration length (goals ``bench_r12_iteration_cycles``
 and ``bench_r56_iteration_cycles``) from the latency of one codeword on an
 idle array at two iteration limits, over a range of limits in which the model
 adds no sweep, divided by the difference of the limits. For the cost of a
-codeword it runs a set back to back on every engine and takes the mean
-spacing of deliveries times the engine count. At rate 5/6 it prints that cost
-less eight iterations as the goal ``bench_codeword_overhead_cycles``, so the
-sweep is counted in it, and the cost less the model's decode time as
-``r56_slot_change_cycles``. Levels and sizing gives the figures and the
-weakness of the window.
+codeword it runs a set back to back on every engine and takes the spacing of
+deliveries over whole rounds of ``ENGINES`` codewords. That cost less the
+model's own engine time for each codeword is the goal
+``bench_codeword_overhead_cycles``, the cost of load, drain and the change of
+slot.
 
-Not yet run: mutants, coverage, gate-level simulation, power, IR drop, clock
-trees, routing and every sign-off check on routed views. No project script
+Mutants drawn over all the RTL at the top level
+(``signoff run signoff/ancud_ldpc.toml --only mutants``) are caught 28 of 30,
+and 18 of 20 in control logic, at commit d04a59f. The four survivors change
+nothing that a port can show: a register file's clock-gate test enable held
+low, a saturation compare in one lane that no vector set reaches (the same
+change in the model gives the same bits and cycles on every set), one extra
+resend of an unchanged configuration after a register-port reset, and a
+rotation clear for a slot that is only loaded while free. The top-level
+coverage of lines and branches is 99.96% and 99.81%. Unreached are the
+test-mode arms of the reset synchronizers and the drain's lane mask for the
+invalid size code.
+
+Not yet run: gate-level simulation, power, IR drop, the top's clock tree and
+routing, and the whole sign-off run; the engine-level mutants are run once
+outside continuous integration. No project script
 exists yet for a shift simulation through every chain or for a four-state
 reset simulation that starts with every clock-gate enable low.
 
