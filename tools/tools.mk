@@ -116,6 +116,24 @@ build/pd/equiv/ldpc_engine/pass: build/pd/engine/9_place.v build/synth/ldpc_engi
 .PHONY: equiv-placed
 equiv-placed: build/pd/equiv/ldpc_engine/pass
 
+# FOUR-STATE BENCH
+# Every run of the testbench in the four-state simulator; a run passes only when its last line is BENCH PASS.
+BENCH_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/ancud_ldpc.json'))['bench']['plusargs']))")
+BENCH_FILES := tb/tb_ancud_ldpc.sv $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/ancud_ldpc.json'))['files']))") \
+               tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: bench-4state
+bench-4state:
+	@mkdir -p build/bench4
+	printf '%s\n' $(BENCH_FILES) > build/bench4/files.f
+	@status=0; for test in $(BENCH_TESTS); do \
+	    timeout 900 poppy sim -f build/bench4/files.f --top tb_ancud_ldpc --seed 1 --threads 4 \
+	        --cache build/bench4/cache +test=$$test +period_ns=1.0 > build/bench4/$$test.log 2>&1; \
+	    last=$$(grep -v '^- ' build/bench4/$$test.log | tail -1); \
+	    echo "$$test: $$last"; \
+	    case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; exit $$status
+
 # LAYOUT
 # The layout stages are OpenROAD Tcl; the router runs them one session a stage with a pinned thread count.
 PNR = laypnr -threads $(PD_THREADS) -no_splash -exit
