@@ -135,7 +135,7 @@ early: build/pd/engine/9_place.odb build/synth/ancud_ldpc/synth.v
 	signoff run signoff/ancud_ldpc.toml --early build/synth/ancud_ldpc/synth.v
 
 # CONTINUOUS INTEGRATION
-ci: test-model bench mutants equiv equiv-placed gate gate-top check-floorplan check-floorplan-top vt-share early
+ci: test-model bench bench-4state mutants equiv equiv-placed gate gate-top check-floorplan check-floorplan-top vt-share early
 
 clean:
 	rm -rf build/*
