@@ -126,8 +126,10 @@ bench:
 	signoff run signoff/ldpc_engine.toml --only lock,design,bench
 	signoff run signoff/ancud_ldpc.toml --only lock,design,bench
 
-# The mutants draw over all the RTL at the top; each run repeats the bench many times (about 27 minutes).
+# The top's mutants draw over all the RTL and the engine's over its own; each run repeats the bench many
+# times (about 27 and 8 minutes).
 mutants:
+	signoff run signoff/ldpc_engine.toml --only mutants --out build/signoff/ldpc_engine.mutants -j 4
 	signoff run signoff/ancud_ldpc.toml --only mutants --out build/signoff/ancud_ldpc.mutants -j 4
 
 early: build/pd/engine/9_place.odb build/synth/ancud_ldpc/synth.v
