@@ -1,9 +1,10 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci test test-model bench mutants early gate gate-top vt-share check-floorplan check-floorplan-top place place-engine place-top synth equiv views vectors model signoff clean FORCE
+.PHONY: all ci route-engine test test-model bench mutants early gate gate-top vt-share check-floorplan check-floorplan-top place place-engine place-top synth equiv views vectors model signoff clean FORCE
 
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 PD_THREADS ?= 8
 export PD_THREADS
 export QT_QPA_PLATFORM := offscreen
@@ -73,6 +74,38 @@ $(eval $(call stage_rules,engine,6_scan_swap,build/pd/engine/5_pins.odb))
 $(eval $(call stage_rules,engine,7_place_initial,build/pd/engine/6_scan_swap.odb))
 $(eval $(call stage_rules,engine,8_scan_stitch,build/pd/engine/7_place_initial.odb))
 $(eval $(call stage_rules,engine,9_place,build/pd/engine/8_scan_stitch.odb))
+
+$(eval $(call stage_rules,engine,13_cts,build/pd/engine/9_place.odb))
+$(eval $(call stage_rules,engine,14_repair,build/pd/engine/13_cts.odb))
+$(eval $(call stage_rules,engine,15_route_global,build/pd/engine/14_repair.odb))
+$(eval $(call stage_rules,engine,16_route_detail,build/pd/engine/15_route_global.odb))
+$(eval $(call stage_rules,engine,17_fill,build/pd/engine/16_route_detail.odb))
+
+build/pd/engine/final.odb: build/pd/engine/17_fill.odb flow/engine/18_final.tcl
+	$(PNR) flow/engine/18_final.tcl > build/pd/engine/logs/18_final.log 2>&1 || { tail -30 build/pd/engine/logs/18_final.log; exit 1; }
+
+# Routed timing, one session for each mode and corner.
+build/pd/engine/timing.done: build/pd/engine/final.odb flow/engine/19_timing.tcl
+	for mode in func shift; do for corner in slow fast; do \
+	    SIGNOFF_MODE=$$mode TIMING_CORNER=$$corner $(PNR) flow/engine/19_timing.tcl \
+	        > build/pd/engine/logs/19_timing_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	touch $@
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ENGINE_GDS_INPUTS := --tech $(ASAP7)/KLayout/asap7.lyt \
+    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef --lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    --lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    --lef $(ASAP7)/lef/fakeregfile_64x64.lef --lef $(ASAP7)/lef/fakeregfile_128x64.lef \
+    --gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds --gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds \
+    --gds $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds
+
+# The register files have no layout in the kit, so their cells stay empty in the merged GDS.
+build/pd/engine/final.gds: build/pd/engine/final.odb flow/common/merge_gds.py
+	$(PYTHON_EXE) flow/common/merge_gds.py --def build/pd/engine/final.def --top ldpc_engine $(ENGINE_GDS_INPUTS) \
+	    --allow-empty 'fake.*' --out $@ > build/pd/engine/logs/gds_merge.log 2>&1 || { tail -20 build/pd/engine/logs/gds_merge.log; exit 1; }
+
+route-engine: build/pd/engine/final.gds build/pd/engine/timing.done
 
 $(eval $(call stage_rules,top,1_floorplan,$(TOP_INPUTS)))
 $(eval $(call stage_rules,top,2_macros,build/pd/top/1_floorplan.odb))

@@ -1,0 +1,107 @@
+source [file dirname [info script]]/../common/stage.tcl
+source $flow_dir/common/query.tcl
+source $flow_dir/common/corners.tcl
+source $flow_dir/engine/settings.tcl
+
+open_stage_corners engine 13_cts {slow fast}
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set ::env(SIGNOFF_MODE) flow
+}
+
+# CONSTRAINTS BEHIND THE TREE
+
+# The port delays count from the mean arrival at the registers once the tree stands, so the
+# constraints are read again with the tree marked as built.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+time_chain_inputs clk_core [get_ports scan_in*]
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set report_dir [build_dir engine]/reports
+
+# Behind the tree SLVT may replace LVT on late paths; RVT stays out.
+set_dont_use [concat $dont_use {*_ASAP7_75t_R}]
+
+# PORT BUFFERS
+
+# An input that reaches a gate or a scan pin gets a buffer of its own, kept through the repairs, so
+# that the port sees one known load. Inputs into the data pins of registers need none.
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set port_buffers {}
+foreach port [get_ports -filter "direction == input"] {
+  set port_name [get_full_name $port]
+  if {$port_name eq "clk_core"} {
+    continue
+  }
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  set plain 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set pin_name [[$iterm getMTerm] getName]
+    set sequential [regexp {^(SDF|DFF)} [$master getName]]
+    if {!($sequential && $pin_name eq "D")} {
+      set plain 0
+    }
+  }
+  if {!$plain} {
+    lappend port_buffers [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_buffer_cell \
+      -buffer_name port_buffer -net_name port_net]
+  }
+}
+if {[llength $port_buffers] > 0} {
+  set_dont_touch $port_buffers
+}
+puts "port buffers [llength $port_buffers]"
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_clock_arrivals clk_core $corner
+}
+puts "before repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay min -group_path_count 5 -format end > $report_dir/14_hold_before.rpt
+
+# SETUP, THEN HOLD
+
+# Hold is padded to a margin, because the block's hold reads a few ps worse in the top's flat timing.
+set setup_margin 0
+set hold_margin 6
+
+# Slew and load keep a margin for the routed wires, which came out longer on a few long nets.
+set slew_margin 20
+set cap_margin 10
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+# The kit's delay cells are barred with the other narrow cells; hold repair may use them.
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+set buffers_before_hold [expr {[count_masters BUF*] + [count_masters HB*]}]
+repair_timing -hold -hold_margin $hold_margin
+puts "hold buffers [expr {[count_masters BUF*] + [count_masters HB*] - $buffers_before_hold}]"
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPAIRED TIMING
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 1 \
+  > $report_dir/14_setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 1 \
+  > $report_dir/14_hold.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 -digits 1
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_design_area
+puts "SLVT cells [count_masters *_ASAP7_75t_SL], all cells [llength [[ord::get_db_block] getInsts]]"
+
+save_stage engine 14_repair
