@@ -1,9 +1,10 @@
 Runs
 ====
 
-Placed runs at SS, ideal clocks, 5% OCV and 30 ps setup uncertainty. Hold, routing and DRC
-are not reached yet, so those columns are empty. Overflow is the global route's after
-rip-up. Area is the die and the standard-cell utilization that the flow reports.
+Runs at SS with 5% OCV and 30 ps setup uncertainty: placed runs with ideal clocks, and the
+routed engine with its tree and extracted parasitics as sign-off times it (hold at FF).
+Overflow is the global route's after rip-up, DRC the router's markers. Area is the die and
+the standard-cell utilization that the flow reports.
 
 ==========  ===============================  ==========  =======  ==========  ====  ========  ===  ===============================
 level       run                              stage       WNS ps   TNS ps      hold  overflow  DRC  area
@@ -14,6 +15,7 @@ engine      r3 (write-back a cycle deeper)   placement   -150.8   -3,179        
 engine      r7                               placement   -71.7    -1,718            0              133.9 x 118.8 um, 47.0%
 engine      r13                              placement   +1.9     0                                29,703 cells
 engine      r20, commit 505cfc5              placement   +18.3    0                 0              135.6 x 120.4 um, 47.0%
+engine      first route, commit d265cf5      GDS         +94.8    0           +2.3  0         30   135.6 x 120.4 um, 68% after repair
 top         first RTL, eight engines         placement   -741     -80,600           0              583.2 x 292.1 um
 top         tracker re-pipelined             placement   -88.2    -1,700            0              553.8 x 278.1 um
 top         seven engines                    placement   -107.5   -4,300                           553.8 x 278.1 um
@@ -27,4 +29,5 @@ Records of the runs that decided something:
 - ``engine_placed_timing.rst``: the engine from -351 ps to +18 ps
 - ``top_placed_timing.rst``: the top from -741 ps to +100 ps
 - ``bench_cfg_reset.rst``: the register-port reset bug found by the bench
-- ``equivalence.rst``: the equivalence check's unknowns
+- ``equivalence.rst``: the equivalence check's unknowns and the placed netlist
+- ``engine_first_route.rst``: the engine from placement to GDS and its first sign-off

@@ -14,15 +14,18 @@ grey, the top's units in colour along the spine, the east-end logic in the eight
 
 ## Status
 
-The design is **not signed off**. It has been taken through synthesis and global placement at
-both levels, with placed timing met at SS. Clock trees, routing, GDS and the sign-off run are the
+The design is **not signed off**. Both levels have been taken through synthesis and global
+placement with placed timing met at SS, and the engine has had a first pass through clock tree,
+routing and GDS. The top's tree and routing and the whole sign-off run at both levels are the
 next work. The figures below come from commit 1c2194c unless a row says otherwise.
 
 | target (specification) | bound | measured | run |
 |---|---|---|---|
 | clk_core at SS, engine, placed (ideal clocks, OCV, 30 ps) | slack >= 0 | +18.3 ps, TNS 0 | `make place-engine`, runs/engine_placed_timing.rst (505cfc5) |
 | clk_core at SS, top, placed | slack >= 0 | +100.1 ps, TNS 0 | `make place-top`, runs/top_placed_timing.rst |
-| sign-off at both levels (setup and hold at SS and FF, DRC, LVS, IR) | SIGNOFF PASS | not run | open |
+| engine routed, sign-off slack (setup and hold, both modes, SS, TT, FF) | slack >= 0 | pass: setup +94.8 ps, hold +2.3 ps | `signoff run ... --only slack,electrical`, runs/engine_first_route.rst (d265cf5) |
+| engine routed, slew, capacitance, fanout | within limits | 14 pins over the 320 ps slew limit at SS | same run; signoff/pending |
+| sign-off at both levels (all checks) | SIGNOFF PASS | not run | open |
 | iteration, 1,944 bits, rate 1/2 | <= 235 cycles | 215 | bench `test=workload` |
 | iteration, 1,944 bits, rate 5/6 | <= 130 cycles | 123 | bench `test=r56` |
 | load and drain a codeword | <= 60 cycles | 0 (steady cost equals the model's engine time) | bench `test=workload`, `test=r56` |
@@ -34,7 +37,7 @@ next work. The figures below come from commit 1c2194c unless a row says otherwis
 | plain channels | <= 12 um | 6.05 um | `make check-floorplan-top` |
 | SLVT share, each level | <= 32% | 0% (LVT only) | `make vt-share` |
 | static IR drop at 1.25 x peak | <= 3% | not measured | open |
-| hold at FF, 8 ps | slack >= 0 | not measured | open |
+| hold at FF, 8 ps uncertainty | slack >= 0 | engine +2.3 ps routed; top not measured | runs/engine_first_route.rst |
 
 The engine count follows the sizing rule of the plan (the count from 6 to 8 whose total comes
 nearest 223,000 cells), which gives seven at 30,052 cells an engine. Seven engines do not carry
