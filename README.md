@@ -26,6 +26,10 @@ next work. The figures below come from commit 1c2194c unless a row says otherwis
 | engine routed, sign-off slack (setup and hold, both modes, SS, TT, FF) | slack >= 0 | pass: setup +94.8 ps, hold +2.3 ps | `signoff run ... --only slack,electrical`, runs/engine_first_route.rst (d265cf5) |
 | engine routed, slew, capacitance, fanout | within limits | 14 pins over the 320 ps slew limit at SS | same run; signoff/pending |
 | sign-off at both levels (all checks) | SIGNOFF PASS | not run | open |
+| testbench, eleven runs, both levels | all pass | pass, 27.4 s together in Verilator; also four-state | `make bench`, `make bench-4state` (d04a59f) |
+| mutants caught, all / control | 85% / 70% | top 28 of 30 / 18 of 20; engine 29 of 30 / 15 of 20 | `make mutants` (d04a59f) |
+| coverage of lines / branches | 90% | 99.96% / 99.81% | `signoff run signoff/ancud_ldpc.toml --only coverage` (d04a59f) |
+| equivalence, netlists against RTL | proved | engine and top synthesized netlists, and the placed engine | `make equiv`, `make equiv-placed` |
 | iteration, 1,944 bits, rate 1/2 | <= 235 cycles | 215 | bench `test=workload` |
 | iteration, 1,944 bits, rate 5/6 | <= 130 cycles | 123 | bench `test=r56` |
 | load and drain a codeword | <= 60 cycles | 0 (steady cost equals the model's engine time) | bench `test=workload`, `test=r56` |
