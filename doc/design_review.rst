@@ -137,13 +137,12 @@ First review
      - medium
      - The domain's reset turns every gate enable on, and the reset lasts
        longer than the deepest reset pipeline.
-     - Under the four-state simulator (run outside make) every bench run
-       fails on an unknown output after the first reset, and ``core_reset``
-       resets in mid-traffic. Those runs were made before the register-port
-       fix, when ten passed and ``cfg_reset`` failed as under L3, and have
-       not been repeated since. A four-state reset simulation that starts with
-       every enable low has no project script yet, and gate-level simulation
-       from random and all-ones states has not been run.
+     - ``make bench-4state`` runs all eleven bench runs under the four-state
+       simulator, each failing on any unknown output after the first reset,
+       with ``core_reset`` resetting in mid-traffic: all pass at commit
+       d9f3f1d. A four-state reset simulation that starts with every enable
+       low has no project script yet, and gate-level simulation from random
+       and all-ones states has not been run.
      - partly covered
    * - L5
      - ``llr_ready`` and ``cfg_ack`` were reset synchronously like any other

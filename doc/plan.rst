@@ -2106,9 +2106,8 @@ after ``rst_cfg_n`` rose was never acknowledged. The flag that records a low
 during it was lost. The flag is now cleared only in the first cycle of the
 port reset, as the interface specification, section Register-port reset
 alone, requires (run record Register access in the first cycle after a
-register-port reset). The eleven runs were last made under the four-state
-simulator before that fix, when ten passed and ``cfg_reset`` failed the same
-way, and they have not been repeated there since.
+register-port reset). ``make bench-4state`` runs the eleven runs under the
+four-state simulator too, and all pass at commit d9f3f1d (37 s).
 
 The bench measures the iteration length (goals ``bench_r12_iteration_cycles``
 and ``bench_r56_iteration_cycles``) from the latency of one codeword on an
