@@ -283,3 +283,138 @@ the pin is seen low, and the logic behind the port goes into reset at the edge
 that follows. A transfer on any of those first three edges still completes,
 and its data is thrown away with the rest, so a port never takes a transfer
 once the logic behind it is held in reset.
+
+
+Review of the change to seven engines
+-------------------------------------
+
+The change from eight engines to seven, with the die kept for eight and the top's east-end
+logic in the free slot, was reviewed against the requirements and the specification alone
+by a reviewer who had no part in it. Nothing was run for the review. Every finding is open
+at this commit. R1 questions the engine count itself, which follows the plan's sizing rule,
+and will be settled before the outline is frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 23 19 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Suggested fix
+     - Covering test or run
+     - State
+   * - R1
+     - Uplink case against the engine count. At the measured 1,089 cycles a
+       rate-5/6 codeword (8 x 123 + 105), seven engines carry
+       7 x 10^9 / 1,089 = 6.43 M codewords/s against 7.12 M (3,920 tones x
+       12 bits x 4 streams / 13.6 us / 1,944), 9.7% short. Eight carry 7.35 M.
+       The die is the eight-slot die in both cases (560.736 x 281.340 um), so
+       dropping the engine saves no area and the eighth slot fits an engine at
+       47% like the others. The 223,000 cells that the rule aims at are
+       8 x 26,000 + 15,000, an eight-engine estimate. The rule drops an
+       engine at 27,697 cells an engine (6.5% over the estimate) and would
+       pick six after 1,906 more cells. Counted as placed cells, as the
+       customer figure is stated, 30,052 x 1.035 for repair plus about 3,000
+       end caps (254 rows north of the band x 6 channels x 2) gives about
+       34,000 an engine, and the same rule already gives six (5.51 M).
+       At eight iterations the seven-engine array falls behind by 0.69 M
+       codewords/s, about 3,800 codewords over a 5.484 ms PPDU, so ingress
+       back-pressures the demapper unless the limit drops to 7
+       (7 x 123 + 105 = 966 cycles, 7.25 M).
+     - high
+     - Set ``ENGINES`` = 8, place the eighth engine in the free slot and
+       return the east-end logic to the east end of the spine (about 52 um of
+       spine at 40%, spine density about 15% against 55%). If seven is kept,
+       list the uplink miss and its 7-iteration figure as a deviation in the
+       README target table and in Throughput, and drop the nearest-count rule
+       as the reason.
+     - Bench ``r56`` with ``r56_codewords_per_second`` of at least 7.1 M as a
+       goal, top ``make place`` and both floorplan checks at eight engines
+     - open
+   * - R2
+     - Register-file count. Seven engines hold 7 x 22 = 154 register files
+       against the 176 that the requirement names, and the top's macro power
+       is 135.8 mW against 155.2 mW. Levels and sizing states 154 but never
+       as a difference from 176, and the IR figure signed off at seven
+       engines does not cover the grid at the customer's 176.
+     - low
+     - Resolved by R1 at eight engines. Otherwise state 154 against 176 as a
+       deviation beside the uplink miss.
+     - Macro count of the top netlist in the README target table, top power
+       check with its total against seven engines
+     - open
+   * - R3
+     - Supply of the free slot. Power says that M7 goes down to the engines'
+       M6 pins and to the rails of the spine. The slot is neither, and it
+       holds no M5 or M6 strap, so its 446 rows (about 4,455 cells and their
+       taps) have no stated path from M7 to their rails. The supply gate
+       needs one connected grid per net, and the IR split gives a share only
+       to the path through an engine pin, so no limit is stated for top cells
+       in the spine or the slot.
+     - medium
+     - Extend the M7 to M1 via stacks of the spine to the slot region, found
+       by query of the region, and state the drop limit of the top's own
+       cells (the full 2.4% at peak, since no engine share lies on their
+       path).
+     - Supply gate of ``make gate-top`` with the slot populated, top static
+       IR map listing the worst slot instance
+     - open
+   * - R4
+     - Column 3's load and drain stages are fenced into the south slot while
+       their only engine (engine 6) is in the north slot. Every ``ld_`` and
+       ``dr_`` wire then crosses the 40.5 um spine at least, and up to
+       160.9 um down plus 135.6 um across (296 um) from the slot's far
+       corner, against the 100 um that the engine port budget assumes. The
+       budget still holds at 95 + 225 + 60 = 380 ps of the 650 ps share, so
+       this costs wire and power, not timing.
+     - low
+     - Leave column 3's stages out of the region, free on the spine like
+       those of columns 0 to 2, or limit them to the slot's north strip.
+     - Top placed timing with the engine 6 boundary paths reported on their
+       own, later flat timing across the engines
+     - open
+   * - R5
+     - Spine cut table. It still counts per-engine signals for eight engines
+       (14 x 8) and drain buses for four columns. With seven engines and the
+       column 3 drain stage in the slot, the cut west of column 3 carries
+       410 + 8 + 14 x 7 + 84 x 3 = 768 wires, 61% of the 1,255 tracks. The
+       stated bound of 866 is safe but is not this design's.
+     - low
+     - Recompute the table for ``ENGINES`` = 7 and name the cut.
+     - Global route of ``make place`` (stage ``10_congestion``), horizontal
+       overflow of the spine
+     - open
+   * - R6
+     - Scan chains of the missing engine. Chains 28 to 31 keep their ports on
+       the south edge, but Scan chains does not say whether they are tied off
+       or fed through at seven engines, and its table lists only chains 32 to
+       39. A tester and the shift simulation through every chain cannot be
+       written from it.
+     - low
+     - State the behaviour of chains 28 to 31 at seven engines (tied off as
+       38 and 39, with the value seen at ``scan_out``).
+     - Shift simulation through every chain, chain check of
+       ``make check-floorplan-top``
+     - open
+
+Cases that hold
+~~~~~~~~~~~~~~~
+
+- The sizing arithmetic (195,585, 225,637 and 255,689 cells, bounds of
+  27,697 and 31,958 an engine) and the 6.43 M and 7.35 M figures are correct.
+- The free slot is 16,335 um2 and its 846 um2 of cells use 5.2% of it. This is
+  no density risk, and the channel beside it stays at 6.048 um.
+- The east-end logic is close enough to its pins. The slot's north-east corner
+  meets the east pin span, and even 296 um of repeated wire (about 225 ps)
+  fits the 550 ps left to ``out_*``. ``dl_strobe`` (600 ps) and ``cfg_*``
+  hold the same way.
+- Engine boundary budgets hold for every column (at most 380 ps of the 650 ps
+  share), and the placed top at seven engines has +100.1 ps with ideal clocks.
+- The grid and the IR split hold arithmetically (1.4% + 1.0% = 2.4% =
+  3% / 1.25). One engine less lowers the peak current under an unchanged bump
+  array, so the grid keeps its margin. No IR figure exists yet at either level.
+- The scan plan counts agree. 7,130 engine flops give 1,782 and 1,783 a chain
+  (limit 1,800), and 101 + 6,369 = 6,470 top flops are the 6,478 of the last
+  fix less the eight flops of the four reset synchronizers (two pins, two
+  crossings), which stay off the chains.
