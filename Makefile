@@ -162,6 +162,7 @@ bench:
 # The top's mutants draw over all the RTL and the engine's over its own; each run repeats the bench many
 # times (about 27 and 8 minutes).
 mutants:
+	rm -rf build/signoff/ldpc_engine.mutants build/signoff/ancud_ldpc.mutants
 	signoff run signoff/ldpc_engine.toml --only mutants --out build/signoff/ldpc_engine.mutants -j 4
 	signoff run signoff/ancud_ldpc.toml --only mutants --out build/signoff/ancud_ldpc.mutants -j 4
 
