@@ -46,7 +46,9 @@ next work. The figures below come from commit 1c2194c unless a row says otherwis
 The engine count follows the sizing rule of the plan (the count from 6 to 8 whose total comes
 nearest 223,000 cells), which gives seven at 30,052 cells an engine. Seven engines do not carry
 the uplink case, so the sizing rule and the throughput requirement do not both hold at the
-measured engine size (doc/plan.rst, Levels and sizing).
+measured engine size (doc/plan.rst, Levels and sizing). The review of the change to seven
+engines (doc/design_review.rst, R1) recommends eight, since the die is sized for eight either
+way; the count is to be settled before the outline is frozen.
 
 What is closed and what is open is tracked in doc/design_review.rst, runs/runs.rst and
 signoff/pending.
@@ -58,7 +60,7 @@ The test command, which continuous integration runs through `.ci/run`, is
     make ci
 
 It runs the model's tests, the testbench at both levels (`signoff run signoff/NAME.toml --only
-lock,design,bench`), synthesis and the equivalence check of both netlists against the RTL, the
+lock,design,bench`) and under the four-state simulator, the mutants at both levels, synthesis and the equivalence check of both netlists against the RTL, the
 engine's and the top's layout through global placement with the flow gates (unconstrained
 endpoints, unmatched constraints, illegal macros, open supplies), the floorplan and scan check,
 the SLVT share, and `signoff run --early` at both levels.
