@@ -50,6 +50,21 @@ proc arrival_summary {label values} {
     [expr {$sum / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# Arrivals at the register clock pins, clock gates left out.
+proc register_arrivals {clock scene} {
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} {
+      continue
+    }
+    set arrival [pin_arrival [get_full_name $pin] $clock $scene]
+    if {$arrival ne {}} {
+      lappend registers $arrival
+    }
+  }
+  return $registers
+}
+
 proc report_clock_arrivals {clock scene} {
   set registers {}
   set macros {}

@@ -23,6 +23,70 @@ set report_dir [build_dir engine]/reports
 # Behind the tree SLVT may replace LVT on late paths; RVT stays out.
 set_dont_use [concat $dont_use {*_ASAP7_75t_R}]
 
+# REGISTER-FILE CLOCKS
+
+# The register files need 50 ps of hold on every input at every corner. Each register file's clock
+# gate is moved up the tree, one buffer at a time, until its clock pin leads the registers' mean
+# arrival at the fast corner by the offset, so that the write data, addresses and enables need no
+# hold buffers of their own. The write paths give up the same lead at the slow corner.
+set macro_clock_offset 45
+estimate_parasitics -placement
+set register_mean [expr {[tcl::mathop::+ {*}[register_arrivals clk_core fast]] / \
+  double([llength [register_arrivals clk_core fast]])}]
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin_name {rclk wclk} {
+      lappend macro_clock_pins [$inst findITerm $pin_name]
+    }
+  }
+}
+proc gate_of_macro_pin {iterm} {
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [$driver getInst]
+    }
+  }
+  error "no driver on [[$iterm getNet] getName]"
+}
+proc tree_parent_net {net} {
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set buffer [$driver getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} {
+        return {}
+      }
+      return [[$buffer findITerm A] getNet]
+    }
+  }
+  return {}
+}
+set moves 0
+for {set round 0} {$round < 4} {incr round} {
+  set moved 0
+  foreach iterm $macro_clock_pins {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set arrival [pin_arrival $pin clk_core fast]
+    if {$arrival eq {} || $arrival <= $register_mean - $macro_clock_offset} {
+      continue
+    }
+    set gate_clock [[gate_of_macro_pin $iterm] findITerm CLK]
+    set parent [tree_parent_net [$gate_clock getNet]]
+    if {$parent eq {}} {
+      continue
+    }
+    $gate_clock disconnect
+    $gate_clock connect $parent
+    incr moved
+  }
+  incr moves $moved
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts [format "register-file clock gates moved up %d times, registers' mean %.1f ps at FF" $moves $register_mean]
+
 # PORT BUFFERS
 
 # An input that reaches a gate or a scan pin gets a buffer of its own, kept through the repairs, so
@@ -82,6 +146,7 @@ unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 set buffers_before_hold [expr {[count_masters BUF*] + [count_masters HB*]}]
 repair_timing -hold -hold_margin $hold_margin
 puts "hold buffers [expr {[count_masters BUF*] + [count_masters HB*] - $buffers_before_hold}]"
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 detailed_placement
 check_placement -verbose

@@ -34,12 +34,15 @@ report_tns -min -digits 1
 # The hold margin is wider than at placement, because a first routed layout read about 4 ps less hold
 # at the fast corner than its global routes had promised.
 set hold_margin 10
-set slew_margin 20
+set slew_margin 30
 set cap_margin 10
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# Delay cells from hold repair drive weakly; a first routed layout had 14 of their inputs over the
+# slew limit, so the wires are repaired once more behind them.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -43,7 +43,11 @@ for {set i 0} {$i <= [llength $stacks]} {incr i} {
   lappend gaps $channel
   incr channels $channel
 }
-set free_width [expr {$core_ux - $core_lx - [tcl::mathop::+ {*}$stack_widths]}]
+# Stacks back to back keep a gap of their own: macro widths are off the site grid, and stacks
+# snapped to it stood 10 nm apart, closer than the macros' metal spacing allows.
+set back_gaps [expr {[llength $stacks] - 1 - ($channels - [lindex $gaps 0] - [lindex $gaps end])}]
+set free_width [expr {$core_ux - $core_lx - [tcl::mathop::+ {*}$stack_widths] \
+  - $back_gaps * $macro_back_gap - [llength $stacks] * $site_width}]
 set channel_width [snap_down [expr {$free_width / $channels}] $site_width]
 set spare [expr {$free_width - $channels * $channel_width}]
 puts [format "%d stacks, %d channels of %.3f um, %.3f um spare" [llength $stacks] $channels $channel_width $spare]
@@ -62,14 +66,17 @@ set x [expr {$core_lx + $spare / 2}]
 for {set i 0} {$i < [llength $stacks]} {incr i} {
   if {[lindex $gaps $i]} {
     set x [expr {$x + $channel_width}]
+  } elseif {$i > 0} {
+    set x [expr {$x + $macro_back_gap}]
   }
+  set x [snap_up $x $site_width]
   set stack [lindex $stacks $i]
   set orientation [lindex $stack 0]
   set y $band_top
   foreach name [lrange $stack 1 end] {
     set inst [array_macro $name]
     set master [$inst getMaster]
-    set x_snapped [snap_down $x $site_width]
+    set x_snapped $x
     place_macro -macro_name [$inst getName] -location [list $x_snapped $y] -orientation $orientation -exact
     # The next macro's M4 pins stay on the M4 tracks.
     set y [snap_up [expr {$y + [microns [$master getHeight]] + $macro_stack_gap}] $macro_stack_gap]

@@ -43,6 +43,7 @@ set array_patterns {
   message {*gen_message\[%d\].*}
 }
 set macro_stack_gap 0.048          ;# between the two macros of a stack, keeps both on the M4 pin tracks
+set macro_back_gap 0.216          ;# between stacks that stand back to back
 set macro_halo 0.54                ;# rows kept off the macro edges
 set macro_grid {0.054 0.048}       ;# corners on the sites and the M4 pin tracks
 
