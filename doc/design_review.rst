@@ -14,7 +14,10 @@ at commit d04a59f. Bench runs are named by their ``+test=`` argument of
 (``signoff run signoff/NAME.toml --only design,bench``). Top-level mutants
 are caught 28 of 30 and 18 of 20 in control logic, and coverage reaches
 99.96% of lines and 99.81% of branches. No sign-off check on a routed view
-covers a case so far, and gate-level simulation has not been run.
+covers a case so far, and gate-level simulation has not been run. Where a row
+names eight engines, its bench figures come from
+``signoff run signoff/ancud_ldpc.toml --only lock,design,bench`` at commit
+233dd3a, in which all eleven runs pass.
 
 
 First review
@@ -55,17 +58,17 @@ First review
      - medium
      - The only staging buffer moved to the top, and each engine gives load
        credits in advance for write cycles it knows to be free. The unit
-       budgets were redone.
+       budgets were redone. The sizing rule was later dropped, and the array
+       has eight engines (see R1).
      - ``make synth`` and ``make synth-units``: load and drain take 1,261
-       cells, but the lanes grew, and the engine of the placed timing
-       closure has 30,052 cells, so the sizing rule picks seven
-       (7 x 30,052 + 15,048 = 225,412). At limit 8 without early stop a
+       cells, but the lanes grew, and at 30,052 cells an engine the rule
+       would have picked seven. At limit 8 without early stop a
        rate-5/6 codeword takes 1,089 cycles, and ``r56`` measures 123 cycles
        an iteration and a steady cost of 1,089 cycles, both equal to the
-       model, so load and drain cost nothing measurable. Seven engines carry
-       6.43 M codewords/s against the 7.1 M of the uplink case. The case still fails
-       (specification, section Levels and sizing).
-     - open
+       model, so load and drain cost nothing measurable. Eight engines carry
+       7.35 M codewords/s (``r56_codewords_per_second``) against the 7.12 M
+       of the uplink case: pass.
+     - covered
    * - O3
      - The plan bounded stalls per layer, but with its read orders some
        layers stall for longer than the 12-cycle latency, even though each
@@ -232,13 +235,14 @@ Second review
    * - S1
      - The top's drop analysis would have left out the power of every
        register file. Only the engine's locked limits carried the macro power
-       figures, and the engines' views have no power groups, so 135.8 mW of
-       peak power for seven engines was missing from the top grid.
+       figures, and the engines' views have no power groups, so the peak
+       power of every register file (155.2 mW for eight engines) was missing
+       from the top grid.
      - high
      - Fixed. The top's sign-off configuration carries the same figures
        for both register files as the engine's (``[power] macro_mw`` in
        ``signoff/ancud_ldpc.toml``).
-     - The top's power check, with a total equal to seven engines plus the
+     - The top's power check, with a total equal to eight engines plus the
        top's own logic: not run yet.
      - open
    * - S2
@@ -290,9 +294,9 @@ Review of the change to seven engines
 
 The change from eight engines to seven, with the die kept for eight and the top's east-end
 logic in the free slot, was reviewed against the requirements and the specification alone
-by a reviewer who had no part in it. Nothing was run for the review. Every finding is open
-at this commit. R1 questions the engine count itself, which follows the plan's sizing rule,
-and will be settled before the outline is frozen.
+by a reviewer who had no part in it. Nothing was run for the review. R1 questioned the
+engine count itself, and the count was set back to eight (commit e8571bb). The Fix column
+gives for each other finding whether eight engines remove its case, and why.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +305,7 @@ and will be settled before the outline is frozen.
    * - ID
      - Failing case
      - Severity
-     - Suggested fix
+     - Fix
      - Covering test or run
      - State
    * - R1
@@ -323,15 +327,15 @@ and will be settled before the outline is frozen.
        back-pressures the demapper unless the limit drops to 7
        (7 x 123 + 105 = 966 cycles, 7.25 M).
      - high
-     - Set ``ENGINES`` = 8, place the eighth engine in the free slot and
-       return the east-end logic to the east end of the spine (about 52 um of
-       spine at 40%, spine density about 15% against 55%). If seven is kept,
-       list the uplink miss and its 7-iteration figure as a deviation in the
-       README target table and in Throughput, and drop the nearest-count rule
-       as the reason.
-     - Bench ``r56`` with ``r56_codewords_per_second`` of at least 7.1 M as a
-       goal, top ``make place`` and both floorplan checks at eight engines
-     - open
+     - Fixed. ``ENGINES`` = 8 (commit e8571bb), with the eighth engine in
+       the free slot and the east-end logic on the spine without a region.
+       The sizing rule is dropped, and the array comes to
+       8 x 30,052 + 15,343 = 255,759 cells.
+     - Bench ``r56`` at commit 233dd3a, ``bench_engines`` = 8:
+       ``r56_codewords_per_second`` = 7,346,189, 3.2% above 7.12 M, pass.
+       Top placement and both floorplan checks at eight engines: not
+       recorded yet.
+     - partly covered
    * - R2
      - Register-file count. Seven engines hold 7 x 22 = 154 register files
        against the 176 that the requirement names, and the top's macro power
@@ -339,11 +343,11 @@ and will be settled before the outline is frozen.
        as a difference from 176, and the IR figure signed off at seven
        engines does not cover the grid at the customer's 176.
      - low
-     - Resolved by R1 at eight engines. Otherwise state 154 against 176 as a
-       deviation beside the uplink miss.
-     - Macro count of the top netlist in the README target table, top power
-       check with its total against seven engines
-     - open
+     - Removed. Eight engines hold 8 x 22 = 176 register files, so the
+       top's macro power is the 155.2 mW of the requirement.
+     - Synthesized top netlist of commit e8571bb: eight engine instances.
+       Top power check with its total against eight engines: not run yet.
+     - removed
    * - R3
      - Supply of the free slot. Power says that M7 goes down to the engines'
        M6 pins and to the rails of the spine. The slot is neither, and it
@@ -353,12 +357,12 @@ and will be settled before the outline is frozen.
        to the path through an engine pin, so no limit is stated for top cells
        in the spine or the slot.
      - medium
-     - Extend the M7 to M1 via stacks of the spine to the slot region, found
-       by query of the region, and state the drop limit of the top's own
-       cells (the full 2.4% at peak, since no engine share lies on their
-       path).
-     - Supply gate of ``make gate-top`` with the slot populated, top static
-       IR map listing the worst slot instance
+     - Removed for the slot, since at eight engines it holds an engine fed
+       through its M6 pins and the east-end logic sits on the spine's rails.
+       Not removed for the drop limit of the top's own cells, which does not
+       depend on the count. State it (the full 2.4% at peak, since no engine
+       share lies on their path).
+     - Top static IR map listing the worst spine instance: not run yet.
      - open
    * - R4
      - Column 3's load and drain stages are fenced into the south slot while
@@ -369,11 +373,12 @@ and will be settled before the outline is frozen.
        budget still holds at 95 + 225 + 60 = 380 ps of the 650 ps share, so
        this costs wire and power, not timing.
      - low
-     - Leave column 3's stages out of the region, free on the spine like
-       those of columns 0 to 2, or limit them to the slot's north strip.
-     - Top placed timing with the engine 6 boundary paths reported on their
-       own, later flat timing across the engines
-     - open
+     - Removed. With no free slot the flow makes no east-end region, so the
+       stages of column 3 stand free on the spine between engines 6 and 7
+       like those of the other columns.
+     - Top placed timing at eight engines, later flat timing across the
+       engines: not recorded yet.
+     - removed
    * - R5
      - Spine cut table. It still counts per-engine signals for eight engines
        (14 x 8) and drain buses for four columns. With seven engines and the
@@ -381,10 +386,11 @@ and will be settled before the outline is frozen.
        410 + 8 + 14 x 7 + 84 x 3 = 768 wires, 61% of the 1,255 tracks. The
        stated bound of 866 is safe but is not this design's.
      - low
-     - Recompute the table for ``ENGINES`` = 7 and name the cut.
-     - Global route of ``make place`` (stage ``10_congestion``), horizontal
-       overflow of the spine
-     - open
+     - Removed. The table counts eight engines and four drain columns, as
+       built again, so its bound of 866 wires is this design's.
+     - Global route of ``make place`` (stage ``10_congestion``) at eight
+       engines, horizontal overflow of the spine: not recorded yet.
+     - removed
    * - R6
      - Scan chains of the missing engine. Chains 28 to 31 keep their ports on
        the south edge, but Scan chains does not say whether they are tied off
@@ -392,14 +398,18 @@ and will be settled before the outline is frozen.
        39. A tester and the shift simulation through every chain cannot be
        written from it.
      - low
-     - State the behaviour of chains 28 to 31 at seven engines (tied off as
-       38 and 39, with the value seen at ``scan_out``).
-     - Shift simulation through every chain, chain check of
-       ``make check-floorplan-top``
-     - open
+     - Removed. At eight engines chains 28 to 31 are those of engine 7, and
+       only chains 38 and 39 are tied off, as Scan chains states.
+     - Chain check of ``make check-floorplan-top`` at eight engines: not
+       recorded yet. Shift simulation through every chain: no script yet.
+     - removed
 
 Cases that hold
 ~~~~~~~~~~~~~~~
+
+The review worked these cases at seven engines, on the figures that the plan
+gave then. Those of the free slot, of the east-end logic in it and of the
+lower peak current no longer arise at eight.
 
 - The sizing arithmetic (195,585, 225,637 and 255,689 cells, bounds of
   27,697 and 31,958 an engine) and the 6.43 M and 7.35 M figures are correct.

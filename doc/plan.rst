@@ -3,7 +3,7 @@ ancud-ldpc specification
 
 ancud-ldpc is the array of LDPC decoders behind the uplink of a Wi-Fi 7 access
 point. Each codeword enters as LLRs from the MIMO demapper on the west side of
-the die, goes to one of seven identical decoder engines, and comes out on the
+the die, goes to one of eight identical decoder engines, and comes out on the
 east side as hard-decision information bits for the MAC, released per user in
 the order the codewords came in. The target is ASAP7 at 1.0 GHz in the slow
 corner (SS, 0.63 V, 100 C, 5% OCV), and the supply comes only from package
@@ -30,7 +30,7 @@ places ``ENGINES`` copies of it.
      - Macros
    * - partition
      - ``ldpc_engine``
-     - ``ENGINES`` = 7
+     - ``ENGINES`` = 8
      - 26,000
      - 30,052 (7,130 flops)
      - 22 register files
@@ -38,7 +38,7 @@ places ``ENGINES`` copies of it.
      - ``ancud_ldpc``
      - 1
      - 15,000 of its own
-     - 15,273 of its own (6,522 flops)
+     - 15,343 of its own (6,553 flops)
      - the engines
 
 The trial counts come from ``make synth``, which maps each level flat onto
@@ -46,15 +46,26 @@ the kit's LVT cells at the slow corner and keeps every register. The top is
 built with the engine as a black box. The counts are taken before scan
 insertion, clock tree and repair, and tools/README.rst gives the synthesis
 settings. The engine's count is that of the netlist whose placed timing
-closes (see Placed timing). The top's count was taken before its last timing
-fix, and the top of that fix has 15,048 cells and 6,478 flops of its own.
+closes (see Placed timing). The top's count is that of commit e8571bb with
+eight engines. The only RTL change from the seven-engine top of commit
+1c2194c (15,048 cells, 6,478 flops) is the engine count, so the eighth engine
+costs the top 295 cells and 75 flops.
 
 Engine count
 ~~~~~~~~~~~~
 
-``ENGINES`` may be 6 to 8. We take the value whose total lands nearest the
-223,000 cells that the specification plans for the whole array. The run
-record Trial synthesis and the engine count gives these totals.
+``ENGINES`` may be 6 to 8, and we build eight. The die is laid out for eight
+engines whatever the count, so an engine less saves no area, and only eight
+carry the uplink case (see Throughput). Eight engines hold the 176 register
+files that the specification names.
+
+The plan first took the count from 6 to 8 whose total lands nearest the
+223,000 cells that the specification estimates for the whole array. At
+30,052 cells an engine that rule gives seven, which miss the uplink case by
+9.7%. We dropped the rule, because the 223,000 cells are the estimate of
+eight engines of 26,000 cells under a top of 15,000, and the excess of the
+total lies almost entirely in the engine (30,052 against 26,000). The run
+record Engine count set to eight gives the figures before and after.
 
 .. list-table::
    :header-rows: 1
@@ -62,32 +73,34 @@ record Trial synthesis and the engine count gives these totals.
    * - ``ENGINES``
      - Total cells
      - Against 223,000
+     - Rate 5/6, eight iterations
    * - 6
-     - 6 x 30,052 + 15,273 = 195,585
-     - -27,415
+     - 6 x 30,052 + 15,048 = 195,360
+     - -27,640
+     - 5.51 M codewords/s
    * - 7
-     - 7 x 30,052 + 15,273 = 225,637
-     - +2,637
+     - 7 x 30,052 + 15,048 = 225,412
+     - +2,412
+     - 6.43 M codewords/s
    * - 8
-     - 8 x 30,052 + 15,273 = 255,689
-     - +32,689
+     - 8 x 30,052 + 15,343 = 255,759
+     - +32,759
+     - 7.35 M codewords/s
 
-The rule gives seven engines and 154 register files. With the top at
-15,273 cells, seven stays the answer for any engine from 27,697 to 31,958
-cells, the points where 15,273 + 7.5 or 6.5 x (engine cells) reaches 223,000.
-The top of the last timing fix (15,048 cells) moves the total of seven
-engines to 225,412 and changes nothing. The rule already gave seven at the
-first trial count of 28,715 cells an engine. The die keeps the size laid out
-for eight engines, and the free slot holds the top's east-end logic (see Top
-floorplan).
+The top of eight engines is that of commit e8571bb, and the top of seven
+engines of commit 1c2194c stands in for six, which was not synthesized. The
+throughput of seven engines is the bench's at commit d04a59f, that of eight
+the bench's at commit 233dd3a, and that of six is 6 x 10^9 / 1,089 from the
+same cycle count. Eight engines put the array 14.7% above the estimate of
+the specification, which states every count as an estimate.
 
 Cells by unit
 ~~~~~~~~~~~~~
 
 ``make synth-units`` builds both levels a second time with the units kept and
 counts cells by unit. For the engine of the placed timing closure it totals
-30,547 cells, 1.6% above the flat netlist, whose count decides the engine
-count.
+30,547 cells, 1.6% above the flat netlist, whose count is the one used
+above.
 
 .. list-table:: Engine
    :header-rows: 1
@@ -196,8 +209,10 @@ and eight such engines carry 7.27 M codewords/s.
 
 The testbench measures the engine as built in its runs ``workload`` and
 ``r56`` (see Verification), and the model gives the cycle count of every
-codeword. The figures below are from the bench at commit d04a59f
-(``signoff run signoff/ancud_ldpc.toml --only bench``).
+codeword. The figures below are from the bench at commit 233dd3a with eight
+engines (``signoff run signoff/ancud_ldpc.toml --only lock,design,bench``),
+and the bench gave the same cycle counts with seven engines at commit
+d04a59f.
 
 .. list-table::
    :header-rows: 1
@@ -234,24 +249,42 @@ codewords of the ``r56`` run did. By the model such a codeword costs
 of ``workload`` never pass their checks, so they end at the limit without a
 sweep.
 
-The bench takes the steady cost over whole rounds of seven deliveries, and
+The bench takes the steady cost over whole rounds of eight deliveries, and
 it equals the model's own engine time for every codeword, so load, drain and
 the change of slot cost nothing measurable (goal
 ``bench_codeword_overhead_cycles``, 0 against 60). The confirming sweep is
 not a load or drain cost and is printed on its own as ``r56_sweep_cycles``.
 
-Seven engines carry 7 x 10^9 / 1,089 = 6.43 M codewords/s in the rate-5/6
-case, about 9% short of the uplink's 7.1 M, and the bench measures the same
-(``r56_codewords_per_second``). Eight engines would carry 7.35 M by the model. The sizing
-rule and the uplink throughput therefore do not both hold at the measured
-engine size. We follow the sizing rule, so the uplink case at eight
-iterations is not met.
+The uplink case comes to 3,920 data tones x 12 bits x 4 streams in a symbol
+of 13.6 us, 7.12 M codewords/s of 1,944 bits. Eight engines carry
+8 x 10^9 / 1,089 = 7.35 M codewords/s in the rate-5/6 case, 3.2% above it.
+The bench reads the engine count from ``CONFIG`` and measures the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engines
+     - ``r56_codewords_per_second``
+     - Against 7.12 M
+     - Run
+   * - 7
+     - 6,427,915
+     - -9.7%
+     - bench at commit d04a59f
+   * - 8
+     - 7,346,189
+     - +3.2%
+     - bench at commit 233dd3a
+
+With eight engines the ``workload`` run carries 4.65 M codewords/s of
+1,944 bits at rate 1/2 (``r12_codewords_per_second``, 1,720 cycles a
+codeword).
 
 With early stop on, codewords that converge stop earlier. For the ``r56`` set,
 at an SNR where most codewords converge, the model's results
 (``tests/cases/r56``) give a mean of 604.7 cycles a codeword with early stop
-at limit 8 (4.06 iterations), which seven engines would carry at
-11.6 M codewords/s. This does not replace the eight-iteration case, which is
+at limit 8 (4.06 iterations), which eight engines would carry at
+13.2 M codewords/s. This does not replace the eight-iteration case, which is
 the one the specification states.
 
 
@@ -1292,8 +1325,9 @@ chains. The repair after global placement, with the test controls left free,
 then builds a buffer tree of its own for the scan enable.
 
 An engine has exactly four chains (``scan_in[3:0]``, ``scan_out[3:0]``), which
-the top numbers 4e to 4e + 3 for engine e. The ports fix the number of chains,
-so their length follows the flop count. The 7,130 flops of the placed engine
+the top numbers 4e to 4e + 3 for engine e, so the eight engines take chains
+0 to 31. The ports fix the number of chains, so their length follows the
+flop count. The 7,130 flops of the placed engine
 give chains of 1,782 and 1,783 flops, about a fifth above the planned 1,500,
 and the floorplan check allows at most 1,800 in an engine. Shorter chains
 would need more engine ports.
@@ -1303,7 +1337,10 @@ Clocks are served in the order of their names, each with the number of chains
 that 1,500 flops a chain call for, and the check allows at most 1,650 flops on
 a chain. The reset synchronizers are bypassed in ``test_mode`` and left out of
 the chains, whereas the reset pipeline and the copies of the core reset are
-scanned. The placed top of the last timing fix has six chains of its own.
+scanned. The table below is the placed top of commit 1c2194c, which had
+seven engines. At eight engines synthesis gives the top 6,553 flops of its
+own, 75 more, and the chains of the top's own flops have not been stitched
+at that count yet.
 
 .. list-table::
    :header-rows: 1
@@ -1343,7 +1380,9 @@ The figures in this section come from the placement runs (``make place``) on
 the engine netlist of 30,052 cells (commit 505cfc5) and on the top of commit
 1c2194c, with seven engines and 15,048 cells of its own. The engine enters the
 top as a placed abstract with a timing model. All of them are estimates until
-routed views exist.
+routed views exist. No placement of the top at eight engines has been
+recorded yet. The die, the slots and the channels do not change with the
+count, but the figures of the spine will.
 
 Grids
 ~~~~~
@@ -1542,29 +1581,28 @@ every horizontal signal of the top.
      - three in each row, 6.048 um, where the specification allows 12 um
    * - ingress region
      - 46.224 x 40.5 um at the west end of the spine
-   * - east-end region
-     - the free slot, 135.648 x 120.420 um
    * - placed density of the spine
-     - 11%, limit 55%
+     - 11% with seven engines (commit 1c2194c), limit 55%
 
 The flow counts the engines in the netlist and puts engines 2c and 2c + 1
 into the north and south slots of column c, counting columns from the west.
 The two engines of a column share one load stage and one drain stage of the
-top, which then stand on the spine between them. The die stays laid out for
-eight engines whatever the count. With seven, the south slot of the east
-column (column 3) is left empty, beside the east-edge pins, and a region of
-exactly that slot takes the top's east-end logic: the egress, the register
-port, the crossings and status. The load and drain stages of the east column
-join it, since only one engine is left in that column, while those of columns
-0 to 2 are left free to settle under their own engines. The budget and the
-reset synchronizers stay outside the region, because they drive every column
-and every register of the top. The logic uses the slot's rows, taps and grid,
-and each engine still has a 6.048 um channel beside it. With six engines both
-slots of the east column would be used the same way.
+top, which then stand on the spine between them. With eight engines every
+slot holds an engine, and all of the top's own logic stands on the spine. The
+east-end logic (the egress, the register port, the crossings and status) has
+no region and is placed with the rest of the spine, as are the load and drain
+stages of every column.
+
+The die stays laid out for eight engines whatever the count, and the flow
+still accepts six or seven. It then leaves the slots of the east column
+empty, south first, and makes them one region for the east-end logic and the
+load and drain stages of the east column. The budget and the reset
+synchronizers stay outside that region, because they drive every column. The
+seven-engine top of commit 1c2194c was placed this way.
 
 The ``llr_*`` inputs leave 350 ps from the pin to the first register (see Port
-budgets), too little to cross the spine. A second region at the west end of
-the spine, beside those pins, therefore holds the ingress port registers, the
+budgets), too little to cross the spine. A region at the west end of the
+spine, beside those pins, therefore holds the ingress port registers, the
 staging buffer, framing, the sequence check and the broadcast stage, together
 with the drop counter of status, which counts ingress events only. The region
 spans the spine's height and is as wide as its cells need at 40% before the
@@ -1574,8 +1612,8 @@ of a west pin then lies within 46 um of its pin.
 Only registers and clock gates carry their unit's name in the flat netlist.
 The flow therefore adds to a region every gate whose registers on both sides
 belong to that region, so that a unit's own logic is not pushed out of it.
-In that placement the east-end region held 4,455 cells (846 um2) and the
-ingress region 3,673 cells (743 um2).
+In the placement of commit 1c2194c the ingress region held 3,673 cells
+(743 um2), and the east-end region in the free slot 4,455 cells (846 um2).
 
 We size the spine from its worst cut. Counting every group at one cut gives
 an upper bound.
@@ -1602,8 +1640,9 @@ If the drain multiplexer sat entirely at the east end, the drain buses would
 need 84 x 8 = 672 wires and the cut would come to about 1,200. At the band's
 62 tracks for each um, half of them usable, the 40.5 um spine offers about
 1,250 tracks, and the bound takes about 70% of them. Before rip-up, the global
-route of the placed top overflows horizontally in 5,106 gcells of the spine,
-so every east-west signal of the top is competing for the spine's tracks.
+route of the seven-engine top of commit 1c2194c overflows horizontally in
+5,106 gcells of the spine, so every east-west signal of the top is competing
+for the spine's tracks.
 After rip-up no overflow is left, and the router rates 1.7% of the die above
 what detailed routing can fill, tightest (114%) where the spine meets the pin
 edge of the south row.
@@ -1623,7 +1662,7 @@ Top pins
      - east, within the spine
    * - scan ports of the north engines and of chains 32 to 35
      - north
-   * - scan ports of the south engines, present or not, and of chains 36 to 39
+   * - scan ports of the south engines and of chains 36 to 39
      - south
 
 Pins on the west and east edges use M4 and M6, those on the north and south
@@ -1686,8 +1725,8 @@ section. Continuous integration runs both at both levels.
      - no gap next to an engine or to the east-end region wider than 12 um
      - 6.05 um
    * - free slots
-     - a region exactly where engines are missing
-     - one slot, one region
+     - a region exactly where engines are missing, and none with eight
+     - one slot, one region (seven engines)
    * - columns
      - engines 2c and 2c + 1 at the same x, the first north of the second
      - pass
@@ -1715,7 +1754,8 @@ section. Continuous integration runs both at both levels.
      - pass
 
 Both scripts pass on the placed engine of commit 505cfc5 and the placed top
-of commit 1c2194c (``make place``, then both checks).
+of commit 1c2194c (``make place``, then both checks). That top had seven
+engines, and neither script has been recorded on a top of eight.
 
 
 Power
@@ -1815,7 +1855,7 @@ SRAM power
 
 The register files are charged at the specification's figures of 0.8 mW for a
 64x64 and 1.1 mW for a 128x64 macro, 16 x 0.8 + 6 x 1.1 = 19.4 mW an engine
-and 135.8 mW across seven engines. The kit's views hold typical data only and
+and 155.2 mW across eight engines. The kit's views hold typical data only and
 placeholder energies of 1.345 pJ per edge on each clock pin. Because sign-off
 adds its own macro figure on top of whatever power the Liberty view carries,
 the flow and sign-off use copies of the views with the power groups removed.
@@ -1827,7 +1867,7 @@ analysis would see them at zero power if only the engine's locked limits
 carried the macro figures. The top's sign-off configuration therefore lists
 the same figures for both register files, so the drop at the top includes the
 register files of every engine. The top's power check, whose total must equal
-seven engines plus the top's own logic, has not been run yet.
+eight engines plus the top's own logic, has not been run yet.
 
 
 Timing
@@ -1961,7 +2001,7 @@ model.
      - 135.6 x 120.4 um, 47.0%
      - +18.3 ps
      - 0
-   * - top
+   * - top, seven engines
      - 1c2194c
      - 15,048 of its own
      - 560.7 x 281.3 um, 1.993:1
@@ -1985,7 +2025,8 @@ was added (see Top floorplan). The last fix took the pop of the staging
 buffer off a round trip across the spine. The dispatcher keeps a registered
 copy of the buffer's head and chooses between the head and the entry behind
 it, and each unit and engine column of the core takes its own copy of the
-core reset, since a single register had 552 loads along the spine.
+core reset, since a single register had 552 loads along the spine. The top
+of eight engines has no recorded placed timing yet.
 
 Hold, the fast corner, clock trees, scan shift timing and extracted
 parasitics have not been timed at either level, and the top has not been
@@ -2099,9 +2140,10 @@ registers at the end.
      - pass
 
 All eleven runs pass at commit d04a59f at both levels, in 27.4 s of
-simulation together. The first full run
-had failed ``cfg_reset``, because a request raised 0 to 6 ``clk_cfg`` cycles
-after ``rst_cfg_n`` rose was never acknowledged. The flag that records a low
+simulation together, and at the top with eight engines at commit 233dd3a
+(29.8 s). The first full run had failed ``cfg_reset``, because a request
+raised 0 to 6 ``clk_cfg`` cycles after ``rst_cfg_n`` rose was never
+acknowledged. The flag that records a low
 ``cfg_req`` was held clear for the whole stretched reset, so a low level seen
 during it was lost. The flag is now cleared only in the first cycle of the
 port reset, as the interface specification, section Register-port reset

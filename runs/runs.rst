@@ -21,6 +21,7 @@ top         tracker re-pipelined             placement   -88.2    -1,700        
 top         seven engines                    placement   -107.5   -4,300                           553.8 x 278.1 um
 top         ingress region                   placement   -69.9    -181              0              560.7 x 281.3 um
 top         head copy, commit 1c2194c        placement   +100.1   0                 0              560.7 x 281.3 um, 1.993:1
+top         eight engines, commit 233dd3a    RTL bench                                             255,759 cells in all, synthesis
 ==========  ===============================  ==========  =======  ==========  ====  ========  ===  ===============================
 
 Records of the runs that decided something:
@@ -31,3 +32,4 @@ Records of the runs that decided something:
 - ``bench_cfg_reset.rst``: the register-port reset bug found by the bench
 - ``equivalence.rst``: the equivalence check's unknowns and the placed netlist
 - ``engine_first_route.rst``: the engine from placement to GDS and its first sign-off
+- ``engine_count.rst``: eight engines instead of the sizing rule's seven, for the uplink rate

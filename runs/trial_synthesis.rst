@@ -50,3 +50,6 @@ eight engines and the eighth slot holds the top's east-end logic.
 Seven engines carry less than the uplink case: at 1,089 cycles a codeword at rate 5/6 with
 eight iterations (bench run ``test=r56``, including the confirming sweep) that is
 6.43 M codewords/s against about 7.1 M.
+
+The count was later set to eight, and the rule dropped, for the uplink case (run record Engine
+count set to eight).
