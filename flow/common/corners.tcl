@@ -1,22 +1,25 @@
 # CORNERS
 
 set fast_libs {}
+set typical_libs {}
 foreach vt $vt_flavors {
-  lappend fast_libs \
-    $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+  foreach {name process} {fast_libs FF typical_libs TT} {
+    lappend $name \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+  }
 }
 
 # Hold is repaired with both corners loaded. The register files have one typical view, which serves
 # both corners under the derates of the constraints.
 proc read_corner_libs {corners} {
-  global slow_libs fast_libs macro_libs
+  global slow_libs fast_libs typical_libs macro_libs
   define_corners {*}$corners
   foreach corner $corners {
-    set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
+    set libs [set ${corner}_libs]
     foreach lib [concat $libs $macro_libs] {
       read_liberty -corner $corner $lib
     }
