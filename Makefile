@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci route-engine test test-model bench mutants early gate gate-top vt-share check-floorplan check-floorplan-top place place-engine place-top synth equiv views vectors model signoff clean FORCE
+.PHONY: views-engine views-engine-placed all ci route-engine test test-model bench mutants early gate gate-top vt-share check-floorplan check-floorplan-top place place-engine place-top synth equiv views vectors model signoff clean FORCE
 
 PYTHON ?= python3
 PYTHON_EXE ?= python3
@@ -50,6 +50,7 @@ model:
 
 # SYNTHESIS AND EQUIVALENCE (tool recipes)
 include tools/tools.mk
+include mk/verification.mk
 
 # LAYOUT STAGES
 define stage_rules
@@ -63,7 +64,7 @@ endef
 
 REGFILE_VIEWS := build/views/fakeregfile_64x64.lib build/views/fakeregfile_128x64.lib
 ENGINE_INPUTS := build/synth/ldpc_engine/synth.v constraints/ldpc_engine.sdc $(REGFILE_VIEWS)
-TOP_INPUTS := build/synth/ancud_ldpc/synth.v constraints/ancud_ldpc.sdc build/pd/engine/ldpc_engine.lef build/pd/engine/ldpc_engine.lib $(REGFILE_VIEWS)
+TOP_INPUTS := build/synth/ancud_ldpc/synth.v constraints/ancud_ldpc.sdc $(ENGINE_VIEWS) $(REGFILE_VIEWS)
 
 $(eval $(call stage_rules,engine,1_floorplan,$(ENGINE_INPUTS)))
 $(eval $(call stage_rules,engine,2_macros,build/pd/engine/1_floorplan.odb))
@@ -79,7 +80,8 @@ $(eval $(call stage_rules,engine,13_cts,build/pd/engine/9_place.odb))
 $(eval $(call stage_rules,engine,14_repair,build/pd/engine/13_cts.odb))
 $(eval $(call stage_rules,engine,15_route_global,build/pd/engine/14_repair.odb))
 $(eval $(call stage_rules,engine,16_route_detail,build/pd/engine/15_route_global.odb))
-$(eval $(call stage_rules,engine,17_fill,build/pd/engine/16_route_detail.odb))
+$(eval $(call stage_rules,engine,16_route_finish,build/pd/engine/16_route_detail.odb))
+$(eval $(call stage_rules,engine,17_fill,build/pd/engine/16_route_finish.odb))
 
 build/pd/engine/final.odb: build/pd/engine/17_fill.odb flow/engine/18_final.tcl
 	$(PNR) flow/engine/18_final.tcl > build/pd/engine/logs/18_final.log 2>&1 || { tail -30 build/pd/engine/logs/18_final.log; exit 1; }
@@ -117,8 +119,29 @@ $(eval $(call stage_rules,top,7_place_initial,build/pd/top/6_scan_swap.odb))
 $(eval $(call stage_rules,top,8_scan_stitch,build/pd/top/7_place_initial.odb))
 $(eval $(call stage_rules,top,9_place,build/pd/top/8_scan_stitch.odb))
 
-build/pd/engine/ldpc_engine.lef build/pd/engine/ldpc_engine.lib &: build/pd/engine/9_place.odb flow/engine/11_abstract.tcl
-	$(PNR) flow/engine/11_abstract.tcl > build/pd/engine/logs/11_abstract.log 2>&1 || { tail -30 build/pd/engine/logs/11_abstract.log; exit 1; }
+
+# ENGINE VIEWS
+# LEF and one timing view a corner, each corner in a session of its own. The placed block gives early
+# views under build/pd/engine/placed, the routed block those of record.
+VIEW_CORNERS := slow typical fast
+ENGINE_VIEWS := build/pd/engine/ldpc_engine.lef $(foreach corner,$(VIEW_CORNERS),build/pd/engine/ldpc_engine_$(corner).lib)
+PLACED_VIEWS := $(subst build/pd/engine/,build/pd/engine/placed/,$(ENGINE_VIEWS))
+
+$(ENGINE_VIEWS) &: build/pd/engine/final.odb flow/engine/20_views.tcl constraints/ldpc_engine.sdc
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner $(PNR) flow/engine/20_views.tcl > build/pd/engine/logs/20_views_$$corner.log 2>&1 \
+	        || { tail -30 build/pd/engine/logs/20_views_$$corner.log; exit 1; }; \
+	done
+
+$(PLACED_VIEWS) &: build/pd/engine/9_place.odb flow/engine/20_views.tcl constraints/ldpc_engine.sdc
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_SOURCE=placed VIEW_CORNER=$$corner $(PNR) flow/engine/20_views.tcl \
+	        > build/pd/engine/logs/20_views_placed_$$corner.log 2>&1 \
+	        || { tail -30 build/pd/engine/logs/20_views_placed_$$corner.log; exit 1; }; \
+	done
+
+views-engine: $(ENGINE_VIEWS)
+views-engine-placed: $(PLACED_VIEWS)
 
 # The gates fail the flow on an unconstrained endpoint, a constraint that matches nothing, an illegal
 # macro, an unconnected supply or a lost flop name.

@@ -56,7 +56,7 @@ puts [format "%d stacks, %d channels of %.3f um, %.3f um spare" [llength $stacks
 
 # Stacks stand on a common line at the band's north edge, as high as the core allows, so that the
 # band below them is as tall as possible.
-set band_top [snap_down [expr {$core_uy - $stack_height - 2 * $macro_stack_gap}] [expr {4 * $y_grid}]]
+set band_top [snap_down [expr {$core_uy - $stack_height - 2 * $macro_stack_gap - $band_gap}] [expr {4 * $y_grid}]]
 if {$band_top - $core_ly < $band_min_height} {
   error [format "band of %.2f um is below its minimum of %.2f um" [expr {$band_top - $core_ly}] $band_min_height]
 }
@@ -72,7 +72,7 @@ for {set i 0} {$i < [llength $stacks]} {incr i} {
   set x [snap_up $x $site_width]
   set stack [lindex $stacks $i]
   set orientation [lindex $stack 0]
-  set y $band_top
+  set y [snap_up [expr {$band_top + $band_gap}] $macro_stack_gap]
   foreach name [lrange $stack 1 end] {
     set inst [array_macro $name]
     set master [$inst getMaster]
@@ -83,6 +83,18 @@ for {set i 0} {$i < [llength $stacks]} {incr i} {
   }
   set x [expr {$x + [lindex $stack_widths $i]}]
 }
+
+# A strip without cells between the band and the stacks lets the wires from the register files'
+# pins turn into the band. Without it the router left shorts along the stacks' south edges.
+set strip_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [dbu $band_top] && [$box yMax] <= [dbu [expr {$band_top + $band_gap}]]} {
+    odb::dbRow_destroy $row
+    incr strip_rows
+  }
+}
+puts "rows taken out under the stacks $strip_rows"
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

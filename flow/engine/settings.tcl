@@ -26,6 +26,7 @@ set y_grid 0.54                    ;# two rows, so that a mirrored copy keeps it
 
 # Datapath band along the south edge. Its height follows the shifter's worst east-west cut.
 set band_min_height 45.36
+set band_gap 1.08                  ;# routing strip between the band and the macro stacks
 
 # Macro stacks, west to east. Each stack is {orientation south_macro north_macro}; a macro is named by
 # its array and index, and found through the instance patterns below.
