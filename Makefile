@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: views-engine views-engine-placed all ci route-engine test test-model bench mutants early gate gate-top vt-share check-floorplan check-floorplan-top place place-engine place-top synth equiv views vectors model signoff clean FORCE
+.PHONY: image-engine views-engine views-engine-placed all ci route-engine test test-model bench mutants early gate gate-top vt-share check-floorplan check-floorplan-top place place-engine place-top synth equiv views vectors model signoff clean FORCE
 
 PYTHON ?= python3
 PYTHON_EXE ?= python3
@@ -51,6 +51,7 @@ model:
 # SYNTHESIS AND EQUIVALENCE (tool recipes)
 include tools/tools.mk
 include mk/verification.mk
+include mk/checks.mk
 
 # LAYOUT STAGES
 define stage_rules
@@ -160,6 +161,12 @@ build/pd/%/congestion.done: build/pd/%/9_place.odb
 build/pd/%/image.done: build/pd/%/9_place.odb
 	openroad -no_init -exit flow/$*/12_image.tcl > build/pd/$*/logs/12_image.log 2>&1 || { tail -30 build/pd/$*/logs/12_image.log; exit 1; }
 	touch $@
+
+build/pd/engine/ldpc_engine_routed.png: build/pd/engine/final.odb flow/engine/12_image.tcl flow/common/image.tcl
+	IMAGE_STAGE=final openroad -no_init -exit flow/engine/12_image.tcl > build/pd/engine/logs/12_image_routed.log 2>&1 \
+	    || { tail -30 build/pd/engine/logs/12_image_routed.log; exit 1; }
+
+image-engine: build/pd/engine/ldpc_engine_routed.png
 
 place-engine: build/pd/engine/9_place.odb
 place-top: build/pd/top/9_place.odb

@@ -1,5 +1,6 @@
 # Holds a placed level and its flow settings to the floorplan and scan targets. Run by openroad:
-#   CHECK_LEVEL=engine|top [CHECK_DEF=file.def] openroad -no_init -exit scripts/check_floorplan.tcl
+#   CHECK_LEVEL=engine|top [CHECK_DEF=file.def] [CHECK_PARTS=parts] [CHECK_STAGE=placed|routed] \
+#     openroad -no_init -exit scripts/check_floorplan.tcl
 # CHECK_SETTINGS names a file sourced after the level's settings. Exits 1 when a check fails or cannot
 # be made.
 
@@ -31,9 +32,46 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set failures 0
+set verdicts 0
+
+# Parts to check: layers, scan and floorplan, or single floorplan checks (utilization of the engine,
+# aspect and channels of the top). A routed DEF (CHECK_STAGE=routed) has its utilization reported
+# without the placed bound.
+set parts {layers scan floorplan}
+if {[info exists ::env(CHECK_PARTS)]} {
+  set parts $::env(CHECK_PARTS)
+}
+set stage placed
+if {[info exists ::env(CHECK_STAGE)]} {
+  set stage $::env(CHECK_STAGE)
+}
+foreach part $parts {
+  if {$part ni {layers scan floorplan utilization aspect channels} || $stage ni {placed routed}} {
+    puts "FAIL setup: unknown part $part or stage $stage"
+    exit 1
+  }
+}
+
+proc wanted {part} {
+  global parts
+  return [expr {$part in $parts || ($part in {utilization aspect channels} && "floorplan" in $parts)}]
+}
+
+# The top's floorplan settings, read apart so that they do not replace the engine's.
+proc top_settings {names} {
+  global repo_dir
+  set child [interp create]
+  $child eval [list set repo_dir $repo_dir]
+  $child eval {proc build_dir {level} {return $::repo_dir/build/pd/$level}}
+  $child eval [list source $repo_dir/flow/top/settings.tcl]
+  set values [lmap name $names {$child eval [list set $name]}]
+  interp delete $child
+  return $values
+}
 
 proc verdict {name ok detail} {
-  global failures
+  global failures verdicts
+  incr verdicts
   puts [format "%s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
   if {!$ok} {
     incr failures
@@ -146,56 +184,58 @@ proc trace_chain {net} {
 
 # ROUTING LAYERS
 
-set limit [expr {$level eq "engine" ? "M6" : "M7"}]
-set top_signal [lindex [split $signal_layers -] end]
-verdict layers:settings [expr {[routing_level $top_signal] <= [routing_level $limit]}] \
-  "signals routed up to $top_signal, limit $limit"
-set high_pins {}
-foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > [routing_level $limit]} {
-        lappend high_pins [$bterm getName]
+if {[wanted layers]} {
+  set limit [expr {$level eq "engine" ? "M6" : "M7"}]
+  set top_signal [lindex [split $signal_layers -] end]
+  verdict layers:settings [expr {[routing_level $top_signal] <= [routing_level $limit]}] \
+    "signals routed up to $top_signal, limit $limit"
+  set high_pins {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > [routing_level $limit]} {
+          lappend high_pins [$bterm getName]
+        }
       }
     }
   }
-}
-verdict layers:pins [expr {[llength $high_pins] == 0}] "[llength $high_pins] signal pins above $limit [lrange $high_pins 0 4]"
-set supply_top [expr {$level eq "engine" ? "M6" : "M9"}]
-set high_supply 0
-set high_signal 0
-foreach net [$block getNets] {
-  set supply [expr {[$net getSigType] in {POWER GROUND}}]
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        continue
-      }
-      set routing [[$box getTechLayer] getRoutingLevel]
-      if {$supply && $routing > [routing_level $supply_top]} {
-        incr high_supply
-      }
-      if {!$supply && $routing > [routing_level $limit]} {
-        incr high_signal
+  verdict layers:pins [expr {[llength $high_pins] == 0}] "[llength $high_pins] signal pins above $limit [lrange $high_pins 0 4]"
+  set supply_top [expr {$level eq "engine" ? "M6" : "M9"}]
+  set high_supply 0
+  set high_signal 0
+  foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set routing [[$box getTechLayer] getRoutingLevel]
+        if {$supply && $routing > [routing_level $supply_top]} {
+          incr high_supply
+        }
+        if {!$supply && $routing > [routing_level $limit]} {
+          incr high_signal
+        }
       }
     }
   }
-}
-verdict layers:supply [expr {$high_supply == 0 && $high_signal == 0}] \
-  "$high_supply supply shapes above $supply_top, $high_signal signal shapes above $limit"
+  verdict layers:supply [expr {$high_supply == 0 && $high_signal == 0}] \
+    "$high_supply supply shapes above $supply_top, $high_signal signal shapes above $limit"
 
-set floating 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr floating
+  set floating 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr floating
+      }
     }
   }
+  verdict layers:supply_pins [expr {$floating == 0}] "$floating supply pins on no net"
 }
-verdict layers:supply_pins [expr {$floating == 0}] "$floating supply pins on no net"
 
 # SCAN
 
@@ -232,81 +272,83 @@ proc check_chain_set {indices expected_flops} {
   return [list $on_chains $lengths $problems]
 }
 
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
-  }
-}
-set plain_flops 0
-foreach inst [$block getInsts] {
-  if {[string match DFFHQN* [[$inst getMaster] getName]] && ![matches_any $inst $scan_exclude_patterns]} {
-    incr plain_flops
-  }
-}
-verdict scan:swap [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops plain flops left outside the exclusions"
-
-if {$level eq "engine"} {
-  set indices {}
-  for {set i 0} {$i < $scan_chains} {incr i} {
-    lappend indices $i
-  }
-  lassign [check_chain_set $indices $scan_flops] on_chains lengths problems
-  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-  verdict scan:chains [expr {[llength $problems] == 0 && $on_chains == $scan_flops}] \
-    "[llength $lengths] chains, $on_chains of $scan_flops flops [join $problems {; }]"
-  verdict scan:balance [expr {$spread <= 2}] "lengths [join $lengths {, }]"
-  verdict scan:length [expr {[tcl::mathfunc::max {*}$lengths] <= $scan_max_chain}] \
-    "longest chain [tcl::mathfunc::max {*}$lengths] flops, limit $scan_max_chain"
-} else {
-  # Each clock takes as many of the own chain ports as chains of the target length need; the ports left
-  # over carry no flop.
-  set used {}
-  set tied {}
-  foreach index $scan_own_chains {
-    set bterm [$block findBTerm "$scan_in_port\[$index\]"]
-    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-    if {$net ne "NULL" && [lindex [chain_link $net] 0] eq "flop"} {
-      lappend used $index
-    } else {
-      lappend tied $index
+if {[wanted scan]} {
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_flops
     }
   }
-  lassign [check_chain_set $used $scan_flops] on_chains lengths problems
-  foreach index $tied {
-    set net [[$block findBTerm "$scan_out_port\[$index\]"] getNet]
-    foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
-      if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        lappend problems "unused chain $index ends on a flop"
+  set plain_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match DFFHQN* [[$inst getMaster] getName]] && ![matches_any $inst $scan_exclude_patterns]} {
+      incr plain_flops
+    }
+  }
+  verdict scan:swap [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops plain flops left outside the exclusions"
+
+  if {$level eq "engine"} {
+    set indices {}
+    for {set i 0} {$i < $scan_chains} {incr i} {
+      lappend indices $i
+    }
+    lassign [check_chain_set $indices $scan_flops] on_chains lengths problems
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    verdict scan:chains [expr {[llength $problems] == 0 && $on_chains == $scan_flops}] \
+      "[llength $lengths] chains, $on_chains of $scan_flops flops [join $problems {; }]"
+    verdict scan:balance [expr {$spread <= 2}] "lengths [join $lengths {, }]"
+    verdict scan:length [expr {[tcl::mathfunc::max {*}$lengths] <= $scan_max_chain}] \
+      "longest chain [tcl::mathfunc::max {*}$lengths] flops, limit $scan_max_chain"
+  } else {
+    # Each clock takes as many of the own chain ports as chains of the target length need; the ports left
+    # over carry no flop.
+    set used {}
+    set tied {}
+    foreach index $scan_own_chains {
+      set bterm [$block findBTerm "$scan_in_port\[$index\]"]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+      if {$net ne "NULL" && [lindex [chain_link $net] 0] eq "flop"} {
+        lappend used $index
+      } else {
+        lappend tied $index
       }
     }
-  }
-  verdict scan:chains [expr {[llength $problems] == 0 && $on_chains == $scan_flops}] \
-    "[llength $used] own chains, $on_chains of $scan_flops flops, ports [join $tied {, }] tied off [join $problems {; }]"
-  set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
-  verdict scan:length [expr {$longest > 0 && $longest <= $scan_max_chain}] \
-    "longest chain $longest flops, limit $scan_max_chain"
-  set needed 0
-  set plan {}
-  dict for {clock insts} [scan_domains] {
-    set share [expr {([llength $insts] + $scan_chain_target - 1) / $scan_chain_target}]
-    incr needed $share
-    lappend plan "$clock [llength $insts] flops on $share"
-  }
-  verdict scan:plan [expr {[llength $used] == $needed}] \
-    "[llength $used] chains used, $needed needed for $scan_chain_target flops a chain ([join $plan {, }])"
-
-  set engines [llength [insts_of_master $engine_master]]
-  set problems {}
-  for {set index 0} {$index < $engines} {incr index} {
-    for {set chain [expr {4 * $index}]} {$chain < 4 * $index + 4} {incr chain} {
-      lassign [trace_chain [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]] flops end
-      if {![string match "*/$scan_in_port\\\[[expr {$chain % 4}]\\\]" $end]} {
-        lappend problems "$scan_in_port\[$chain\] reaches '$end'"
+    lassign [check_chain_set $used $scan_flops] on_chains lengths problems
+    foreach index $tied {
+      set net [[$block findBTerm "$scan_out_port\[$index\]"] getNet]
+      foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+        if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+          lappend problems "unused chain $index ends on a flop"
+        }
       }
     }
+    verdict scan:chains [expr {[llength $problems] == 0 && $on_chains == $scan_flops}] \
+      "[llength $used] own chains, $on_chains of $scan_flops flops, ports [join $tied {, }] tied off [join $problems {; }]"
+    set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+    verdict scan:length [expr {$longest > 0 && $longest <= $scan_max_chain}] \
+      "longest chain $longest flops, limit $scan_max_chain"
+    set needed 0
+    set plan {}
+    dict for {clock insts} [scan_domains] {
+      set share [expr {([llength $insts] + $scan_chain_target - 1) / $scan_chain_target}]
+      incr needed $share
+      lappend plan "$clock [llength $insts] flops on $share"
+    }
+    verdict scan:plan [expr {[llength $used] == $needed}] \
+      "[llength $used] chains used, $needed needed for $scan_chain_target flops a chain ([join $plan {, }])"
+
+    set engines [llength [insts_of_master $engine_master]]
+    set problems {}
+    for {set index 0} {$index < $engines} {incr index} {
+      for {set chain [expr {4 * $index}]} {$chain < 4 * $index + 4} {incr chain} {
+        lassign [trace_chain [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]] flops end
+        if {![string match "*/$scan_in_port\\\[[expr {$chain % 4}]\\\]" $end]} {
+          lappend problems "$scan_in_port\[$chain\] reaches '$end'"
+        }
+      }
+    }
+    verdict scan:engines [expr {[llength $problems] == 0}] "$engines engines, chain inputs [join $problems {; }]"
   }
-  verdict scan:engines [expr {[llength $problems] == 0}] "$engines engines, chain inputs [join $problems {; }]"
 }
 
 # FLOORPLAN
@@ -328,7 +370,7 @@ proc pin_edges {bterm} {
   return $edges
 }
 
-if {$level eq "engine"} {
+if {$level eq "engine" && [wanted utilization]} {
   set cells 0.0
   set macros 0.0
   foreach inst [$block getInsts] {
@@ -336,15 +378,46 @@ if {$level eq "engine"} {
     set area [expr {($x2 - $x1) * ($y2 - $y1)}]
     if {[[$inst getMaster] isBlock]} {
       set macros [expr {$macros + $area}]
-    } elseif {![string match FILLER* [[$inst getMaster] getName]]} {
+    } elseif {![string match FILLER* [[$inst getMaster] getName]] && ![string match DECAP* [[$inst getMaster] getName]]} {
       set cells [expr {$cells + $area}]
     }
   }
-  set utilization [expr {$cells / (($core_ux - $core_lx) * ($core_uy - $core_ly) - $macros)}]
-  verdict floorplan:utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "%.1f%% against %.0f%% +- %.1f" [expr {100 * $utilization}] [expr {100 * $target_utilization}] \
-      [expr {100 * $utilization_tolerance}]]
+  set free [expr {($core_ux - $core_lx) * ($core_uy - $core_ly) - $macros}]
+  set utilization [expr {$free > 0 ? $cells / $free : 0.0}]
+  set figures [format "cells %.0f um2 over %.0f um2 of core less %.0f um2 of macros" $cells $free $macros]
+  if {$stage eq "routed"} {
+    # Clock tree, repair and hold buffers add to the placed cells, and no bound applies after placement.
+    verdict floorplan:utilization [expr {$cells > 0 && $free > 0}] \
+      [format "%.1f%% after routing, %s" [expr {100 * $utilization}] $figures]
+  } else {
+    verdict floorplan:utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+      [format "%.1f%% against %.0f%% +- %.1f, %s" [expr {100 * $utilization}] [expr {100 * $target_utilization}] \
+        [expr {100 * $utilization_tolerance}] $figures]
 
+    # The outline that the placed cells need at the target, by the floorplan stage's steps, and the
+    # top's die that four columns of it give.
+    lassign [top_settings {engine_columns channel_width spine_height}] columns channel spine
+    set stack_height 0.0
+    foreach stack $stacks {
+      set height $macro_stack_gap
+      foreach name [lrange $stack 1 end] {
+        set height [expr {$height + [microns [[[array_macro $name] getMaster] getHeight]]}]
+      }
+      set stack_height [expr {max($stack_height, $height)}]
+    }
+    set needed [expr {$cells / $target_utilization + $macros}]
+    set height [expr {(-$aspect_offset + sqrt($aspect_offset ** 2 + 4 * $needed)) / 2}]
+    set height [snap_up [expr {max($height, $band_min_height + $stack_height + 1.0)}] $y_grid]
+    set width [snap_up [expr {$needed / $height}] $x_grid]
+    set top_width [expr {$columns * $width + ($columns - 1) * $channel}]
+    set top_height [expr {2 * $height + $spine}]
+    puts [format "INFO %-22s core %.0f um2 at %.0f%%, engine %.3f x %.3f um (now %.3f x %.3f), top die %.3f x %.3f um, %.3f:1" \
+      floorplan:outline $needed [expr {100 * $target_utilization}] $width $height \
+      [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $top_width $top_height [expr {$top_width / $top_height}]]
+  }
+}
+
+if {$level eq "engine" && [wanted floorplan]} {
   set band_top $core_uy
   set spans {}
   foreach inst [blocks] {
@@ -411,13 +484,17 @@ if {$level eq "engine"} {
     }
   }
   verdict floorplan:macros [expr {[llength $wrong] == 0}] "stacks as set, pins facing a channel [join $wrong {, }]"
-} else {
+}
+
+if {$level eq "top" && [wanted aspect]} {
   set width [expr {$die_ux - $die_lx}]
   set height [expr {$die_uy - $die_ly}]
   set aspect [expr {$width / $height}]
   verdict floorplan:aspect [expr {$aspect >= [lindex $aspect_limits 0] && $aspect <= [lindex $aspect_limits 1]}] \
     [format "%.1f x %.1f um, %.3f:1" $width $height $aspect]
+}
 
+if {$level eq "top" && [wanted channels]} {
   # A free slot counts as filled when the east-end region covers it.
   set occupants {}
   foreach inst [blocks] {
@@ -463,7 +540,10 @@ if {$level eq "engine"} {
   }
   verdict floorplan:channels [expr {[llength $wide] == 0}] \
     [format "widest gap %.2f um, limit %.1f %s" [tcl::mathfunc::max {*}$gaps] $max_channel $wide]
+}
 
+if {$level eq "top" && [wanted floorplan]} {
+  set engines [llength [insts_of_master $engine_master]]
   set master [[ord::get_db] findMaster $engine_master]
   set engine_height [microns [$master getHeight]]
   set spine_low [expr {$die_ly + $engine_height}]
@@ -568,5 +648,9 @@ if {$level eq "engine"} {
     [format "spine %.0f%%, limit %.0f%%" [expr {100 * $value}] [expr {100 * $region_density_limit}]]
 }
 
+if {$verdicts == 0} {
+  puts "FAIL setup: no check of parts '$parts' applies to the $level"
+  incr failures
+}
 puts "[expr {$failures ? "FAILED" : "PASSED"}]: $level, $def_file"
 exit [expr {$failures ? 1 : 0}]

@@ -8,8 +8,11 @@ parser.add_argument("def_file")
 parser.add_argument("--limit", type=float, default=32.0, help="highest SLVT share in percent")
 arguments = parser.parse_args()
 
-with open(arguments.def_file) as handle:
-    text = handle.read()
+try:
+    with open(arguments.def_file) as handle:
+        text = handle.read()
+except OSError as error:
+    sys.exit(f"FAIL vt:share cannot read {arguments.def_file}: {error.strerror}")
 start = text.find("\nCOMPONENTS ")
 end = text.find("\nEND COMPONENTS")
 if start < 0 or end < 0:

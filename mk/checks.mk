@@ -1,0 +1,89 @@
+.PHONY: flat-timing engine-utilization vt-share-final top-outline ir-budget signoff-engine signoff-top signoff
+
+# FLAT TIMING
+# Both levels' routed netlists with every engine copy annotated from the engine's SPEF, setup at the slow
+# corner and hold at the fast one, one session a mode and corner. A session passes only when the router
+# exits 0 and the script prints its PASSED line.
+FLAT_SESSIONS := func/slow func/fast shift/slow shift/fast
+
+flat-timing:
+	@mkdir -p build/checks/flat
+	@status=0; for session in $(FLAT_SESSIONS); do \
+	    mode=$${session%/*}; corner=$${session#*/}; log=build/checks/flat/$${mode}_$$corner.log; \
+	    SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner $(PNR) scripts/flat_timing.tcl > $$log 2>&1; \
+	    code=$$?; \
+	    grep -E '^(PASS|FAIL) ' $$log; \
+	    if [ $$code -ne 0 ] || ! grep -q '^PASSED: flat' $$log; then \
+	        echo "flat timing $$session failed (exit $$code), see $$log"; status=1; \
+	    fi; \
+	done; exit $$status
+
+# ENGINE UTILIZATION
+# The placed DEF is held to the outline target and gives the outline that the target asks for. The
+# routed DEF's figure is only reported.
+engine-utilization:
+	@status=0; \
+	CHECK_LEVEL=engine CHECK_PARTS=utilization CHECK_DEF=build/pd/engine/9_place.def \
+	    openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	CHECK_LEVEL=engine CHECK_PARTS=utilization CHECK_STAGE=routed CHECK_DEF=build/pd/engine/final.def \
+	    openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# SLVT SHARE OF THE ROUTED LEVELS
+vt-share-final:
+	@status=0; \
+	$(PYTHON) scripts/vt_share.py build/pd/engine/final.def || status=1; \
+	$(PYTHON) scripts/vt_share.py build/pd/top/final.def || status=1; \
+	exit $$status
+
+# TOP CHANNELS AND ASPECT
+top-outline:
+	CHECK_LEVEL=top CHECK_PARTS="aspect channels" CHECK_DEF=build/pd/top/final.def \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
+
+# IR DROP AT 1.25 TIMES THE PEAK
+# Reads the drop that sign-off found at each level; both sign-off runs must have been made.
+ir-budget:
+	$(PYTHON) scripts/ir_budget.py build/signoff/ldpc_engine build/signoff/ancud_ldpc
+
+# SIGN-OFF
+# Only SIGNOFF PASS passes here, since an open item leaves the design unsigned. The log stays outside
+# the output folder, which every run empties.
+signoff-engine:
+	@mkdir -p build/checks
+	signoff run signoff/ldpc_engine.toml --out build/signoff/ldpc_engine 2>&1 | tee build/checks/signoff_ldpc_engine.log; \
+	    tail -1 build/checks/signoff_ldpc_engine.log | grep -qx 'SIGNOFF PASS'
+
+signoff-top:
+	@mkdir -p build/checks
+	signoff run signoff/ancud_ldpc.toml --out build/signoff/ancud_ldpc 2>&1 | tee build/checks/signoff_ancud_ldpc.log; \
+	    tail -1 build/checks/signoff_ancud_ldpc.log | grep -qx 'SIGNOFF PASS'
+
+# Every level from the sources to GDS, both sign-off runs and the own checks. Each step runs even when an
+# earlier one failed, unless it needs the result of a failed step (the names after the colon); the
+# target fails at the end if any step failed or was left out.
+SIGNOFF_STEPS := route-engine views-engine:route-engine route-top:views-engine \
+    signoff-engine:route-engine signoff-top:route-top \
+    flat-timing:route-engine,route-top engine-utilization:route-engine vt-share-final:route-engine,route-top \
+    top-outline:route-top ir-budget
+
+signoff:
+	@mkdir -p build/checks
+	@failed=""; summary=build/checks/signoff_steps.txt; : > $$summary; \
+	for entry in $(SIGNOFF_STEPS); do \
+	    step=$${entry%%:*}; needs=""; \
+	    case $$entry in *:*) needs=$$(echo $${entry#*:} | tr , ' ');; esac; \
+	    blocked=""; \
+	    for need in $$needs; do case " $$failed " in *" $$need "*) blocked="$$blocked $$need";; esac; done; \
+	    if [ -n "$$blocked" ]; then \
+	        echo "$$step: not run, needs$$blocked" >> $$summary; failed="$$failed $$step"; continue; \
+	    fi; \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "$$step: pass" >> $$summary; \
+	    else \
+	        echo "$$step: FAIL" >> $$summary; failed="$$failed $$step"; \
+	    fi; \
+	done; \
+	echo "=== steps"; cat $$summary; \
+	test -z "$$failed"
