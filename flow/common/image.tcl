@@ -25,6 +25,10 @@ proc save_picture {level png colours {area {}}} {
 
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Fillers would cover every free site in a routed layout.
+    if {[string match FILLER* [$master getName]]} {
+      continue
+    }
     set name [string map {\\ {}} [$inst getName]]
     set rgb {150 150 150}
     if {[$master isBlock]} {

@@ -2,8 +2,17 @@ source [file dirname [info script]]/../common/stage.tcl
 source $flow_dir/common/query.tcl
 source $flow_dir/common/image.tcl
 
-open_picture engine 9_place
-save_picture engine ldpc_engine.png {
+# The placed stage by default; IMAGE_STAGE=final draws the routed engine.
+set stage 9_place
+set name ldpc_engine
+if {[info exists ::env(IMAGE_STAGE)]} {
+  set stage $::env(IMAGE_STAGE)
+}
+if {$stage eq "final"} {
+  set name ldpc_engine_routed
+}
+open_picture engine $stage
+save_picture engine $name.png {
   sched*         {230 60 60}
   shifter*       {60 140 255}
   gen_lane*      {60 190 60}

@@ -60,9 +60,21 @@ set band_top [$core yMax]
 foreach inst $macros {
   set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
 }
+# The band keeps M6 for the shifter's east-west wires, except for a few strap pairs across it. Fed only
+# from its south edge and from the macro rows, the middle of the band dropped 1.23% on VSS.
 set south_top [dbu [expr {$m6_south_offset + $m6_strap_pitch / 2 + $m6_strap_width + 0.2}]]
-lappend keepouts [odb::dbObstruction_create $block [$tech findLayer M6] \
-  [$core xMin] $south_top [$core xMax] [expr {$band_top - [dbu 1.0]}]]
+set band_keepout_top [expr {$band_top - [dbu 1.0]}]
+set m6_slot [dbu [expr {$m6_strap_pitch + $m6_strap_width + 0.1}]]
+set m6 [$tech findLayer M6]
+set keepout_bottom $south_top
+for {set pair 1} {$pair <= $band_m6_pairs} {incr pair} {
+  set middle [expr {$south_top + ($band_keepout_top - $south_top) * $pair / ($band_m6_pairs + 1)}]
+  lappend keepouts [odb::dbObstruction_create $block $m6 \
+    [$core xMin] $keepout_bottom [$core xMax] [expr {$middle - $m6_slot / 2}]]
+  set keepout_bottom [expr {$middle + $m6_slot / 2}]
+}
+lappend keepouts [odb::dbObstruction_create $block $m6 \
+  [$core xMin] $keepout_bottom [$core xMax] $band_keepout_top]
 
 # CORE GRID
 

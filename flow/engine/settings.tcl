@@ -55,7 +55,7 @@ set tap_distance 25
 # POWER GRID
 
 # M5 straps stand only over the stacks, where M5 carries no lane wiring, and run down through the band.
-# M6 straps stand only over the macro rows, and one pair under the band feeds the M5 straps from the south.
+# M6 straps stand over the macro rows, with one pair under the band and two across it.
 set rail_width 0.018
 set m5_strap_width 0.504
 set m5_strap_pitch 2.16
@@ -63,6 +63,7 @@ set m5_pin_edge_margin 0.3         ;# M5 kept clear of the macros' pin edge
 set m6_strap_width 0.544
 set m6_strap_pitch 5.4
 set m6_south_offset 0.54
+set band_m6_pairs 2                ;# M6 strap pairs across the band, which leave it 47 um of M6 tracks
 
 # PINS
 
