@@ -65,7 +65,7 @@ endef
 
 REGFILE_VIEWS := build/views/fakeregfile_64x64.lib build/views/fakeregfile_128x64.lib
 ENGINE_INPUTS := build/synth/ldpc_engine/synth.v constraints/ldpc_engine.sdc $(REGFILE_VIEWS)
-TOP_INPUTS := build/synth/ancud_ldpc/synth.v constraints/ancud_ldpc.sdc $(ENGINE_VIEWS) $(REGFILE_VIEWS)
+TOP_INPUTS := build/synth/ancud_ldpc/synth.v constraints/ancud_ldpc.sdc $(REGFILE_VIEWS)
 
 $(eval $(call stage_rules,engine,1_floorplan,$(ENGINE_INPUTS)))
 $(eval $(call stage_rules,engine,2_macros,build/pd/engine/1_floorplan.odb))
@@ -120,6 +120,7 @@ $(eval $(call stage_rules,top,7_place_initial,build/pd/top/6_scan_swap.odb))
 $(eval $(call stage_rules,top,8_scan_stitch,build/pd/top/7_place_initial.odb))
 $(eval $(call stage_rules,top,9_place,build/pd/top/8_scan_stitch.odb))
 
+include mk/top_layout.mk
 
 # ENGINE VIEWS
 # LEF and one timing view a corner, each corner in a session of its own. The placed block gives early

@@ -16,13 +16,88 @@ name = "shift"
 sdc = ["constraints/ancud_ldpc.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
-# The register files count at the specification's figures at this level too, since their views carry no power groups.
+# The supply enters only at the bumps, 50 um apart in both directions, whose columns alternate VDD and
+# VSS from 25 um in at the west edge. Each bump feeds the M9 strap under it at three points along its
+# 16 um footprint. The straps stand 4 um west of the bump centres and end at the last M8 strap of their
+# net, so the points lie on their centre lines and within their ends.
+# Each engine counts with the power of its own sign-off run, which includes its register files.
 [power]
-macro_mw = { fakeregfile_64x64 = 0.8, fakeregfile_128x64 = 1.1 }
+sources.VDD = [
+    ["M9", 21.0, 17.0], ["M9", 21.0, 25.0], ["M9", 21.0, 33.0],
+    ["M9", 21.0, 67.0], ["M9", 21.0, 75.0], ["M9", 21.0, 83.0],
+    ["M9", 21.0, 117.0], ["M9", 21.0, 125.0], ["M9", 21.0, 133.0],
+    ["M9", 21.0, 167.0], ["M9", 21.0, 175.0], ["M9", 21.0, 183.0],
+    ["M9", 21.0, 217.0], ["M9", 21.0, 225.0], ["M9", 21.0, 233.0],
+    ["M9", 21.0, 267.0], ["M9", 21.0, 275.0], ["M9", 21.0, 277.8],
+    ["M9", 121.0, 17.0], ["M9", 121.0, 25.0], ["M9", 121.0, 33.0],
+    ["M9", 121.0, 67.0], ["M9", 121.0, 75.0], ["M9", 121.0, 83.0],
+    ["M9", 121.0, 117.0], ["M9", 121.0, 125.0], ["M9", 121.0, 133.0],
+    ["M9", 121.0, 167.0], ["M9", 121.0, 175.0], ["M9", 121.0, 183.0],
+    ["M9", 121.0, 217.0], ["M9", 121.0, 225.0], ["M9", 121.0, 233.0],
+    ["M9", 121.0, 267.0], ["M9", 121.0, 275.0], ["M9", 121.0, 277.8],
+    ["M9", 221.0, 17.0], ["M9", 221.0, 25.0], ["M9", 221.0, 33.0],
+    ["M9", 221.0, 67.0], ["M9", 221.0, 75.0], ["M9", 221.0, 83.0],
+    ["M9", 221.0, 117.0], ["M9", 221.0, 125.0], ["M9", 221.0, 133.0],
+    ["M9", 221.0, 167.0], ["M9", 221.0, 175.0], ["M9", 221.0, 183.0],
+    ["M9", 221.0, 217.0], ["M9", 221.0, 225.0], ["M9", 221.0, 233.0],
+    ["M9", 221.0, 267.0], ["M9", 221.0, 275.0], ["M9", 221.0, 277.8],
+    ["M9", 321.0, 17.0], ["M9", 321.0, 25.0], ["M9", 321.0, 33.0],
+    ["M9", 321.0, 67.0], ["M9", 321.0, 75.0], ["M9", 321.0, 83.0],
+    ["M9", 321.0, 117.0], ["M9", 321.0, 125.0], ["M9", 321.0, 133.0],
+    ["M9", 321.0, 167.0], ["M9", 321.0, 175.0], ["M9", 321.0, 183.0],
+    ["M9", 321.0, 217.0], ["M9", 321.0, 225.0], ["M9", 321.0, 233.0],
+    ["M9", 321.0, 267.0], ["M9", 321.0, 275.0], ["M9", 321.0, 277.8],
+    ["M9", 421.0, 17.0], ["M9", 421.0, 25.0], ["M9", 421.0, 33.0],
+    ["M9", 421.0, 67.0], ["M9", 421.0, 75.0], ["M9", 421.0, 83.0],
+    ["M9", 421.0, 117.0], ["M9", 421.0, 125.0], ["M9", 421.0, 133.0],
+    ["M9", 421.0, 167.0], ["M9", 421.0, 175.0], ["M9", 421.0, 183.0],
+    ["M9", 421.0, 217.0], ["M9", 421.0, 225.0], ["M9", 421.0, 233.0],
+    ["M9", 421.0, 267.0], ["M9", 421.0, 275.0], ["M9", 421.0, 277.8],
+    ["M9", 521.0, 17.0], ["M9", 521.0, 25.0], ["M9", 521.0, 33.0],
+    ["M9", 521.0, 67.0], ["M9", 521.0, 75.0], ["M9", 521.0, 83.0],
+    ["M9", 521.0, 117.0], ["M9", 521.0, 125.0], ["M9", 521.0, 133.0],
+    ["M9", 521.0, 167.0], ["M9", 521.0, 175.0], ["M9", 521.0, 183.0],
+    ["M9", 521.0, 217.0], ["M9", 521.0, 225.0], ["M9", 521.0, 233.0],
+    ["M9", 521.0, 267.0], ["M9", 521.0, 275.0], ["M9", 521.0, 277.8],
+]
+sources.VSS = [
+    ["M9", 71.0, 17.0], ["M9", 71.0, 25.0], ["M9", 71.0, 33.0],
+    ["M9", 71.0, 67.0], ["M9", 71.0, 75.0], ["M9", 71.0, 83.0],
+    ["M9", 71.0, 117.0], ["M9", 71.0, 125.0], ["M9", 71.0, 133.0],
+    ["M9", 71.0, 167.0], ["M9", 71.0, 175.0], ["M9", 71.0, 183.0],
+    ["M9", 71.0, 217.0], ["M9", 71.0, 225.0], ["M9", 71.0, 233.0],
+    ["M9", 71.0, 267.0], ["M9", 71.0, 272.8],
+    ["M9", 171.0, 17.0], ["M9", 171.0, 25.0], ["M9", 171.0, 33.0],
+    ["M9", 171.0, 67.0], ["M9", 171.0, 75.0], ["M9", 171.0, 83.0],
+    ["M9", 171.0, 117.0], ["M9", 171.0, 125.0], ["M9", 171.0, 133.0],
+    ["M9", 171.0, 167.0], ["M9", 171.0, 175.0], ["M9", 171.0, 183.0],
+    ["M9", 171.0, 217.0], ["M9", 171.0, 225.0], ["M9", 171.0, 233.0],
+    ["M9", 171.0, 267.0], ["M9", 171.0, 272.8],
+    ["M9", 271.0, 17.0], ["M9", 271.0, 25.0], ["M9", 271.0, 33.0],
+    ["M9", 271.0, 67.0], ["M9", 271.0, 75.0], ["M9", 271.0, 83.0],
+    ["M9", 271.0, 117.0], ["M9", 271.0, 125.0], ["M9", 271.0, 133.0],
+    ["M9", 271.0, 167.0], ["M9", 271.0, 175.0], ["M9", 271.0, 183.0],
+    ["M9", 271.0, 217.0], ["M9", 271.0, 225.0], ["M9", 271.0, 233.0],
+    ["M9", 271.0, 267.0], ["M9", 271.0, 272.8],
+    ["M9", 371.0, 17.0], ["M9", 371.0, 25.0], ["M9", 371.0, 33.0],
+    ["M9", 371.0, 67.0], ["M9", 371.0, 75.0], ["M9", 371.0, 83.0],
+    ["M9", 371.0, 117.0], ["M9", 371.0, 125.0], ["M9", 371.0, 133.0],
+    ["M9", 371.0, 167.0], ["M9", 371.0, 175.0], ["M9", 371.0, 183.0],
+    ["M9", 371.0, 217.0], ["M9", 371.0, 225.0], ["M9", 371.0, 233.0],
+    ["M9", 371.0, 267.0], ["M9", 371.0, 272.8],
+    ["M9", 471.0, 17.0], ["M9", 471.0, 25.0], ["M9", 471.0, 33.0],
+    ["M9", 471.0, 67.0], ["M9", 471.0, 75.0], ["M9", 471.0, 83.0],
+    ["M9", 471.0, 117.0], ["M9", 471.0, 125.0], ["M9", 471.0, 133.0],
+    ["M9", 471.0, 167.0], ["M9", 471.0, 175.0], ["M9", 471.0, 183.0],
+    ["M9", 471.0, 217.0], ["M9", 471.0, 225.0], ["M9", 471.0, 233.0],
+    ["M9", 471.0, 267.0], ["M9", 471.0, 272.8],
+]
 
+# The top is laid out on its own copy of the engine's abstract, with the pins taken out of the
+# obstructions.
 [[macro]]
 name = "ldpc_engine"
-lef = "build/pd/engine/ldpc_engine.lef"
+lef = "build/pd/top/ldpc_engine.lef"
 gds = "build/pd/engine/final.gds"
 lib = { slow = "build/pd/engine/ldpc_engine_slow.lib", typical = "build/pd/engine/ldpc_engine_typical.lib", fast = "build/pd/engine/ldpc_engine_fast.lib" }
 report = "build/signoff/ldpc_engine/report.json"

@@ -10,11 +10,18 @@ if {[info exists ::env(TOP_SDC)]} {
   set sdc_file $::env(TOP_SDC)
 }
 set engine_master ldpc_engine
-set engine_lef [build_dir engine]/ldpc_engine.lef
+set engine_view_lef [build_dir engine]/ldpc_engine.lef
 if {[info exists ::env(ENGINE_LEF)]} {
-  set engine_lef $::env(ENGINE_LEF)
+  set engine_view_lef $::env(ENGINE_LEF)
 }
-set engine_model [file rootname $engine_lef].lib
+# One timing view a corner beside the LEF; placement reads the slow one.
+foreach corner {slow typical fast} {
+  set engine_models($corner) [file rootname $engine_view_lef]_$corner.lib
+}
+set engine_model $engine_models(slow)
+# The top reads its own copy of the abstract, with the pins taken out of the obstructions
+# (engine_abstract.tcl).
+set engine_lef [build_dir top]/ldpc_engine.lef
 
 # FLOORPLAN
 
@@ -78,6 +85,7 @@ set vertical_pin_layers {M5 M7}
 # SCAN
 
 set scan_own_chains {32 33 34 35 36 37 38 39}
+set scan_cfg_chains {32}           ;# the clk_cfg chain, as the constraints have it
 set scan_enable_port scan_en
 set scan_enable_max_fanout 100     ;# loads on any net of the scan enable's buffer tree
 set scan_in_port scan_in
