@@ -56,7 +56,7 @@ build/pd/top/timing.done: build/pd/top/final.odb flow/top/19_timing.tcl flow/top
 # are given whole, since relative ones would count from the DEF's folder.
 build/pd/top/final.gds: build/pd/top/final.odb build/pd/engine/final.gds flow/common/merge_gds.py
 	$(PYTHON_EXE) flow/common/merge_gds.py --def build/pd/top/final.def --top ancud_ldpc $(ENGINE_GDS_INPUTS) \
-	    --lef $(abspath build/pd/top/ldpc_engine.lef) --gds build/pd/engine/final.gds --allow-empty 'fake.*' --out $@ \
+	    --lef $(abspath build/pd/top/ldpc_engine.lef) --block-gds build/pd/engine/final.gds --allow-empty 'fake.*' --out $@ \
 	    > build/pd/top/logs/gds_merge.log 2>&1 || { tail -20 build/pd/top/logs/gds_merge.log; exit 1; }
 
 # PICTURE OF THE ROUTED TOP

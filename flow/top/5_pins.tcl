@@ -51,7 +51,31 @@ foreach chain [lrange $scan_own_chains $half end] {
 set_io_pin_constraint -pin_names [ports_matching $north] -region top:*
 set_io_pin_constraint -pin_names [ports_matching $south] -region bottom:*
 
+# Pins keep off the M7 straps where these reach the north and south edges: an M7 pin under a strap
+# left the router nothing but M6 to reach it.
+set die [$block getDieArea]
+set m7_clearance [dbu 0.1]
+set excluded {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[[$wire getTechLayer] getName] ne "M7" || [$wire isVia]} {
+        continue
+      }
+      set low [microns [expr {[$wire xMin] - $m7_clearance}]]
+      set high [microns [expr {[$wire xMax] + $m7_clearance}]]
+      if {[$wire yMax] >= [$die yMax] - [dbu 1.0]} {
+        lappend excluded -exclude top:$low-$high
+      }
+      if {[$wire yMin] <= [$die yMin] + [dbu 1.0]} {
+        lappend excluded -exclude bottom:$low-$high
+      }
+    }
+  }
+}
+puts "pin exclusions under M7 straps [expr {[llength $excluded] / 2}]"
+
 place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers -min_distance 2 \
-  -min_distance_in_tracks
+  -min_distance_in_tracks {*}$excluded
 
 save_stage top 5_pins
