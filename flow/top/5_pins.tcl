@@ -59,7 +59,7 @@ set excluded {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
-      if {[[$wire getTechLayer] getName] ne "M7" || [$wire isVia]} {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} {
         continue
       }
       set low [microns [expr {[$wire xMin] - $m7_clearance}]]
@@ -73,7 +73,21 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "pin exclusions under M7 straps [expr {[llength $excluded] / 2}]"
+# They also keep off the engines' side edges, where a pin's wire down to the channel ran beside the
+# engine's M6 obstruction and broke its spacing.
+set edge_clearance [dbu 0.3]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach x [list [$box xMin] [$box xMax]] {
+    set low [microns [expr {$x - $edge_clearance}]]
+    set high [microns [expr {$x + $edge_clearance}]]
+    lappend excluded -exclude top:$low-$high -exclude bottom:$low-$high
+  }
+}
+puts "pin exclusions [expr {[llength $excluded] / 2}]"
 
 place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers -min_distance 2 \
   -min_distance_in_tracks {*}$excluded

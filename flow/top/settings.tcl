@@ -80,7 +80,9 @@ set rail_width 0.018
 set west_pins {llr_*}
 set east_pins {out_* dl_strobe cfg_* clk_core clk_cfg rst_core_n rst_cfg_n test_mode scan_en}
 set horizontal_pin_layers {M4 M6}
-set vertical_pin_layers {M5 M7}
+# The north and south edges lie over the engines, whose abstracts block M1 to M6 up to the die edge,
+# so the scan pins there are reached on M7 only.
+set vertical_pin_layers {M7}
 
 # SCAN
 
