@@ -82,8 +82,8 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   foreach x [list [$box xMin] [$box xMax]] {
-    set low [microns [expr {$x - $edge_clearance}]]
-    set high [microns [expr {$x + $edge_clearance}]]
+    set low [microns [expr {max([$die xMin], $x - $edge_clearance)}]]
+    set high [microns [expr {min([$die xMax], $x + $edge_clearance)}]]
     lappend excluded -exclude top:$low-$high -exclude bottom:$low-$high
   }
 }
