@@ -70,7 +70,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=sequence",
-      "+test=offset"
+      "+test=offset",
+      "+test=pairs"
     ],
     "timescale": "1ns/1ps"
   },
