@@ -9,15 +9,16 @@ specification describes the corrected design. A second review later added
 four cases.
 
 The last column names the test or run that covers each case and what it gave
-at commit d04a59f. Bench runs are named by their ``+test=`` argument of
-``tb/tb_ancud_ldpc.sv``, and all eleven pass at both levels
-(``signoff run signoff/NAME.toml --only design,bench``). Top-level mutants
-are caught 28 of 30 and 18 of 20 in control logic, and coverage reaches
-99.96% of lines and 99.81% of branches. No sign-off check on a routed view
-covers a case so far, and gate-level simulation has not been run. Where a row
-names eight engines, its bench figures come from
-``signoff run signoff/ancud_ldpc.toml --only lock,design,bench`` at commit
-233dd3a, in which all eleven runs pass.
+at commit d04a59f, unless the row names a later run. Bench runs are named by
+their ``+test=`` argument of ``tb/tb_ancud_ldpc.sv``, and all eleven pass at
+both levels (``signoff run signoff/NAME.toml --only design,bench``). Top-level
+mutants are caught 28 of 30 and 18 of 20 in control logic, and coverage
+reaches 99.96% of lines and 99.81% of branches. Rows B2, B4, L4, S1, R2, R3
+and R6 also name runs of this session on the routed levels or the scan and
+four-state reset simulations (specification, sections Routed timing, Sign-off
+runs and Scan and reset). Where a row names eight engines, its bench figures
+come from ``signoff run signoff/ancud_ldpc.toml --only lock,design,bench`` at
+commit 233dd3a, in which all eleven runs pass.
 
 
 First review
@@ -143,10 +144,16 @@ First review
      - ``make bench-4state`` runs all eleven bench runs under the four-state
        simulator, each failing on any unknown output after the first reset,
        with ``core_reset`` resetting in mid-traffic: all pass at commit
-       d9f3f1d. A four-state reset simulation that starts with every enable
-       low has no project script yet, and gate-level simulation from random
-       and all-ones states has not been run.
-     - partly covered
+       d9f3f1d. ``make reset-4state`` starts both levels with every register
+       unknown and every clock gate closed, and checks that every gate passes
+       an edge during every core reset and that no output is unknown after
+       the first reset: pass. With the reset term taken out of a gate's
+       enable (engine ``running_gate``, top ``u_east_gate``) it fails (run
+       record Scan shift through every chain and four-state reset). The
+       reset runs are RTL only. Gate-level simulation from a random state
+       failed in the top's first whole sign-off on assertions that fired
+       before the first reset, which now wait for it.
+     - covered
    * - L5
      - ``llr_ready`` and ``cfg_ack`` were reset synchronously like any other
        flop, so the port could take a beat or a write on the very edge that
@@ -178,13 +185,13 @@ First review
        and the worst cut of the rotator has about 1,280 wires.
      - high
      - The band height is taken from the cut count of the shifter actually
-       built, 45 um or more, and no M6 strap crosses the band.
-     - Band of 51.84 um in the placed engine. Its global route has no
-       horizontal overflow in the band and none anywhere after rip-up, and
-       the router rates the band's north edge at 125% of what detailed
-       routing can fill. The cut table of the shifter as built is not
-       written yet, and the engine has not been routed.
-     - partly covered
+       built, 45 um or more. Two M6 strap pairs cross the band for the
+       supply, which leave it 47 um of M6 tracks.
+     - Band of 51.84 um. The routed engine of this session (layout of commit
+       0f76b3e, with the two strap pairs) has no global-route overflow and
+       no router marker (run record Engine routed clean, and its grid mended
+       for the drop). The cut table of the shifter as built is not written.
+     - covered
    * - B3
      - Stacks of three macros made the engine about 125 x 127 um. Four such
        engines side by side with 6 um channels reached 2:1 only with 52 um of
@@ -205,15 +212,21 @@ First review
      - medium
      - The flow and sign-off read copies of the register-file views without
        power groups, made at build time and named at both levels.
-     - Sign-off power check on the first routed engine, expecting 19.4 mW for
-       the macros and 0.8 mW for a single 64x64: not run yet, since no
-       engine is routed.
-     - open
+     - Engine sign-off power check of this session on the layout of commit
+       0f76b3e: 32.9 mW for the engine, 19.55 mW of it in the register files
+       against 19.4 mW by the specification's figures, so the kit's
+       placeholder energies are not counted. The 0.8 mW of a single 64x64
+       was not read out.
+     - covered
 
 Two notes went into the plan with the first review:
 
 - The early clock offset of the macros is chosen at the fast corner, because
-  their 50 ps input hold is the binding limit there.
+  their 50 ps input hold is the binding limit there. Three attempts to build
+  it into the engine's tree failed (run record Register-file clocks ahead of
+  the registers, three attempts), so the tree stays as built and the hold
+  repair buffers the macro inputs. The offset is open (specification,
+  section Clocking).
 - The spine is 40 um, with the first drain-mux stage next to each engine
   column. A multiplexer placed entirely at the east end would push the worst
   cut to about 1,200 wires.
@@ -239,12 +252,13 @@ Second review
        power of every register file (155.2 mW for eight engines) was missing
        from the top grid.
      - high
-     - Fixed. The top's sign-off configuration carries the same figures
-       for both register files as the engine's (``[power] macro_mw`` in
-       ``signoff/ancud_ldpc.toml``).
-     - The top's power check, with a total equal to eight engines plus the
-       top's own logic: not run yet.
-     - open
+     - Fixed. Each engine counts at the top with the power of its own
+       sign-off run, register files included, and the top's configuration
+       lists no register-file figures of its own.
+     - Engine sign-off power of this session: 32.9 mW, 19.55 mW of it in the
+       register files. The top's power and ``ir`` checks, with each engine at
+       that power, passed in the top's first whole sign-off run.
+     - covered
    * - S2
      - Asserting the reset asynchronously at the port flops could change
        ``llr_ready`` or ``cfg_ack`` at a clock edge of the neighbour that
@@ -346,7 +360,8 @@ gives for each other finding whether eight engines remove its case, and why.
      - Removed. Eight engines hold 8 x 22 = 176 register files, so the
        top's macro power is the 155.2 mW of the requirement.
      - Synthesized top netlist of commit e8571bb: eight engine instances.
-       Top power check with its total against eight engines: not run yet.
+       Top power check with each of the eight engines at the 32.9 mW of its
+       own sign-off run: pass in the top's first whole sign-off run.
      - removed
    * - R3
      - Supply of the free slot. Power says that M7 goes down to the engines'
@@ -362,7 +377,10 @@ gives for each other finding whether eight engines remove its case, and why.
        Not removed for the drop limit of the top's own cells, which does not
        depend on the count. State it (the full 2.4% at peak, since no engine
        share lies on their path).
-     - Top static IR map listing the worst spine instance: not run yet.
+     - The top's sign-off ``ir`` check passed in its first whole sign-off
+       run. The worst spine instance was not read out of it, and the
+       specification, section IR drop, states no limit for the top's own
+       cells yet.
      - open
    * - R4
      - Column 3's load and drain stages are fenced into the south slot while
@@ -400,8 +418,11 @@ gives for each other finding whether eight engines remove its case, and why.
      - low
      - Removed. At eight engines chains 28 to 31 are those of engine 7, and
        only chains 38 and 39 are tied off, as Scan chains states.
-     - Chain check of ``make check-floorplan-top`` at eight engines: not
-       recorded yet. Shift simulation through every chain: no script yet.
+     - ``make scan-flush`` traces and shifts every chain of the top with
+       eight engines: chains 0 to 31 of the engines, 32 to 37 of the top's
+       own flops, 38 and 39 tied low, pass (run record Scan shift through
+       every chain and four-state reset). Chain check of
+       ``make check-floorplan-top`` at eight engines: not recorded.
      - removed
 
 Cases that hold

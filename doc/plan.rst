@@ -808,9 +808,9 @@ lose nothing. The slot becomes free after its last column has been read.
 
 Because loading and draining take only cycles that decoding leaves free, what
 a codeword costs on top of its iterations is the change of slot, which the
-specification limits to 60 cycles. The bench's figure for it still includes
-the stagger between engines (see Throughput), so the change of slot has not
-been measured on its own yet.
+specification limits to 60 cycles. The bench measures load, drain and the
+change of slot together over whole rounds of deliveries, and they cost
+nothing measurable (see Throughput).
 
 
 Top
@@ -1308,11 +1308,70 @@ own.
 - Full scan uses mux-D SDFH flops. Their only output is QN, so a chain
   inverts along its length. A chain holds a single clock domain and never
   ends on the first stage of a synchronizer (see Scan chains).
-- The clock pins of the macros share the balanced tree of the registers, with
-  an early offset chosen at the fast corner, which is where the macros' 50 ps
-  input hold is hardest to meet. The 1,728 timed macro inputs of an engine
-  (addresses, enables and write data of its 22 macros) then need no hold
-  buffer each. Each run records how many hold buffers remain after the tree.
+- The clock pins of the macros share the balanced tree of the registers. The
+  plan gave them an early offset chosen at the fast corner, which is where
+  the macros' 50 ps input hold is hardest to meet, so that the 1,728 timed
+  macro inputs of an engine (addresses, enables and write data of its 22
+  macros) would need no hold buffer each. The offset has not been built and
+  stays open (see Clocking). Each run records how many hold buffers remain
+  after the tree.
+
+Clocking
+~~~~~~~~
+
+Each level has one balanced tree on ``clk_core``. In the engine, each register
+file's read and write clocks come from the clock gate of its wrapper, and the
+tree builder puts a buffer behind every gate, so the register files arrive
+with the registers and not ahead of them. We tried three ways of building the
+early offset into the engine's tree, and none reached it (run record
+Register-file clocks ahead of the registers, three attempts).
+
+- Moving each gate's clock pin up the tree loaded the upper nets with long
+  wires, and every clock came out later, the register files most of all.
+- A branch of its own from the root made the register files later than the
+  registers, because an ICGx1 driving a register file alone is slow. Sized up
+  to ICGx4, the gates brought the register files only 0.7 ps ahead.
+- A negative latency on the gates' clock pins was timed as ideal by the tree
+  builder, which lengthened the whole tree and built no lead.
+
+The tree therefore stays as built, and the offset is open. The hold repair
+buffers the inputs that the offset was meant to protect.
+
+.. list-table:: Engine tree as built
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Item
+     - Value
+     - Run
+   * - mean arrival at FF, registers
+     - 122.1 ps (115.7 to 130.6 ps)
+     - tree of stage ``13_cts`` on the engine of commit 233dd3a, placement
+       estimates
+   * - mean arrival at FF, register files
+     - 124.1 ps (119.5 to 129.9 ps)
+     - same
+   * - endpoints failing hold at FF before repair
+     - 1,284, of them 374 at register-file inputs and 411 at the load inputs
+     - same
+   * - hold buffers
+     - 4,170 after the tree, 2,088 more at global route
+     - layout of commit 0f76b3e
+   * - clock latency at SS, skew
+     - 205 ps, 22 ps
+     - engine sign-off run on the layout of commit 0f76b3e
+
+The load inputs keep a minimum input delay of 0 ps and are the largest group
+that hold repair pays for, so the register files are not its main cost.
+
+The top's tree is built to the engines' mean register arrival, from which the
+engine port budgets count (see Engine port budgets). Stage ``11_engine_clock``
+reads that mean from the routed engine, 182.9 ps at SS and 115.1 ps at FF.
+Stage ``13_cts`` then brings each engine's clock pin to the mean arrival of
+the top's port registers less the engine's own mean, later through a buffer
+in front of the pin or earlier by moving the pin up the tree, so that on
+average the engine's registers and the top's port registers see the same
+edge.
 
 Scan chains
 ~~~~~~~~~~~
@@ -1332,15 +1391,18 @@ give chains of 1,782 and 1,783 flops, about a fifth above the planned 1,500,
 and the floorplan check allows at most 1,800 in an engine. Shorter chains
 would need more engine ports.
 
-The top's own flops go on chains 32 to 39, and no chain mixes two clocks.
+The top's own flops go on chains 32 to 37, and no chain mixes two clocks.
 Clocks are served in the order of their names, each with the number of chains
 that 1,500 flops a chain call for, and the check allows at most 1,650 flops on
-a chain. The reset synchronizers are bypassed in ``test_mode`` and left out of
-the chains, whereas the reset pipeline and the copies of the core reset are
-scanned. The table below is the placed top of commit 1c2194c, which had
-seven engines. At eight engines synthesis gives the top 6,553 flops of its
-own, 75 more, and the chains of the top's own flops have not been stitched
-at that count yet.
+a chain. At eight engines chains 38 and 39 hold no flop and are tied low, as
+in the RTL. The reset pipeline and the copies of the core reset are scanned.
+Eight flops of ``u_reset`` stay off the chains: those of the two reset
+synchronizers, which ``test_mode`` bypasses, and those of the two
+synchronizers that carry each domain's reset into the other. The last two are
+neither scanned nor bypassed in test, so a tester can neither set nor read
+them, and we list them as a weakness. The table below is the top of eight
+engines as the scan trace of ``make scan-flush`` found it (run record Scan
+shift through every chain and four-state reset).
 
 .. list-table::
    :header-rows: 1
@@ -1349,23 +1411,42 @@ at that count yet.
      - Flops
      - Chains
      - Flops a chain
+   * - ``clk_core``, engine e
+     - 7,130 an engine
+     - 4e to 4e + 3
+     - 1,782 or 1,783
    * - ``clk_cfg``
      - 101
      - 32
      - 101
    * - ``clk_core``
-     - 6,369
+     - 6,444
      - 33 to 37
-     - 1,273 or 1,274
+     - 1,288 or 1,289
    * - none
      - 0
      - 38, 39
-     - tied off as in the RTL
+     - tied low as in the RTL
+   * - ``u_reset`` synchronizers
+     - 8
+     - none
+     -
 
+The top's own 101 + 6,444 + 8 = 6,553 flops are those of the synthesized top.
 At the top, the engines' chains are timed through the engine's timing model,
-which contains the chain arcs besides the functional ones. No project script
-simulates a shift through every chain yet, so the chains are checked only for
-their flops and lengths, by the floorplan check.
+which contains the chain arcs besides the functional ones.
+
+``make scan-flush`` traces every chain of the engine netlist and of the top
+netlist with its eight engines, from each ``scan_out`` bit back to its
+``scan_in`` bit, and fails on a flop that is on no chain or on two, on a chain
+that mixes clocks or passes through any cell but a buffer, an inverter or an
+engine's own chain, and on a scan enable that does not come from ``scan_en``.
+It then shifts a pattern through every chain in simulation, with ``test_mode``
+and ``scan_en`` high, and checks each ``scan_out`` for the chain's length and
+polarity. Both levels pass on the placed and on the routed netlists of this
+session, and ``make scan-flush-fault`` fails on every bad copy of the netlist.
+The shift has zero delays, so it shows connectivity and polarity, and the
+shift timing is left to the timing runs in ``shift``.
 
 
 Floorplan
@@ -1373,16 +1454,18 @@ Floorplan
 
 We define utilization as the standard-cell area, taps included, divided by
 the core area without the macros. The engine's outline follows its netlist
-at 47% utilization until the RTL freezes, and the top's die then follows from
-the engines, the channels and the spine.
+at 47% utilization and was fixed at the RTL freeze (see RTL freeze), and the
+top's die follows from the engines, the channels and the spine.
 
-The figures in this section come from the placement runs (``make place``) on
-the engine netlist of 30,052 cells (commit 505cfc5) and on the top of commit
-1c2194c, with seven engines and 15,048 cells of its own. The engine enters the
-top as a placed abstract with a timing model. All of them are estimates until
-routed views exist. No placement of the top at eight engines has been
-recorded yet. The die, the slots and the channels do not change with the
-count, but the figures of the spine will.
+Unless a figure names a later run, the figures in this section come from the
+placement runs (``make place``) on the engine netlist of 30,052 cells
+(commit 505cfc5) and on the top of commit 1c2194c, with seven engines and
+15,048 cells of its own. Both levels have since been laid out to GDS at
+eight engines (``make route-engine``, ``make route-top``). The engine enters
+the top as its own abstract with the views written from the routed block
+(``make views-engine``). The die, the slots and the channels do not change
+with the engine count, and the spine's figures at eight engines are not
+recorded in this section.
 
 Grids
 ~~~~~
@@ -1445,6 +1528,26 @@ which the x grid rounds up to 135.648 um. The first engine netlist (28,715
 cells, 6,841 flops) gave 133.920 x 118.800 um by the same steps, and the
 outline grew with the timing closure.
 
+This outline stands at the RTL freeze. After placement the engine has
+5,125 um2 of standard cells in 10,904 um2 of core without the macros, 47.0%
+(``make engine-utilization``, placed engine of this session). The check also
+prints the outline that exactly 47% asks for, which is one 0.432 um step
+wider, because at 47.001% the cells need a fraction of a square micron more
+than the present core. We keep the placed outline, since it gives 47.0%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Engine
+     - Die
+   * - placed, kept
+     - 135.648 x 120.420 um, 16,334.7 um2
+     - 560.736 x 281.340 um, 157,757.5 um2, 1.993:1
+   * - for exactly 47%, not used
+     - 136.080 x 120.420 um, 16,386.8 um2
+     - 562.464 x 281.340 um, 158,243.6 um2, 1.999:1
+
 .. list-table::
    :header-rows: 1
 
@@ -1454,12 +1557,16 @@ outline grew with the timing closure.
      - 135.648 x 120.420 um
    * - datapath band
      - 51.84 um tall, at least 45.36 um
+   * - routing strip between the band and the stacks
+     - 1.104 um, with no rows
    * - channels between the macro stacks
-     - six, 7.236 um wide
+     - six, 7.03 um wide
+   * - gap between stacks back to back
+     - four, 0.226 um wide, at least 0.216 um
    * - utilization after placement
      - 47.0%, allowed 47% +- 1.5 points
    * - placed density
-     - band 49%, channels 43% to 53%, limit 55%
+     - band 49%, channels 43% to 53%, limit 55% (commit 505cfc5)
 
 North of the band the 22 macros form eleven stacks of two. In eight of them
 a posterior macro stands below the variable-to-check macro that serves the
@@ -1467,8 +1574,22 @@ same lanes, and the other three hold two edge-message macros each, one among
 every three of the first kind. Since a register file has its pins on one edge
 only, we alternate MY and R0 from stack to stack, so that two stacks turn
 their pins towards one channel and the lanes of both are placed there. The
-stacks use 11 x 8.36 = 92 um of the width and leave 43.7 um for the six
-channels.
+stacks use 11 x 8.36 = 92 um of the width. Stacks that stand back to back
+keep a gap of at least 0.216 um, which the site grid makes 0.226 um, because
+snapped to the sites alone they had stood 10 nm apart, closer than the
+macros' metal spacing allows. The four such gaps and the two ends leave
+42.2 um to the six channels (stage ``2_macros``).
+
+The stacks stand on a routing strip above the band. The band ends at
+51.84 um, the strip takes 1.08 um rounded up to the M4 pin tracks, and the
+stacks start at 52.944 um. The four rows under the strip are taken out, so no
+cell stands there. Without the strip the band's top row ran right up to the
+macros' M4 obstruction, and a wire coming down from a pin column had no free
+M4 or V4 to turn on before it met the cells' own pins. The router then left
+54 to 66 markers along the stacks' south edge, mostly shorts on M5 and M3,
+and extraction refused the layout (RCX-0577). With the strip the router
+finished with no marker (run record Engine routed clean, and its grid mended
+for the drop).
 
 Band height
 ~~~~~~~~~~~
@@ -1487,15 +1608,20 @@ of the shifter as built is still to be written.
   cut needs 42 um.
 - We keep the plan's floor of 45 um, rounded up to a whole number of 2.16 um
   steps (eight rows, the height step of the macro rows), which gives
-  45.36 um. The outline leaves 51.84 um below the stacks, and the band takes
-  all of it.
-- The band gets no M6 strap. M5 feeds it from both sides.
+  45.36 um. The outline leaves 51.84 um below the routing strip, and the band
+  takes all of it.
+- Two M6 strap pairs cross the band, at a third and two thirds of its height,
+  and take 1.09 um of M6 each. They leave the band 47 um of M6 tracks for
+  the shifter, above the 45 um floor (see Power).
 
-The global route of the placed engine (stage ``10_congestion`` of
-``make place``) has no horizontal overflow in the band before rip-up, and
-none anywhere after it. The router estimates that 5.9% of the engine asks for
-more than detailed routing can fill, tightest (125%) at the north edge of the
-band. That point stays open until the engine is routed.
+The global route of the placed engine of commit 505cfc5 (stage
+``10_congestion`` of ``make place``) has no horizontal overflow in the band
+before rip-up, and none anywhere after it. The router estimates that 5.9% of
+the engine asks for more than detailed routing can fill, tightest (125%) at
+the north edge of the band. The routed engine of this session (layout of
+commit 0f76b3e) has no overflow in its global route and no marker after
+detailed routing, with the two strap pairs in the band, so the band holds the
+shifter as built. The cut table of that shifter has not been written.
 
 Regions
 ~~~~~~~
@@ -1574,7 +1700,10 @@ every horizontal signal of the top.
      - Value
    * - die
      - 4 x 135.648 + 3 x 6.048 = 560.736 um by 2 x 120.420 + 40.5 = 281.340 um,
-       1.993:1
+       157,757.5 um2, 1.993:1
+   * - die for an engine at exactly 47%, not used
+     - 4 x 136.080 + 3 x 6.048 = 562.464 um by 281.340 um, 158,243.6 um2,
+       1.999:1
    * - spine
      - 560.736 x 40.5 um, 75 row pairs
    * - channels
@@ -1665,8 +1794,12 @@ Top pins
    * - scan ports of the south engines and of chains 36 to 39
      - south
 
-Pins on the west and east edges use M4 and M6, those on the north and south
-edges M5 and M7.
+Pins on the west and east edges use M4 and M6. The north and south edges lie
+over the engines, whose abstracts block M1 to M6 up to the die edge, so the
+scan pins there use M7 only. They keep off the M7 straps where these reach
+the edge, since a pin under a strap left the router only M6 to reach it, and
+off the engines' side edges, where a pin's wire down to the channel broke the
+spacing to the engine's M6 obstruction.
 
 Layers
 ~~~~~~
@@ -1755,7 +1888,9 @@ section. Continuous integration runs both at both levels.
 
 Both scripts pass on the placed engine of commit 505cfc5 and the placed top
 of commit 1c2194c (``make place``, then both checks). That top had seven
-engines, and neither script has been recorded on a top of eight.
+engines, and neither script has been recorded in this document on a top of
+eight. At eight engines the chain lengths come from the scan trace (see Scan
+chains), at most 1,289 flops a chain of the top's own.
 
 
 Power
@@ -1766,8 +1901,10 @@ The only supply entry is the package bump array. It covers the whole die on a
 column is 25 um in from the west edge, and rows are placed 25 um in from the
 south edge and every 50 um after. For the die of 560.736 x 281.340 um the
 columns run from x = 25 to 525 um (eleven of them) and the rows from
-y = 25 to 275 um (six). The grid stage of the top writes each bump as a power
-source on the M9 strap beneath it, at three points along its 16 um footprint.
+y = 25 to 275 um (six). Two M9 straps stand under each bump column, 5.6 um
+apart. The grid stage of the top writes each bump as a power source on both
+of them, at its centre and at the ends of its 16 um footprint, and the top's
+sign-off configuration takes these points as its sources.
 
 .. list-table::
    :header-rows: 1
@@ -1779,9 +1916,9 @@ source on the M9 strap beneath it, at three points along its 16 um footprint.
      - Where
    * - top
      - M9
-     - 8 um
-     - 50 um
-     - under each bump column, alternating nets
+     - 1.6 um
+     - 50 um a pair
+     - two under each bump column, 5.6 um apart, alternating nets
    * - top
      - M8
      - 1.6 um
@@ -1807,16 +1944,30 @@ source on the M9 strap beneath it, at three points along its 16 um footprint.
      - M6
      - 0.544 um
      - 5.4 um
-     - above the macros, plus one pair beside the south edge
+     - above the macros, plus one pair beside the south edge and two pairs
+       across the band
 
 The engine's grid uses M1 to M6 only, and the top connects from M7 to its M6
 straps, which are the engine's supply pins. M5 repeats at the height step of
 the macro rows and M6 every ten rows. We put M5 above the stacks because no
 lane wiring needs M5 there and the straps land straight on the macros' M4
 supply stripes. Each channel still gets an M5 pair, since the rows in it end
-against macros on either side. No M6 strap crosses the band, which keeps its
-east-west tracks for the shifter, and the band draws its supply through M5
-from the M6 straps to its north and from the pair along the south edge.
+against macros on either side.
+
+The band was first fed only through M5, from the M6 straps to its north and
+from the pair along its south edge, to keep its east-west tracks for the
+shifter. Its middle then lay 20 um or more along M5 from any M6 strap, and
+the engine's sign-off drop on VSS came to 1.23% against its share of 1.0%.
+Two M6 strap pairs now cross the band, at a third and two thirds of its
+height. They take 1.09 um of M6 each and leave the band 47 um of M6 tracks,
+above the 45 um floor of Band height.
+
+The top's M9 straps are 1.6 um wide, because the kit's rule allows at most
+2 um on M9, and two of them stand under each bump. The via stacks from the
+rails up to M7 use a wider cut pitch, like those from M8 to M9, so that the
+V6 cuts keep their spacing. The first whole sign-off of the top, with 8 um
+straps and the default via stacks, failed its DRC on both counts (see
+Sign-off runs).
 
 IR drop
 ~~~~~~~
@@ -1850,6 +2001,35 @@ to back without any early stop, and the ingress running at full rate. The
 activity comes from the ``workload`` run of the bench, whose sustained window
 it prints.
 
+Sign-off computes the static drop at its typical corner, 0.7 V, so its
+millivolts are taken at that supply. The engine's figures below come from
+``signoff run signoff/ldpc_engine.toml --only ir,power`` on the layout of
+commit 0f76b3e, and those before the band's M6 straps from the whole
+sign-off run of the layout before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Drop at peak, before the band's M6 straps
+     - Drop at peak, with them
+     - Share
+   * - engine
+     - VSS
+     - 1.23%
+     - 0.45% (3.17 mV)
+     - 1.0%
+   * - engine
+     - VDD
+     - 0.77%
+     - 0.32% (2.26 mV)
+     - 1.0%
+
+The top's sign-off ``ir`` check passed in the top's first whole sign-off run.
+Its figures, with those of the final top, are kept in the README and in the
+table of runs.
+
 SRAM power
 ~~~~~~~~~~
 
@@ -1862,12 +2042,17 @@ the flow and sign-off use copies of the views with the power groups removed.
 These copies are made during the build, outside the repository, and both
 levels name them as the macros' views.
 
-The engines' register files sit inside the partition, and the top's drop
-analysis would see them at zero power if only the engine's locked limits
-carried the macro figures. The top's sign-off configuration therefore lists
-the same figures for both register files, so the drop at the top includes the
-register files of every engine. The top's power check, whose total must equal
-eight engines plus the top's own logic, has not been run yet.
+The engine's locked limits carry the two macro figures. Its sign-off power
+check of this session, on the layout of commit 0f76b3e, gives 32.9 mW for the
+engine, 19.55 mW of it in the register files, against 19.4 mW by the figures.
+The run does not break down the 0.15 mW between them.
+
+The engines' register files sit inside the partition, so the top's
+configuration lists no register-file figures of its own. Each engine counts
+at the top with the power of its own sign-off run, register files included,
+and the top's power and drop therefore include the register files of every
+engine. The top's power check, whose total is eight engines plus the top's own
+logic, passed in the top's first whole sign-off run.
 
 
 Timing
@@ -1879,7 +2064,10 @@ Timing
   clock to data becomes 240 ps). Any figure that depends on them is an
   estimate.
 - Cells come from LVT. SLVT replaces them only on paths that fail, and our own
-  script keeps SLVT at 32% of the cells or fewer at each level.
+  script keeps SLVT at 32% of the cells or fewer at each level. On the routed
+  levels of this session it counts 37 SLVT cells of 38,822 in the engine
+  (0.1%) and 960 of 33,325 in the top (2.9%) (``make vt-share-final``,
+  development run).
 - Long paths are fixed in the RTL until the placed design comes within 5% of
   the period at SS, counting scan, clock gating, OCV and uncertainty.
 
@@ -1981,10 +2169,10 @@ kit's SS LVT Liberty with a 5% late derate and the platform's wire RC.
 Placed timing
 ~~~~~~~~~~~~~
 
-Both levels meet 1.0 ns at SS after placement, timed with 5% OCV derates,
-30 ps setup uncertainty and ideal clocks (``make place``, report
-``9_place_setup.rpt``). The top is timed on the engine's abstract and timing
-model.
+At commits 505cfc5 and 1c2194c both levels met 1.0 ns at SS after placement,
+timed with 5% OCV derates, 30 ps setup uncertainty and ideal clocks
+(``make place``, report ``9_place_setup.rpt``). The top is timed on the
+engine's abstract and timing model.
 
 .. list-table::
    :header-rows: 1
@@ -2018,6 +2206,34 @@ or in the model. The engine's margin is thin (43 endpoints lie within 60 ps),
 and paths near the limit moved by 20 to 90 ps between runs with unrelated
 netlist changes.
 
+The engine's netlist has not changed since, but its placements of this
+session miss by a little. The first, commit 233dd3a with the stack gap only,
+gave -5.7 ps (TNS -14.3 ps) before the tree,
+and the placement under the routed layout of commit 0f76b3e, with the
+routing strip and the band's M6 straps, reports -47.6 ps (TNS -305.2 ps) in
+its ``9_place_setup.rpt``. Both lie within the 5% of the period up to which
+long paths are fixed in the RTL, and the repair after the tree closes them
+(see Routed timing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - WNS at SS
+     - TNS
+   * - placed, commit 505cfc5
+     - +18.3 ps
+     - 0
+   * - placed, commit 233dd3a
+     - -5.7 ps
+     - -14.3 ps
+   * - placed, layout of commit 0f76b3e
+     - -47.6 ps
+     - -305.2 ps
+   * - routed, layout of commit 0f76b3e, sign-off
+     - +55.3 ps
+     - 0
+
 The top started at -741 ps, through the release tracker's single-cycle match
 and pick, which led to the three-stage tracker of Release protocol model.
 With seven engines the ``llr_*`` inputs then missed until the ingress region
@@ -2025,13 +2241,64 @@ was added (see Top floorplan). The last fix took the pop of the staging
 buffer off a round trip across the spine. The dispatcher keeps a registered
 copy of the buffer's head and chooses between the head and the entry behind
 it, and each unit and engine column of the core takes its own copy of the
-core reset, since a single register had 552 loads along the spine. The top
-of eight engines has no recorded placed timing yet.
+core reset, since a single register had 552 loads along the spine. The top's
+figures at eight engines are kept in the README and in the table of runs.
 
-Hold, the fast corner, clock trees, scan shift timing and extracted
-parasitics have not been timed at either level, and the top has not been
-timed flat across the engines. The run records Engine placed timing at the
-slow corner and Top placed timing at the slow corner list every run.
+The run records Engine placed timing at the slow corner and Top placed timing
+at the slow corner list every run up to commits 505cfc5 and 1c2194c.
+
+Routed timing
+~~~~~~~~~~~~~
+
+Both levels are taken from the tree to GDS (``make route-engine``,
+``make route-top``) and timed by sign-off on extracted parasitics, in both
+modes at SS, TT and FF. The engine's figures below come from its whole
+sign-off run of this session on the layout of commit 0f76b3e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine, routed
+     - Value
+   * - setup, ``func`` at SS
+     - +55.3 ps
+   * - hold, ``func`` at FF
+     - +6.8 ps
+   * - clock latency at SS, skew
+     - 205 ps, 22 ps
+   * - placed cells
+     - 38,848
+   * - cell area
+     - 5,572.8 um2
+   * - router violations
+     - 0
+   * - power
+     - 32.9 mW, 19.55 mW of it in the register files
+
+The top's layout runs through stages ``13_cts`` to ``19_timing``, with its
+tree built to the engines' mean register arrival (see Clocking), repair,
+routing, a hold trim on the extracted layout, fill, extraction and GDS with
+the engines inside. Its first whole sign-off run passed ``slack``, and an
+earlier run of the slack check alone (``signoff run --only``) gave setup
++0.5 ps and hold +3.9 ps. The figures of the final top are kept in the README
+and in the table of runs. The flat timing across both levels
+(``make flat-timing``) is not recorded in this document.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7101f1f. Its last two changes (commits fa58d5b
+and 7101f1f) made the assertions in ``top_dispatch``, ``eng_sched`` and
+``ldpc_engine`` wait for the first reset, because a netlist simulated from a
+random state reaches that reset late. They are for simulation only, and the
+synthesized netlists of both levels are byte-identical before and after
+them. The engine's outline and the top's die are those of the freeze (see
+Engine outline and Top floorplan).
+
+After the freeze, the RTL changes only for a reason taken from a report, a
+review or a failing test, and the reason is recorded in a run record under
+``runs/``.
 
 
 Verification
@@ -2171,13 +2438,67 @@ resend of an unchanged configuration after a register-port reset, and a
 rotation clear for a slot that is only loaded while free. The top-level
 coverage of lines and branches is 99.96% and 99.81%. Unreached are the
 test-mode arms of the reset synchronizers and the drain's lane mask for the
-invalid size code.
+invalid size code. At the engine level, the whole sign-off run of this
+session catches 96.7% of the mutants, 80% in control logic, and reaches
+99.94% of lines and 99.92% of branches.
 
-Not yet run: gate-level simulation, power, IR drop, the top's clock tree and
-routing, and the whole sign-off run; the engine-level mutants are run once
-outside continuous integration. No project script
-exists yet for a shift simulation through every chain or for a four-state
-reset simulation that starts with every clock-gate enable low.
+Scan and reset
+~~~~~~~~~~~~~~
+
+``make scan-flush`` shifts a pattern through every chain of both levels (see
+Scan chains). ``make reset-4state`` runs the RTL of both levels from an
+unknown state with every clock gate closed. The top runs three times, first
+reset by both pins, by the core pin or by the register-port pin, and each run
+then applies a core reset alone, a register-port reset alone and both
+together. The engine runs alone with two resets. The testbench checks the
+handshake outputs during each reset, that no output is unknown once its
+domain's first reset has ended, the register accesses held across a reset, and
+that every clock gate passes at least one edge during every core reset. Both
+pass, and their runs on bad inputs (``make scan-flush-fault``,
+``make reset-4state-fault``) fail on every bad copy (run record Scan shift
+through every chain and four-state reset). The reset runs are RTL only, and
+the shift has zero delays.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+The engine's whole sign-off run of this session, on the layout of commit
+0f76b3e, gives the figures of Routed timing, IR drop and SRAM power. The
+top's first whole sign-off run, made before the grid changes of Power,
+passed ``slack``, ``ir``, ``power``, ``lvs``, ``routing`` and
+``electrical`` and failed the checks below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Check
+     - Failure
+     - Change
+   * - ``drc``
+     - M9 width (11 markers), V6 spacing (79,423 markers)
+     - M9 straps of 1.6 um, two under each bump, and via stacks from M2 to M7
+       with the wider cut pitch (see Power)
+   * - clock-pin slew at TT
+     - 85 pins over 60 ps, worst 75 ps, at the ingress entries
+     - sink slew bound of the top's tree lowered from 70 ps to 45 ps
+   * - structure, crossings
+     - unread inputs, constant outputs and crossings that the configuration
+       did not list
+     - listed with their reasons in the top's sign-off configuration
+   * - ``gatesim``
+     - assertions fired before the first reset in the netlist run from a
+       random state
+     - assertions wait for the first reset (see RTL freeze)
+   * - levels
+     - the engine's sign-off report was stale
+     - ``make signoff`` runs the engine's sign-off before the top's
+
+The figures of the final top are kept in the README and in the table of runs.
+
+Not run or open: the register-file clock offset (see Clocking), the cut table
+of the shifter as built, a gate-level reset run, and a way to set and read the
+two cross-domain reset synchronizers in test (see Scan chains).
 
 The failing cases that the reviews of the plan found, and the test or run that
 covers each one, are kept in the design review record.

@@ -1,5 +1,5 @@
 Register-file clocks ahead of the registers, three attempts
-==========================================================
+===========================================================
 
 The plan has the register files clocked ahead of the registers by an offset set at the fast
 corner, so that the 50 ps input hold of the register files is met without hold buffers. We tried
@@ -58,6 +58,6 @@ register files, read address       10         -3.5 ps
 other                              95         -1 to -28 ps
 =================================  =========  ===============
 
-The offset stays open in signoff/pending with this record as its cause. A lead of 45 ps needs
-the gates driven from within one buffer of the root with strong drive at short wires, which the
-tree builder does not offer for gated branches.
+The offset stays open in the specification (doc/plan.rst, Clocking) with this record as its
+cause. A lead of 45 ps needs the gates driven from within one buffer of the root with strong
+drive at short wires, which the tree builder does not offer for gated branches.

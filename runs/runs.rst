@@ -16,6 +16,9 @@ engine      r7                               placement   -71.7    -1,718        
 engine      r13                              placement   +1.9     0                                29,703 cells
 engine      r20, commit 505cfc5              placement   +18.3    0                 0              135.6 x 120.4 um, 47.0%
 engine      first route, commit d265cf5      GDS         +94.8    0           +2.3  0         30   135.6 x 120.4 um, 68% after repair
+engine      placement, commit 233dd3a        placement   -5.7     -14.3                                135.6 x 120.4 um
+engine      placement, layout of 0f76b3e     placement   -47.6    -305.2                               135.6 x 120.4 um
+engine      strip and band straps, 0f76b3e   GDS         +55.3    0           +6.8  0         0    135.6 x 120.4 um, 38,848 cells
 top         first RTL, eight engines         placement   -741     -80,600           0              583.2 x 292.1 um
 top         tracker re-pipelined             placement   -88.2    -1,700            0              553.8 x 278.1 um
 top         seven engines                    placement   -107.5   -4,300                           553.8 x 278.1 um
@@ -33,3 +36,9 @@ Records of the runs that decided something:
 - ``equivalence.rst``: the equivalence check's unknowns and the placed netlist
 - ``engine_first_route.rst``: the engine from placement to GDS and its first sign-off
 - ``engine_count.rst``: eight engines instead of the sizing rule's seven, for the uplink rate
+- ``engine_macro_clock.rst``: three attempts at clocking the register files ahead of the registers,
+  and why the offset stays open
+- ``engine_clean_route.rst``: the routing strip under the macro stacks and the band's M6 straps,
+  which give a clean route and a drop within the engine's share
+- ``scan_shift_reset.rst``: the shift through every chain at both levels and the four-state reset
+  runs, each with its bad inputs
