@@ -55,8 +55,12 @@ include mk/checks.mk
 include mk/coverage.mk
 
 # LAYOUT STAGES
+# Every stage reads its level's constraints again, so they key every stage.
+STAGE_SDC_engine := constraints/ldpc_engine.sdc
+STAGE_SDC_top := constraints/ancud_ldpc.sdc
+
 define stage_rules
-build/pd/$(1)/$(2).key: $(3) flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(wildcard flow/common/*.tcl) FORCE
+build/pd/$(1)/$(2).key: $(3) flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(STAGE_SDC_$(1)) $(wildcard flow/common/*.tcl) FORCE
 	$$(content_key)
 
 build/pd/$(1)/$(2).odb: build/pd/$(1)/$(2).key

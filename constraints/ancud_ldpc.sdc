@@ -110,8 +110,11 @@ if {$mode eq "shift"} {
     # The reset pins change at any time and enter only their synchronizers, so their wire is bounded by one
     # core period.
     set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
-    # The synchronizers take any phase of the reset pins, so they have no hold check.
-    set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+    # The synchronizers take any phase of the reset pins, so they have no hold check. The layout mode keeps
+    # it, so that the hold that shift mode times on these pins is repaired.
+    if {$mode eq "func"} {
+        set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+    }
 }
 
 # SCAN PORTS

@@ -17,80 +17,36 @@ sdc = ["constraints/ancud_ldpc.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # The supply enters only at the bumps, 50 um apart in both directions, whose columns alternate VDD and
-# VSS from 25 um in at the west edge. Each bump feeds the M9 strap under it at three points along its
-# 16 um footprint. The straps stand 4 um west of the bump centres and end at the last M8 strap of their
-# net, so the points lie on their centre lines and within their ends.
+# VSS from 25 um in at the west edge. Each bump feeds the two M9 straps under it at its centre and at
+# the ends of its 16 um footprint, each point within its strap. The points are those that
+# flow/top/4_grid.tcl writes to build/pd/top/bumps.toml.
 # Each engine counts with the power of its own sign-off run, which includes its register files.
 [power]
 sources.VDD = [
-    ["M9", 21.0, 17.0], ["M9", 21.0, 25.0], ["M9", 21.0, 33.0],
-    ["M9", 21.0, 67.0], ["M9", 21.0, 75.0], ["M9", 21.0, 83.0],
-    ["M9", 21.0, 117.0], ["M9", 21.0, 125.0], ["M9", 21.0, 133.0],
-    ["M9", 21.0, 167.0], ["M9", 21.0, 175.0], ["M9", 21.0, 183.0],
-    ["M9", 21.0, 217.0], ["M9", 21.0, 225.0], ["M9", 21.0, 233.0],
-    ["M9", 21.0, 267.0], ["M9", 21.0, 275.0], ["M9", 21.0, 277.8],
-    ["M9", 121.0, 17.0], ["M9", 121.0, 25.0], ["M9", 121.0, 33.0],
-    ["M9", 121.0, 67.0], ["M9", 121.0, 75.0], ["M9", 121.0, 83.0],
-    ["M9", 121.0, 117.0], ["M9", 121.0, 125.0], ["M9", 121.0, 133.0],
-    ["M9", 121.0, 167.0], ["M9", 121.0, 175.0], ["M9", 121.0, 183.0],
-    ["M9", 121.0, 217.0], ["M9", 121.0, 225.0], ["M9", 121.0, 233.0],
-    ["M9", 121.0, 267.0], ["M9", 121.0, 275.0], ["M9", 121.0, 277.8],
-    ["M9", 221.0, 17.0], ["M9", 221.0, 25.0], ["M9", 221.0, 33.0],
-    ["M9", 221.0, 67.0], ["M9", 221.0, 75.0], ["M9", 221.0, 83.0],
-    ["M9", 221.0, 117.0], ["M9", 221.0, 125.0], ["M9", 221.0, 133.0],
-    ["M9", 221.0, 167.0], ["M9", 221.0, 175.0], ["M9", 221.0, 183.0],
-    ["M9", 221.0, 217.0], ["M9", 221.0, 225.0], ["M9", 221.0, 233.0],
-    ["M9", 221.0, 267.0], ["M9", 221.0, 275.0], ["M9", 221.0, 277.8],
-    ["M9", 321.0, 17.0], ["M9", 321.0, 25.0], ["M9", 321.0, 33.0],
-    ["M9", 321.0, 67.0], ["M9", 321.0, 75.0], ["M9", 321.0, 83.0],
-    ["M9", 321.0, 117.0], ["M9", 321.0, 125.0], ["M9", 321.0, 133.0],
-    ["M9", 321.0, 167.0], ["M9", 321.0, 175.0], ["M9", 321.0, 183.0],
-    ["M9", 321.0, 217.0], ["M9", 321.0, 225.0], ["M9", 321.0, 233.0],
-    ["M9", 321.0, 267.0], ["M9", 321.0, 275.0], ["M9", 321.0, 277.8],
-    ["M9", 421.0, 17.0], ["M9", 421.0, 25.0], ["M9", 421.0, 33.0],
-    ["M9", 421.0, 67.0], ["M9", 421.0, 75.0], ["M9", 421.0, 83.0],
-    ["M9", 421.0, 117.0], ["M9", 421.0, 125.0], ["M9", 421.0, 133.0],
-    ["M9", 421.0, 167.0], ["M9", 421.0, 175.0], ["M9", 421.0, 183.0],
-    ["M9", 421.0, 217.0], ["M9", 421.0, 225.0], ["M9", 421.0, 233.0],
-    ["M9", 421.0, 267.0], ["M9", 421.0, 275.0], ["M9", 421.0, 277.8],
-    ["M9", 521.0, 17.0], ["M9", 521.0, 25.0], ["M9", 521.0, 33.0],
-    ["M9", 521.0, 67.0], ["M9", 521.0, 75.0], ["M9", 521.0, 83.0],
-    ["M9", 521.0, 117.0], ["M9", 521.0, 125.0], ["M9", 521.0, 133.0],
-    ["M9", 521.0, 167.0], ["M9", 521.0, 175.0], ["M9", 521.0, 183.0],
-    ["M9", 521.0, 217.0], ["M9", 521.0, 225.0], ["M9", 521.0, 233.0],
-    ["M9", 521.0, 267.0], ["M9", 521.0, 275.0], ["M9", 521.0, 277.8],
+    ["M9", 22.2, 17.0], ["M9", 22.2, 25.0], ["M9", 22.2, 33.0], ["M9", 22.2, 67.0], ["M9", 22.2, 75.0], ["M9", 22.2, 83.0], ["M9", 22.2, 117.0], ["M9", 22.2, 125.0], ["M9", 22.2, 133.0], ["M9", 22.2, 167.0], ["M9", 22.2, 175.0], ["M9", 22.2, 183.0], ["M9", 22.2, 217.0], ["M9", 22.2, 225.0], ["M9", 22.2, 233.0], ["M9", 22.2, 267.0], ["M9", 22.2, 275.0], ["M9", 22.2, 277.8],
+    ["M9", 27.8, 17.0], ["M9", 27.8, 25.0], ["M9", 27.8, 33.0], ["M9", 27.8, 67.0], ["M9", 27.8, 75.0], ["M9", 27.8, 83.0], ["M9", 27.8, 117.0], ["M9", 27.8, 125.0], ["M9", 27.8, 133.0], ["M9", 27.8, 167.0], ["M9", 27.8, 175.0], ["M9", 27.8, 183.0], ["M9", 27.8, 217.0], ["M9", 27.8, 225.0], ["M9", 27.8, 233.0], ["M9", 27.8, 267.0], ["M9", 27.8, 275.0], ["M9", 27.8, 277.8],
+    ["M9", 122.2, 17.0], ["M9", 122.2, 25.0], ["M9", 122.2, 33.0], ["M9", 122.2, 67.0], ["M9", 122.2, 75.0], ["M9", 122.2, 83.0], ["M9", 122.2, 117.0], ["M9", 122.2, 125.0], ["M9", 122.2, 133.0], ["M9", 122.2, 167.0], ["M9", 122.2, 175.0], ["M9", 122.2, 183.0], ["M9", 122.2, 217.0], ["M9", 122.2, 225.0], ["M9", 122.2, 233.0], ["M9", 122.2, 267.0], ["M9", 122.2, 275.0], ["M9", 122.2, 277.8],
+    ["M9", 127.8, 17.0], ["M9", 127.8, 25.0], ["M9", 127.8, 33.0], ["M9", 127.8, 67.0], ["M9", 127.8, 75.0], ["M9", 127.8, 83.0], ["M9", 127.8, 117.0], ["M9", 127.8, 125.0], ["M9", 127.8, 133.0], ["M9", 127.8, 167.0], ["M9", 127.8, 175.0], ["M9", 127.8, 183.0], ["M9", 127.8, 217.0], ["M9", 127.8, 225.0], ["M9", 127.8, 233.0], ["M9", 127.8, 267.0], ["M9", 127.8, 275.0], ["M9", 127.8, 277.8],
+    ["M9", 222.2, 17.0], ["M9", 222.2, 25.0], ["M9", 222.2, 33.0], ["M9", 222.2, 67.0], ["M9", 222.2, 75.0], ["M9", 222.2, 83.0], ["M9", 222.2, 117.0], ["M9", 222.2, 125.0], ["M9", 222.2, 133.0], ["M9", 222.2, 167.0], ["M9", 222.2, 175.0], ["M9", 222.2, 183.0], ["M9", 222.2, 217.0], ["M9", 222.2, 225.0], ["M9", 222.2, 233.0], ["M9", 222.2, 267.0], ["M9", 222.2, 275.0], ["M9", 222.2, 277.8],
+    ["M9", 227.8, 17.0], ["M9", 227.8, 25.0], ["M9", 227.8, 33.0], ["M9", 227.8, 67.0], ["M9", 227.8, 75.0], ["M9", 227.8, 83.0], ["M9", 227.8, 117.0], ["M9", 227.8, 125.0], ["M9", 227.8, 133.0], ["M9", 227.8, 167.0], ["M9", 227.8, 175.0], ["M9", 227.8, 183.0], ["M9", 227.8, 217.0], ["M9", 227.8, 225.0], ["M9", 227.8, 233.0], ["M9", 227.8, 267.0], ["M9", 227.8, 275.0], ["M9", 227.8, 277.8],
+    ["M9", 322.2, 17.0], ["M9", 322.2, 25.0], ["M9", 322.2, 33.0], ["M9", 322.2, 67.0], ["M9", 322.2, 75.0], ["M9", 322.2, 83.0], ["M9", 322.2, 117.0], ["M9", 322.2, 125.0], ["M9", 322.2, 133.0], ["M9", 322.2, 167.0], ["M9", 322.2, 175.0], ["M9", 322.2, 183.0], ["M9", 322.2, 217.0], ["M9", 322.2, 225.0], ["M9", 322.2, 233.0], ["M9", 322.2, 267.0], ["M9", 322.2, 275.0], ["M9", 322.2, 277.8],
+    ["M9", 327.8, 17.0], ["M9", 327.8, 25.0], ["M9", 327.8, 33.0], ["M9", 327.8, 67.0], ["M9", 327.8, 75.0], ["M9", 327.8, 83.0], ["M9", 327.8, 117.0], ["M9", 327.8, 125.0], ["M9", 327.8, 133.0], ["M9", 327.8, 167.0], ["M9", 327.8, 175.0], ["M9", 327.8, 183.0], ["M9", 327.8, 217.0], ["M9", 327.8, 225.0], ["M9", 327.8, 233.0], ["M9", 327.8, 267.0], ["M9", 327.8, 275.0], ["M9", 327.8, 277.8],
+    ["M9", 422.2, 17.0], ["M9", 422.2, 25.0], ["M9", 422.2, 33.0], ["M9", 422.2, 67.0], ["M9", 422.2, 75.0], ["M9", 422.2, 83.0], ["M9", 422.2, 117.0], ["M9", 422.2, 125.0], ["M9", 422.2, 133.0], ["M9", 422.2, 167.0], ["M9", 422.2, 175.0], ["M9", 422.2, 183.0], ["M9", 422.2, 217.0], ["M9", 422.2, 225.0], ["M9", 422.2, 233.0], ["M9", 422.2, 267.0], ["M9", 422.2, 275.0], ["M9", 422.2, 277.8],
+    ["M9", 427.8, 17.0], ["M9", 427.8, 25.0], ["M9", 427.8, 33.0], ["M9", 427.8, 67.0], ["M9", 427.8, 75.0], ["M9", 427.8, 83.0], ["M9", 427.8, 117.0], ["M9", 427.8, 125.0], ["M9", 427.8, 133.0], ["M9", 427.8, 167.0], ["M9", 427.8, 175.0], ["M9", 427.8, 183.0], ["M9", 427.8, 217.0], ["M9", 427.8, 225.0], ["M9", 427.8, 233.0], ["M9", 427.8, 267.0], ["M9", 427.8, 275.0], ["M9", 427.8, 277.8],
+    ["M9", 522.2, 17.0], ["M9", 522.2, 25.0], ["M9", 522.2, 33.0], ["M9", 522.2, 67.0], ["M9", 522.2, 75.0], ["M9", 522.2, 83.0], ["M9", 522.2, 117.0], ["M9", 522.2, 125.0], ["M9", 522.2, 133.0], ["M9", 522.2, 167.0], ["M9", 522.2, 175.0], ["M9", 522.2, 183.0], ["M9", 522.2, 217.0], ["M9", 522.2, 225.0], ["M9", 522.2, 233.0], ["M9", 522.2, 267.0], ["M9", 522.2, 275.0], ["M9", 522.2, 277.8],
+    ["M9", 527.8, 17.0], ["M9", 527.8, 25.0], ["M9", 527.8, 33.0], ["M9", 527.8, 67.0], ["M9", 527.8, 75.0], ["M9", 527.8, 83.0], ["M9", 527.8, 117.0], ["M9", 527.8, 125.0], ["M9", 527.8, 133.0], ["M9", 527.8, 167.0], ["M9", 527.8, 175.0], ["M9", 527.8, 183.0], ["M9", 527.8, 217.0], ["M9", 527.8, 225.0], ["M9", 527.8, 233.0], ["M9", 527.8, 267.0], ["M9", 527.8, 275.0], ["M9", 527.8, 277.8],
 ]
 sources.VSS = [
-    ["M9", 71.0, 17.0], ["M9", 71.0, 25.0], ["M9", 71.0, 33.0],
-    ["M9", 71.0, 67.0], ["M9", 71.0, 75.0], ["M9", 71.0, 83.0],
-    ["M9", 71.0, 117.0], ["M9", 71.0, 125.0], ["M9", 71.0, 133.0],
-    ["M9", 71.0, 167.0], ["M9", 71.0, 175.0], ["M9", 71.0, 183.0],
-    ["M9", 71.0, 217.0], ["M9", 71.0, 225.0], ["M9", 71.0, 233.0],
-    ["M9", 71.0, 267.0], ["M9", 71.0, 272.8],
-    ["M9", 171.0, 17.0], ["M9", 171.0, 25.0], ["M9", 171.0, 33.0],
-    ["M9", 171.0, 67.0], ["M9", 171.0, 75.0], ["M9", 171.0, 83.0],
-    ["M9", 171.0, 117.0], ["M9", 171.0, 125.0], ["M9", 171.0, 133.0],
-    ["M9", 171.0, 167.0], ["M9", 171.0, 175.0], ["M9", 171.0, 183.0],
-    ["M9", 171.0, 217.0], ["M9", 171.0, 225.0], ["M9", 171.0, 233.0],
-    ["M9", 171.0, 267.0], ["M9", 171.0, 272.8],
-    ["M9", 271.0, 17.0], ["M9", 271.0, 25.0], ["M9", 271.0, 33.0],
-    ["M9", 271.0, 67.0], ["M9", 271.0, 75.0], ["M9", 271.0, 83.0],
-    ["M9", 271.0, 117.0], ["M9", 271.0, 125.0], ["M9", 271.0, 133.0],
-    ["M9", 271.0, 167.0], ["M9", 271.0, 175.0], ["M9", 271.0, 183.0],
-    ["M9", 271.0, 217.0], ["M9", 271.0, 225.0], ["M9", 271.0, 233.0],
-    ["M9", 271.0, 267.0], ["M9", 271.0, 272.8],
-    ["M9", 371.0, 17.0], ["M9", 371.0, 25.0], ["M9", 371.0, 33.0],
-    ["M9", 371.0, 67.0], ["M9", 371.0, 75.0], ["M9", 371.0, 83.0],
-    ["M9", 371.0, 117.0], ["M9", 371.0, 125.0], ["M9", 371.0, 133.0],
-    ["M9", 371.0, 167.0], ["M9", 371.0, 175.0], ["M9", 371.0, 183.0],
-    ["M9", 371.0, 217.0], ["M9", 371.0, 225.0], ["M9", 371.0, 233.0],
-    ["M9", 371.0, 267.0], ["M9", 371.0, 272.8],
-    ["M9", 471.0, 17.0], ["M9", 471.0, 25.0], ["M9", 471.0, 33.0],
-    ["M9", 471.0, 67.0], ["M9", 471.0, 75.0], ["M9", 471.0, 83.0],
-    ["M9", 471.0, 117.0], ["M9", 471.0, 125.0], ["M9", 471.0, 133.0],
-    ["M9", 471.0, 167.0], ["M9", 471.0, 175.0], ["M9", 471.0, 183.0],
-    ["M9", 471.0, 217.0], ["M9", 471.0, 225.0], ["M9", 471.0, 233.0],
-    ["M9", 471.0, 267.0], ["M9", 471.0, 272.8],
+    ["M9", 72.2, 17.0], ["M9", 72.2, 25.0], ["M9", 72.2, 33.0], ["M9", 72.2, 67.0], ["M9", 72.2, 75.0], ["M9", 72.2, 83.0], ["M9", 72.2, 117.0], ["M9", 72.2, 125.0], ["M9", 72.2, 133.0], ["M9", 72.2, 167.0], ["M9", 72.2, 175.0], ["M9", 72.2, 183.0], ["M9", 72.2, 217.0], ["M9", 72.2, 225.0], ["M9", 72.2, 233.0], ["M9", 72.2, 267.0], ["M9", 72.2, 272.8],
+    ["M9", 77.8, 17.0], ["M9", 77.8, 25.0], ["M9", 77.8, 33.0], ["M9", 77.8, 67.0], ["M9", 77.8, 75.0], ["M9", 77.8, 83.0], ["M9", 77.8, 117.0], ["M9", 77.8, 125.0], ["M9", 77.8, 133.0], ["M9", 77.8, 167.0], ["M9", 77.8, 175.0], ["M9", 77.8, 183.0], ["M9", 77.8, 217.0], ["M9", 77.8, 225.0], ["M9", 77.8, 233.0], ["M9", 77.8, 267.0], ["M9", 77.8, 272.8],
+    ["M9", 172.2, 17.0], ["M9", 172.2, 25.0], ["M9", 172.2, 33.0], ["M9", 172.2, 67.0], ["M9", 172.2, 75.0], ["M9", 172.2, 83.0], ["M9", 172.2, 117.0], ["M9", 172.2, 125.0], ["M9", 172.2, 133.0], ["M9", 172.2, 167.0], ["M9", 172.2, 175.0], ["M9", 172.2, 183.0], ["M9", 172.2, 217.0], ["M9", 172.2, 225.0], ["M9", 172.2, 233.0], ["M9", 172.2, 267.0], ["M9", 172.2, 272.8],
+    ["M9", 177.8, 17.0], ["M9", 177.8, 25.0], ["M9", 177.8, 33.0], ["M9", 177.8, 67.0], ["M9", 177.8, 75.0], ["M9", 177.8, 83.0], ["M9", 177.8, 117.0], ["M9", 177.8, 125.0], ["M9", 177.8, 133.0], ["M9", 177.8, 167.0], ["M9", 177.8, 175.0], ["M9", 177.8, 183.0], ["M9", 177.8, 217.0], ["M9", 177.8, 225.0], ["M9", 177.8, 233.0], ["M9", 177.8, 267.0], ["M9", 177.8, 272.8],
+    ["M9", 272.2, 17.0], ["M9", 272.2, 25.0], ["M9", 272.2, 33.0], ["M9", 272.2, 67.0], ["M9", 272.2, 75.0], ["M9", 272.2, 83.0], ["M9", 272.2, 117.0], ["M9", 272.2, 125.0], ["M9", 272.2, 133.0], ["M9", 272.2, 167.0], ["M9", 272.2, 175.0], ["M9", 272.2, 183.0], ["M9", 272.2, 217.0], ["M9", 272.2, 225.0], ["M9", 272.2, 233.0], ["M9", 272.2, 267.0], ["M9", 272.2, 272.8],
+    ["M9", 277.8, 17.0], ["M9", 277.8, 25.0], ["M9", 277.8, 33.0], ["M9", 277.8, 67.0], ["M9", 277.8, 75.0], ["M9", 277.8, 83.0], ["M9", 277.8, 117.0], ["M9", 277.8, 125.0], ["M9", 277.8, 133.0], ["M9", 277.8, 167.0], ["M9", 277.8, 175.0], ["M9", 277.8, 183.0], ["M9", 277.8, 217.0], ["M9", 277.8, 225.0], ["M9", 277.8, 233.0], ["M9", 277.8, 267.0], ["M9", 277.8, 272.8],
+    ["M9", 372.2, 17.0], ["M9", 372.2, 25.0], ["M9", 372.2, 33.0], ["M9", 372.2, 67.0], ["M9", 372.2, 75.0], ["M9", 372.2, 83.0], ["M9", 372.2, 117.0], ["M9", 372.2, 125.0], ["M9", 372.2, 133.0], ["M9", 372.2, 167.0], ["M9", 372.2, 175.0], ["M9", 372.2, 183.0], ["M9", 372.2, 217.0], ["M9", 372.2, 225.0], ["M9", 372.2, 233.0], ["M9", 372.2, 267.0], ["M9", 372.2, 272.8],
+    ["M9", 377.8, 17.0], ["M9", 377.8, 25.0], ["M9", 377.8, 33.0], ["M9", 377.8, 67.0], ["M9", 377.8, 75.0], ["M9", 377.8, 83.0], ["M9", 377.8, 117.0], ["M9", 377.8, 125.0], ["M9", 377.8, 133.0], ["M9", 377.8, 167.0], ["M9", 377.8, 175.0], ["M9", 377.8, 183.0], ["M9", 377.8, 217.0], ["M9", 377.8, 225.0], ["M9", 377.8, 233.0], ["M9", 377.8, 267.0], ["M9", 377.8, 272.8],
+    ["M9", 472.2, 17.0], ["M9", 472.2, 25.0], ["M9", 472.2, 33.0], ["M9", 472.2, 67.0], ["M9", 472.2, 75.0], ["M9", 472.2, 83.0], ["M9", 472.2, 117.0], ["M9", 472.2, 125.0], ["M9", 472.2, 133.0], ["M9", 472.2, 167.0], ["M9", 472.2, 175.0], ["M9", 472.2, 183.0], ["M9", 472.2, 217.0], ["M9", 472.2, 225.0], ["M9", 472.2, 233.0], ["M9", 472.2, 267.0], ["M9", 472.2, 272.8],
+    ["M9", 477.8, 17.0], ["M9", 477.8, 25.0], ["M9", 477.8, 33.0], ["M9", 477.8, 67.0], ["M9", 477.8, 75.0], ["M9", 477.8, 83.0], ["M9", 477.8, 117.0], ["M9", 477.8, 125.0], ["M9", 477.8, 133.0], ["M9", 477.8, 167.0], ["M9", 477.8, 175.0], ["M9", 477.8, 183.0], ["M9", 477.8, 217.0], ["M9", 477.8, 225.0], ["M9", 477.8, 233.0], ["M9", 477.8, 267.0], ["M9", 477.8, 272.8],
 ]
 
 # The top is laid out on its own copy of the engine's abstract, with the pins taken out of the
@@ -119,6 +75,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains are stitched by location after the first global placement"
+
+# ALLOWED STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "scan_in[38]", "scan_in[39]"]
+reason = "no register has a field above bit 19 (doc/interface.rst, Register map), and chains 38 and 39 are spare ports of the test interface with no flops at eight engines"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out[38]", "scan_out[39]"]
+reason = "chains 38 and 39 are spare ports of the test interface, tied low at eight engines"
 
 # CLOCK-DOMAIN CROSSINGS
 # Register accesses and configuration copies cross as toggle handshakes (doc/plan.rst, Clocks, resets

@@ -23,11 +23,17 @@ puts "engine clock insertion at SS: [engine_insertion $engine_models(slow)], reg
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
-set clock_max_sink_slew 70
+# The ingress entries spread their registers along the spine. With only a slew bound of 70 ps their
+# leaves came out at 75 ps at TT against sign-off's 60 ps, and a bound of 45 ps gave fewer, longer
+# leaves (79 ps). Small, compact clusters keep the leaf wires short.
+set clock_max_sink_slew 60
+set clock_cluster_size 16
+set clock_cluster_diameter 20
 
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+  -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts -out_file $report_dir/13_cts.rpt
 
 # ENGINE CLOCK PINS

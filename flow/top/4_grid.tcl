@@ -25,10 +25,14 @@ add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_spacing 
   -offset [expr {$m7_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_spacing -pitch $m8_strap_pitch \
   -offset [expr {$m8_strap_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_spacing \
-  -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_offset - $m9_strap_width / 2}] -starts_with POWER
+for {set strap 0} {$strap < $m9_strap_group} {incr strap} {
+  set shift [expr {($strap - ($m9_strap_group - 1) / 2.0) * $m9_strap_step}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_spacing \
+    -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_offset + $shift}] -starts_with POWER
+}
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The via stacks from the rails up to M7 get the wider cut pitch too, for the same V6 rule.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 # The default via arrays between M8 and M9 break the cut spacing rules.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -45,27 +49,52 @@ pdngen
 
 # BUMPS
 
-# Each bump feeds the M9 strap under it at three points along its footprint.
+# Each bump feeds the M9 straps under it, at its centre and at the ends of its footprint, each point
+# kept within the strap that pdngen drew.
+set m9_wires {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+        lappend m9_wires [list $net_name [microns [$wire xMin]] [microns [$wire yMin]] \
+          [microns [$wire xMax]] [microns [$wire yMax]]]
+      }
+    }
+  }
+}
 set bump_file [build_dir top]/bumps.toml
 set channel [open $bump_file w]
 set sources {VDD {} VSS {}}
+set bumps {VDD 0 VSS 0}
 set column 0
 for {set x $bump_offset} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
   set net [expr {$column % 2 ? "VSS" : "VDD"}]
   for {set y $bump_offset} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-    foreach dy [list [expr {-$bump_footprint / 2}] 0 [expr {$bump_footprint / 2}]] {
-      set point_y [expr {min(max($y + $dy, 0.5), $die_height - 0.5)}]
-      dict lappend sources $net [format {["M9", %.3f, %.3f]} $x $point_y]
+    set fed 0
+    foreach wire $m9_wires {
+      lassign $wire wire_net wire_lx wire_ly wire_ux wire_uy
+      if {$wire_net ne $net || $wire_ux < $x - $bump_footprint / 2 || $wire_lx > $x + $bump_footprint / 2} {
+        continue
+      }
+      set point_x [expr {($wire_lx + $wire_ux) / 2}]
+      foreach dy [list [expr {-$bump_footprint / 2}] 0 [expr {$bump_footprint / 2}]] {
+        set point_y [expr {min(max($y + $dy, $wire_ly + 0.5), $wire_uy - 0.5)}]
+        dict lappend sources $net [format {["M9", %.3f, %.3f]} $point_x $point_y]
+      }
+      incr fed
     }
+    if {$fed == 0} {
+      error "no $net strap under the bump at $x $y"
+    }
+    dict incr bumps $net
   }
   incr column
 }
 puts $channel "\[power.sources\]"
 dict for {net points} $sources {
-  puts $channel "$net = \[[join $points {, }]\]"
+  puts $channel "$net = \[[join [lsort -unique $points] {, }]\]"
 }
 close $channel
-puts "bump sources: [expr {[llength [dict get $sources VDD]] / 3}] VDD and\
-  [expr {[llength [dict get $sources VSS]] / 3}] VSS bumps in $bump_file"
+puts "bump sources: [dict get $bumps VDD] VDD and [dict get $bumps VSS] VSS bumps in $bump_file"
 
 save_stage top 4_grid

@@ -68,7 +68,9 @@ set tap_distance 25
 set bump_pitch 50.0
 set bump_offset 25.0
 set bump_footprint 16.0            ;# the bump's contact along its strap, fed at three points
-set m9_strap_width 8.0
+set m9_strap_width 1.6             ;# the rule allows 2 um at most, so two straps stand under each bump
+set m9_strap_group 2
+set m9_strap_step 5.6               ;# straps nearer than this were dropped by the grid generator
 set m8_strap_width 1.6
 set m8_strap_pitch 10.0
 set m7_strap_width 0.544
