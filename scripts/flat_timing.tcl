@@ -175,10 +175,11 @@ if {$counted != 2} {
 
 # SLACK
 
-with_output_to_variable text [list report_worst_slack -$side -digits 1]
-with_output_to_variable tns_text [list report_tns -$side -digits 1]
+# Three digits, so that a miss of a fraction of a picosecond does not round to a pass.
+with_output_to_variable text [list report_worst_slack -$side -digits 3]
+with_output_to_variable tns_text [list report_tns -$side -digits 3]
 if {[regexp {worst slack \S+ (-?[0-9.]+)} $text -> worst] && [regexp {tns \S+ (-?[0-9.]+)} $tns_text -> tns]} {
-  verdict $check [expr {$worst >= 0}] [format "worst %+.1f ps, total negative %.1f ps" $worst $tns]
+  verdict $check [expr {$worst >= 0}] [format "worst %+.3f ps, total negative %.3f ps" $worst $tns]
 } else {
   verdict $check 0 "no slack found: [string trim $text]"
 }
