@@ -25,6 +25,8 @@ top         seven engines                    placement   -107.5   -4,300        
 top         ingress region                   placement   -69.9    -181              0              560.7 x 281.3 um
 top         head copy, commit 1c2194c        placement   +100.1   0                 0              560.7 x 281.3 um, 1.993:1
 top         eight engines, commit 233dd3a    RTL bench                                             255,759 cells in all, synthesis
+top         first route, commit f8583a2      GDS         +0.5     0           +3.9  0         0    560.7 x 281.3 um, sign-off failed 6 checks
+top         grid and tree fixes, 6f71336     GDS         +12.6    0           -1.0  0         0    560.7 x 281.3 um, 33,379 cells
 ==========  ===============================  ==========  =======  ==========  ====  ========  ===  ===============================
 
 Records of the runs that decided something:
@@ -42,3 +44,4 @@ Records of the runs that decided something:
   which give a clean route and a drop within the engine's share
 - ``scan_shift_reset.rst``: the shift through every chain at both levels and the four-state reset
   runs, each with its bad inputs
+- ``top_route.rst``: the top from the clock tree to GDS, and its first whole sign-off

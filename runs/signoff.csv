@@ -11,19 +11,19 @@ ancud_ldpc,bench_r56_iteration_cycles,123
 ancud_ldpc,bench_r56_sweep_cycles,105
 ancud_ldpc,bench_sustained_end_ns,9509
 ancud_ldpc,bench_sustained_start_ns,2998
-ancud_ldpc,cell_area_um2,4628.7
+ancud_ldpc,cell_area_um2,4574.58
 ancud_ldpc,core_area_um2,157757
 ancud_ldpc,die_area_um2,157757
 ancud_ldpc,excepted_endpoints,522
 ancud_ldpc,exceptions,12
-ancud_ldpc,hold_slack_ns,0.003233
+ancud_ldpc,hold_slack_ns,-0.001018
 ancud_ldpc,max_delays_ns,1
 ancud_ldpc,period_ns,1
-ancud_ldpc,power_mw,268.391
-ancud_ldpc,setup_slack_ns,0.002098
+ancud_ldpc,power_mw,268.064
+ancud_ldpc,setup_slack_ns,0.012605
 ancud_ldpc,synth_cells,15335
 ancud_ldpc,timed_endpoints,33350
-ancud_ldpc,wire_length_um,543402
+ancud_ldpc,wire_length_um,543894
 ldpc_engine,bench_codeword_overhead_cycles,0
 ldpc_engine,bench_cycles,10239
 ldpc_engine,bench_engines,8
