@@ -1897,13 +1897,18 @@ Power
 -----
 
 The only supply entry is the package bump array. It covers the whole die on a
-50 um pitch, and its columns alternate between VDD and VSS. The westmost
-column is 25 um in from the west edge, and rows are placed 25 um in from the
-south edge and every 50 um after. For the die of 560.736 x 281.340 um the
-columns run from x = 25 to 525 um (eleven of them) and the rows from
-y = 25 to 275 um (six). Two M9 straps stand under each bump column, 5.6 um
-apart. The grid stage of the top writes each bump as a power source on both
-of them, at its centre and at the ends of its 16 um footprint, and the top's
+50 um pitch, and VDD and VSS alternate along every row and every column, as a
+checkerboard. The westmost column is 25 um in from the west edge, and rows are
+placed 25 um in from the south edge and every 50 um after. For the die of
+560.736 x 281.340 um the columns run from x = 25 to 525 um (eleven of them)
+and the rows from y = 25 to 275 um (six), so each rail has 33 bumps. The bump
+at column c and row r (both counted from 0) is VDD when c + r is even.
+
+Each bump column carries four M9 straps of 1.6 um, in the order VDD, VSS,
+VDD, VSS at 6 and 2 um west and 2 and 6 um east of the column. A bump of
+either net thus sits over two straps of its own net within its 16 um
+footprint. The grid stage of the top writes each bump as a power source on
+both of them, at its centre and at the ends of its footprint, and the top's
 sign-off configuration takes these points as its sources.
 
 .. list-table::
@@ -1917,8 +1922,8 @@ sign-off configuration takes these points as its sources.
    * - top
      - M9
      - 1.6 um
-     - 50 um a pair
-     - two under each bump column, 5.6 um apart, alternating nets
+     - 50 um, four a column
+     - under each bump column, 4 um apart, VDD, VSS, VDD, VSS
    * - top
      - M8
      - 1.6 um
@@ -1963,7 +1968,15 @@ height. They take 1.09 um of M6 each and leave the band 47 um of M6 tracks,
 above the 45 um floor of Band height.
 
 The top's M9 straps are 1.6 um wide, because the kit's rule allows at most
-2 um on M9, and two of them stand under each bump. The via stacks from the
+2 um on M9, and two of them stand under each bump.
+
+The bump columns alternated VDD and VSS up to the layout of commit 6f71336.
+The eleven columns then gave VDD six and VSS five, and the east edge lay
+85 um from the last VSS column but 35 um from the last VDD one. The top's
+drop came to 1.70% on VSS and 1.24% on VDD on the same metal, both at the
+south-east and south-centre engines. With the checkerboard both rails have
+33 bumps, every column carries both rails, and no engine is more than one
+bump pitch from two bumps of either rail. The via stacks from the
 rails up to M7 use a wider cut pitch, like those from M8 to M9, so that the
 V6 cuts keep their spacing. The first whole sign-off of the top, with 8 um
 straps and the default via stacks, failed its DRC on both counts (see
@@ -2025,6 +2038,38 @@ sign-off run of the layout before it.
      - 0.77%
      - 0.32% (2.26 mV)
      - 1.0%
+
+Expected drop of the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We estimated the top's drop for the checkerboard before its first run, from
+the figures of the column layout.
+
+- Current a rail at peak: 268.1 mW at 0.7 V, 383 mA, of which each engine
+  draws 47 mA (32.9 mW).
+- Current a bump: 383 / 33 = 11.6 mA on average. An engine in the south row
+  has rows 25 and 75 over it and the row at 125 um 4.6 um beyond its north
+  edge. It spans 2.7 bump columns, so it has two to three bumps of each rail
+  over it and about two more at its edges, or 16 to 24 mA a bump near it.
+- Longest lateral path: in the checkerboard the bumps of one rail form a
+  square lattice turned by 45 degrees with a side of 70.7 um, and no point
+  is farther than 50 um from one of them. Every column carries both rails,
+  so the path across, on M8, is at most 25 um, and the rest runs along the
+  M9 straps. In the column layout the path across was up to 50 um for VDD
+  and 85 um at the east edge for VSS.
+
+The column layout read 8.7 mV (1.24%) on VDD, where the east engines had two
+bumps of the rail over them and two at their edge, and 11.9 mV (1.70%) on
+VSS at engine 7, which had only two VSS bumps and an 85 um path. The
+checkerboard gives each engine the bump count of the better VDD case and
+shortens its path across, so we expected about 8 mV (1.1 to 1.2%) on both
+rails, at the east engines. A resistor sheet of M7 to M9 with the engines'
+current spread over their outlines (``python3 scripts/grid_sheet.py``) gives
+the same order, 6.2 mV on VDD and 7.0 mV on VSS at the worst engine. On the
+column layout it reads the worst engine of each rail within 25% of sign-off
+(7.1 against 8.7 mV on VDD, 13.5 against 11.9 mV on VSS) but single engines
+only within 50%, since it spreads each engine's current evenly and has no
+vias. The sign-off figures are in Sign-off runs.
 
 The top's sign-off ``ir`` check passed in the top's first whole sign-off run.
 Its figures, with those of the final top, are kept in the README and in the

@@ -16,37 +16,59 @@ name = "shift"
 sdc = ["constraints/ancud_ldpc.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
-# The supply enters only at the bumps, 50 um apart in both directions, whose columns alternate VDD and
-# VSS from 25 um in at the west edge. Each bump feeds the two M9 straps under it at its centre and at
-# the ends of its 16 um footprint, each point within its strap. The points are those that
-# flow/top/4_grid.tcl writes to build/pd/top/bumps.toml.
+# The supply enters only at the bumps, 50 um apart in both directions from 25 um in, VDD and VSS
+# alternating along rows and columns. Each bump feeds the two M9 straps of its net under it at its
+# centre and at the ends of its 16 um footprint, each point within its strap. The points are those
+# that flow/top/4_grid.tcl writes to build/pd/top/bumps.toml.
 # Each engine counts with the power of its own sign-off run, which includes its register files.
 [power]
 sources.VDD = [
-    ["M9", 22.2, 17.0], ["M9", 22.2, 25.0], ["M9", 22.2, 33.0], ["M9", 22.2, 67.0], ["M9", 22.2, 75.0], ["M9", 22.2, 83.0], ["M9", 22.2, 117.0], ["M9", 22.2, 125.0], ["M9", 22.2, 133.0], ["M9", 22.2, 167.0], ["M9", 22.2, 175.0], ["M9", 22.2, 183.0], ["M9", 22.2, 217.0], ["M9", 22.2, 225.0], ["M9", 22.2, 233.0], ["M9", 22.2, 267.0], ["M9", 22.2, 275.0], ["M9", 22.2, 277.8],
-    ["M9", 27.8, 17.0], ["M9", 27.8, 25.0], ["M9", 27.8, 33.0], ["M9", 27.8, 67.0], ["M9", 27.8, 75.0], ["M9", 27.8, 83.0], ["M9", 27.8, 117.0], ["M9", 27.8, 125.0], ["M9", 27.8, 133.0], ["M9", 27.8, 167.0], ["M9", 27.8, 175.0], ["M9", 27.8, 183.0], ["M9", 27.8, 217.0], ["M9", 27.8, 225.0], ["M9", 27.8, 233.0], ["M9", 27.8, 267.0], ["M9", 27.8, 275.0], ["M9", 27.8, 277.8],
-    ["M9", 122.2, 17.0], ["M9", 122.2, 25.0], ["M9", 122.2, 33.0], ["M9", 122.2, 67.0], ["M9", 122.2, 75.0], ["M9", 122.2, 83.0], ["M9", 122.2, 117.0], ["M9", 122.2, 125.0], ["M9", 122.2, 133.0], ["M9", 122.2, 167.0], ["M9", 122.2, 175.0], ["M9", 122.2, 183.0], ["M9", 122.2, 217.0], ["M9", 122.2, 225.0], ["M9", 122.2, 233.0], ["M9", 122.2, 267.0], ["M9", 122.2, 275.0], ["M9", 122.2, 277.8],
-    ["M9", 127.8, 17.0], ["M9", 127.8, 25.0], ["M9", 127.8, 33.0], ["M9", 127.8, 67.0], ["M9", 127.8, 75.0], ["M9", 127.8, 83.0], ["M9", 127.8, 117.0], ["M9", 127.8, 125.0], ["M9", 127.8, 133.0], ["M9", 127.8, 167.0], ["M9", 127.8, 175.0], ["M9", 127.8, 183.0], ["M9", 127.8, 217.0], ["M9", 127.8, 225.0], ["M9", 127.8, 233.0], ["M9", 127.8, 267.0], ["M9", 127.8, 275.0], ["M9", 127.8, 277.8],
-    ["M9", 222.2, 17.0], ["M9", 222.2, 25.0], ["M9", 222.2, 33.0], ["M9", 222.2, 67.0], ["M9", 222.2, 75.0], ["M9", 222.2, 83.0], ["M9", 222.2, 117.0], ["M9", 222.2, 125.0], ["M9", 222.2, 133.0], ["M9", 222.2, 167.0], ["M9", 222.2, 175.0], ["M9", 222.2, 183.0], ["M9", 222.2, 217.0], ["M9", 222.2, 225.0], ["M9", 222.2, 233.0], ["M9", 222.2, 267.0], ["M9", 222.2, 275.0], ["M9", 222.2, 277.8],
-    ["M9", 227.8, 17.0], ["M9", 227.8, 25.0], ["M9", 227.8, 33.0], ["M9", 227.8, 67.0], ["M9", 227.8, 75.0], ["M9", 227.8, 83.0], ["M9", 227.8, 117.0], ["M9", 227.8, 125.0], ["M9", 227.8, 133.0], ["M9", 227.8, 167.0], ["M9", 227.8, 175.0], ["M9", 227.8, 183.0], ["M9", 227.8, 217.0], ["M9", 227.8, 225.0], ["M9", 227.8, 233.0], ["M9", 227.8, 267.0], ["M9", 227.8, 275.0], ["M9", 227.8, 277.8],
-    ["M9", 322.2, 17.0], ["M9", 322.2, 25.0], ["M9", 322.2, 33.0], ["M9", 322.2, 67.0], ["M9", 322.2, 75.0], ["M9", 322.2, 83.0], ["M9", 322.2, 117.0], ["M9", 322.2, 125.0], ["M9", 322.2, 133.0], ["M9", 322.2, 167.0], ["M9", 322.2, 175.0], ["M9", 322.2, 183.0], ["M9", 322.2, 217.0], ["M9", 322.2, 225.0], ["M9", 322.2, 233.0], ["M9", 322.2, 267.0], ["M9", 322.2, 275.0], ["M9", 322.2, 277.8],
-    ["M9", 327.8, 17.0], ["M9", 327.8, 25.0], ["M9", 327.8, 33.0], ["M9", 327.8, 67.0], ["M9", 327.8, 75.0], ["M9", 327.8, 83.0], ["M9", 327.8, 117.0], ["M9", 327.8, 125.0], ["M9", 327.8, 133.0], ["M9", 327.8, 167.0], ["M9", 327.8, 175.0], ["M9", 327.8, 183.0], ["M9", 327.8, 217.0], ["M9", 327.8, 225.0], ["M9", 327.8, 233.0], ["M9", 327.8, 267.0], ["M9", 327.8, 275.0], ["M9", 327.8, 277.8],
-    ["M9", 422.2, 17.0], ["M9", 422.2, 25.0], ["M9", 422.2, 33.0], ["M9", 422.2, 67.0], ["M9", 422.2, 75.0], ["M9", 422.2, 83.0], ["M9", 422.2, 117.0], ["M9", 422.2, 125.0], ["M9", 422.2, 133.0], ["M9", 422.2, 167.0], ["M9", 422.2, 175.0], ["M9", 422.2, 183.0], ["M9", 422.2, 217.0], ["M9", 422.2, 225.0], ["M9", 422.2, 233.0], ["M9", 422.2, 267.0], ["M9", 422.2, 275.0], ["M9", 422.2, 277.8],
-    ["M9", 427.8, 17.0], ["M9", 427.8, 25.0], ["M9", 427.8, 33.0], ["M9", 427.8, 67.0], ["M9", 427.8, 75.0], ["M9", 427.8, 83.0], ["M9", 427.8, 117.0], ["M9", 427.8, 125.0], ["M9", 427.8, 133.0], ["M9", 427.8, 167.0], ["M9", 427.8, 175.0], ["M9", 427.8, 183.0], ["M9", 427.8, 217.0], ["M9", 427.8, 225.0], ["M9", 427.8, 233.0], ["M9", 427.8, 267.0], ["M9", 427.8, 275.0], ["M9", 427.8, 277.8],
-    ["M9", 522.2, 17.0], ["M9", 522.2, 25.0], ["M9", 522.2, 33.0], ["M9", 522.2, 67.0], ["M9", 522.2, 75.0], ["M9", 522.2, 83.0], ["M9", 522.2, 117.0], ["M9", 522.2, 125.0], ["M9", 522.2, 133.0], ["M9", 522.2, 167.0], ["M9", 522.2, 175.0], ["M9", 522.2, 183.0], ["M9", 522.2, 217.0], ["M9", 522.2, 225.0], ["M9", 522.2, 233.0], ["M9", 522.2, 267.0], ["M9", 522.2, 275.0], ["M9", 522.2, 277.8],
-    ["M9", 527.8, 17.0], ["M9", 527.8, 25.0], ["M9", 527.8, 33.0], ["M9", 527.8, 67.0], ["M9", 527.8, 75.0], ["M9", 527.8, 83.0], ["M9", 527.8, 117.0], ["M9", 527.8, 125.0], ["M9", 527.8, 133.0], ["M9", 527.8, 167.0], ["M9", 527.8, 175.0], ["M9", 527.8, 183.0], ["M9", 527.8, 217.0], ["M9", 527.8, 225.0], ["M9", 527.8, 233.0], ["M9", 527.8, 267.0], ["M9", 527.8, 275.0], ["M9", 527.8, 277.8],
+    ["M9", 19.0, 17.0], ["M9", 19.0, 25.0], ["M9", 19.0, 33.0], ["M9", 19.0, 117.0], ["M9", 19.0, 125.0], ["M9", 19.0, 133.0], ["M9", 19.0, 217.0], ["M9", 19.0, 225.0], ["M9", 19.0, 233.0],
+    ["M9", 27.0, 17.0], ["M9", 27.0, 25.0], ["M9", 27.0, 33.0], ["M9", 27.0, 117.0], ["M9", 27.0, 125.0], ["M9", 27.0, 133.0], ["M9", 27.0, 217.0], ["M9", 27.0, 225.0], ["M9", 27.0, 233.0],
+    ["M9", 69.0, 67.0], ["M9", 69.0, 75.0], ["M9", 69.0, 83.0], ["M9", 69.0, 167.0], ["M9", 69.0, 175.0], ["M9", 69.0, 183.0], ["M9", 69.0, 267.0], ["M9", 69.0, 275.0], ["M9", 69.0, 277.8],
+    ["M9", 77.0, 67.0], ["M9", 77.0, 75.0], ["M9", 77.0, 83.0], ["M9", 77.0, 167.0], ["M9", 77.0, 175.0], ["M9", 77.0, 183.0], ["M9", 77.0, 267.0], ["M9", 77.0, 275.0], ["M9", 77.0, 277.8],
+    ["M9", 119.0, 17.0], ["M9", 119.0, 25.0], ["M9", 119.0, 33.0], ["M9", 119.0, 117.0], ["M9", 119.0, 125.0], ["M9", 119.0, 133.0], ["M9", 119.0, 217.0], ["M9", 119.0, 225.0], ["M9", 119.0, 233.0],
+    ["M9", 127.0, 17.0], ["M9", 127.0, 25.0], ["M9", 127.0, 33.0], ["M9", 127.0, 117.0], ["M9", 127.0, 125.0], ["M9", 127.0, 133.0], ["M9", 127.0, 217.0], ["M9", 127.0, 225.0], ["M9", 127.0, 233.0],
+    ["M9", 169.0, 67.0], ["M9", 169.0, 75.0], ["M9", 169.0, 83.0], ["M9", 169.0, 167.0], ["M9", 169.0, 175.0], ["M9", 169.0, 183.0], ["M9", 169.0, 267.0], ["M9", 169.0, 275.0], ["M9", 169.0, 277.8],
+    ["M9", 177.0, 67.0], ["M9", 177.0, 75.0], ["M9", 177.0, 83.0], ["M9", 177.0, 167.0], ["M9", 177.0, 175.0], ["M9", 177.0, 183.0], ["M9", 177.0, 267.0], ["M9", 177.0, 275.0], ["M9", 177.0, 277.8],
+    ["M9", 219.0, 17.0], ["M9", 219.0, 25.0], ["M9", 219.0, 33.0], ["M9", 219.0, 117.0], ["M9", 219.0, 125.0], ["M9", 219.0, 133.0], ["M9", 219.0, 217.0], ["M9", 219.0, 225.0], ["M9", 219.0, 233.0],
+    ["M9", 227.0, 17.0], ["M9", 227.0, 25.0], ["M9", 227.0, 33.0], ["M9", 227.0, 117.0], ["M9", 227.0, 125.0], ["M9", 227.0, 133.0], ["M9", 227.0, 217.0], ["M9", 227.0, 225.0], ["M9", 227.0, 233.0],
+    ["M9", 269.0, 67.0], ["M9", 269.0, 75.0], ["M9", 269.0, 83.0], ["M9", 269.0, 167.0], ["M9", 269.0, 175.0], ["M9", 269.0, 183.0], ["M9", 269.0, 267.0], ["M9", 269.0, 275.0], ["M9", 269.0, 277.8],
+    ["M9", 277.0, 67.0], ["M9", 277.0, 75.0], ["M9", 277.0, 83.0], ["M9", 277.0, 167.0], ["M9", 277.0, 175.0], ["M9", 277.0, 183.0], ["M9", 277.0, 267.0], ["M9", 277.0, 275.0], ["M9", 277.0, 277.8],
+    ["M9", 319.0, 17.0], ["M9", 319.0, 25.0], ["M9", 319.0, 33.0], ["M9", 319.0, 117.0], ["M9", 319.0, 125.0], ["M9", 319.0, 133.0], ["M9", 319.0, 217.0], ["M9", 319.0, 225.0], ["M9", 319.0, 233.0],
+    ["M9", 327.0, 17.0], ["M9", 327.0, 25.0], ["M9", 327.0, 33.0], ["M9", 327.0, 117.0], ["M9", 327.0, 125.0], ["M9", 327.0, 133.0], ["M9", 327.0, 217.0], ["M9", 327.0, 225.0], ["M9", 327.0, 233.0],
+    ["M9", 369.0, 67.0], ["M9", 369.0, 75.0], ["M9", 369.0, 83.0], ["M9", 369.0, 167.0], ["M9", 369.0, 175.0], ["M9", 369.0, 183.0], ["M9", 369.0, 267.0], ["M9", 369.0, 275.0], ["M9", 369.0, 277.8],
+    ["M9", 377.0, 67.0], ["M9", 377.0, 75.0], ["M9", 377.0, 83.0], ["M9", 377.0, 167.0], ["M9", 377.0, 175.0], ["M9", 377.0, 183.0], ["M9", 377.0, 267.0], ["M9", 377.0, 275.0], ["M9", 377.0, 277.8],
+    ["M9", 419.0, 17.0], ["M9", 419.0, 25.0], ["M9", 419.0, 33.0], ["M9", 419.0, 117.0], ["M9", 419.0, 125.0], ["M9", 419.0, 133.0], ["M9", 419.0, 217.0], ["M9", 419.0, 225.0], ["M9", 419.0, 233.0],
+    ["M9", 427.0, 17.0], ["M9", 427.0, 25.0], ["M9", 427.0, 33.0], ["M9", 427.0, 117.0], ["M9", 427.0, 125.0], ["M9", 427.0, 133.0], ["M9", 427.0, 217.0], ["M9", 427.0, 225.0], ["M9", 427.0, 233.0],
+    ["M9", 469.0, 67.0], ["M9", 469.0, 75.0], ["M9", 469.0, 83.0], ["M9", 469.0, 167.0], ["M9", 469.0, 175.0], ["M9", 469.0, 183.0], ["M9", 469.0, 267.0], ["M9", 469.0, 275.0], ["M9", 469.0, 277.8],
+    ["M9", 477.0, 67.0], ["M9", 477.0, 75.0], ["M9", 477.0, 83.0], ["M9", 477.0, 167.0], ["M9", 477.0, 175.0], ["M9", 477.0, 183.0], ["M9", 477.0, 267.0], ["M9", 477.0, 275.0], ["M9", 477.0, 277.8],
+    ["M9", 519.0, 17.0], ["M9", 519.0, 25.0], ["M9", 519.0, 33.0], ["M9", 519.0, 117.0], ["M9", 519.0, 125.0], ["M9", 519.0, 133.0], ["M9", 519.0, 217.0], ["M9", 519.0, 225.0], ["M9", 519.0, 233.0],
+    ["M9", 527.0, 17.0], ["M9", 527.0, 25.0], ["M9", 527.0, 33.0], ["M9", 527.0, 117.0], ["M9", 527.0, 125.0], ["M9", 527.0, 133.0], ["M9", 527.0, 217.0], ["M9", 527.0, 225.0], ["M9", 527.0, 233.0],
 ]
 sources.VSS = [
-    ["M9", 72.2, 17.0], ["M9", 72.2, 25.0], ["M9", 72.2, 33.0], ["M9", 72.2, 67.0], ["M9", 72.2, 75.0], ["M9", 72.2, 83.0], ["M9", 72.2, 117.0], ["M9", 72.2, 125.0], ["M9", 72.2, 133.0], ["M9", 72.2, 167.0], ["M9", 72.2, 175.0], ["M9", 72.2, 183.0], ["M9", 72.2, 217.0], ["M9", 72.2, 225.0], ["M9", 72.2, 233.0], ["M9", 72.2, 267.0], ["M9", 72.2, 272.8],
-    ["M9", 77.8, 17.0], ["M9", 77.8, 25.0], ["M9", 77.8, 33.0], ["M9", 77.8, 67.0], ["M9", 77.8, 75.0], ["M9", 77.8, 83.0], ["M9", 77.8, 117.0], ["M9", 77.8, 125.0], ["M9", 77.8, 133.0], ["M9", 77.8, 167.0], ["M9", 77.8, 175.0], ["M9", 77.8, 183.0], ["M9", 77.8, 217.0], ["M9", 77.8, 225.0], ["M9", 77.8, 233.0], ["M9", 77.8, 267.0], ["M9", 77.8, 272.8],
-    ["M9", 172.2, 17.0], ["M9", 172.2, 25.0], ["M9", 172.2, 33.0], ["M9", 172.2, 67.0], ["M9", 172.2, 75.0], ["M9", 172.2, 83.0], ["M9", 172.2, 117.0], ["M9", 172.2, 125.0], ["M9", 172.2, 133.0], ["M9", 172.2, 167.0], ["M9", 172.2, 175.0], ["M9", 172.2, 183.0], ["M9", 172.2, 217.0], ["M9", 172.2, 225.0], ["M9", 172.2, 233.0], ["M9", 172.2, 267.0], ["M9", 172.2, 272.8],
-    ["M9", 177.8, 17.0], ["M9", 177.8, 25.0], ["M9", 177.8, 33.0], ["M9", 177.8, 67.0], ["M9", 177.8, 75.0], ["M9", 177.8, 83.0], ["M9", 177.8, 117.0], ["M9", 177.8, 125.0], ["M9", 177.8, 133.0], ["M9", 177.8, 167.0], ["M9", 177.8, 175.0], ["M9", 177.8, 183.0], ["M9", 177.8, 217.0], ["M9", 177.8, 225.0], ["M9", 177.8, 233.0], ["M9", 177.8, 267.0], ["M9", 177.8, 272.8],
-    ["M9", 272.2, 17.0], ["M9", 272.2, 25.0], ["M9", 272.2, 33.0], ["M9", 272.2, 67.0], ["M9", 272.2, 75.0], ["M9", 272.2, 83.0], ["M9", 272.2, 117.0], ["M9", 272.2, 125.0], ["M9", 272.2, 133.0], ["M9", 272.2, 167.0], ["M9", 272.2, 175.0], ["M9", 272.2, 183.0], ["M9", 272.2, 217.0], ["M9", 272.2, 225.0], ["M9", 272.2, 233.0], ["M9", 272.2, 267.0], ["M9", 272.2, 272.8],
-    ["M9", 277.8, 17.0], ["M9", 277.8, 25.0], ["M9", 277.8, 33.0], ["M9", 277.8, 67.0], ["M9", 277.8, 75.0], ["M9", 277.8, 83.0], ["M9", 277.8, 117.0], ["M9", 277.8, 125.0], ["M9", 277.8, 133.0], ["M9", 277.8, 167.0], ["M9", 277.8, 175.0], ["M9", 277.8, 183.0], ["M9", 277.8, 217.0], ["M9", 277.8, 225.0], ["M9", 277.8, 233.0], ["M9", 277.8, 267.0], ["M9", 277.8, 272.8],
-    ["M9", 372.2, 17.0], ["M9", 372.2, 25.0], ["M9", 372.2, 33.0], ["M9", 372.2, 67.0], ["M9", 372.2, 75.0], ["M9", 372.2, 83.0], ["M9", 372.2, 117.0], ["M9", 372.2, 125.0], ["M9", 372.2, 133.0], ["M9", 372.2, 167.0], ["M9", 372.2, 175.0], ["M9", 372.2, 183.0], ["M9", 372.2, 217.0], ["M9", 372.2, 225.0], ["M9", 372.2, 233.0], ["M9", 372.2, 267.0], ["M9", 372.2, 272.8],
-    ["M9", 377.8, 17.0], ["M9", 377.8, 25.0], ["M9", 377.8, 33.0], ["M9", 377.8, 67.0], ["M9", 377.8, 75.0], ["M9", 377.8, 83.0], ["M9", 377.8, 117.0], ["M9", 377.8, 125.0], ["M9", 377.8, 133.0], ["M9", 377.8, 167.0], ["M9", 377.8, 175.0], ["M9", 377.8, 183.0], ["M9", 377.8, 217.0], ["M9", 377.8, 225.0], ["M9", 377.8, 233.0], ["M9", 377.8, 267.0], ["M9", 377.8, 272.8],
-    ["M9", 472.2, 17.0], ["M9", 472.2, 25.0], ["M9", 472.2, 33.0], ["M9", 472.2, 67.0], ["M9", 472.2, 75.0], ["M9", 472.2, 83.0], ["M9", 472.2, 117.0], ["M9", 472.2, 125.0], ["M9", 472.2, 133.0], ["M9", 472.2, 167.0], ["M9", 472.2, 175.0], ["M9", 472.2, 183.0], ["M9", 472.2, 217.0], ["M9", 472.2, 225.0], ["M9", 472.2, 233.0], ["M9", 472.2, 267.0], ["M9", 472.2, 272.8],
-    ["M9", 477.8, 17.0], ["M9", 477.8, 25.0], ["M9", 477.8, 33.0], ["M9", 477.8, 67.0], ["M9", 477.8, 75.0], ["M9", 477.8, 83.0], ["M9", 477.8, 117.0], ["M9", 477.8, 125.0], ["M9", 477.8, 133.0], ["M9", 477.8, 167.0], ["M9", 477.8, 175.0], ["M9", 477.8, 183.0], ["M9", 477.8, 217.0], ["M9", 477.8, 225.0], ["M9", 477.8, 233.0], ["M9", 477.8, 267.0], ["M9", 477.8, 272.8],
+    ["M9", 23.0, 67.0], ["M9", 23.0, 75.0], ["M9", 23.0, 83.0], ["M9", 23.0, 167.0], ["M9", 23.0, 175.0], ["M9", 23.0, 183.0], ["M9", 23.0, 267.0], ["M9", 23.0, 272.8],
+    ["M9", 31.0, 67.0], ["M9", 31.0, 75.0], ["M9", 31.0, 83.0], ["M9", 31.0, 167.0], ["M9", 31.0, 175.0], ["M9", 31.0, 183.0], ["M9", 31.0, 267.0], ["M9", 31.0, 272.8],
+    ["M9", 73.0, 17.0], ["M9", 73.0, 25.0], ["M9", 73.0, 33.0], ["M9", 73.0, 117.0], ["M9", 73.0, 125.0], ["M9", 73.0, 133.0], ["M9", 73.0, 217.0], ["M9", 73.0, 225.0], ["M9", 73.0, 233.0],
+    ["M9", 81.0, 17.0], ["M9", 81.0, 25.0], ["M9", 81.0, 33.0], ["M9", 81.0, 117.0], ["M9", 81.0, 125.0], ["M9", 81.0, 133.0], ["M9", 81.0, 217.0], ["M9", 81.0, 225.0], ["M9", 81.0, 233.0],
+    ["M9", 123.0, 67.0], ["M9", 123.0, 75.0], ["M9", 123.0, 83.0], ["M9", 123.0, 167.0], ["M9", 123.0, 175.0], ["M9", 123.0, 183.0], ["M9", 123.0, 267.0], ["M9", 123.0, 272.8],
+    ["M9", 131.0, 67.0], ["M9", 131.0, 75.0], ["M9", 131.0, 83.0], ["M9", 131.0, 167.0], ["M9", 131.0, 175.0], ["M9", 131.0, 183.0], ["M9", 131.0, 267.0], ["M9", 131.0, 272.8],
+    ["M9", 173.0, 17.0], ["M9", 173.0, 25.0], ["M9", 173.0, 33.0], ["M9", 173.0, 117.0], ["M9", 173.0, 125.0], ["M9", 173.0, 133.0], ["M9", 173.0, 217.0], ["M9", 173.0, 225.0], ["M9", 173.0, 233.0],
+    ["M9", 181.0, 17.0], ["M9", 181.0, 25.0], ["M9", 181.0, 33.0], ["M9", 181.0, 117.0], ["M9", 181.0, 125.0], ["M9", 181.0, 133.0], ["M9", 181.0, 217.0], ["M9", 181.0, 225.0], ["M9", 181.0, 233.0],
+    ["M9", 223.0, 67.0], ["M9", 223.0, 75.0], ["M9", 223.0, 83.0], ["M9", 223.0, 167.0], ["M9", 223.0, 175.0], ["M9", 223.0, 183.0], ["M9", 223.0, 267.0], ["M9", 223.0, 272.8],
+    ["M9", 231.0, 67.0], ["M9", 231.0, 75.0], ["M9", 231.0, 83.0], ["M9", 231.0, 167.0], ["M9", 231.0, 175.0], ["M9", 231.0, 183.0], ["M9", 231.0, 267.0], ["M9", 231.0, 272.8],
+    ["M9", 273.0, 17.0], ["M9", 273.0, 25.0], ["M9", 273.0, 33.0], ["M9", 273.0, 117.0], ["M9", 273.0, 125.0], ["M9", 273.0, 133.0], ["M9", 273.0, 217.0], ["M9", 273.0, 225.0], ["M9", 273.0, 233.0],
+    ["M9", 281.0, 17.0], ["M9", 281.0, 25.0], ["M9", 281.0, 33.0], ["M9", 281.0, 117.0], ["M9", 281.0, 125.0], ["M9", 281.0, 133.0], ["M9", 281.0, 217.0], ["M9", 281.0, 225.0], ["M9", 281.0, 233.0],
+    ["M9", 323.0, 67.0], ["M9", 323.0, 75.0], ["M9", 323.0, 83.0], ["M9", 323.0, 167.0], ["M9", 323.0, 175.0], ["M9", 323.0, 183.0], ["M9", 323.0, 267.0], ["M9", 323.0, 272.8],
+    ["M9", 331.0, 67.0], ["M9", 331.0, 75.0], ["M9", 331.0, 83.0], ["M9", 331.0, 167.0], ["M9", 331.0, 175.0], ["M9", 331.0, 183.0], ["M9", 331.0, 267.0], ["M9", 331.0, 272.8],
+    ["M9", 373.0, 17.0], ["M9", 373.0, 25.0], ["M9", 373.0, 33.0], ["M9", 373.0, 117.0], ["M9", 373.0, 125.0], ["M9", 373.0, 133.0], ["M9", 373.0, 217.0], ["M9", 373.0, 225.0], ["M9", 373.0, 233.0],
+    ["M9", 381.0, 17.0], ["M9", 381.0, 25.0], ["M9", 381.0, 33.0], ["M9", 381.0, 117.0], ["M9", 381.0, 125.0], ["M9", 381.0, 133.0], ["M9", 381.0, 217.0], ["M9", 381.0, 225.0], ["M9", 381.0, 233.0],
+    ["M9", 423.0, 67.0], ["M9", 423.0, 75.0], ["M9", 423.0, 83.0], ["M9", 423.0, 167.0], ["M9", 423.0, 175.0], ["M9", 423.0, 183.0], ["M9", 423.0, 267.0], ["M9", 423.0, 272.8],
+    ["M9", 431.0, 67.0], ["M9", 431.0, 75.0], ["M9", 431.0, 83.0], ["M9", 431.0, 167.0], ["M9", 431.0, 175.0], ["M9", 431.0, 183.0], ["M9", 431.0, 267.0], ["M9", 431.0, 272.8],
+    ["M9", 473.0, 17.0], ["M9", 473.0, 25.0], ["M9", 473.0, 33.0], ["M9", 473.0, 117.0], ["M9", 473.0, 125.0], ["M9", 473.0, 133.0], ["M9", 473.0, 217.0], ["M9", 473.0, 225.0], ["M9", 473.0, 233.0],
+    ["M9", 481.0, 17.0], ["M9", 481.0, 25.0], ["M9", 481.0, 33.0], ["M9", 481.0, 117.0], ["M9", 481.0, 125.0], ["M9", 481.0, 133.0], ["M9", 481.0, 217.0], ["M9", 481.0, 225.0], ["M9", 481.0, 233.0],
+    ["M9", 523.0, 67.0], ["M9", 523.0, 75.0], ["M9", 523.0, 83.0], ["M9", 523.0, 167.0], ["M9", 523.0, 175.0], ["M9", 523.0, 183.0], ["M9", 523.0, 267.0], ["M9", 523.0, 272.8],
+    ["M9", 531.0, 67.0], ["M9", 531.0, 75.0], ["M9", 531.0, 83.0], ["M9", 531.0, 167.0], ["M9", 531.0, 175.0], ["M9", 531.0, 183.0], ["M9", 531.0, 267.0], ["M9", 531.0, 272.8],
 ]
 
 # The top is laid out on its own copy of the engine's abstract, with the pins taken out of the

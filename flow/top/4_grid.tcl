@@ -17,7 +17,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 set m7_spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}]
 set m8_spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}]
-set m9_spacing [expr {$bump_pitch - $m9_strap_width}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -25,10 +24,10 @@ add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_spacing 
   -offset [expr {$m7_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_spacing -pitch $m8_strap_pitch \
   -offset [expr {$m8_strap_pitch / 4}]
-for {set strap 0} {$strap < $m9_strap_group} {incr strap} {
-  set shift [expr {($strap - ($m9_strap_group - 1) / 2.0) * $m9_strap_step}]
-  add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_spacing \
-    -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_offset + $shift}] -starts_with POWER
+foreach pair {-0.5 0.5} {
+  set first_strap [expr {$bump_offset + $pair * $m9_pair_step - ($m9_strap_spacing + $m9_strap_width) / 2}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
+    -pitch $bump_pitch -offset $first_strap -starts_with POWER
 }
 add_pdn_connect -grid core -layers {M1 M2}
 # The via stacks from the rails up to M7 get the wider cut pitch too, for the same V6 rule.
@@ -68,8 +67,9 @@ set sources {VDD {} VSS {}}
 set bumps {VDD 0 VSS 0}
 set column 0
 for {set x $bump_offset} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-  set net [expr {$column % 2 ? "VSS" : "VDD"}]
+  set row 0
   for {set y $bump_offset} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     set fed 0
     foreach wire $m9_wires {
       lassign $wire wire_net wire_lx wire_ly wire_ux wire_uy
@@ -83,10 +83,11 @@ for {set x $bump_offset} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
       }
       incr fed
     }
-    if {$fed == 0} {
-      error "no $net strap under the bump at $x $y"
+    if {$fed != 2} {
+      error "$fed $net straps under the bump at $x $y, not 2"
     }
     dict incr bumps $net
+    incr row
   }
   incr column
 }

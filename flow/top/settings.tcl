@@ -63,14 +63,16 @@ set tap_distance 25
 
 # POWER GRID
 
-# Bumps stand at 50 um in both directions, the first column and row 25 um in, columns alternating VDD
-# and VSS. M9 runs under each column, M8 across, and M7 reaches the engines' M6 pins and the rails.
+# Bumps stand at 50 um in both directions, the first column and row 25 um in, VDD and VSS alternating
+# along both rows and columns. Each bump column carries two M9 straps of each net, in the order VDD,
+# VSS, VDD, VSS, so that a bump sits over two straps of its own net. M8 runs across, and M7 reaches
+# the engines' M6 pins and the rails.
 set bump_pitch 50.0
 set bump_offset 25.0
-set bump_footprint 16.0            ;# the bump's contact along its strap, fed at three points
-set m9_strap_width 1.6             ;# the rule allows 2 um at most, so two straps stand under each bump
-set m9_strap_group 2
-set m9_strap_step 5.6               ;# straps nearer than this were dropped by the grid generator
+set bump_footprint 16.0            ;# the bump's contact along its straps, fed at three points
+set m9_strap_width 1.6             ;# the rule allows 2 um at most
+set m9_strap_spacing 2.4
+set m9_pair_step 8.0               ;# two VDD-VSS pairs a column, centred on it
 set m8_strap_width 1.6
 set m8_strap_pitch 10.0
 set m7_strap_width 0.544
