@@ -18,13 +18,21 @@ CELL_LIBS := $(KIT_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 
 # SYNTHESIS
 # gatesyn tools/synth.tcl TOP OUT_DIR SDC BLACKBOXES SOURCES..
-build/synth/ldpc_engine/synth.v: tools/synth.tcl tools/libraries.tcl constraints/ldpc_engine.sdc $(ENGINE_RTL) $(REGFILE_VIEWS)
+# Each netlist is keyed on the content of its inputs, so a fresh checkout or a rebuilt view of the
+# same content keeps it.
+build/synth/ldpc_engine.key: tools/synth.tcl tools/libraries.tcl constraints/ldpc_engine.sdc $(ENGINE_RTL) $(REGFILE_VIEWS) FORCE
+	$(content_key)
+
+build/synth/ancud_ldpc.key: tools/synth.tcl tools/libraries.tcl constraints/ancud_ldpc.sdc $(TOP_RTL) $(REGFILE_VIEWS) FORCE
+	$(content_key)
+
+build/synth/ldpc_engine/synth.v: build/synth/ldpc_engine.key
 	rm -rf $(@D) && mkdir -p $(@D)
 	gatesyn tools/synth.tcl ldpc_engine $(@D) constraints/ldpc_engine.sdc "" $(ENGINE_RTL) > $(@D).log 2>&1 \
 	    || { tail -20 $(@D).log; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $(@D).log
 
-build/synth/ancud_ldpc/synth.v: tools/synth.tcl tools/libraries.tcl constraints/ancud_ldpc.sdc $(TOP_RTL) $(REGFILE_VIEWS)
+build/synth/ancud_ldpc/synth.v: build/synth/ancud_ldpc.key
 	rm -rf $(@D) && mkdir -p $(@D)
 	gatesyn tools/synth.tcl ancud_ldpc $(@D) constraints/ancud_ldpc.sdc ldpc_engine $(TOP_RTL) > $(@D).log 2>&1 \
 	    || { tail -20 $(@D).log; exit 1; }
