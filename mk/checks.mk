@@ -1,4 +1,4 @@
-.PHONY: flat-timing engine-utilization vt-share-final top-outline ir-budget signoff-engine signoff-top signoff
+.PHONY: flat-timing engine-utilization vt-share-final top-outline ir-budget ir-maps ir-maps-fault signoff-engine signoff-top signoff
 
 # FLAT TIMING
 # Both levels' routed netlists with every engine copy annotated from the engine's SPEF, setup at the slow
@@ -45,6 +45,53 @@ top-outline:
 # Reads the drop that sign-off found at each level; both sign-off runs must have been made.
 ir-budget:
 	$(PYTHON) scripts/ir_budget.py build/signoff/ldpc_engine build/signoff/ancud_ldpc
+
+# IR MAPS AT 1.25 TIMES THE PEAK
+# One picture a rail and level into doc/images, from the voltage files of both sign-off runs, and the sum
+# of both levels at the worst engine. Name the runs and tag the top's pictures, for example
+#   make ir-maps IR_MAP_ENGINE_RUN="layout 0f76b3e" IR_MAP_TOP_RUN="layout 6f71336" IR_MAP_TOP_TAG=_before
+IR_MAP_ENGINE_RUN ?=
+IR_MAP_TOP_RUN ?=
+IR_MAP_ENGINE_TAG ?=
+IR_MAP_TOP_TAG ?=
+IR_MAP_ENGINE := build/signoff/ldpc_engine
+IR_MAP_TOP := build/signoff/ancud_ldpc
+
+ir-maps:
+	@mkdir -p build/ir_maps
+	$(PYTHON) -c "import matplotlib" 2>/dev/null || $(PYTHON) -m pip install --quiet matplotlib
+	$(PYTHON) scripts/ir_map.py $(IR_MAP_ENGINE) $(IR_MAP_TOP) --out doc/images \
+	    --engine-run "$(IR_MAP_ENGINE_RUN)" --top-run "$(IR_MAP_TOP_RUN)" \
+	    --engine-tag "$(IR_MAP_ENGINE_TAG)" --top-tag "$(IR_MAP_TOP_TAG)" | tee build/ir_maps/ir_maps.log
+
+# Bad copies of the engine's run, each with one file missing or spoilt. Every one must fail with its own
+# message.
+IR_MAP_FAULTS := missing_map:cannot.read unparsed_line:unparsed.line empty_map:no.voltage.in \
+    no_supply:no.single.net other_run:is.not.the.report
+
+ir-maps-fault:
+	@rm -rf build/ir_maps/fault
+	@for entry in $(IR_MAP_FAULTS); do \
+	    fault=$${entry%%:*}; expect=$${entry#*:}; copy=build/ir_maps/fault/$$fault; \
+	    mkdir -p $$copy/ir; \
+	    ln -s $(abspath $(IR_MAP_ENGINE))/report.json $(abspath $(IR_MAP_ENGINE))/layout $$copy/; \
+	    for file in $(abspath $(IR_MAP_ENGINE))/ir/*; do ln -s $$file $$copy/ir/; done; \
+	    rm $$copy/ir/VSS.voltage.csv; \
+	    case $$fault in \
+	    unparsed_line) { head -1000 $(IR_MAP_ENGINE)/ir/VSS.voltage.csv; echo "u_bad,VSS,M1,1.0,2.0,n/a"; } \
+	        > $$copy/ir/VSS.voltage.csv;; \
+	    empty_map) head -1 $(IR_MAP_ENGINE)/ir/VSS.voltage.csv > $$copy/ir/VSS.voltage.csv;; \
+	    no_supply) ln -s $(abspath $(IR_MAP_ENGINE))/ir/VSS.voltage.csv $$copy/ir/; rm $$copy/ir/VSS.log; \
+	        grep -v '^Supply voltage' $(IR_MAP_ENGINE)/ir/VSS.log > $$copy/ir/VSS.log;; \
+	    other_run) awk -F, -v OFS=, 'NR > 1 { $$6 = 2 * $$6 } 1' $(IR_MAP_ENGINE)/ir/VSS.voltage.csv \
+	        > $$copy/ir/VSS.voltage.csv;; \
+	    esac; \
+	    if $(PYTHON) scripts/ir_map.py $$copy $(IR_MAP_TOP) --out $$copy/images > $$copy/ir_map.log 2>&1; then \
+	        echo "$$fault: the maps passed a bad input"; exit 1; fi; \
+	    grep -q "^FAIL ir:map .*$$expect" $$copy/ir_map.log || { echo "$$fault: failed, but not with '$$expect'"; \
+	        cat $$copy/ir_map.log; exit 1; }; \
+	    echo "$$fault: $$(grep -m1 '^FAIL' $$copy/ir_map.log)"; \
+	done
 
 # SIGN-OFF
 # Only SIGNOFF PASS passes here, since an open item leaves the design unsigned. The log stays outside

@@ -45,3 +45,5 @@ Records of the runs that decided something:
 - ``scan_shift_reset.rst``: the shift through every chain at both levels and the four-state reset
   runs, each with its bad inputs
 - ``top_route.rst``: the top from the clock tree to GDS, and its first whole sign-off
+- ``ir_maps.rst``: the drop maps of both levels at 1.25 times the peak, before the checkerboard
+  bumps, and the sum of both levels at the worst engine

@@ -103,7 +103,8 @@ hours.
   [tools/README.rst](tools/README.rst), with their versions and the step each one runs.
 - OpenROAD (pictures and the floorplan check), Verilator (used by `signoff` and by the grant
   check), KLayout's Python module (the GDS merge), the ASAP7 platform of OpenROAD-flow-scripts in
-  `$FLOW_HOME`, Tcl, and Python 3 with NumPy and pytest. `make model` installs Debian's `rumur`.
+  `$FLOW_HOME`, Tcl, and Python 3 with NumPy and pytest. `make model` installs Debian's `rumur`,
+  and `make ir-maps` installs Matplotlib for the drop maps.
 
 ## Where things are
 
