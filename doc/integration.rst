@@ -1,0 +1,593 @@
+ancud-ldpc integration notes
+============================
+
+``ancud_ldpc`` is a hard block of 560.736 x 281.340 um in ASAP7, timed at
+1.0 GHz at the slow corner. Eight copies of the engine ``ldpc_engine``
+stand in two rows of four, and the top's own logic sits on a horizontal spine
+40.5 um high between the rows. Ingress enters on the west edge and egress,
+the register port, the clocks, the resets and the test controls on the east
+edge, both within the spine's span. The scan ports sit on the north and
+south edges, and the supply enters only through the bump array on M9.
+
+The block routes signals on M2 to M7 and uses M1, M2 and M7 to M9 for its
+power grid, so nothing of the chip may route over it. Its figures come from
+the whole sign-off runs of the top on the layout of commit 6f71336 and of
+the engine on the layout of commit 0f76b3e, unless a figure names another
+run. The top's grid is being changed to checkerboard bumps, and the figures
+of that run are marked ``(to be filled from the sign-off run)``.
+
+
+Ports
+-----
+
+Every output comes from a register. The external delays are those of the
+constraints (``constraints/ancud_ldpc.sdc``) in mode ``func``, each a maximum
+with a minimum of 0, and the rest of the cycle belongs to the block. Every
+input is driven by a BUFx4_ASAP7_75t_L and every output sees 10 fF. Edges and
+layers are those of the routed layout of commit 6f71336. The west pins lie between y = 125.6 and 158.7 um and the east pins
+between y = 121.4 and 159.9 um, and a pin's layer (M4 or M6) can change from
+one layout to the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 5 9 12 9 9 8
+
+   * - Interface
+     - Ports
+     - Dir
+     - Clock
+     - External delay
+     - Edge
+     - Layers
+     - Pins
+   * - ingress
+     - ``llr_valid``, ``llr_data[404:0]``, ``llr_first``,
+       ``llr_ppdu_start``, ``llr_code[3:0]``, ``llr_user[3:0]``,
+       ``llr_seq[11:0]``
+     - in
+     - ``clk_core``
+     - 650 ps
+     - west
+     - M4, M6
+     - 428
+   * -
+     - ``llr_ready``
+     - out
+     - ``clk_core``
+     - 650 ps
+     - west
+     - M4
+     - 1
+   * - egress
+     - ``out_valid``, ``out_data[80:0]``, ``out_first``, ``out_last``,
+       ``out_user[3:0]``, ``out_seq[11:0]``, ``out_parity_ok``
+     - out
+     - ``clk_core``
+     - 450 ps
+     - east
+     - M4, M6
+     - 101
+   * -
+     - ``out_ready``
+     - in
+     - ``clk_core``
+     - 450 ps
+     - east
+     - M4
+     - 1
+   * - deadline
+     - ``dl_strobe``
+     - in
+     - ``clk_core``
+     - 400 ps
+     - east
+     - M4
+     - 1
+   * - register port
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
+     - in
+     - ``clk_cfg``
+     - 2.0 ns
+     - east
+     - M4, M6
+     - 42
+   * -
+     - ``cfg_ack``, ``cfg_rdata[31:0]``, ``cfg_error``
+     - out
+     - ``clk_cfg``
+     - 2.0 ns
+     - east
+     - M4, M6
+     - 34
+   * - clocks
+     - ``clk_core``, ``clk_cfg``
+     - in
+     -
+     -
+     - east
+     - M6
+     - 2
+   * - resets
+     - ``rst_core_n``, ``rst_cfg_n``
+     - in
+     - none
+     - 1.0 ns from the pin
+     - east
+     - M6
+     - 2
+   * - test
+     - ``test_mode``, ``scan_en``
+     - in
+     - static
+     - held by case analysis
+     - east
+     - M4, M6
+     - 2
+   * - scan
+     - ``scan_in[39:0]``, ``scan_out[39:0]``
+     - in, out
+     - shift
+     - 4.0 ns in ``shift``
+     - north, south
+     - M7
+     - 80
+
+- The delays count from the mean clock arrival at the top's own registers,
+  which the constraints take from the sign-off command's clock-arrival
+  procedures. A chip flow without that command needs its own equivalent of
+  ``at_mean_arrival``.
+- In ``func`` the scan inputs are held at 0 and the scan outputs have a false
+  path. In ``shift`` every port has 4.0 ns in and out of a 10 ns period.
+- The reset pins enter only their synchronizers. Their wire is bounded to one
+  core period, and hold is not checked on them in ``func``.
+- ``cfg_wdata[31:20]`` and ``scan_in[39:38]`` are read by nothing, and
+  ``scan_out[39:38]`` are tied low.
+
+The top's clock tree adds its insertion delay between each clock pin and the
+port registers, and the chip's timing must count it. The sign-off clock check
+gives it as the mean arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+     - Port-register skew
+   * - ``clk_core``
+     - 497.7 ps
+     - 383.5 ps
+     - 318.0 ps
+     - at most 13.9 ps (limit 50 ps)
+   * - ``clk_cfg``
+     - 175.5 ps
+     - 136.4 ps
+     - 113.4 ps
+     - at most 0.7 ps (limit 200 ps)
+
+The worst clock-pin slew at TT is 47.9 ps, against 60 ps.
+
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 1.0 GHz and ``clk_cfg`` at 250 MHz, and the two are
+asynchronous. The chip may drive them from unrelated sources. Every crossing
+passes a ``sync_2ff`` or a handshake whose data stay held until it returns.
+The constraints bound each crossing's wire to one core period and check no
+hold between the clocks. Setup uncertainty is 30 ps on ``clk_core`` and
+120 ps on ``clk_cfg``, hold uncertainty 8 ps on both. In ``shift`` both
+clocks run at 10 ns.
+
+Both resets are active low and asynchronous. Each passes a two-flop
+synchronizer of its own domain, for assertion and release alike, and a legal
+pulse is low across at least two rising edges of its clock. The core logic
+runs again at the 17th ``clk_core`` edge after the synchronizer's second high
+sample, and ``llr_ready`` rises at about the 19th edge after ``rst_core_n``
+rises. The register-port logic runs again at the 5th ``clk_cfg`` edge. The
+interface specification, section Resets, gives the edges.
+
+A core reset alone has these effects:
+
+- every codeword in flight is lost, and the release order, the sequence
+  flags and the counters start afresh
+- ``llr_ready`` and ``out_valid`` fall, and a codeword whose beats had begun
+  to leave stays incomplete, so the MAC must drop a codeword that a new
+  ``out_first`` interrupts
+- ingress drops beats until one arrives with ``llr_first``
+- every engine is reset through its ``rst_n``
+- ``CTRL`` and ``ITER`` keep their values and are sent to the core again, and
+  dispatch waits for them
+- while the core is in reset, an access to a core register completes at once
+  with zero data and ``cfg_error`` set
+
+A register-port reset alone has these effects:
+
+- ``CTRL`` and ``ITER`` return to their reset values, which the core takes as
+  a new configuration
+- ``cfg_ack`` stays low, and an access in progress is abandoned and must be
+  repeated
+- a request that is high when the reset asserts is ignored until
+  ``cfg_req`` has been seen low
+- ingress, egress, the engines and the core's flags and counters go on
+
+In ``test_mode`` the reset synchronizers are bypassed, and each pin drives its
+domain's synchronous reset directly.
+
+
+Test
+----
+
+The block has two modes, ``func`` and ``shift``. In ``shift`` both
+``test_mode`` and ``scan_en`` are high, every clock gate is open and every
+chain shifts on its own clock at 10 ns. ``test_mode`` also bypasses the reset
+synchronizers. A capture cycle with ``scan_en`` low and ``test_mode`` high is
+no mode of the constraints, so capture has not been timed.
+
+Every register is a mux-D scan flop with an inverted output, and the table
+gives each chain's polarity from ``scan_in`` to ``scan_out`` as the trace
+found it. The lengths come from tracing the netlists of both sign-off runs
+with ``scripts/scan_chains.py``. Engine e (0 to 7) drives chains 4e to
+4e + 3, and engines with an even number stand in the north row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Shift clock
+     - Flops
+     - Polarity
+     - Ports on
+   * - 4e and 4e + 2
+     - ``clk_core``
+     - 1,782
+     - not inverting
+     - north for even e, south for odd e
+   * - 4e + 1 and 4e + 3
+     - ``clk_core``
+     - 1,783
+     - inverting
+     - north for even e, south for odd e
+   * - 32
+     - ``clk_cfg``
+     - 101
+     - inverting
+     - north
+   * - 33
+     - ``clk_core``
+     - 1,288
+     - not inverting
+     - north
+   * - 34 and 35
+     - ``clk_core``
+     - 1,289
+     - inverting
+     - north
+   * - 36 and 37
+     - ``clk_core``
+     - 1,289
+     - inverting
+     - south
+   * - 38 and 39
+     - none
+     - 0
+     - ``scan_out`` tied low
+     - south
+
+A full load takes 1,783 shift cycles, 17.8 us at 10 ns. Eight flops of the
+reset block are on no chain: the two reset synchronizers, which
+``test_mode`` bypasses, and the two synchronizers that carry each domain's
+reset into the other.
+
+
+Power
+-----
+
+The supply enters only at the bumps. They stand on a 50 um pitch, from 25 um
+in at the west and south edges, in eleven columns (x = 25 to 525 um) and six
+rows (y = 25 to 275 um). VDD and VSS alternate along every row and every
+column, so each rail has 33 bumps and every column carries both.
+
+.. list-table:: Bumps, north at the top
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y \\ x (um)
+     - 25
+     - 75
+     - 125
+     - 175
+     - 225
+     - 275
+     - 325
+     - 375
+     - 425
+     - 475
+     - 525
+   * - 275
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 225
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 175
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 125
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 75
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 25
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+Each bump column carries four M9 straps, VDD, VSS, VDD and VSS from west to
+east, with their centres 6 and 2 um west and 2 and 6 um east of the column.
+A bump thus sits over the two straps of its own net within its 16 um
+footprint. Sign-off feeds each bump at its centre and at both ends of its
+footprint on both straps, as ideal sources, and the package must connect
+each bump to both straps in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Width
+     - Pitch
+     - Direction and use
+   * - top
+     - M9
+     - 1.6 um
+     - four a bump column
+     - vertical, under the bumps
+   * - top
+     - M8
+     - 1.6 um
+     - 10 um a pair
+     - horizontal, across the M9 straps
+   * - top
+     - M7
+     - 0.544 um
+     - 5.4 um a pair
+     - vertical, down to the engines' M6 pins and to the rails
+   * - top
+     - M1, M2
+     - 0.018 um
+     - rows
+     - rails of the spine and the channels
+   * - engine
+     - M6
+     - 0.544 um
+     - 5.4 um
+     - horizontal, the engine's supply pins, over the macros, by the south
+       edge and in two pairs across the band
+   * - engine
+     - M5
+     - 0.504 um
+     - 2.16 um
+     - vertical, above the macro stacks and on through the band, and one pair
+       along each channel
+
+The supply pins in the DEF are the ends of the M1, M2 and M8 stripes at the
+east and west edges, which the grid generator writes. Sign-off feeds
+the grid at the bumps only, and these pins are not meant to carry current.
+
+At the peak workload, every engine decoding rate-1/2 codewords back to back
+with no early stop and ingress at full rate, sign-off gives 268.1 mW at TT
+(layout of commit 6f71336). That is 383 mA a rail at 0.7 V, 47 mA of it for
+each engine (32.9 mW) and 7 mA for the top's own logic. The current a bump
+averages ``(to be filled from the sign-off run)`` and reaches
+``(to be filled from the sign-off run)`` at the bump that carries most.
+
+Per rail, the static drop may reach 3% of the supply at 1.25 times the peak
+power. Static drop is linear in the load current, so this is 2.4% at peak,
+which is divided between the levels. Sign-off computes the drop at TT and
+0.7 V. ``make ir-maps`` takes every node's drop from the sign-off voltage
+files, multiplies it by 1.25 and adds the top's drop at the worst engine to
+the engine's own worst drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at peak
+     - At 1.25 x peak
+     - VDD at peak
+     - VSS at peak
+     - Run
+   * - engine, pin to cell
+     - 1.0%
+     - 1.25%
+     - 0.32% (2.26 mV)
+     - 0.45% (3.17 mV)
+     - layout of commit 0f76b3e
+   * - top, bump to engine pin, checkerboard
+     - 1.4%
+     - 1.75%
+     - ``(to be filled from the sign-off run)``
+     - ``(to be filled from the sign-off run)``
+     - ``(to be filled from the sign-off run)``
+   * - top, bump to engine pin, bump columns
+     - 1.4%
+     - 1.75%
+     - 1.24% (8.66 mV)
+     - 1.70% (11.88 mV)
+     - layout of commit 6f71336
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum at the worst engine, 1.25 x peak
+     - VDD
+     - VSS
+   * - checkerboard
+     - ``(to be filled from the sign-off run)``
+     - ``(to be filled from the sign-off run)``
+   * - bump columns, layout of commit 6f71336
+     - 1.95% (13.64 mV) at engine 5
+     - 2.69% (18.82 mV) at engine 7
+
+The maps of the bump columns are ``doc/images/ir_ancud_ldpc_VDD_before.png``
+and ``doc/images/ir_ancud_ldpc_VSS_before.png``, those of the engine
+``doc/images/ir_ldpc_engine_VDD.png`` and
+``doc/images/ir_ldpc_engine_VSS.png``. The maps of the checkerboard are
+``(to be filled from the sign-off run)``. The top's analysis ties each
+engine's supply pins to one node, so its maps show no drop across an engine.
+
+.. image:: images/ir_ancud_ldpc_VSS_before.png
+
+
+Views and corners
+-----------------
+
+``make handoff`` collects the views of both levels into a folder a level
+under ``build/handoff``, with a manifest of the files:
+
+- GDS, that of the top with the engines merged in
+- LEF abstract
+- Liberty timing models at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+  (0.77 V, 0 C)
+- netlists with and without supply pins
+- SPEF of the routed layout, one for all corners, since the sign-off
+  extraction gives the same parasitics at SS, TT and FF
+- SDC for ``func`` and for ``shift``
+- the sign-off configurations
+
+Setup is signed off at SS and hold at FF, in both modes, on extracted
+parasitics with 5% OCV. Power and drop are computed at TT. The register
+files have typical views only, so every path through them is an estimate,
+timed with a 10% derate on their arcs.
+
+
+Open items and differences from intent
+--------------------------------------
+
+- The register files are clocked with the registers, not ahead of them as
+  planned. Three ways of building the early offset into the engine's tree
+  failed (run record Register-file clocks ahead of the registers, three
+  attempts).
+- Hold repair adds many cells. The routed engine holds 6,328 hold buffers. Before
+  repair, 1,284 of its endpoints failed hold at FF, 374 of them at the
+  register-file inputs that the offset was to protect and 411 at the load
+  inputs, which keep a minimum input delay of 0. The routed top holds 8,710,
+  whose chains end at 4,634 pins. Of these, 2,893 are scan inputs, where
+  neighbouring flops of a chain shift with no logic between them, and 1,622
+  are data inputs of ingress and egress, which we have not analysed.
+- Hold at FF misses by 1.0 ps at one scan input of the top
+  (``u_ingress.g_entry[0].data_q[146]``), and flat timing across both levels
+  reads -0.028 ps there. A hold ECO on the routed top is the next change
+  (signoff/pending).
+- The top's VSS drop at peak was 1.70% against its share of 1.4% with the
+  bump columns, because the east edge lay 85 um from the last VSS column.
+  With the checkerboard it is ``(to be filled from the sign-off run)``
+  (signoff/pending).
+- The two synchronizers that carry each domain's reset into the other can
+  be neither set nor read by a tester.
+- No reset run has been made on the netlists, and capture is not timed.
+- The kit has no LVS deck, so sign-off traces the GDS's metal and vias to the
+  cells' pins and extracts no device. The top's DRC deck ran on 331 of the
+  die's 1,653 windows, and 680,506 markers in 16 rules that the kit's own
+  blocks break too are not judged.
+
+Mutants survive in both sign-off runs, five at each level, and no test has
+been added for them since. The causes come from reading the RTL, not from a
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Level
+     - Mutant
+     - Cause
+   * - top
+     - ``scan_en`` stuck low in the test enable of a register file's read
+       clock gate
+     - ``test_mode`` holds the test enable high in ``shift``, and both are
+       low in ``func``, so no mode of the constraints shows it
+   * - top
+     - one bit of a saturation compare inverted in lane 24 of engine 6
+     - no vector set reaches the value
+   * - top
+     - write enable of a variable-to-check bank stuck high in engine 7
+     - not analysed
+   * - top
+     - reset value of the register port's configuration-change flag inverted
+     - sends one more copy of unchanged values after a register-port reset
+   * - top
+     - column compare stuck true in a rotation clear of engine 0
+     - clears a slot's rotations while the slot loads, and a slot is only
+       loaded while free
+   * - engine
+     - speculative flag of the decision token inverted
+     - not analysed
+   * - engine
+     - reset term taken out of a rotation clock gate's enable, and out of a
+       read clock gate's enable
+     - the sign-off bench is two-state and does not show a register that
+       misses its reset edge, which ``make reset-4state`` is written to catch
+   * - engine
+     - reset term stuck on in a read clock gate's enable
+     - the gate stays open, and the macro still reads only with its read
+       enable, so only power changes
+   * - engine
+     - a reset assignment of the decode stages stuck
+     - not analysed
