@@ -39,7 +39,9 @@ $(eval $(call stage_rules,top,14_repair,build/pd/top/13_cts.odb flow/top/clocks.
 $(eval $(call stage_rules,top,15_route_global,build/pd/top/14_repair.odb flow/top/clocks.tcl))
 $(eval $(call stage_rules,top,16_route_detail,build/pd/top/15_route_global.odb))
 $(eval $(call stage_rules,top,16_route_repair,build/pd/top/16_route_detail.odb flow/top/clocks.tcl))
-$(eval $(call stage_rules,top,17_fill,build/pd/top/16_route_repair.odb))
+# Hold repair on the extracted routed layout, with its nets routed again.
+$(eval $(call stage_rules,top,16_route_eco,build/pd/top/16_route_repair.odb flow/top/clocks.tcl))
+$(eval $(call stage_rules,top,17_fill,build/pd/top/16_route_eco.odb))
 
 build/pd/top/final.odb: build/pd/top/17_fill.odb flow/top/18_final.tcl
 	$(PNR) flow/top/18_final.tcl > build/pd/top/logs/18_final.log 2>&1 || { tail -30 build/pd/top/logs/18_final.log; exit 1; }
