@@ -498,18 +498,27 @@ engine's supply pins to one node, so its maps show no drop across an engine.
 Views and corners
 -----------------
 
-``make handoff`` collects the views of both levels into a folder a level
-under ``build/handoff``, with a manifest of the files:
+``make handoff`` collects the views of both levels into ``build/handoff``,
+one folder a level, with a manifest of the files (run record Hand-off views
+of both levels):
 
 - GDS, that of the top with the engines merged in
-- LEF abstract
+- LEF abstract with the supply pins, the top's on its M9 straps
 - Liberty timing models at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
   (0.77 V, 0 C)
 - netlists with and without supply pins
 - SPEF of the routed layout, one for all corners, since the sign-off
   extraction gives the same parasitics at SS, TT and FF
-- SDC for ``func`` and for ``shift``
+- SDC for ``func`` and for ``shift`` at each corner, since the port budgets
+  count from a register that the constraints choose at each corner
 - the sign-off configurations
+- the kit's sequential library without the condition on the clock gates'
+  arc, which otherwise leaves the registers behind every gate unclocked in
+  ``shift``
+
+The handoff is made only from the databases that the last sign-off runs
+read. Timing read from the folder alone gives every setup and hold figure of
+both sign-off runs within 0.1 ps (``make handoff-timing``).
 
 Setup is signed off at SS and hold at FF, in both modes, on extracted
 parasitics with 5% OCV. Power and drop are computed at TT. The register

@@ -47,3 +47,5 @@ Records of the runs that decided something:
 - ``top_route.rst``: the top from the clock tree to GDS, and its first whole sign-off
 - ``ir_maps.rst``: the drop maps of both levels at 1.25 times the peak, before the checkerboard
   bumps, and the sum of both levels at the worst engine
+- ``handoff.rst``: the hand-off views of both levels, and their timing from the handoff folder
+  alone, equal to both sign-off runs' figures

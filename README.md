@@ -92,6 +92,7 @@ hours.
 | `make route-top` | the top from synthesis to GDS, on the routed engine's views |
 | `make signoff-engine`, `make signoff-top` | the whole sign-off of one level |
 | `make flat-timing` | setup at SS and hold at FF across both levels, in both modes |
+| `make handoff`, `make handoff-timing` | the views of both levels for chip integration in `build/handoff`, from the databases of the last sign-off runs, and their timing from that folder alone against the sign-off figures (runs/handoff.rst) |
 | `make vectors` | regenerates `rtl/eng_tables.sv` and `tests/cases/` from the model |
 | `make synth`, `make synth-units` | flat netlists of both levels, and cell counts by unit |
 | `make model` | the Murphi models of the release protocol and the tracker pipeline |
