@@ -108,29 +108,47 @@ signoff-top:
 
 # Every level from the sources to GDS, both sign-off runs and the own checks. Each step runs even when an
 # earlier one failed, unless it needs the result of a failed step (the names after the colon); the
-# target fails at the end if any step failed or was left out.
-SIGNOFF_STEPS := route-engine views-engine:route-engine route-top:views-engine \
-    signoff-engine:route-engine signoff-top:route-top \
+# target fails at the end if any step failed or was left out. Steps joined by + run side by side, each
+# with its own log under build/checks: the engine's sign-off beside the top's layout.
+SIGNOFF_STEPS := route-engine views-engine:route-engine \
+    signoff-engine:route-engine+route-top:views-engine signoff-top:route-top \
     flat-timing:route-engine,route-top engine-utilization:route-engine vt-share-final:route-engine,route-top \
     top-outline:route-top ir-budget
 
 signoff:
 	@mkdir -p build/checks
 	@failed=""; summary=build/checks/signoff_steps.txt; : > $$summary; \
-	for entry in $(SIGNOFF_STEPS); do \
-	    step=$${entry%%:*}; needs=""; \
-	    case $$entry in *:*) needs=$$(echo $${entry#*:} | tr , ' ');; esac; \
-	    blocked=""; \
-	    for need in $$needs; do case " $$failed " in *" $$need "*) blocked="$$blocked $$need";; esac; done; \
-	    if [ -n "$$blocked" ]; then \
-	        echo "$$step: not run, needs$$blocked" >> $$summary; failed="$$failed $$step"; continue; \
-	    fi; \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        echo "$$step: pass" >> $$summary; \
-	    else \
-	        echo "$$step: FAIL" >> $$summary; failed="$$failed $$step"; \
-	    fi; \
+	for group in $(SIGNOFF_STEPS); do \
+	    pids=""; steps=""; \
+	    for entry in $$(echo $$group | tr + ' '); do \
+	        step=$${entry%%:*}; needs=""; \
+	        case $$entry in *:*) needs=$$(echo $${entry#*:} | tr , ' ');; esac; \
+	        blocked=""; \
+	        for need in $$needs; do case " $$failed " in *" $$need "*) blocked="$$blocked $$need";; esac; done; \
+	        if [ -n "$$blocked" ]; then \
+	            echo "$$step: not run, needs$$blocked" >> $$summary; failed="$$failed $$step"; continue; \
+	        fi; \
+	        echo "=== $$step ($$(date +%T))"; \
+	        case $$group in \
+	        *+*) $(MAKE) --no-print-directory $$step > build/checks/step_$$step.log 2>&1 & \
+	             pids="$$pids $$!"; steps="$$steps $$step";; \
+	        *) if $(MAKE) --no-print-directory $$step; then \
+	               echo "$$step: pass" >> $$summary; \
+	           else \
+	               echo "$$step: FAIL" >> $$summary; failed="$$failed $$step"; \
+	           fi;; \
+	        esac; \
+	    done; \
+	    set -- $$steps; \
+	    for pid in $$pids; do \
+	        step=$$1; shift; \
+	        if wait $$pid; then \
+	            echo "$$step: pass" >> $$summary; \
+	        else \
+	            echo "$$step: FAIL" >> $$summary; failed="$$failed $$step"; \
+	        fi; \
+	        echo "=== $$step ended ($$(date +%T)), log build/checks/step_$$step.log"; tail -3 build/checks/step_$$step.log; \
+	    done; \
 	done; \
 	echo "=== steps"; cat $$summary; \
 	test -z "$$failed"
