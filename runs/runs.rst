@@ -27,6 +27,7 @@ top         head copy, commit 1c2194c        placement   +100.1   0             
 top         eight engines, commit 233dd3a    RTL bench                                             255,759 cells in all, synthesis
 top         first route, commit f8583a2      GDS         +0.5     0           +3.9  0         0    560.7 x 281.3 um, sign-off failed 6 checks
 top         grid and tree fixes, 6f71336     GDS         +12.6    0           -1.0  0         0    560.7 x 281.3 um, 33,379 cells
+top         checkerboard and ECO, d6c0d52    GDS         +12.4    0           +2.8  0         0    560.7 x 281.3 um, VSS 1.26%, VDD 1.06%
 ==========  ===============================  ==========  =======  ==========  ====  ========  ===  ===============================
 
 Records of the runs that decided something:
@@ -45,6 +46,8 @@ Records of the runs that decided something:
 - ``scan_shift_reset.rst``: the shift through every chain at both levels and the four-state reset
   runs, each with its bad inputs
 - ``top_route.rst``: the top from the clock tree to GDS, and its first whole sign-off
+- ``top_grid_checker.rst``: checkerboard bumps, the drop of both rails before and after
+- ``top_hold_eco.rst``: hold repair on the routed top, with the flow's and sign-off's figures
 - ``ir_maps.rst``: the drop maps of both levels at 1.25 times the peak, before the checkerboard
   bumps, and the sum of both levels at the worst engine
 - ``handoff.rst``: the hand-off views of both levels, and their timing from the handoff folder
