@@ -9,8 +9,8 @@ column, and the west edge 75 um from the first VSS column.
 
 ::
 
-    FAIL  ir           2 of 3 items passed
-            fail drop/VSS: 1.70% (11.88 mV) at g_engine[7].u_engine (492.9, 75.6); at most 1.4%
+    FAIL  ir
+            fail drop/VSS: 1.6971 % (at most 1.4), 11.9 mV at g_engine[7].u_engine (492.912, 75.627)
 
 Fix
 ---

@@ -8,9 +8,11 @@ gap between the two extractions.
 
 ::
 
-    FAIL  slack        34 of 36 items passed
-            fail hold/func/FF: -1.018 ps at u_ingress.g_entry[0].data_q[146]$_DFF_P_/SI
-            fail hold/shift/FF: -1.018 ps at u_ingress.g_entry[0].data_q[146]$_DFF_P_/SI
+    FAIL  slack
+            fail hold/func/FF: -0.001018 ns (at least 0), u_ingress.broadcast_data[252]$_DFF_P_/QN to
+                 u_ingress.g_entry[0].data_q[146]$_DFF_P_/SI; 1 of 16492 endpoints miss, by 0.001018 ns in all
+            fail hold/shift/FF: -0.001018 ns (at least 0), ... 1 of 16532 endpoints miss
+
 
 Fix
 ---
