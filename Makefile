@@ -53,6 +53,7 @@ include tools/tools.mk
 include mk/verification.mk
 include mk/checks.mk
 include mk/coverage.mk
+include mk/mutant_proofs.mk
 include mk/handoff.mk
 
 # LAYOUT STAGES

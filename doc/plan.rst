@@ -2353,16 +2353,21 @@ Verification
   cycle, with its stalls, sweeps and decision delay, so its cycle counts can
   be trusted as much as its bits. It picks the read orders, generates
   ``eng_tables`` and prints E and the per-layer stalls of all twelve codes.
-  ``make test-model`` runs its 84 unit tests, which pass.
+  ``make test-model`` runs its 85 unit tests, which pass. One of them
+  checks that each ``corner`` codeword still changes its bits under the
+  faulty lane saturation.
 - The model writes the test inputs and expected results to ``tests/cases/``,
   and they are committed with it. The sets are ``mixed`` (all twelve codes,
   three codewords each across several SNRs), ``workload`` (32 codewords of
   1944 rate 1/2 at an SNR where no iteration passes all checks within eight
   iterations), ``r56`` (32 codewords of 1944 rate 5/6, most of which
-  converge), ``offset2`` (six codewords decoded at offset 2) and ``sweep``
+  converge), ``offset2`` (six codewords decoded at offset 2), ``sweep``
   (four codewords whose checks all hold in some iteration but whose
-  confirming sweep fails, found by a seeded search). One of the last resumes
-  and converges, and one fails its sweep at the limit. For every codeword they
+  confirming sweep fails, found by a seeded search) and ``corner`` (two
+  codewords whose bits at limit 8 change when one lane saturates a posterior
+  sum of -24 to -31, found by ``model/corner_search.py``). One of the sweep
+  set resumes and converges, and one fails its sweep at the limit. For every
+  codeword they
   give the decode time, the
   iterations, ``parity_ok`` and the information bits with early stop off and
   on and for limits 1 to 8.
@@ -2448,12 +2453,18 @@ registers at the end.
      - four users, one skipping a number, one repeating one and one wrapping
      - pass
    * - ``offset``
-     - the ``offset2`` set at offset 2 with early stop and at limit 4
+     - the ``offset2`` set at offset 2 with early stop and at limit 4, then
+       each ``corner`` codeword on every engine at offset 1 and limit 8
      - pass
 
 All eleven runs pass at commit d04a59f at both levels, in 27.4 s of
 simulation together, and at the top with eight engines at commit 233dd3a
-(29.8 s). The first full run had failed ``cfg_reset``, because a request
+(29.8 s). With the ``corner`` batches added to ``offset``, all twelve runs
+pass at the top (``signoff run signoff/ancud_ldpc.toml --only
+lock,design,bench``) in 36.4 s of simulator CPU time together. The same run
+just before the change took 42.2 s on a busier machine, so the load, not the
+bench, sets the difference. ``offset`` alone went from 1.3 s to 1.9 s.
+The first full run had failed ``cfg_reset``, because a request
 raised 0 to 6 ``clk_cfg`` cycles after ``rst_cfg_n`` rose was never
 acknowledged. The flag that records a low
 ``cfg_req`` was held clear for the whole stretched reset, so a low level seen
@@ -2473,19 +2484,156 @@ model's own engine time for each codeword is the goal
 ``bench_codeword_overhead_cycles``, the cost of load, drain and the change of
 slot.
 
-Mutants drawn over all the RTL at the top level
-(``signoff run signoff/ancud_ldpc.toml --only mutants``) are caught 28 of 30,
-and 18 of 20 in control logic, at commit d04a59f. The four survivors change
-nothing that a port can show: a register file's clock-gate test enable held
-low, a saturation compare in one lane that no vector set reaches (the same
-change in the model gives the same bits and cycles on every set), one extra
-resend of an unchanged configuration after a register-port reset, and a
-rotation clear for a slot that is only loaded while free. The top-level
-coverage of lines and branches is 99.96% and 99.81%. Unreached are the
-test-mode arms of the reset synchronizers and the drain's lane mask for the
-invalid size code. At the engine level, the whole sign-off run of this
-session catches 96.7% of the mutants, 80% in control logic, and reaches
-99.94% of lines and 99.92% of branches.
+The top-level coverage of lines and branches is 99.96% and 99.81%.
+Unreached are the test-mode arms of the reset synchronizers and the drain's
+lane mask for the invalid size code. At the engine level, the whole sign-off
+run of this session reaches 99.94% of lines and 99.92% of branches.
+
+Mutants
+~~~~~~~
+
+The sign-off's mutant check draws 30 mutants over all the RTL and 20 more in
+control logic, at each level, and runs the twelve runs on each. The engine's
+draw sits in engine 0 of the top bench. The draw depends only on the RTL,
+which is frozen at commit 7101f1f, and our runs drew the same mutants as the
+whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Run
+     - All
+     - Control
+     - Survivors
+   * - engine, whole sign-off (bench of acf5bae)
+     - 29 of 30
+     - 16 of 20
+     - 30, 90, 93, 99, 103
+   * - top, whole sign-off (bench of acf5bae)
+     - 27 of 30
+     - 18 of 20
+     - 14, 24, 26, 91, 104
+   * - engine, ``--only mutants`` with the ``corner`` set
+     - 29 of 30
+     - 16 of 20
+     - the same five
+   * - top, ``--only mutants`` with the ``corner`` set
+     - 28 of 30
+     - 18 of 20
+     - 14, 26, 91, 104
+
+The last two rows are ``signoff run signoff/NAME.toml --only mutants -j 4``
+on the bench of this section. A survivor is answered by a run that fails on
+it, or by a proof that it changes no port. The sign-off check only counts its
+own runs, so a mutant that the four-state reset run catches or that the
+equivalence check proves still counts as a survivor there. The top's run
+did not try its survivors for equivalence, because its own analysis had not
+finished after 15 minutes.
+
+Of the ten survivors of the whole sign-off, two are now killed by a run (top
+24 by ``offset``, engine 90 by the four-state reset run), three are proven
+equal at the ports (top 14, engine 99 and 103, of which 103 also fails the
+four-state reset run), and five stay misses (engine 30 and 93, top 26, 91
+and 104).
+
+Each survivor, the logic it touches and its answer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Mutant
+     - Logic and what it does for the function
+     - Answer
+   * - top 24, ``eng_lane.sv:188``, lane 24 of engine 6
+     - The lane saturates each new posterior to -31..31. With bit 3 of the
+       compare inverted, a sum of -24 is stored as -31 and -32 is stored
+       unsaturated. The sign is kept, so the bits change only when later
+       layers bring the posterior back to zero.
+     - killed by ``offset``: every engine decodes the two ``corner``
+       codewords, whose bits change under this fault in the model. The top's
+       mutant run fails it on both, in the copies that engine 6 decoded
+   * - top 14, ``sram_1r1w_128x64.sv:19``, a message bank of engine 1
+     - ``scan_en`` held low in the test enable of the register file's two
+       clock gates, which open the gates in shift and test mode. The register
+       file reads and writes only with ``ren`` or ``wen`` high, and the
+       gates always pass those cycles, so extra clock edges change nothing.
+     - proven equal at the wrapper's ports, so at the top's
+       (``make mutant-proofs``)
+   * - engine 99, ``sram_1r1w_64x64.sv:24``, variable-to-check bank 7
+     - The read gate's reset term stuck at 1, so the read clock runs in
+       every cycle. As for 14, the register file ignores a read clock without
+       ``ren``.
+     - proven equal at the wrapper's ports (``make mutant-proofs``)
+   * - engine 103, ``sram_1r1w_128x64.sv:24``, message bank 2
+     - The read gate's reset term stuck at 0, so the read clock stops during
+       reset. The term gives the gate an edge in every reset, which the
+       four-state run asks of every gate. A read in reset has ``ren`` low and
+       changes nothing.
+     - proven equal at the wrapper's ports (``make mutant-proofs``), and
+       killed by ``make reset-4state-fault`` (row ``message_read_gate``)
+   * - engine 90, ``eng_sched.sv:796``, rotation of slot 1, column 22
+     - The reset term of the rotation register's clock gate stuck at 0. The
+       register holds the shift of the column's last write-back, has no reset
+       and takes a value in reset through this term. A load clears it before
+       the slot can be read, so by reading no port shows the change.
+     - killed by ``make reset-4state-fault`` (row ``rotation_gate``, the
+       term taken out for this one gate): the gate passes no edge in reset
+   * - engine 30, ``eng_sched.sv:843``
+     - The token carries a layer from its last read to its write-back and
+       marks whether the layer was read ahead of a pending decision. A
+       discard then drops a token that was read ahead. In the drawn mutant
+       the flag is read inverted and its register holds the inverted value,
+       so the flag that the flush sees flips in every cycle and is true when
+       the token's timer is odd. In the runs ``early_stop``, ``codes``,
+       ``r56``, ``sequence`` and ``offset`` the flush met a live token 319
+       times, always at timer 1 and never one read ahead.
+     - miss. By reading, the discard comes a fixed number of cycles after
+       the token is issued, so no input brings the flush at an even timer.
+       The equality holds only over reachable states, which the
+       equivalence check cannot take
+   * - engine 93, ``ldpc_engine.sv:275``
+     - The reset of the decode flags of read stages 0 to 3 taken out. The
+       flags enable the message read, the variable-to-check write, the
+       running minimum and the layer check. After a core reset in decoding,
+       up to four stale flags run out. By reading, they write one
+       variable-to-check row, which the next layer writes before it reads
+       it, and the first read of a layer restarts the minimum and the parity.
+     - miss. The four-state reset run passes this copy, the bench's core
+       resets show nothing, and the equality holds only over reachable
+       states, which the equivalence check cannot take
+   * - top 26, ``ldpc_engine.sv:484``, variable-to-check bank 5 of engine 7
+     - The bank's write enable stuck at 1. The bank keeps the
+       variable-to-check values of a layer from its read phase to its
+       write-back, and is then written in every cycle at the address of read
+       stage 3.
+     - miss. Every run passes it, and the two memories hold different
+       rows, so no pairing of registers can prove it
+   * - top 91, ``top_regs.sv:157``
+     - ``config_changed`` set by the register-port reset. It asks for a copy
+       of the configuration to the core after a write. Set in reset, it can
+       send the unchanged configuration a second time, which only delays a
+       write made in the first register cycles after the reset.
+     - miss. The bench accepts any limit that was live while a codeword
+       decoded, so it cannot see the delay
+   * - top 104, ``eng_sched.sv:791``, rotation of slot 1, column 4 of
+       engine 0
+     - The column compare of the load stuck at 1, so every load beat of slot
+       1 clears the rotation of column 4. A slot is loaded only when free, and
+       column 4's own beat clears it again before the slot can be read.
+     - miss. The equality holds only over reachable states
+
+``make mutant-proofs`` runs the equivalence check on each register-file
+wrapper with the mutant's patch (``tests/cases/mutants/``) against the
+wrapper as written, in both directions, with the register file's simulation
+model for the macro. A mutant inside the wrapper that changes none of the
+wrapper's ports changes none of the level's, since nothing else differs. The
+check cannot pair the clock-gate latches, which hold different enables, so it
+compares the registers free and takes each gate as the enable of its
+flip-flops. It therefore says nothing about pulses on the gated clocks. A
+copy whose read gate ignores ``ren`` (``bad_read_gate``) is found not
+equivalent, at ``rdata[0]``, and the target fails unless it is.
 
 Scan and reset
 ~~~~~~~~~~~~~~
@@ -2501,8 +2649,11 @@ domain's first reset has ended, the register accesses held across a reset, and
 that every clock gate passes at least one edge during every core reset. Both
 pass, and their runs on bad inputs (``make scan-flush-fault``,
 ``make reset-4state-fault``) fail on every bad copy (run record Scan shift
-through every chain and four-state reset). The reset runs are RTL only, and
-the shift has zero delays.
+through every chain and four-state reset). The rows ``rotation_gate`` and
+``message_read_gate`` of ``tests/cases/reset_faults.tsv`` are engine
+mutants 90 and 103 of the sign-off draw (see Mutants), and both fail the
+engine's run with the gate named. The reset runs are RTL only, and the shift
+has zero delays.
 
 Sign-off runs
 ~~~~~~~~~~~~~

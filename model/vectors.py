@@ -24,6 +24,10 @@ SWEEP_CODES = ((0, 2.5), (0, 1.5), (4, 2.5), (8, 2.0))
 SEARCH_BATCH = 16
 SEARCH_DRAWS = 4096
 
+# Draws (code, Eb/N0, seed) whose bits at limit 8 change when lane 24 takes a posterior sum of -24
+# for -31 and leaves -32 unsaturated, as found by model/corner_search.py
+CORNER_DRAWS = ((3, 3.5, 9006351), (0, 1.5, 9000100))
+
 
 def mixed():
     generator = random.Random(8021101)
@@ -87,7 +91,11 @@ def sweep():
     return items, 1
 
 
-SETS = {"mixed": mixed, "workload": workload, "r56": r56, "offset2": offset2, "sweep": sweep}
+def corner():
+    return [(number, transmit(number, snr, random.Random(seed))[2]) for number, snr, seed in CORNER_DRAWS], 1
+
+
+SETS = {"mixed": mixed, "workload": workload, "r56": r56, "offset2": offset2, "sweep": sweep, "corner": corner}
 
 
 def runs(task):

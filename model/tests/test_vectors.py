@@ -39,3 +39,9 @@ def test_sweep_set_fails_sweeps():
         first = next(t + 1 for t, held in enumerate(result.iteration_checks) if all(held))
         resumed += first < result.iterations
     assert resumed > 0
+
+
+def test_corner_set_depends_on_lane_saturation():
+    from model.corner_search import differs
+    from model.vectors import CORNER_DRAWS
+    assert all(differs(draw)[1] for draw in CORNER_DRAWS)
