@@ -2322,8 +2322,17 @@ sign-off run of this session on the layout of commit 0f76b3e.
 
 The top's layout runs through stages ``13_cts`` to ``19_timing``, with its
 tree built to the engines' mean register arrival (see Clocking), repair,
-routing, a hold trim on the extracted layout, fill, extraction and GDS with
-the engines inside. Its first whole sign-off run passed ``slack``, and an
+routing, a hold trim on the extracted layout, a hold ECO, fill, extraction
+and GDS with the engines inside. The ECO stage (``16_route_eco``) repairs
+hold at FF on the extracted routed layout to a margin of 3 ps, locks every
+other cell while the new delay cells are legalised, and routes their nets
+again. The margin is three times the gap that the layout of commit 6f71336
+showed between the flow's extraction and sign-off's at the worst hold
+endpoint (-0.028 against -1.0 ps). On the checkerboard layout the stage
+brought that endpoint from -0.038 to +3.3 ps in the flow and +2.8 ps at
+sign-off (run record Top: hold ECO on the routed layout). The engine keeps
+its own hold margin of 8 ps, since its hold inside the top reads a few ps
+worse in flat timing than alone. Its first whole sign-off run passed ``slack``, and an
 earlier run of the slack check alone (``signoff run --only``) gave setup
 +0.5 ps and hold +3.9 ps. The figures of the final top are kept in the README
 and in the table of runs. The flat timing across both levels
