@@ -2469,10 +2469,11 @@ registers at the end.
 All eleven runs pass at commit d04a59f at both levels, in 27.4 s of
 simulation together, and at the top with eight engines at commit 233dd3a
 (29.8 s). With the ``corner`` batches added to ``offset``, all twelve runs
-pass at the top (``signoff run signoff/ancud_ldpc.toml --only
-lock,design,bench``) in 36.4 s of simulator CPU time together. The same run
-just before the change took 42.2 s on a busier machine, so the load, not the
-bench, sets the difference. ``offset`` alone went from 1.3 s to 1.9 s.
+pass at both levels (``signoff run signoff/NAME.toml --only
+lock,design,bench``) in 36.4 s (top) and 37.5 s (engine) of simulator CPU
+time together. The same runs just before the change took 42.2 s and 43.0 s
+on a busier machine, so the load, not the bench, sets the difference.
+``offset`` alone went from 1.3 s to 1.9 s at the top.
 The first full run had failed ``cfg_reset``, because a request
 raised 0 to 6 ``clk_cfg`` cycles after ``rst_cfg_n`` rose was never
 acknowledged. The flag that records a low
@@ -2597,7 +2598,8 @@ Each survivor, the logic it touches and its answer:
        so the flag that the flush sees flips in every cycle and is true when
        the token's timer is odd. In the runs ``early_stop``, ``codes``,
        ``r56``, ``sequence`` and ``offset`` the flush met a live token 319
-       times, always at timer 1 and never one read ahead.
+       times, always at timer 1 and never one read ahead (a probe in a copy
+       of ``eng_sched.sv``, not kept).
      - miss. By reading, the discard comes a fixed number of cycles after
        the token is issued, so no input brings the flush at an even timer.
        The equality holds only over reachable states, which the
@@ -2618,7 +2620,10 @@ Each survivor, the logic it touches and its answer:
        write-back, and is then written in every cycle at the address of read
        stage 3.
      - miss. Every run passes it, and the two memories hold different
-       rows, so no pairing of registers can prove it
+       rows, so no pairing of registers can prove it. A probe in a copy of
+       ``ldpc_engine.sv`` (not kept) saw such writes change rows 37,171
+       times in ``offset`` alone, and in none of the twelve runs a read of a
+       changed row before its next regular write
    * - top 91, ``top_regs.sv:157``
      - ``config_changed`` set by the register-port reset. It asks for a copy
        of the configuration to the core after a write. Set in reset, it can
@@ -2642,7 +2647,8 @@ check cannot pair the clock-gate latches, which hold different enables, so it
 compares the registers free and takes each gate as the enable of its
 flip-flops. It therefore says nothing about pulses on the gated clocks. A
 copy whose read gate ignores ``ren`` (``bad_read_gate``) is found not
-equivalent, at ``rdata[0]``, and the target fails unless it is.
+equivalent, at ``rdata[0]``, and the target fails unless it is. A fresh run
+at this commit took nine minutes with ``make -j 3``.
 
 Scan and reset
 ~~~~~~~~~~~~~~
