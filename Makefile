@@ -209,12 +209,7 @@ early: build/pd/engine/9_place.odb build/synth/ancud_ldpc/synth.v
 	signoff run signoff/ancud_ldpc.toml --early build/synth/ancud_ldpc/synth.v
 
 # CONTINUOUS INTEGRATION
-# The top is placed on the engine's early views from its placed layout, so that integration does not wait
-# for the engine's routing; the scan flush then runs on both placed netlists.
-CI_TOP_CHECKS := gate-top check-floorplan-top vt-share early scan-flush scan-flush-fault reset-4state reset-4state-fault
-
-ci: test-model bench bench-4state bench-grants mutants coverage equiv equiv-placed gate check-floorplan
-	$(MAKE) ENGINE_VIEW_DIR=build/pd/engine/placed $(CI_TOP_CHECKS)
+include mk/ci.mk
 
 clean:
 	rm -rf build/*
