@@ -94,17 +94,18 @@ ir-maps-fault:
 	done
 
 # SIGN-OFF
-# Only SIGNOFF PASS passes here, since an open item leaves the design unsigned. The log stays outside
-# the output folder, which every run empties.
+# Each level runs with the release bars, and only SIGNOFF PASS passes here, since an open item leaves
+# the design unsigned. The verdict line goes on with the design's name. The log stays outside the
+# output folder, which every run empties.
 signoff-engine:
 	@mkdir -p build/checks
-	signoff run signoff/ldpc_engine.toml --out build/signoff/ldpc_engine 2>&1 | tee build/checks/signoff_ldpc_engine.log; \
-	    tail -1 build/checks/signoff_ldpc_engine.log | grep -qx 'SIGNOFF PASS'
+	signoff run signoff/ldpc_engine.toml --release --out build/signoff/ldpc_engine 2>&1 | tee build/checks/signoff_ldpc_engine.log; \
+	    tail -1 build/checks/signoff_ldpc_engine.log | grep -qE '^SIGNOFF PASS( |$$)'
 
 signoff-top:
 	@mkdir -p build/checks
-	signoff run signoff/ancud_ldpc.toml --out build/signoff/ancud_ldpc 2>&1 | tee build/checks/signoff_ancud_ldpc.log; \
-	    tail -1 build/checks/signoff_ancud_ldpc.log | grep -qx 'SIGNOFF PASS'
+	signoff run signoff/ancud_ldpc.toml --release --out build/signoff/ancud_ldpc 2>&1 | tee build/checks/signoff_ancud_ldpc.log; \
+	    tail -1 build/checks/signoff_ancud_ldpc.log | grep -qE '^SIGNOFF PASS( |$$)'
 
 # Every level from the sources to GDS, both sign-off runs and the own checks. Each step runs even when an
 # earlier one failed, unless it needs the result of a failed step (the names after the colon); the
