@@ -35,10 +35,10 @@ CI_LANE_LIMIT := 90m
 CI_DIR := build/ci
 
 CI_LANES := mutants-top mutants-engine grants coverage layout
-CI_LANE_mutants-top := ci-mutants-top ci-bench-top
+CI_LANE_mutants-top := ci-mutants-top
 CI_LANE_mutants-engine := ci-mutants-engine ci-bench-engine bench-4state test-model
 CI_LANE_grants := bench-grants
-CI_LANE_coverage := coverage
+CI_LANE_coverage := coverage ci-bench-top
 CI_LANE_layout := synth equiv:synth place-engine:synth equiv-placed:place-engine gate:place-engine \
     check-floorplan:place-engine ci-early-engine:place-engine ci-early-top:synth place-top:place-engine \
     gate-top:place-top check-floorplan-top:place-top vt-share:place-top scan-flush:place-top \
