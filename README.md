@@ -79,7 +79,10 @@ engine; the mutants and coverage at both levels; synthesis and the equivalence o
 and of the placed engine with the RTL; the engine's layout through global placement with the flow
 gates and the floorplan and scan check; the top placed on the engine's early views with the same
 gates; the SLVT share; `signoff run --early` at both levels; and the scan flush through every
-chain and the four-state reset runs, each with its bad inputs. It takes about an hour.
+chain and the four-state reset runs, each with its bad inputs. The parts run side by side in five
+lanes with their thread counts pinned (`mk/ci.mk`), and each leaves its log and verdict in
+`build/ci/`. The last run on a clean checkout, of commit 14c744b, took 22 minutes (1,343 s) with
+other runs sharing the machine.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole sign-off at both
 levels and then the project's own checks (flat timing, engine utilization, SLVT share, top
