@@ -11,10 +11,9 @@ south edges, and the supply enters only through the bump array on M9.
 
 The block routes signals on M2 to M7 and uses M1, M2 and M7 to M9 for its
 power grid, so nothing of the chip may route over it. Its figures come from
-the whole sign-off runs of the top on the layout of commit 6f71336 and of
-the engine on the layout of commit 0f76b3e, unless a figure names another
-run. The top's grid is being changed to checkerboard bumps, and the figures
-of that run are marked ``(to be filled from the sign-off run)``.
+``make signoff`` on a clean checkout of commit dd6d310 (release 1.0), which
+signed off both levels with the release bars, unless a figure names another
+run.
 
 
 Ports
@@ -24,7 +23,8 @@ Every output comes from a register. The external delays are those of the
 constraints (``constraints/ancud_ldpc.sdc``) in mode ``func``, each a maximum
 with a minimum of 0, and the rest of the cycle belongs to the block. Every
 input is driven by a BUFx4_ASAP7_75t_L and every output sees 10 fF. Edges and
-layers are those of the routed layout of commit 6f71336. The west pins lie between y = 125.6 and 158.7 um and the east pins
+layers are those of the routed layout of release 1.0, whose signal pins are
+those of the layout of commit 6f71336 as well. The west pins lie between y = 125.6 and 158.7 um and the east pins
 between y = 121.4 and 159.9 um, and a pin's layer (M4 or M6) can change from
 one layout to the next.
 
@@ -431,11 +431,14 @@ east and west edges, which the grid generator writes. Sign-off feeds
 the grid at the bumps only, and these pins are not meant to carry current.
 
 At the peak workload, every engine decoding rate-1/2 codewords back to back
-with no early stop and ingress at full rate, sign-off gives 268.1 mW at TT
-(layout of commit 6f71336). That is 383 mA a rail at 0.7 V, 47 mA of it for
-each engine (32.9 mW) and 7 mA for the top's own logic. The current a bump
-averages ``(to be filled from the sign-off run)`` and reaches
-``(to be filled from the sign-off run)`` at the bump that carries most.
+with no early stop and ingress at full rate, sign-off gives 268.1 mW at TT. That is 383 mA a rail at 0.7 V, 47 mA of it for
+each engine (32.9 mW) and 7 mA for the top's own logic. With 33 bumps a rail the current a bump
+averages 11.6 mA. From the branch currents of the sign-off analysis
+(``python3 scripts/bump_current.py build/signoff/ancud_ldpc``), the bump that
+carries most is a VDD bump at (425, 225) um with 24.6 mA, between engines 4
+and 6, and the least loaded carry 4 to 6 mA at the west edge. The branch
+currents that leave the VSS sources add up to 358 mA, 7% under the rail's
+383 mA, and we have not found the branches that the sum misses.
 
 Per rail, the static drop may reach 3% of the supply at 1.25 times the peak
 power. Static drop is linear in the load current, so this is 2.4% at peak,
@@ -458,13 +461,13 @@ the engine's own worst drop.
      - 1.25%
      - 0.32% (2.26 mV)
      - 0.45% (3.17 mV)
-     - layout of commit 0f76b3e
+     - ``make signoff`` of commit dd6d310
    * - top, bump to engine pin, checkerboard
      - 1.4%
      - 1.75%
-     - ``(to be filled from the sign-off run)``
-     - ``(to be filled from the sign-off run)``
-     - ``(to be filled from the sign-off run)``
+     - 1.06% (7.45 mV)
+     - 1.26% (8.85 mV)
+     - ``make signoff`` of commit dd6d310
    * - top, bump to engine pin, bump columns
      - 1.4%
      - 1.75%
@@ -478,9 +481,9 @@ the engine's own worst drop.
    * - Sum at the worst engine, 1.25 x peak
      - VDD
      - VSS
-   * - checkerboard
-     - ``(to be filled from the sign-off run)``
-     - ``(to be filled from the sign-off run)``
+   * - checkerboard, ``make signoff`` of commit dd6d310
+     - 1.73% (12.13 mV) at engine 5
+     - 2.15% (15.02 mV) at engine 7
    * - bump columns, layout of commit 6f71336
      - 1.95% (13.64 mV) at engine 5
      - 2.69% (18.82 mV) at engine 7
@@ -489,10 +492,11 @@ The maps of the bump columns are ``doc/images/ir_ancud_ldpc_VDD_before.png``
 and ``doc/images/ir_ancud_ldpc_VSS_before.png``, those of the engine
 ``doc/images/ir_ldpc_engine_VDD.png`` and
 ``doc/images/ir_ldpc_engine_VSS.png``. The maps of the checkerboard are
-``(to be filled from the sign-off run)``. The top's analysis ties each
+``doc/images/ir_ancud_ldpc_VDD_after.png`` and
+``doc/images/ir_ancud_ldpc_VSS_after.png``. The top's analysis ties each
 engine's supply pins to one node, so its maps show no drop across an engine.
 
-.. image:: images/ir_ancud_ldpc_VSS_before.png
+.. image:: images/ir_ancud_ldpc_VSS_after.png
 
 
 Views and corners
@@ -536,18 +540,20 @@ Open items and differences from intent
 - Hold repair adds many cells. The routed engine holds 6,328 hold buffers. Before
   repair, 1,284 of its endpoints failed hold at FF, 374 of them at the
   register-file inputs that the offset was to protect and 411 at the load
-  inputs, which keep a minimum input delay of 0. The routed top holds 8,710,
-  whose chains end at 4,634 pins. Of these, 2,893 are scan inputs, where
+  inputs, which keep a minimum input delay of 0. The routed top held 8,710 on the
+  layout of commit 6f71336, before the hold ECO added 247, and their chains
+  end at 4,634 pins. Of these, 2,893 are scan inputs, where
   neighbouring flops of a chain shift with no logic between them, and 1,622
   are data inputs of ingress and egress, which we have not analysed.
-- Hold at FF misses by 1.0 ps at one scan input of the top
-  (``u_ingress.g_entry[0].data_q[146]``), and flat timing across both levels
-  reads -0.028 ps there. A hold ECO on the routed top is the next change
-  (signoff/pending).
+- Hold at FF missed by 1.0 ps at one scan input of the top
+  (``u_ingress.g_entry[0].data_q[146]``) on the layout of commit 6f71336. A
+  hold ECO on the routed top added 247 delay cells, and sign-off now reads
+  +2.8 ps there and flat timing +3.3 ps. The margin of that hold is small,
+  and a chip-level change of the clock insertion at the top's pin comes
+  straight off it.
 - The top's VSS drop at peak was 1.70% against its share of 1.4% with the
   bump columns, because the east edge lay 85 um from the last VSS column.
-  With the checkerboard it is ``(to be filled from the sign-off run)``
-  (signoff/pending).
+  With the checkerboard it is 1.26% (VDD 1.06%).
 - The two synchronizers that carry each domain's reset into the other can
   be neither set nor read by a tester.
 - No reset run has been made on the netlists, and capture is not timed.
@@ -556,47 +562,36 @@ Open items and differences from intent
   die's 1,653 windows, and 680,506 markers in 16 rules that the kit's own
   blocks break too are not judged.
 
-Mutants survive in both sign-off runs, five at each level, and no test has
-been added for them since. The causes come from reading the RTL, not from a
-run.
+Mutants survive in the sign-off runs of release 1.0: five of the engine's
+draw (30, 90, 93, 99 and 103) and four of the top's (14, 26, 91 and 104), with
+29 of 30 and 28 of 30 caught in all. Four of them are answered outside the
+sign-off bench, and five stay misses. The specification (Verification,
+Mutants) gives each one's logic and answer.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 44 44
 
-   * - Level
-     - Mutant
-     - Cause
-   * - top
+   * - Mutant
+     - Logic
+     - Answer
+   * - top 14
      - ``scan_en`` stuck low in the test enable of a register file's read
        clock gate
-     - ``test_mode`` holds the test enable high in ``shift``, and both are
-       low in ``func``, so no mode of the constraints shows it
-   * - top
-     - one bit of a saturation compare inverted in lane 24 of engine 6
-     - no vector set reaches the value
-   * - top
-     - write enable of a variable-to-check bank stuck high in engine 7
-     - not analysed
-   * - top
-     - reset value of the register port's configuration-change flag inverted
-     - sends one more copy of unchanged values after a register-port reset
-   * - top
-     - column compare stuck true in a rotation clear of engine 0
-     - clears a slot's rotations while the slot loads, and a slot is only
-       loaded while free
-   * - engine
-     - speculative flag of the decision token inverted
-     - not analysed
-   * - engine
-     - reset term taken out of a rotation clock gate's enable, and out of a
-       read clock gate's enable
-     - the sign-off bench is two-state and does not show a register that
-       misses its reset edge, which ``make reset-4state`` is written to catch
-   * - engine
+     - proved equal at the wrapper's ports (``make mutant-proofs``)
+   * - engine 90
+     - reset term taken out of a rotation clock gate's enable
+     - caught by the four-state reset run (``make reset-4state-fault``)
+   * - engine 99
      - reset term stuck on in a read clock gate's enable
-     - the gate stays open, and the macro still reads only with its read
-       enable, so only power changes
-   * - engine
-     - a reset assignment of the decode stages stuck
-     - not analysed
+     - proved equal at the wrapper's ports
+   * - engine 103
+     - reset term taken out of a read clock gate's enable
+     - proved equal at the wrapper's ports, and caught by the four-state
+       reset run
+   * - engine 30, engine 93, top 26, top 91, top 104
+     - the decision token's speculative flag, a reset of the decode stages,
+       a write enable of a variable-to-check bank, the reset value of the
+       configuration-change flag, a column compare in a rotation clear
+     - misses: no run shows them at the ports, and the equivalence checker
+       cannot prove them equal register by register

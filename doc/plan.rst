@@ -2071,9 +2071,8 @@ column layout it reads the worst engine of each rail within 25% of sign-off
 only within 50%, since it spreads each engine's current evenly and has no
 vias. The sign-off figures are in Sign-off runs.
 
-The top's sign-off ``ir`` check passed in the top's first whole sign-off run.
-Its figures, with those of the final top, are kept in the README and in the
-table of runs.
+The top's sign-off ``ir`` check of release 1.0 gives 1.06% on VDD and 1.26%
+on VSS at peak, within the 1.4% share and the estimate above.
 
 SRAM power
 ~~~~~~~~~~
@@ -2704,6 +2703,35 @@ passed ``slack``, ``ir``, ``power``, ``lvs``, ``routing`` and
    * - levels
      - the engine's sign-off report was stale
      - ``make signoff`` runs the engine's sign-off before the top's
+
+The top's second whole run, on the layout of commit 6f71336, failed only
+``slack`` (hold at FF, -1.0 ps at one scan input) and ``ir`` (VSS 1.70%).
+The checkerboard bumps (see Power) and the hold ECO (see Routed timing)
+answered both. ``make signoff`` on a clean checkout of commit dd6d310 then
+gave SIGNOFF PASS at both levels with the release bars, and every own check
+passed (run record Release 1.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Engine
+     - Top
+   * - setup at SS, hold at FF
+     - +55.3 ps, +6.8 ps
+     - +12.4 ps, +2.8 ps
+   * - static drop at peak, VDD and VSS
+     - 0.32%, 0.45%
+     - 1.06%, 1.26% (7.45 and 8.85 mV)
+   * - estimate before the run (Expected drop of the top)
+     -
+     - about 8 mV on both rails
+   * - sum at the worst engine at 1.25 x peak, VDD and VSS
+     -
+     - 1.73%, 2.15%
+   * - power at peak
+     - 32.9 mW
+     - 268.1 mW
 
 The figures of the final top are kept in the README and in the table of runs.
 

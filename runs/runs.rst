@@ -28,6 +28,7 @@ top         eight engines, commit 233dd3a    RTL bench                          
 top         first route, commit f8583a2      GDS         +0.5     0           +3.9  0         0    560.7 x 281.3 um, sign-off failed 6 checks
 top         grid and tree fixes, 6f71336     GDS         +12.6    0           -1.0  0         0    560.7 x 281.3 um, 33,379 cells
 top         checkerboard and ECO, d6c0d52    GDS         +12.4    0           +2.8  0         0    560.7 x 281.3 um, VSS 1.26%, VDD 1.06%
+both        release 1.0, make signoff        GDS         +12.4    0           +2.8  0         0    SIGNOFF PASS at both levels, dd6d310
 ==========  ===============================  ==========  =======  ==========  ====  ========  ===  ===============================
 
 Records of the runs that decided something:
@@ -48,6 +49,7 @@ Records of the runs that decided something:
 - ``top_route.rst``: the top from the clock tree to GDS, and its first whole sign-off
 - ``top_grid_checker.rst``: checkerboard bumps, the drop of both rails before and after
 - ``top_hold_eco.rst``: hold repair on the routed top, with the flow's and sign-off's figures
+- ``release_signoff.rst``: ``make signoff`` on a clean checkout of release 1.0
 - ``ir_maps.rst``: the drop maps of both levels at 1.25 times the peak, before the checkerboard
   bumps, and the sum of both levels at the worst engine
 - ``handoff.rst``: the hand-off views of both levels, and their timing from the handoff folder

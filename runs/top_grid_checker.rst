@@ -34,14 +34,14 @@ The hold ECO of ``top_hold_eco.rst`` was in the same layout (commit d6c0d52).
 
 Drop at the engines' pins at peak (TT, 0.7 V), in mV:
 
-==========  ====  ====  ====  ====  ====  ====  ====  ====  ===============
-layout      e0    e1    e2    e3    e4    e5    e6    e7    worst
-==========  ====  ====  ====  ====  ====  ====  ====  ====  ===============
-VDD before  6.59  7.02  7.93  8.37  8.17  8.66  4.26  5.28  8.66 (1.24%)
-VSS before  7.73  8.64  5.49  6.33  9.58  10.25 11.10 11.88 11.88 (1.70%)
-VDD after   5.29  6.34  6.25  7.00  6.90  7.45  5.78  5.70  7.45 (1.06%)
-VSS after   7.15  8.22  6.10  6.68  7.75  8.65  7.48  8.85  8.85 (1.26%)
-==========  ====  ====  ====  ====  ====  ====  ====  ====  ===============
+==========  ====  ====  ====  ====  ====  =====  =====  =====  =============
+layout      e0    e1    e2    e3    e4    e5     e6     e7     worst
+==========  ====  ====  ====  ====  ====  =====  =====  =====  =============
+VDD before  6.59  7.02  7.93  8.37  8.17  8.66   4.26   5.28   8.66 (1.24%)
+VSS before  7.73  8.64  5.49  6.33  9.58  10.25  11.10  11.88  11.88 (1.70%)
+VDD after   5.29  6.34  6.25  7.00  6.90  7.45   5.78   5.70   7.45 (1.06%)
+VSS after   7.15  8.22  6.10  6.68  7.75  8.65   7.48   8.85   8.85 (1.26%)
+==========  ====  ====  ====  ====  ====  =====  =====  =====  =============
 
 Both rails lie within the 1.4% share, and within the estimate. VSS still reads about 1.2 mV
 above VDD at the same engines. We have not traced that difference. One cause we saw is that the

@@ -1,0 +1,63 @@
+Release 1.0: make signoff on a clean checkout
+=============================================
+
+We cloned commit dd6d310 into an empty folder, linked an empty build folder and ran
+``make signoff``. It took 79 minutes (real 78m55s) and ended with every step passed. Both
+sign-off runs used the release bars (``--release``), and there is no pending list.
+
+::
+
+    route-engine: pass
+    views-engine: pass
+    signoff-engine: pass
+    route-top: pass
+    signoff-top: pass
+    flat-timing: pass
+    engine-utilization: pass
+    vt-share-final: pass
+    top-outline: pass
+    ir-budget: pass
+
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ancud_ldpc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's routed DEF of this run is byte-identical to the one of the checks of
+``top_grid_checker.rst`` and ``top_hold_eco.rst``, and the engine's to the one of commit 0f76b3e,
+so those runs' figures hold here too. The engine's sign-off ran beside the top's layout.
+
+============================================  ==============================  ==============================
+figure                                        engine                          top
+============================================  ==============================  ==============================
+setup at SS, ``func``                         +55.3 ps                        +12.4 ps
+hold at FF, ``func`` and ``shift``            +6.8 ps                         +2.8 ps
+clock-pin slew at TT                          24.8 ps                         47.8 ps
+static drop at peak, VDD / VSS                0.32% / 0.45%                   1.06% / 1.26%
+power at peak (TT)                            32.9 mW                         268.1 mW
+placed cells                                  38,848                          33,626
+router and DRC violations                     0                               0
+coverage, lines / branches                    99.94% / 99.92%                 99.96% / 99.94%
+mutants caught, all / control                 29 of 30 / 16 of 20             28 of 30 / 18 of 20
+============================================  ==============================  ==============================
+
+The own checks of the same run:
+
+::
+
+    PASS flat:setup/func/slow         worst +15.123 ps, total negative 0.000 ps
+    PASS flat:hold/func/fast          worst +3.325 ps, total negative 0.000 ps
+    PASS floorplan:utilization  47.0% against 47% +- 1.5, cells 5125 um2 over 10904 um2 of core less 5431 um2 of macros
+    PASS vt:share SLVT 36 of 38848 cells (0.1%), LVT 38812, RVT 0, limit 32%
+    PASS vt:share SLVT 1060 of 33626 cells (3.2%), LVT 32095, RVT 471, limit 32%
+    PASS floorplan:aspect       560.7 x 281.3 um, 1.993:1
+    PASS floorplan:channels     widest gap 6.05 um, limit 12.0
+    PASS ir:total/VDD       1.25 x (2.26 + 7.45) = 12.14 mV, 1.73% of 0.7 V against 3% (21.0 mV)
+    PASS ir:total/VSS       1.25 x (3.17 + 8.85) = 15.02 mV, 2.15% of 0.7 V against 3% (21.0 mV)
+
+After it, in the same checkout, ``make ir-maps`` drew the maps of both levels at 1.25 times peak
+(``doc/images/ir_ldpc_engine_*.png`` and ``doc/images/ir_ancud_ldpc_*_after.png``), and
+``make handoff handoff-timing`` collected the hand-off views and read their timing back.
+
+Notes of the run that are not failures: the top's mutant check could not try its survivors for
+equivalence, because its synthesis step was killed (exit -9) while other runs shared the memory,
+so the survivors stand as survivors; the top's DRC deck ran on 331 of the die's 1,653 windows,
+as sign-off draws them; the kit has no antenna rules and no LVS device deck.

@@ -13,59 +13,78 @@ The picture is the routed top, drawn by `flow/top/12_image.tcl` from the routed 
 image-top-routed`): engines dark grey, the top's units in colour along the spine. The routed
 engine is in `doc/images/ldpc_engine_routed.png` (`make image-engine`).
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. Both levels have been taken from RTL to GDS and through the
-whole sign-off. The engine gives SIGNOFF PASS. The top misses two limits: hold by 1.0 ps at one
-scan input at FF, and the VSS drop at peak, 1.70% against its share of 1.4%. Both stand in
-signoff/pending with their figures, and a hold ECO and a heavier M9 grid are the next work.
+Release 1.0 is commit dd6d310, tagged `v1.0`. `make signoff` on a clean checkout of that commit
+rebuilt both levels from the sources to GDS and ran the whole sign-off of each level with the
+release bars (`signoff run ... --release`), then the project's own checks. Its last lines were:
 
-The RTL is frozen at commit 7101f1f (doc/plan.rst, RTL freeze). After it, an RTL change needs a
-reason from a report, a review or a failing test, recorded in runs/. The outline at the freeze is
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ancud_ldpc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels are signed off: `SIGNOFF PASS` at the engine and at the top, with nothing pending
+(there is no `signoff/pending`), and every own check of `make signoff` passes. What stays open
+is listed under Open items.
+
+The RTL is frozen at commit 7101f1f (doc/plan.rst, RTL freeze). The outline at the freeze is
 135.648 x 120.420 um for the engine (16,334.7 um2) and 560.736 x 281.340 um for the die
-(157,757.5 um2, 1.993:1).
-
-Figures of the engine come from the whole sign-off run of the layout of commit 0f76b3e with the
-RTL of 7101f1f and the bench of acf5bae (`signoff run signoff/ldpc_engine.toml`, SIGNOFF PASS).
-Figures of the top come from the whole sign-off run of the layout of commit 6f71336 on the views
-of that engine (`signoff run signoff/ancud_ldpc.toml`, 27 checks passed, slack and ir failed),
-and flat timing from `make flat-timing` on the same two layouts.
+(157,757.5 um2, 1.993:1). Every figure below comes from that `make signoff` run of commit
+dd6d310 (logs in `build/checks/` and `build/signoff/` of the run) unless its row names another run.
 
 | target (specification) | bound | measured | run |
 |---|---|---|---|
-| sign-off, engine | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `make signoff-engine` (acf5bae) |
-| sign-off, top | SIGNOFF PASS | not signed off: 27 checks passed, slack and ir failed (signoff/pending) | `make signoff-top` (6f71336) |
+| sign-off, engine | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, release bars | `make signoff-engine` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, release bars | `make signoff-top` |
 | setup at SS, engine (func, extracted, 5% OCV, 30 ps) | slack >= 0 | +55.3 ps | sign-off `slack` |
 | hold at FF, engine (8 ps) | slack >= 0 | +6.8 ps | sign-off `slack` |
-| setup and hold, top (views of the routed engine) | slack >= 0 | setup +12.6 ps (func SS), hold -1.0 ps (FF, one scan input) | sign-off `slack` |
-| flat timing across both levels | slack >= 0 | setup +16.7 ps (SS), hold -0.028 ps (FF, the same scan input) | `make flat-timing` |
-| clock-pin slew at TT | <= 60 ps | engine 24.8 ps; top 47.9 ps | sign-off `clocks` |
-| static IR drop at peak, engine share | <= 1.0% | 0.45% (VSS 3.17 mV at 0.7 V) | sign-off `ir` |
-| static IR drop at peak, top share | <= 1.4% | VDD 1.24%, VSS 1.70% (11.9 mV at 0.7 V) | sign-off `ir` |
-| static IR drop at 1.25 x peak, both levels | <= 3% | VDD 1.95%, VSS 2.69% in all; the top's own share fails on VSS (2.12% against 1.75%) | `make ir-budget` |
+| setup at SS, top (views of the routed engine) | slack >= 0 | +12.4 ps (func), +450.8 ps (shift) | sign-off `slack` |
+| hold at FF, top | slack >= 0 | +2.8 ps (func and shift), after the hold ECO | sign-off `slack` |
+| flat timing across both levels | slack >= 0 | setup +15.1 ps (SS), hold +3.3 ps (FF) | `make flat-timing` |
+| clock-pin slew at TT | <= 60 ps | engine 24.8 ps; top 47.8 ps | sign-off `clocks` |
+| port registers near the mean clock arrival | <= 50 ps (5% of the period) | engine 11.7 ps; top 14.1 ps | sign-off `clocks` |
+| static IR drop at peak, engine share | <= 1.0% | VDD 0.32% (2.26 mV), VSS 0.45% (3.17 mV) at 0.7 V | sign-off `ir` |
+| static IR drop at peak, top share | <= 1.4% | VDD 1.06% (7.45 mV), VSS 1.26% (8.85 mV) at 0.7 V | sign-off `ir` |
+| static IR drop at 1.25 x peak, both levels | <= 3% a rail | VDD 1.73%, VSS 2.15% at the worst engine | `make ir-budget`, `make ir-maps` |
 | power at peak, engine | about 35 mW | 32.9 mW (19.55 mW register files) | sign-off `power` |
-| DRC and LVS, both levels | clean | 0 violations at both levels; LVS traced to the cells' pins, the kit has no device deck | sign-off `drc`, `lvs` |
 | power at peak, top | | 268.1 mW, each engine at 32.9 mW | sign-off `power` |
-| testbench, twelve runs, both levels | all pass | pass, also four-state and on netlists from random state | sign-off `bench`, `gatesim`; `make bench-4state` |
+| DRC and LVS, both levels | clean | 0 violations at both levels; LVS traced to the cells' pins, the kit has no device deck | sign-off `drc`, `lvs` |
+| testbench, both levels | all runs pass | 12 runs pass, also four-state and on netlists from random state | sign-off `bench`, `gatesim`; `make bench-4state` |
 | coverage of lines / branches | 90% | engine 99.94% / 99.92%; top 99.96% / 99.94% | sign-off `coverage` |
-| mutants caught, all / control | 85% / 70% | engine 96.7% / 80%; top 90% / 90% | sign-off `mutants` |
+| mutants caught, all / control | 85% / 70% | engine 96.7% / 80%; top 93.3% / 90% | sign-off `mutants` |
 | equivalence, netlists against RTL | proved | both levels, synthesized and routed | sign-off `equiv`, `rtl`; `make equiv` |
-| iteration, 1,944 bits, rate 1/2 | <= 235 cycles | 215 | bench `test=workload` |
-| iteration, 1,944 bits, rate 5/6 | <= 130 cycles | 123 | bench `test=r56` |
-| load and drain a codeword | <= 60 cycles | 0 | bench `test=workload`, `test=r56` |
-| uplink case, rate 5/6, eight iterations | about 7.1 M codewords/s | 7.35 M (1,089 cycles a codeword, eight engines) | bench `test=r56` |
-| cells in all | about 223,000 | 255,759 (8 x 30,052 + 15,343, synthesis) | `make synth`, runs/engine_count.rst |
-| register files | 176 | 176 | synthesis |
-| engine utilization | 47% | 47.0% placed (135.648 x 120.420 um) | `make engine-utilization` |
-| die | near 2:1 | 560.736 x 281.340 um, 1.993:1 | `make top-outline` |
+| iteration, 1,944 bits, rate 1/2 | <= 235 cycles | 215 | bench `test=workload` (goal) |
+| iteration, 1,944 bits, rate 5/6 | <= 130 cycles | 123 | bench `test=r56` (goal) |
+| load and drain a codeword | <= 60 cycles | 0 | bench (goal) |
+| uplink case, rate 5/6, eight iterations | >= 7.1 M codewords/s | 7.35 M (1,089 cycles a codeword, eight engines) | bench `test=r56` (goal) |
+| die area at the freeze | 157,400 to 157,758 um2 | 157,757.5 um2 (560.736 x 281.340 um) | sign-off `goals` |
+| engine area at the freeze | 16,300 to 16,335 um2 | 16,334.7 um2 (135.648 x 120.420 um) | sign-off `goals` |
+| engine utilization | 47% | 47.0% placed | `make engine-utilization` |
+| die aspect | near 2:1 | 1.993:1 | `make top-outline` |
 | plain channels | <= 12 um | 6.05 um | `make top-outline` |
+| cells in all | about 223,000 | 255,518 in the netlists (8 x 30,024 + 15,326) | sign-off `size` |
+| register files | 176 | 176 | synthesis |
 | SLVT share, each level | <= 32% | engine 0.1%, top 3.2% | `make vt-share-final` |
 | scan chains flushed | every chain | engine 4 chains, top 38 chains (32 through the engines) | `make scan-flush` |
 | no control output unknown after reset | none | none, with every gate enable low at the start | `make reset-4state` |
+| hand-off views equal to the signed-off ones | every figure | setup and hold of both levels read back from `build/handoff` | `make handoff-timing` |
 
-Open items are listed in signoff/pending with their figures, and the design review's state is in
-doc/design_review.rst. The register files are not clocked ahead of the registers as the plan
-intended (runs/engine_macro_clock.rst), so hold repair inserts about 6,250 buffers in the engine.
+The scan flush and the four-state reset runs are part of `make ci` and were not run in the `make
+signoff` run; their figures come from the continuous integration run of the same code.
+
+## Open items
+
+- The register files are clocked with the registers, not ahead of them as the plan intended
+  (runs/engine_macro_clock.rst), so hold repair inserts about 6,300 buffers in the engine.
+- Five mutants stay misses (engine 30 and 93, top 26, 91 and 104) and four more are answered
+  outside the sign-off bench, by proof or by the four-state reset run (doc/plan.rst, Mutants).
+- The top's hold margin at sign-off is 2.8 ps, its VSS drop leaves 0.14% of its share, and the
+  VSS rail reads about 1.2 mV above VDD at the same engines for a cause we have not traced
+  (runs/top_grid_checker.rst).
+- The two synchronizers that carry each domain's reset into the other cannot be set or read in
+  test, and no reset run has been made on the netlists.
+- Flat timing reads the flow's one extraction for both corners.
+- The kit has no LVS deck or antenna rules; sign-off's DRC ran on 331 of the top's 1,653 windows.
+- The design review's state is in doc/design_review.rst.
 
 ## Building and testing
 
@@ -85,9 +104,12 @@ lanes with their thread counts pinned (`mk/ci.mk`), and each leaves its log and 
 other runs sharing the machine.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole sign-off at both
-levels and then the project's own checks (flat timing, engine utilization, SLVT share, top
-outline, IR at 1.25 times peak). It runs outside continuous integration and takes about two
-hours.
+levels with the release bars and then the project's own checks (flat timing, engine utilization,
+SLVT share, top outline, IR at 1.25 times peak). The engine's sign-off runs beside the top's
+layout. It runs outside continuous integration; on a clean checkout of dd6d310 it took 79 minutes
+on 15 cores, shared with other runs for part of the time.
+`make handoff` then collects the views for chip integration, and `make ir-maps` draws the drop
+maps from the sign-off runs.
 
 | target | what it does |
 |---|---|
@@ -95,6 +117,8 @@ hours.
 | `make route-top` | the top from synthesis to GDS, on the routed engine's views |
 | `make signoff-engine`, `make signoff-top` | the whole sign-off of one level |
 | `make flat-timing` | setup at SS and hold at FF across both levels, in both modes |
+| `make ir-maps` | the drop maps of both rails at both levels at 1.25 times peak, from the sign-off runs (doc/images) |
+| `make mutant-proofs` | equivalence proofs of the mutants that only the register-file wrappers hold |
 | `make handoff`, `make handoff-timing` | the views of both levels for chip integration in `build/handoff`, from the databases of the last sign-off runs, and their timing from that folder alone against the sign-off figures (runs/handoff.rst) |
 | `make vectors` | regenerates `rtl/eng_tables.sv` and `tests/cases/` from the model |
 | `make synth`, `make synth-units` | flat netlists of both levels, and cell counts by unit |
