@@ -55,7 +55,20 @@ The own checks of the same run:
 
 After it, in the same checkout, ``make ir-maps`` drew the maps of both levels at 1.25 times peak
 (``doc/images/ir_ldpc_engine_*.png`` and ``doc/images/ir_ancud_ldpc_*_after.png``), and
-``make handoff handoff-timing`` collected the hand-off views and read their timing back.
+``make handoff handoff-timing`` collected the hand-off views (42 files, about nine minutes) and
+read their timing back from the folder alone:
+
+::
+
+    PASS handoff:gds ancud_ldpc holds 8 instances of ldpc_engine, 434481 shapes in ldpc_engine itself
+    PASS setup_slack_func_SS_ns           +55.294      +55.294    +0.000
+    PASSED: 12 of 12 figures within 0.1 ps
+    PASS setup_slack_func_SS_ns           +12.374      +12.374    +0.000
+    PASS hold_slack_func_FF_ns             +2.802       +2.802    +0.000
+    PASSED: 12 of 12 figures within 0.1 ps
+
+The manifest records the tree as changed in two tracked files, the engine's drop maps that
+``make ir-maps`` had redrawn in the same checkout just before.
 
 Notes of the run that are not failures: the top's mutant check could not try its survivors for
 equivalence, because its synthesis step was killed (exit -9) while other runs shared the memory,
