@@ -7,7 +7,7 @@ include tools/mutant_proofs.mk
 
 .PHONY: mutant-proofs
 
-MUTANT_PROOFS := build/mut_helper/proofs
+MUTANT_PROOFS := build/mutant_proofs
 MUTANT_PATCHES := top14 engine99 engine103
 MUTANT_BAD := bad_read_gate
 

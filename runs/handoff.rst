@@ -92,7 +92,7 @@ Three things had to be matched first:
   Two such registers at SS had the same mean but late arrivals 1.9 ps apart.
 - The layout tool's timer read the top at func SS, on the same netlist, SPEF and reference
   register, as +12.634 ps setup and +15.941 ps hold, against +12.605 and +15.906 ps. Its
-  arrival helper then chose ``u_ingress.g_column[2].data_q[245]``, which gave +14.570 ps.
+  arrival procedure then chose ``u_ingress.g_column[2].data_q[245]``, which gave +14.570 ps.
   The constraints are therefore written, and the timing read, in the open timer that
   sign-off runs.
 - The kit's clock gates state their clock arc only when ENA or SE is high, so with the scan
