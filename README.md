@@ -69,7 +69,9 @@ dd6d310 (logs in `build/checks/` and `build/signoff/` of the run) unless its row
 | hand-off views equal to the signed-off ones | every figure | setup and hold of both levels read back from `build/handoff` | `make handoff-timing` |
 
 The scan flush and the four-state reset runs are part of `make ci` and were not run in the `make
-signoff` run; their figures come from the continuous integration run of the same code.
+signoff` run. Their figures come from the clean-checkout run of `make ci` on commit 16392de, which
+differs from dd6d310 only in its continuous integration lanes and the README; there the scan
+flush runs on the placed netlists of both levels.
 
 ## Open items
 
