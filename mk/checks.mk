@@ -1,4 +1,5 @@
-.PHONY: flat-timing engine-utilization vt-share-final top-outline ir-budget ir-maps ir-maps-fault signoff-engine signoff-top signoff
+.PHONY: flat-timing engine-utilization vt-share-final top-outline ir-budget ir-maps ir-maps-fault hold-cells hold-cells-fault \
+    signoff-engine signoff-top signoff
 
 # FLAT TIMING
 # Both levels' routed netlists with every engine copy annotated from the engine's SPEF, setup at the slow
@@ -93,6 +94,35 @@ ir-maps-fault:
 	    echo "$$fault: $$(grep -m1 '^FAIL' $$copy/ir_map.log)"; \
 	done
 
+# HOLD CELLS
+# Counted by instance name in both sign-off runs' power tables, with the kit's cell sizes. The limits are
+# release 1.1's: at most 2,500 a level and 22,500 in the chip, and half the area of release 1.0's
+# (411.0 um2 in the engine, 584.2 um2 at the top by this count).
+HOLD_CELL_ARGS := --lef-dir $(FLOW_HOME)/platforms/asap7/lef --engines 8 \
+    --max-cells ldpc_engine=2500 --max-cells ancud_ldpc=2500 --max-chip-cells 22500 \
+    --max-area ldpc_engine=205.5 --max-area ancud_ldpc=292.1
+
+hold-cells:
+	@mkdir -p build/checks
+	$(PYTHON) scripts/hold_cells.py --level ldpc_engine=build/signoff/ldpc_engine/power/instances.tsv \
+	    --level ancud_ldpc=build/signoff/ancud_ldpc/power/instances.tsv $(HOLD_CELL_ARGS) \
+	    | tee build/checks/hold_cells.txt
+
+# A table without hold cells, one without its power column and a missing table must each fail.
+hold-cells-fault:
+	@rm -rf build/checks/hold_fault && mkdir -p build/checks/hold_fault
+	@table=build/signoff/ldpc_engine/power/instances.tsv; fault=build/checks/hold_fault; \
+	grep -v -E '(^|/)hold[0-9]+\s' $$table > $$fault/no_hold.tsv; \
+	cut -f1,2 $$table > $$fault/no_power.tsv; \
+	for entry in no_hold:no.hold.cells no_power:has.no.columns missing:cannot.read; do \
+	    name=$${entry%%:*}; expect=$${entry#*:}; \
+	    if $(PYTHON) scripts/hold_cells.py --level ldpc_engine=$$fault/$$name.tsv $(HOLD_CELL_ARGS) \
+	        > $$fault/$$name.log 2>&1; then echo "$$name: passed a bad table"; exit 1; fi; \
+	    grep -q "^FAIL hold-cells .*$$expect" $$fault/$$name.log \
+	        || { echo "$$name: failed, but not with '$$expect'"; cat $$fault/$$name.log; exit 1; }; \
+	    echo "$$name: $$(grep -m1 '^FAIL' $$fault/$$name.log)"; \
+	done
+
 # SIGN-OFF
 # Each level runs with the release bars, and only SIGNOFF PASS passes here, since an open item leaves
 # the design unsigned. The verdict line goes on with the design's name. The log stays outside the
@@ -114,7 +144,7 @@ signoff-top:
 SIGNOFF_STEPS := route-engine views-engine:route-engine \
     signoff-engine:route-engine+route-top:views-engine signoff-top:route-top \
     flat-timing:route-engine,route-top engine-utilization:route-engine vt-share-final:route-engine,route-top \
-    top-outline:route-top ir-budget
+    top-outline:route-top ir-budget hold-cells
 
 signoff:
 	@mkdir -p build/checks

@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import glob
+import os
+import re
+import sys
+
+# Hold cells are the instances that hold repair names hold<N>, in the flow's stages and in the top's ECO.
+HOLD_NAME = re.compile(r"(^|/)hold\d+$")
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--level", action="append", required=True, metavar="NAME=TABLE",
+                    help="a level and its sign-off power table (power/instances.tsv)")
+parser.add_argument("--lef-dir", required=True, help="folder of the kit's cell LEF files")
+parser.add_argument("--engines", type=int, default=8, help="engines in the chip")
+parser.add_argument("--engine", default="ldpc_engine", help="the level that the chip holds --engines times")
+parser.add_argument("--max-cells", action="append", default=[], metavar="NAME=COUNT")
+parser.add_argument("--max-area", action="append", default=[], metavar="NAME=UM2")
+parser.add_argument("--max-chip-cells", type=int)
+arguments = parser.parse_args()
+
+
+def fail(message):
+    sys.exit(f"FAIL hold-cells {message}")
+
+
+sizes = {}
+lef_files = sorted(glob.glob(os.path.join(arguments.lef_dir, "asap7sc7p5t_28_*_1x_*.lef")))
+if not lef_files:
+    fail(f"no cell LEF in {arguments.lef_dir}")
+for lef in lef_files:
+    master = None
+    with open(lef) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+            elif words[:1] == ["SIZE"] and master:
+                sizes[master] = float(words[1]) * float(words[3])
+                master = None
+
+
+def pairs(entries, kind):
+    result = {}
+    for entry in entries:
+        name, _, value = entry.partition("=")
+        if not value:
+            fail(f"{entry} is not NAME=VALUE")
+        result[name] = kind(value)
+    return result
+
+
+def count_level(name, table):
+    try:
+        handle = open(table, newline="")
+    except OSError as error:
+        fail(f"{name}: cannot read {table}: {error.strerror}")
+    with handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        needed = {"instance", "cell", "total_w"}
+        if reader.fieldnames is None or not needed <= set(reader.fieldnames):
+            fail(f"{name}: {table} has no columns {sorted(needed)}")
+        level = {"cells": 0, "area": 0.0, "power": 0.0, "hold": 0, "hold_area": 0.0, "hold_power": 0.0,
+                 "masters": {}}
+        for row in reader:
+            cell = row["cell"]
+            if cell.startswith("fakeregfile") or cell == "ldpc_engine":
+                continue
+            if cell not in sizes:
+                fail(f"{name}: cell {cell} of {row['instance']} is in no kit LEF")
+            if cell.startswith(("FILLER", "TAPCELL", "DECAP")):
+                continue
+            try:
+                power = float(row["total_w"])
+            except ValueError:
+                fail(f"{name}: unreadable power '{row['total_w']}' for {row['instance']}")
+            level["cells"] += 1
+            level["area"] += sizes[cell]
+            level["power"] += power
+            if HOLD_NAME.search(row["instance"]):
+                level["hold"] += 1
+                level["hold_area"] += sizes[cell]
+                level["hold_power"] += power
+                level["masters"][cell] = level["masters"].get(cell, 0) + 1
+    if level["cells"] == 0:
+        fail(f"{name}: {table} lists no standard cells")
+    if level["hold"] == 0:
+        fail(f"{name}: {table} lists no hold cells (a layout without any is not expected)")
+    return level
+
+
+levels = {}
+for entry in arguments.level:
+    name, _, table = entry.partition("=")
+    levels[name] = count_level(name, table)
+
+print(f"{'level':<12} {'hold cells':>10} {'area um2':>9} {'of cells':>8} {'of area':>8} {'of power':>8}  masters")
+for name, level in levels.items():
+    masters = ", ".join(f"{cell.split('_ASAP7')[0]} {count}" for cell, count in sorted(level["masters"].items()))
+    print(f"{name:<12} {level['hold']:>10,} {level['hold_area']:>9.1f} "
+          f"{100 * level['hold'] / level['cells']:>7.1f}% {100 * level['hold_area'] / level['area']:>7.1f}% "
+          f"{100 * level['hold_power'] / level['power']:>7.2f}%  {masters}")
+
+status = 0
+chip = None
+if arguments.engine in levels and len(levels) > 1:
+    chip = sum(level["hold"] * (arguments.engines if name == arguments.engine else 1)
+               for name, level in levels.items())
+    chip_area = sum(level["hold_area"] * (arguments.engines if name == arguments.engine else 1)
+                    for name, level in levels.items())
+    print(f"{'chip':<12} {chip:>10,} {chip_area:>9.1f}  ({arguments.engines} x {arguments.engine} and the rest once)")
+
+for name, limit in pairs(arguments.max_cells, int).items():
+    if name not in levels:
+        fail(f"limit for {name}, which was not counted")
+    verdict = "PASS" if levels[name]["hold"] <= limit else "FAIL"
+    status |= verdict == "FAIL"
+    print(f"{verdict} hold-cells {name} {levels[name]['hold']} cells, at most {limit}")
+for name, limit in pairs(arguments.max_area, float).items():
+    if name not in levels:
+        fail(f"limit for {name}, which was not counted")
+    verdict = "PASS" if levels[name]["hold_area"] <= limit else "FAIL"
+    status |= verdict == "FAIL"
+    print(f"{verdict} hold-cells {name} {levels[name]['hold_area']:.1f} um2, at most {limit:.1f}")
+if arguments.max_chip_cells is not None:
+    if chip is None:
+        fail("a chip limit needs the engine and the top")
+    verdict = "PASS" if chip <= arguments.max_chip_cells else "FAIL"
+    status |= verdict == "FAIL"
+    print(f"{verdict} hold-cells chip {chip} cells, at most {arguments.max_chip_cells}")
+sys.exit(status)
