@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/stage.tcl
 source $flow_dir/common/query.tcl
 source $flow_dir/common/corners.tcl
+source $flow_dir/common/hold_classes.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/top/clocks.tcl
 
@@ -83,6 +84,7 @@ set hold_margin 5
 set slew_margin 20
 set cap_margin 10
 
+report_hold_classes "before repair" $hold_margin $report_dir/14_hold_classes_before.rpt
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 # The kit's delay cells are barred with the other narrow cells; hold repair may use them.
