@@ -145,3 +145,6 @@ bench-4state:
 # LAYOUT
 # The layout stages are OpenROAD Tcl; the router runs them one session a stage with a pinned thread count.
 PNR = laypnr -threads $(PD_THREADS) -no_splash -exit
+# Options of the router's own that the stages take through the hook file; the file keys every stage.
+LAYOUT_TOOL_FILES := tools/layout_hooks.tcl
+export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
