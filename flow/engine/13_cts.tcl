@@ -1,6 +1,8 @@
 source [file dirname [info script]]/../common/stage.tcl
 source $flow_dir/common/query.tcl
 source $flow_dir/common/corners.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/scan_reorder.tcl
 source $flow_dir/engine/settings.tcl
 
 open_stage_corners engine 9_place {slow}
@@ -43,5 +45,11 @@ report_clock_skew -hold -digits 1
 report_clock_arrivals clk_core slow
 puts "clock buffers [count_masters BUF*] buffers in all, [count_masters ICG*] clock gates"
 report_design_area
+
+# SCAN CHAIN ORDER
+
+# The chains were stitched before the tree; each is walked again leaf by leaf, so that few of its
+# links cross between leaves.
+reorder_scan_chains $scan_in_port $scan_out_port $scan_last_exclude_patterns slow
 
 save_stage engine 13_cts

@@ -1,6 +1,8 @@
 source [file dirname [info script]]/../common/stage.tcl
 source $flow_dir/common/query.tcl
 source $flow_dir/common/corners.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/scan_reorder.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/top/clocks.tcl
 
@@ -122,5 +124,11 @@ report_top_arrivals clk_core slow
 report_engine_clock_error clk_core slow $engine_clock_mean(slow)
 puts "clock buffers [count_masters BUF*] buffers in all, [count_masters ICG*] clock gates"
 report_design_area
+
+# SCAN CHAIN ORDER
+
+# The chains were stitched before the tree; each is walked again leaf by leaf, so that few of its
+# links cross between leaves.
+reorder_scan_chains $scan_in_port $scan_out_port $scan_last_exclude_patterns slow
 
 save_stage top 13_cts
