@@ -1,5 +1,5 @@
-.PHONY: flat-timing engine-utilization vt-share-final top-outline ir-budget ir-maps ir-maps-fault hold-cells hold-cells-fault \
-    signoff-engine signoff-top signoff
+.PHONY: flat-timing engine-utilization vt-share-final top-outline ir-budget ir-maps ir-maps-fault hold-cells hold-cells-fault hold-cell-classes \
+    hold-cell-classes-fault engine-boundary signoff-engine signoff-top signoff
 
 # FLAT TIMING
 # Both levels' routed netlists with every engine copy annotated from the engine's SPEF, setup at the slow
@@ -94,19 +94,48 @@ ir-maps-fault:
 	    echo "$$fault: $$(grep -m1 '^FAIL' $$copy/ir_map.log)"; \
 	done
 
+# ENGINE COLUMN INPUTS
+# Earliest arrival of the top's data at the engines' ld_ and ctl_ inputs, from the engines' early mean
+# clock arrival, at FF and SS on the routed top (doc/integration.rst, Hold budget).
+engine-boundary:
+	@mkdir -p build/checks
+	@for corner in fast slow; do \
+	    TIMING_CORNER=$$corner $(PNR) scripts/engine_boundary.tcl > build/checks/engine_boundary_$$corner.log 2>&1 \
+	        || { tail -5 build/checks/engine_boundary_$$corner.log; exit 1; }; \
+	    sed -n '/^earliest data/,$$p' build/checks/engine_boundary_$$corner.log; \
+	done
+
 # HOLD CELLS
 # Counted by instance name in both sign-off runs' power tables, with the kit's cell sizes. The limits are
 # release 1.1's: at most 2,500 a level and 22,500 in the chip, and half the area of release 1.0's
-# (411.0 um2 in the engine, 584.2 um2 at the top by this count).
+# (411.0 um2 in the engine and 598.5 um2 at the top, in the release run of dd6d310).
 HOLD_CELL_ARGS := --lef-dir $(FLOW_HOME)/platforms/asap7/lef --engines 8 \
     --max-cells ldpc_engine=2500 --max-cells ancud_ldpc=2500 --max-chip-cells 22500 \
-    --max-area ldpc_engine=205.5 --max-area ancud_ldpc=292.1
+    --max-area ldpc_engine=205.5 --max-area ancud_ldpc=299.2
 
 hold-cells:
 	@mkdir -p build/checks
 	$(PYTHON) scripts/hold_cells.py --level ldpc_engine=build/signoff/ldpc_engine/power/instances.tsv \
 	    --level ancud_ldpc=build/signoff/ancud_ldpc/power/instances.tsv $(HOLD_CELL_ARGS) \
 	    | tee build/checks/hold_cells.txt
+
+# Hold cells of both routed levels by the class of the path that each pads.
+hold-cell-classes:
+	@mkdir -p build/checks
+	@status=0; for level in engine top; do \
+	    HOLD_LEVEL=$$level $(PNR) scripts/hold_cell_classes.tcl > build/checks/hold_cell_classes_$$level.log 2>&1 \
+	        || status=1; \
+	    sed -n '/^hold cells of/,$$p' build/checks/hold_cell_classes_$$level.log; \
+	    grep -E '^Error' build/checks/hold_cell_classes_$$level.log; \
+	done; exit $$status
+
+# The placed engine, which has no hold cells yet, must fail.
+hold-cell-classes-fault: build/pd/engine/9_place.odb
+	@rm -rf build/checks/hold_class_fault && mkdir -p build/checks/hold_class_fault/engine
+	@cp build/pd/engine/9_place.odb build/checks/hold_class_fault/engine/final.odb
+	@if PD_BUILD=$(abspath build/checks/hold_class_fault) HOLD_LEVEL=engine $(PNR) scripts/hold_cell_classes.tcl \
+	    > build/checks/hold_class_fault/run.log 2>&1; then echo "the placed engine passed"; exit 1; fi
+	@grep -m1 "no hold cells" build/checks/hold_class_fault/run.log
 
 # A table without hold cells, one without its power column and a missing table must each fail.
 hold-cells-fault:
@@ -144,7 +173,8 @@ signoff-top:
 SIGNOFF_STEPS := route-engine views-engine:route-engine \
     signoff-engine:route-engine+route-top:views-engine signoff-top:route-top \
     flat-timing:route-engine,route-top engine-utilization:route-engine vt-share-final:route-engine,route-top \
-    top-outline:route-top ir-budget hold-cells
+    top-outline:route-top ir-budget hold-cells hold-cell-classes:route-engine,route-top \
+    engine-boundary:route-top scan-flush:route-engine,route-top
 
 signoff:
 	@mkdir -p build/checks

@@ -184,6 +184,30 @@ if {[regexp {worst slack \S+ (-?[0-9.]+)} $text -> worst] && [regexp {tns \S+ (-
   verdict $check 0 "no slack found: [string trim $text]"
 }
 
+# ENGINE COLUMN INPUTS
+
+# The engine's constraints count on the top's column data reaching its ld_ and ctl_ inputs no earlier
+# than its hold budget, so the hold of those paths across both levels is given on its own.
+if {$check eq "hold"} {
+  set column_pins {}
+  foreach inst $engines {
+    lappend column_pins {*}[get_pins -quiet $inst/ld_*] {*}[get_pins -quiet $inst/ctl_*]
+  }
+  set column_pins [lsearch -all -inline -not [lmap pin $column_pins {
+    expr {[get_property $pin direction] eq "input" ? $pin : ""}}] {}]
+  set paths [find_timing_paths -path_delay min -through $column_pins -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $column_pins] == 0 || [llength $paths] == 0} {
+    verdict column_hold 0 "no path through the engines' ld_ and ctl_ inputs ([llength $column_pins] pins)"
+  } else {
+    set path [lindex $paths 0]
+    set worst [get_property $path slack]
+    verdict column_hold [expr {$worst >= 0}] [format "worst %+.3f ps through %d ld_ and ctl_ inputs, to %s" \
+      $worst [llength $column_pins] [get_full_name [get_property $path endpoint]]]
+    report_checks -path_delay min -through $column_pins -format full_clock_expanded -digits 1 \
+      > $report_dir/column_hold_${mode}_$corner.rpt
+  }
+}
+
 puts "\nworst $check endpoints, $label"
 report_checks -path_delay $side -group_path_count 10 -format end -digits 1
 puts "worst $check path, $label"

@@ -97,7 +97,7 @@ for entry in arguments.level:
 
 print(f"{'level':<12} {'hold cells':>10} {'area um2':>9} {'of cells':>8} {'of area':>8} {'of power':>8}  masters")
 for name, level in levels.items():
-    masters = ", ".join(f"{cell.split('_ASAP7')[0]} {count}" for cell, count in sorted(level["masters"].items()))
+    masters = ", ".join(f"{cell.replace('_ASAP7_75t_', ' ')} {count}" for cell, count in sorted(level["masters"].items()))
     print(f"{name:<12} {level['hold']:>10,} {level['hold_area']:>9.1f} "
           f"{100 * level['hold'] / level['cells']:>7.1f}% {100 * level['hold_area'] / level['area']:>7.1f}% "
           f"{100 * level['hold_power'] / level['power']:>7.2f}%  {masters}")
