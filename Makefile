@@ -62,7 +62,8 @@ STAGE_SDC_engine := constraints/ldpc_engine.sdc
 STAGE_SDC_top := constraints/ancud_ldpc.sdc
 
 define stage_rules
-build/pd/$(1)/$(2).key: $(3) flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(STAGE_SDC_$(1)) $(wildcard flow/common/*.tcl) FORCE
+build/pd/$(1)/$(2).key: $(3) flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(STAGE_SDC_$(1)) $(wildcard flow/common/*.tcl) \
+    $(LAYOUT_TOOL_FILES) FORCE
 	$$(content_key)
 
 build/pd/$(1)/$(2).odb: build/pd/$(1)/$(2).key
@@ -89,7 +90,9 @@ $(eval $(call stage_rules,engine,14_repair,build/pd/engine/13_cts.odb))
 $(eval $(call stage_rules,engine,15_route_global,build/pd/engine/14_repair.odb))
 $(eval $(call stage_rules,engine,16_route_detail,build/pd/engine/15_route_global.odb))
 $(eval $(call stage_rules,engine,16_route_finish,build/pd/engine/16_route_detail.odb))
-$(eval $(call stage_rules,engine,17_fill,build/pd/engine/16_route_finish.odb))
+# Hold repair on the extracted routed layout, with its nets routed again.
+$(eval $(call stage_rules,engine,16_route_eco,build/pd/engine/16_route_finish.odb))
+$(eval $(call stage_rules,engine,17_fill,build/pd/engine/16_route_eco.odb))
 
 build/pd/engine/final.odb: build/pd/engine/17_fill.odb flow/engine/18_final.tcl
 	$(PNR) flow/engine/18_final.tcl > build/pd/engine/logs/18_final.log 2>&1 || { tail -30 build/pd/engine/logs/18_final.log; exit 1; }

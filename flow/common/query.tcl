@@ -65,3 +65,26 @@ proc insts_of_master {master_name} {
   }
   return $found
 }
+
+# Obstructions on one layer over the pin edge of every macro, from outside microns beyond the edge to
+# inside microns within it.
+proc macro_pin_keepouts {layer_name inside outside} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+      set low [expr {[$box xMin] - [dbu $outside]}]
+      set high [expr {[$box xMin] + [dbu $inside]}]
+    } else {
+      set low [expr {[$box xMax] - [dbu $inside]}]
+      set high [expr {[$box xMax] + [dbu $outside]}]
+    }
+    lappend keepouts [odb::dbObstruction_create $block $layer $low [$box yMin] $high [$box yMax]]
+  }
+  return $keepouts
+}

@@ -10,6 +10,12 @@ if {[info exists ::env(PD_THREADS)]} {
 }
 set_thread_count $threads
 
+# Options of the router's own go in a hook file outside the flow.
+set ::hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 proc build_dir {level} {
   global repo_dir
   set dir $repo_dir/build/pd/$level

@@ -26,29 +26,17 @@ set_dont_use [concat $dont_use {*_ASAP7_75t_R}]
 
 # PORT BUFFERS
 
-# An input that reaches a gate or a scan pin gets a buffer of its own, kept through the repairs, so
-# that the port sees one known load. Inputs into the data pins of registers need none.
+# Every input gets a buffer of its own, kept through the repairs, so that the port sees one known load
+# and sign-off finds a buffer at each port. An input into a register's data pin had one only by way of
+# its hold cells while the engine padded its column inputs.
 set port_buffer_cell BUFx2_ASAP7_75t_L
 set port_buffers {}
 foreach port [get_ports -filter "direction == input"] {
-  set port_name [get_full_name $port]
-  if {$port_name eq "clk_core"} {
+  if {[get_full_name $port] eq "clk_core"} {
     continue
   }
-  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
-  set plain 1
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    set pin_name [[$iterm getMTerm] getName]
-    set sequential [regexp {^(SDF|DFF)} [$master getName]]
-    if {!($sequential && $pin_name eq "D")} {
-      set plain 0
-    }
-  }
-  if {!$plain} {
-    lappend port_buffers [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_buffer_cell \
-      -buffer_name port_buffer -net_name port_net]
-  }
+  lappend port_buffers [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_buffer_cell \
+    -buffer_name port_buffer -net_name port_net]
 }
 if {[llength $port_buffers] > 0} {
   set_dont_touch $port_buffers
@@ -66,24 +54,20 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_checks -path_delay min -group_path_count 5 -format end > $report_dir/14_hold_before.rpt
 
-# SETUP, THEN HOLD
+# SETUP
 
-# Hold is padded to a margin, because the block's hold reads a few ps worse in the top's flat timing.
+# Hold is repaired once, on the global routes, where the wires are known; the classes are counted here
+# against that stage's margin.
 set setup_margin 0
-set hold_margin 6
+set hold_report_margin 9
 
 # Slew and load keep a margin for the routed wires, which came out longer on a few long nets.
 set slew_margin 20
 set cap_margin 10
 
-report_hold_classes "before repair" $hold_margin $report_dir/14_hold_classes_before.rpt
+report_hold_classes "before repair" $hold_report_margin $report_dir/14_hold_classes_before.rpt
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-# The kit's delay cells are barred with the other narrow cells; hold repair may use them.
-unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-set buffers_before_hold [expr {[count_masters BUF*] + [count_masters HB*]}]
-repair_timing -hold -hold_margin $hold_margin
-puts "hold buffers [expr {[count_masters BUF*] + [count_masters HB*] - $buffers_before_hold}]"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 detailed_placement

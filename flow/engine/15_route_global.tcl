@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/stage.tcl
 source $flow_dir/common/query.tcl
 source $flow_dir/common/corners.tcl
+source $flow_dir/common/hold_classes.tcl
 source $flow_dir/engine/settings.tcl
 
 open_stage_corners engine 14_repair {slow fast}
@@ -31,15 +32,18 @@ report_tns -min -digits 1
 
 # REPAIR ON ROUTES
 
-# The hold margin is wider than at placement, because a first routed layout read about 4 ps less hold
-# at the fast corner than its global routes had promised.
-set hold_margin 10
+# Hold is repaired here once. The worst end lost 4.5 ps from these estimates to the extraction on a
+# layout of this flow, and stage 16_route_eco tops up what the extraction still finds short.
+set hold_margin 9
 set slew_margin 30
 set cap_margin 10
+report_hold_classes "on global routes, before repair" $hold_margin $report_dir/15_hold_classes_before.rpt
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+set buffers_before_hold [expr {[count_masters BUF*] + [count_masters HB*]}]
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
+puts "hold buffers [expr {[count_masters BUF*] + [count_masters HB*] - $buffers_before_hold}]"
 # Delay cells from hold repair drive weakly; a first routed layout had 14 of their inputs over the
 # slew limit, so the wires are repaired once more behind them.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -19,25 +19,7 @@ set report_dir [build_dir engine]/reports
 # stripes starting just inside. A via dropped onto a pin from an M5 track that crosses it puts its M4
 # landing into those shapes, and the router cannot move it away. M5 is kept off each pin column while
 # routing, so the pins are reached along M4 from outside.
-set block [ord::get_db_block]
-set m5 [[[ord::get_db] getTech] findLayer M5]
-set pin_column_inside 0.1
-set pin_column_outside 0.03
-set pin_keepouts {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$inst getOrient] in {R0 MX}} {
-    set low [expr {[$box xMin] - [dbu $pin_column_outside]}]
-    set high [expr {[$box xMin] + [dbu $pin_column_inside]}]
-  } else {
-    set low [expr {[$box xMax] - [dbu $pin_column_inside]}]
-    set high [expr {[$box xMax] + [dbu $pin_column_outside]}]
-  }
-  lappend pin_keepouts [odb::dbObstruction_create $block $m5 $low [$box yMin] $high [$box yMax]]
-}
+set pin_keepouts [macro_pin_keepouts M5 $pin_column_inside $pin_column_outside]
 
 # DETAILED ROUTE
 

@@ -2,7 +2,7 @@ source [file dirname [info script]]/../common/stage.tcl
 source $flow_dir/common/query.tcl
 source $flow_dir/engine/settings.tcl
 
-open_stage engine 16_route_finish
+open_stage engine 16_route_eco
 
 # FILLERS
 

@@ -96,3 +96,8 @@ set place_density 0.55
 set signal_layers M2-M6
 set clock_layers M4-M6
 set repair_dont_use {*_ASAP7_75t_SL *_ASAP7_75t_R}  ;# repairs at placement use the base flavour
+
+# ROUTING
+
+set pin_column_inside 0.1          ;# M5 kept off the register files' pin columns while routing
+set pin_column_outside 0.03

@@ -76,9 +76,11 @@ report_tns -min -digits 1
 
 # SETUP, THEN HOLD
 
-# Hold is padded to a small margin here and again on the global routes.
+# The global routes' estimate spreads the top's clock arrivals about twice as wide as the extracted
+# layout does, and the placement's estimate comes closer, so hold is repaired here and topped up on the
+# extracted layout (stage 16_route_eco), not on the global routes.
 set setup_margin 0
-set hold_margin 5
+set hold_margin 4
 
 # Slew and load keep a margin for the routed wires.
 set slew_margin 20
@@ -90,7 +92,7 @@ repair_timing -setup -setup_margin $setup_margin
 # The kit's delay cells are barred with the other narrow cells; hold repair may use them.
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 set buffers_before_hold [expr {[count_masters BUF*] + [count_masters HB*]}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 puts "hold buffers [expr {[count_masters BUF*] + [count_masters HB*] - $buffers_before_hold}]"
 # Delay cells drive weakly, so slew is repaired once more behind them.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

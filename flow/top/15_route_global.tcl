@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/stage.tcl
 source $flow_dir/common/query.tcl
 source $flow_dir/common/corners.tcl
+source $flow_dir/common/hold_classes.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/top/clocks.tcl
 
@@ -37,17 +38,14 @@ report_tns -min -digits 1
 
 # REPAIR ON ROUTES
 
-# The hold margin is small, because the global routes' estimate spread the top's clock arrivals
-# about twice as wide as the extracted layout did, and hold repaired on it padded the ingress pins
-# beyond their need at the cost of their setup slack.
-set hold_margin 4
+# Hold is not repaired on these estimates (see stage 14_repair); its classes are only counted.
 set slew_margin 30
 set cap_margin 10
+report_hold_classes "on global routes" 4 $report_dir/15_hold_classes.rpt
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-# Delay cells drive weakly, so slew is repaired once more behind them.
+# Slew is repaired once more behind the cells that setup repair sized or added.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental

@@ -104,6 +104,10 @@ set scan_max_chain 1650            ;# the target with a tenth to spare
 
 # PLACEMENT
 
+# The DC clock gates check their enable about 80 ps ahead of the clock at SS, twice as early as the plain
+# ones. The ingress gates take their enable from a pin with 650 ps of the cycle gone, so the top is
+# sized with plain gates only.
+lappend dont_use ICGx*DC_ASAP7_75t_*
 set place_density 0.55
 set signal_layers M2-M7
 set clock_layers M4-M7
