@@ -55,6 +55,7 @@ set outside [at_mean_arrival clk_core]
 # Every boundary port has a flop on both sides. The top gets 650 ps of the cycle for its flop, its wire and the
 # skew between the levels, and the engine the rest. In shift mode each side gets half the period.
 set boundary_inputs [get_ports -filter "direction == input" {ld_* ctl_* rst_n}]
+set column_inputs [get_ports -filter "direction == input" {ld_* ctl_*}]
 set boundary_outputs [get_ports -filter "direction == output" {ld_* st_* dr_*}]
 if {$mode eq "shift"} {
     set boundary_delay 5000
@@ -63,6 +64,9 @@ if {$mode eq "shift"} {
 }
 set_input_delay {*}$outside -max $boundary_delay $boundary_inputs
 set_input_delay {*}$outside -min 0 $boundary_inputs
+# The top holds its column data at least 55 ps past the engine's mean clock arrival, with one delay for
+# both engines of a column, so the engine pads none of these inputs (doc/integration.rst, Hold budget).
+set_input_delay {*}$outside -min 55 $column_inputs
 set_output_delay {*}$outside -max $boundary_delay $boundary_outputs
 set_output_delay {*}$outside -min 0 $boundary_outputs
 
