@@ -1,5 +1,5 @@
 .PHONY: flat-timing engine-utilization vt-share-final top-outline ir-budget ir-maps ir-maps-fault hold-cells hold-cells-fault hold-cell-classes \
-    hold-cell-classes-fault engine-boundary signoff-engine signoff-top signoff
+    hold-cell-classes-fault engine-boundary signoff-figures signoff-engine signoff-top signoff
 
 # FLAT TIMING
 # Both levels' routed netlists with every engine copy annotated from the engine's SPEF, setup at the slow
@@ -151,6 +151,12 @@ hold-cells-fault:
 	        || { echo "$$name: failed, but not with '$$expect'"; cat $$fault/$$name.log; exit 1; }; \
 	    echo "$$name: $$(grep -m1 '^FAIL' $$fault/$$name.log)"; \
 	done
+
+# SIGN-OFF FIGURES
+# Every figure of both sign-off runs into runs/signoff.csv, which is committed after a release run.
+signoff-figures:
+	$(PYTHON) scripts/signoff_figures.py build/signoff/ldpc_engine/report.json build/signoff/ancud_ldpc/report.json \
+	    --out runs/signoff.csv
 
 # SIGN-OFF
 # Each level runs with the release bars, and only SIGNOFF PASS passes here, since an open item leaves

@@ -17,12 +17,25 @@ sdc = ["constraints/ldpc_engine.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # Engine port budgets: every port is registered on both sides, and the top's spine wires take the larger share
-# of the cycle (doc/plan.rst, engine port budgets).
+# of the cycle (doc/plan.rst, engine port budgets). The column inputs carry the engine's hold budget of 55 ps
+# (doc/integration.rst, Hold budget), which flat timing across both levels proves.
 [[timing.port]]
-name = ["ld_*", "st_*", "ctl_*", "dr_*", "rst_n"]
+name = ["ld_*", "ctl_*"]
+modes = ["func"]
+input_ns = [0.055, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["st_*", "dr_*", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["ld_*", "ctl_*"]
+modes = ["shift"]
+input_ns = [0.055, 5.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["*"]
