@@ -21,10 +21,10 @@ proc report_hold {label margin} {
   }
 }
 
-# Hold repair on the extracted wires. Every placed cell is locked while the new delay cells are
+# Hold repair on the extracted wires, which leaves setup no lower than its margin. Every placed cell is locked while the new delay cells are
 # legalised, so only those move; the nets at their pins lose their wires and are routed again by the
 # caller between global_route -end_incremental and detailed_route.
-proc hold_eco {margin} {
+proc hold_eco {margin setup_margin} {
   set block [ord::get_db_block]
   set old_cells {}
   foreach inst [$block getInsts] {
@@ -33,7 +33,7 @@ proc hold_eco {margin} {
   global_route -start_incremental
   set_dont_use [concat $::dont_use {*_ASAP7_75t_R}]
   unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin {*}$::hold_repair_options
 
   set new_cells {}
   set locked {}

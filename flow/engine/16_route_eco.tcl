@@ -26,7 +26,9 @@ report_hold "extracted, before the hold ECO" $eco_hold_margin
 
 # HOLD REPAIR
 
-set new_cells [hold_eco $eco_hold_margin]
+# The engine has setup to spare; the repair keeps 10 ps of it.
+set eco_setup_margin 10.0
+set new_cells [hold_eco $eco_hold_margin $eco_setup_margin]
 
 # ROUTE AGAIN
 

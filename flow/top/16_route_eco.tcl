@@ -30,7 +30,10 @@ report_hold "extracted, before the hold ECO" $eco_hold_margin
 
 # HOLD REPAIR
 
-set new_cells [hold_eco $eco_hold_margin]
+# The delay cells on the ingress pins cost setup at SS, where sign-off read up to 6 ps below the flow, so
+# the repair keeps 14 ps of setup.
+set eco_setup_margin 14.0
+set new_cells [hold_eco $eco_hold_margin $eco_setup_margin]
 
 # ROUTE AGAIN
 
