@@ -30,9 +30,10 @@ report_hold "extracted, before the hold ECO" $eco_hold_margin
 
 # HOLD REPAIR
 
-# The delay cells on the ingress pins cost setup at SS, where sign-off read up to 6 ps below the flow, so
-# the repair keeps 14 ps of setup.
-set eco_setup_margin 14.0
+# The delay cells on the ingress pins cost setup at SS. With both corners loaded, this session's reference
+# register for the port budgets reads the ingress pins' setup about 7 ps better than one corner alone
+# does, and sign-off read +8.9 ps where the repair kept 14 ps, so it keeps 18 ps.
+set eco_setup_margin 18.0
 set new_cells [hold_eco $eco_hold_margin $eco_setup_margin]
 
 # ROUTE AGAIN
