@@ -64,8 +64,9 @@ if {$mode eq "shift"} {
 }
 set_input_delay {*}$outside -max $boundary_delay $boundary_inputs
 set_input_delay {*}$outside -min 0 $boundary_inputs
-# The top holds its column data at least 55 ps past the engine's mean clock arrival, with one delay for
-# both engines of a column, so the engine pads none of these inputs (doc/integration.rst, Hold budget).
+# The engine's own run counts these inputs from a reference register that shares no clock path with them.
+# Their minimum delay is the hold budget of 55 ps, which flat timing across both levels proves, and the top
+# pads a column net that falls short once for both engines (doc/integration.rst, Hold budget).
 set_input_delay {*}$outside -min 55 $column_inputs
 set_output_delay {*}$outside -max $boundary_delay $boundary_outputs
 set_output_delay {*}$outside -min 0 $boundary_outputs
