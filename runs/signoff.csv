@@ -1,29 +1,4 @@
 name,figure,value
-ancud_ldpc,bench_codeword_overhead_cycles,0
-ancud_ldpc,bench_cycles,10239
-ancud_ldpc,bench_engines,8
-ancud_ldpc,bench_r12_codeword_cycles,1720
-ancud_ldpc,bench_r12_codewords_per_second,4.65116e+06
-ancud_ldpc,bench_r12_iteration_cycles,215
-ancud_ldpc,bench_r56_codeword_cycles,1089
-ancud_ldpc,bench_r56_codewords_per_second,7.34619e+06
-ancud_ldpc,bench_r56_iteration_cycles,123
-ancud_ldpc,bench_r56_sweep_cycles,105
-ancud_ldpc,bench_sustained_end_ns,9509
-ancud_ldpc,bench_sustained_start_ns,2998
-ancud_ldpc,cell_area_um2,4072.68
-ancud_ldpc,core_area_um2,157757
-ancud_ldpc,die_area_um2,157757
-ancud_ldpc,excepted_endpoints,522
-ancud_ldpc,exceptions,12
-ancud_ldpc,hold_slack_ns,0.008287
-ancud_ldpc,max_delays_ns,1
-ancud_ldpc,period_ns,1
-ancud_ldpc,power_mw,267.692
-ancud_ldpc,setup_slack_ns,0.020437
-ancud_ldpc,synth_cells,15335
-ancud_ldpc,timed_endpoints,33350
-ancud_ldpc,wire_length_um,546028
 ldpc_engine,bench_codeword_overhead_cycles,0
 ldpc_engine,bench_cycles,10239
 ldpc_engine,bench_engines,8
@@ -48,3 +23,28 @@ ldpc_engine,setup_slack_ns,0.096472
 ldpc_engine,synth_cells,30030
 ldpc_engine,timed_endpoints,32152
 ldpc_engine,wire_length_um,313006
+ancud_ldpc,bench_codeword_overhead_cycles,0
+ancud_ldpc,bench_cycles,10239
+ancud_ldpc,bench_engines,8
+ancud_ldpc,bench_r12_codeword_cycles,1720
+ancud_ldpc,bench_r12_codewords_per_second,4.65116e+06
+ancud_ldpc,bench_r12_iteration_cycles,215
+ancud_ldpc,bench_r56_codeword_cycles,1089
+ancud_ldpc,bench_r56_codewords_per_second,7.34619e+06
+ancud_ldpc,bench_r56_iteration_cycles,123
+ancud_ldpc,bench_r56_sweep_cycles,105
+ancud_ldpc,bench_sustained_end_ns,9509
+ancud_ldpc,bench_sustained_start_ns,2998
+ancud_ldpc,cell_area_um2,4072.68
+ancud_ldpc,core_area_um2,157757
+ancud_ldpc,die_area_um2,157757
+ancud_ldpc,excepted_endpoints,522
+ancud_ldpc,exceptions,12
+ancud_ldpc,hold_slack_ns,0.008287
+ancud_ldpc,max_delays_ns,1
+ancud_ldpc,period_ns,1
+ancud_ldpc,power_mw,267.692
+ancud_ldpc,setup_slack_ns,0.020437
+ancud_ldpc,synth_cells,15335
+ancud_ldpc,timed_endpoints,33350
+ancud_ldpc,wire_length_um,546022
