@@ -11,9 +11,10 @@ south edges, and the supply enters only through the bump array on M9.
 
 The block routes signals on M2 to M7 and uses M1, M2 and M7 to M9 for its
 power grid, so nothing of the chip may route over it. Its figures come from
-``make signoff`` on a clean checkout of commit dd6d310 (release 1.0), which
+``make signoff`` on a clean checkout of commit fc2eecf (release 1.1), which
 signed off both levels with the release bars, unless a figure names another
-run.
+run. Release 1.1 changed the hold repair only, so the ports, pins, grid and
+bumps are those of release 1.0 (commit dd6d310).
 
 
 Ports
@@ -166,7 +167,7 @@ gives it as the mean arrival at the port registers.
      - 113.4 ps
      - at most 0.7 ps (limit 200 ps)
 
-The worst clock-pin slew at TT is 47.9 ps, against 60 ps.
+The worst clock-pin slew at TT is 44.4 ps, against 60 ps.
 
 
 Clocks and resets
@@ -431,9 +432,10 @@ east and west edges, which the grid generator writes. Sign-off feeds
 the grid at the bumps only, and these pins are not meant to carry current.
 
 At the peak workload, every engine decoding rate-1/2 codewords back to back
-with no early stop and ingress at full rate, sign-off gives 268.1 mW at TT. That is 383 mA a rail at 0.7 V, 47 mA of it for
+with no early stop and ingress at full rate, sign-off gave 268.1 mW at TT in
+release 1.0 and 267.7 mW in release 1.1. In release 1.0 that was 383 mA a rail at 0.7 V, 47 mA of it for
 each engine (32.9 mW) and 7 mA for the top's own logic. With 33 bumps a rail the current a bump
-averages 11.6 mA. From the branch currents of the sign-off analysis
+averages 11.6 mA. From the branch currents of release 1.0's sign-off analysis
 (``python3 scripts/bump_current.py build/signoff/ancud_ldpc``), the bump that
 carries most is a VDD bump at (425, 225) um with 24.6 mA, between engines 4
 and 6, and the least loaded carry 4 to 6 mA at the west edge. The branch
@@ -468,6 +470,18 @@ the engine's own worst drop.
      - 1.06% (7.45 mV)
      - 1.26% (8.85 mV)
      - ``make signoff`` of commit dd6d310
+   * - engine, release 1.1
+     - 1.0%
+     - 1.25%
+     - 0.30% (2.11 mV)
+     - 0.45% (3.13 mV)
+     - ``make signoff`` of commit fc2eecf
+   * - top, release 1.1
+     - 1.4%
+     - 1.75%
+     - 1.06% (7.43 mV)
+     - 1.26% (8.83 mV)
+     - ``make signoff`` of commit fc2eecf
    * - top, bump to engine pin, bump columns
      - 1.4%
      - 1.75%
@@ -484,6 +498,9 @@ the engine's own worst drop.
    * - checkerboard, ``make signoff`` of commit dd6d310
      - 1.73% (12.13 mV) at engine 5
      - 2.15% (15.02 mV) at engine 7
+   * - release 1.1, ``make signoff`` of commit fc2eecf
+     - 1.70% (11.92 mV) at engine 5
+     - 2.14% (14.95 mV) at engine 7
    * - bump columns, layout of commit 6f71336
      - 1.95% (13.64 mV) at engine 5
      - 2.69% (18.82 mV) at engine 7
@@ -497,6 +514,44 @@ and ``doc/images/ir_ancud_ldpc_VSS_before.png``, those of the engine
 engine's supply pins to one node, so its maps show no drop across an engine.
 
 .. image:: images/ir_ancud_ldpc_VSS_after.png
+
+
+Hold budget
+-----------
+
+The engine's ``ld_`` and ``ctl_`` inputs are constrained with a minimum
+input delay of 55 ps from the engine's mean clock arrival, and its other
+inputs with 0 ps. The top must hold its column data at those inputs at
+least that long after the engine's registers are clocked, as the engine's
+own run counts it. The engine pads none of the column paths beyond that.
+
+The engine's own run counts these paths from a reference register that
+shares no clock path with the capture register, so the derate of its whole
+tree (5% early against 5% late), the load registers' 18 ps behind the mean,
+the 8 ps hold uncertainty and the register's hold all fall on the minimum
+delay. Before the budget, the worst load input read -43.6 ps at FF and
+-59.9 ps at SS on release 1.0's tree. In the chip, one column register of
+the top launches each input of both engines of its column, from the same
+clock root as the engines' registers. In release 1.0's routed top, its
+clock-to-output and wire brought the data at least 19.0 ps (FF) and 53.3 ps
+(SS) after the engine's early mean arrival, 58.9 ps and 125.5 ps on average
+over the ``ld_data`` inputs (``scripts/engine_boundary.tcl``). The budget
+is above the least of these, because flat timing also credits the clock path
+that the two registers share.
+
+Flat timing across both levels proves the budget (``make flat-timing``,
+item ``column_hold``). In release 1.1 the worst hold of these paths at FF is
++11.4 ps, against +37.2 ps in release 1.0, where the engine padded them. The
+top sees the engine's real hold at these pins in the engine's timing views,
+so where a column net falls short, its delay cell stands at the top, ahead
+of the fork to both engines: 108 cells in release 1.1. The earliest arrival
+after the engine's early mean is then 26.4 ps at FF and 74.2 ps at SS
+(``make engine-boundary``). Around an engine without this padding, release
+1.0's top reads -4.9 ps on these paths in flat timing, so a top that carries
+this engine must keep the padding.
+
+The engine's outputs keep a minimum output delay of 0 ps. They leave from
+registers, and the top pads the few of its own captures that need it.
 
 
 Views and corners
@@ -537,20 +592,15 @@ Open items and differences from intent
   planned. Three ways of building the early offset into the engine's tree
   failed (run record Register-file clocks ahead of the registers, three
   attempts).
-- Hold repair adds many cells. The routed engine holds 6,328 hold buffers. Before
-  repair, 1,284 of its endpoints failed hold at FF, 374 of them at the
-  register-file inputs that the offset was to protect and 411 at the load
-  inputs, which keep a minimum input delay of 0. The routed top held 8,710 on the
-  layout of commit 6f71336, before the hold ECO added 247, and their chains
-  end at 4,634 pins. Of these, 2,893 are scan inputs, where
-  neighbouring flops of a chain shift with no logic between them, and 1,622
-  are data inputs of ingress and egress, which we have not analysed.
-- Hold at FF missed by 1.0 ps at one scan input of the top
-  (``u_ingress.g_entry[0].data_q[146]``) on the layout of commit 6f71336. A
-  hold ECO on the routed top added 247 delay cells, and sign-off now reads
-  +2.8 ps there and flat timing +3.3 ps. The margin of that hold is small,
-  and a chip-level change of the clock insertion at the top's pin comes
-  straight off it.
+- Hold repair still adds cells: 1,063 in the engine and 1,880 at the top,
+  10,384 in the chip, against 59,581 in release 1.0 (run record Hold-cell
+  recovery for release 1.1). The largest classes are the top's ingress pins
+  (1,357 cells), whose minimum delay stays 0 ps, and the engine's register
+  to register paths (634) and register-file inputs (396).
+- The flow's extraction reads hold up to 3 ps better than sign-off's on
+  paths into the engines' timing views and into the register files, for a
+  cause not found. The hold ECOs keep 10 ps (top) and 8.5 ps (engine) on the
+  flow's extraction to cover it.
 - The top's VSS drop at peak was 1.70% against its share of 1.4% with the
   bump columns, because the east edge lay 85 um from the last VSS column.
   With the checkerboard it is 1.26% (VDD 1.06%).

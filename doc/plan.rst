@@ -2199,10 +2199,15 @@ kit's SS LVT Liberty with a 5% late derate and the platform's wire RC.
   uncertainty. The top takes the larger share because its wires are the long
   ones, while the engine's port flops stand next to their pins. Both
   directions then use the same 650 ps.
-- Hold is constrained with a minimum delay of 0 in both directions. The case
-  in which the full 60 ps of skew makes a top signal arrive about 20 ps before
-  the engine's mean edge at FF is left to the top's flat timing, which sees
-  both trees and puts any hold buffer on the top's side.
+- Hold is constrained with a minimum delay of 0 in both directions, except
+  at the engine's ``ld_`` and ``ctl_`` inputs, which carry a hold budget of
+  55 ps from the engine's mean clock arrival (integration notes, Hold
+  budget). The engine's own run counts these paths against a reference
+  register that shares no clock path with them, and so charges them the
+  derate of its whole tree. Flat timing across both levels sees both trees
+  and proves the budget, and the top's repair puts any delay cell these
+  paths still need on the top's side, ahead of the fork to both engines of a
+  column.
 - In ``shift`` the boundary and scan ports of the engine get 5000 ps each
   side of the 10 ns period. In ``func`` the engine's ``scan_in`` is held at 0
   by case analysis, because the scan flop keeps its setup check on SI and a
@@ -2319,21 +2324,37 @@ sign-off run of this session on the layout of commit 0f76b3e.
    * - power
      - 32.9 mW, 19.55 mW of it in the register files
 
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired where the flow's parasitics come close to sign-off's, to a
+margin set from the gap measured between the two (run record Hold-cell
+recovery for release 1.1).
+
+- The engine repairs hold once, on its global routes, to 9 ps. The worst end
+  lost 4.5 ps from those estimates to the extracted layout.
+- The top repairs hold at placement, to 4 ps, and not on its global routes,
+  whose estimate spreads the top's clock arrivals about twice as wide as the
+  extraction does.
+- Both levels then repair hold on the extracted routed layout (stage
+  ``16_route_eco``), the engine to 8.5 ps and the top to 10 ps. On the first
+  layouts of this flow, sign-off read the worst hold up to 2.8 ps below the
+  flow's extraction at an engine register file's address pin, and up to
+  3.0 ps below it on the top's paths into the engines, against 0.3 and 0.5 ps
+  at other endpoints in release 1.0.
+- Every repair pads only the ends under its margin.
+- The scan chains are walked again behind the tree, one clock leaf at a time
+  (``flow/common/scan_reorder.tcl``), so that few links of a chain cross
+  between leaves. Within a leaf a link has at least 14 ps of hold at FF.
+
 The top's layout runs through stages ``13_cts`` to ``19_timing``, with its
 tree built to the engines' mean register arrival (see Clocking), repair,
 routing, a hold trim on the extracted layout, a hold ECO, fill, extraction
-and GDS with the engines inside. The ECO stage (``16_route_eco``) repairs
-hold at FF on the extracted routed layout to a margin of 3 ps, locks every
-other cell while the new delay cells are legalised, and routes their nets
-again. The margin is three times the gap that the layout of commit 6f71336
-showed between the flow's extraction and sign-off's at the worst hold
-endpoint (-0.028 against -1.0 ps). On the checkerboard layout the stage
-brought that endpoint from -0.038 to +3.3 ps in the flow and +2.8 ps at
-sign-off (run record Top: hold ECO on the routed layout). The engine keeps
-its own hold margin of 8 ps, since its hold inside the top reads a few ps
-worse in flat timing than alone. Its first whole sign-off run passed ``slack``, and an
-earlier run of the slack check alone (``signoff run --only``) gave setup
-+0.5 ps and hold +3.9 ps. The figures of the final top are kept in the README
+and GDS with the engines inside. The ECO stage (``16_route_eco``), which the
+engine now has too, repairs hold at SS and FF on the extracted routed
+layout, locks every other cell while the new delay cells are legalised, and
+routes their nets again. In release 1.0 its margin was 3 ps and the top
+signed off at +2.8 ps (run record Top: hold ECO on the routed layout). The figures of the final top are kept in the README
 and in the table of runs. The flat timing across both levels
 (``make flat-timing``) is not recorded in this document.
 
@@ -2734,6 +2755,14 @@ passed (run record Release 1.0).
      - 268.1 mW
 
 The figures of the final top are kept in the README and in the table of runs.
+
+Release 1.1 recovered the hold cells (see Hold repair). ``make signoff`` on a
+clean checkout of commit fc2eecf gave SIGNOFF PASS at both levels with the
+release bars and passed every own check, with setup +96.5 ps and hold
++6.2 ps in the engine, setup +20.4 ps and hold +8.3 ps at the top, and
+10,384 hold cells in the chip against 59,581 (run records Release runs and
+Hold-cell recovery for release 1.1). A first release run, of commit 7ad6935,
+failed at both levels and is described there.
 
 Not run or open: the register-file clock offset (see Clocking), the cut table
 of the shifter as built, a gate-level reset run, and a way to set and read the

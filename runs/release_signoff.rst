@@ -1,5 +1,8 @@
-Release 1.0: make signoff on a clean checkout
-=============================================
+Release runs: make signoff on a clean checkout
+==============================================
+
+Release 1.0
+-----------
 
 We cloned commit dd6d310 into an empty folder, linked an empty build folder and ran
 ``make signoff``. It took 79 minutes (real 78m55s) and ended with every step passed. Both
@@ -74,3 +77,81 @@ Notes of the run that are not failures: the top's mutant check could not try its
 equivalence, because its synthesis step was killed (exit -9) while other runs shared the memory,
 so the survivors stand as survivors; the top's DRC deck ran on 331 of the die's 1,653 windows,
 as sign-off draws them; the kit has no antenna rules and no LVS device deck.
+
+
+Release 1.1
+-----------
+
+We cloned commit fc2eecf into an empty folder beside a copy of the shared folder that sign-off's
+lock check reads, linked an empty build folder and ran ``make signoff`` with eight threads a layout
+stage. It took 76 minutes and ended with every step passed:
+
+::
+
+    route-engine: pass
+    views-engine: pass
+    signoff-engine: pass
+    route-top: pass
+    signoff-top: pass
+    flat-timing: pass
+    engine-utilization: pass
+    vt-share-final: pass
+    top-outline: pass
+    ir-budget: pass
+    hold-cells: pass
+    hold-cell-classes: pass
+    engine-boundary: pass
+    scan-flush: pass
+
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ancud_ldpc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The routed DEF files of both levels are byte-identical to those of the runs r6 (engine) and r9 (top)
+of the run record Hold-cell recovery for release 1.1. A first release run, of commit 7ad6935, had
+failed at both levels; that record says why.
+
+============================================  ==============================  ==============================
+figure                                        engine                          top
+============================================  ==============================  ==============================
+setup at SS, ``func``                         +96.5 ps                        +20.4 ps
+hold at FF, ``func`` and ``shift``            +6.2 ps                         +8.3 ps
+clock-pin slew at TT                          25.5 ps                         44.4 ps
+static drop at peak, VDD / VSS                0.30% / 0.45%                   1.06% / 1.26%
+power at peak (TT)                            32.85 mW                        267.7 mW
+placed cells                                  34,071                          25,646
+hold cells, area, share of own power          1,063, 71.6 um2, 0.59%          1,880, 144.8 um2, 0.62%
+router and DRC violations                     0                               0
+coverage, lines / branches                    99.94% / 99.92%                 99.96% / 99.94%
+mutants caught, all / control                 29 of 30 / 16 of 20             28 of 30 / 18 of 20
+============================================  ==============================  ==============================
+
+The own checks of the same run:
+
+::
+
+    PASS flat:setup/func/slow         worst +15.380 ps, total negative 0.000 ps
+    PASS flat:hold/func/fast          worst +8.589 ps, total negative 0.000 ps
+    PASS flat:column_hold/func/fast   worst +11.352 ps through 3376 ld_ and ctl_ inputs
+    PASS flat:setup/shift/slow        worst +368.448 ps, total negative 0.000 ps
+    PASS floorplan:utilization  47.0% against 47% +- 1.5, cells 5125 um2 over 10904 um2 of core less 5431 um2 of macros
+    PASS vt:share SLVT 68 of 34071 cells (0.2%), LVT 34003, RVT 0, limit 32%
+    PASS vt:share SLVT 658 of 25646 cells (2.6%), LVT 24988, RVT 0, limit 32%
+    PASS floorplan:aspect       560.7 x 281.3 um, 1.993:1
+    PASS floorplan:channels     widest gap 6.05 um, limit 12.0
+    PASS ir:total/VDD       1.25 x (2.11 + 7.43) = 11.92 mV, 1.70% of 0.7 V against 3% (21.0 mV)
+    PASS ir:total/VSS       1.25 x (3.13 + 8.83) = 14.95 mV, 2.14% of 0.7 V against 3% (21.0 mV)
+    PASS hold-cells chip 10384 cells, at most 22500
+    SCAN PASS (engine: 4 chains; top: 38 chains, 32 through the engines)
+
+Notes of the run that are not failures: as in release 1.0, the top's mutant check could not try
+its survivors for equivalence (its synthesis was killed, exit -9, with memory shared), so they
+stand as survivors; the top's DRC deck ran on 331 of the die's 1,653 windows. ``make
+signoff-figures`` wrote ``runs/signoff.csv`` from this run's two reports.
+
+After it, in the same checkout, ``make signoff-figures`` wrote ``runs/signoff.csv``, ``make
+image-top-routed image-engine`` drew the routed pictures of both levels (``doc/images``), and
+``make handoff handoff-timing`` collected the hand-off views (42 files) and read their timing
+back from the folder alone: 12 of 12 figures of each level equal to the sign-off run's, each
+within 0.001 ps (setup at SS +96.472 and +20.437 ps, hold at FF +6.197 and +8.287 ps). The
+manifest records the tree as changed in the two tracked files that the first two commands had
+rewritten.

@@ -29,6 +29,13 @@ top         first route, commit f8583a2      GDS         +0.5     0           +3
 top         grid and tree fixes, 6f71336     GDS         +12.6    0           -1.0  0         0    560.7 x 281.3 um, 33,379 cells
 top         checkerboard and ECO, d6c0d52    GDS         +12.4    0           +2.8  0         0    560.7 x 281.3 um, VSS 1.26%, VDD 1.06%
 both        release 1.0, make signoff        GDS         +12.4    0           +2.8  0         0    SIGNOFF PASS at both levels, dd6d310
+engine      hold recovery r4                 GDS         +96.7    0           +3.7  0         0    1,359 hold cells, sign-off --only
+top         hold recovery r4                 GDS         +16.7    0           +4.3  0         0    1,366 hold cells, sign-off --only
+engine      hold recovery r6                 GDS         +96.5    0           +6.2  0         0    1,063 hold cells, sign-off --only
+top         hold recovery r7                 GDS         +15.3    0           +6.9  0         0    1,263 hold cells, sign-off --only
+top         hold recovery r8                 GDS         +8.9     0           +8.3  0         0    1,880 hold cells, sign-off --only
+top         hold recovery r9                 GDS         +20.4    0           +8.3  0         0    1,880 hold cells, sign-off --only
+both        release 1.1, make signoff        GDS         +20.4    0           +8.3  0         0    SIGNOFF PASS at both levels, fc2eecf
 ==========  ===============================  ==========  =======  ==========  ====  ========  ===  ===============================
 
 Records of the runs that decided something:
@@ -54,3 +61,5 @@ Records of the runs that decided something:
   bumps, and the sum of both levels at the worst engine
 - ``handoff.rst``: the hand-off views of both levels, and their timing from the handoff folder
   alone, equal to both sign-off runs' figures
+- ``hold_recovery.rst``: the hold endpoints by class before repair, the cause of each class and its
+  fix, from 59,581 hold cells in the chip to release 1.1's count
