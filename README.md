@@ -127,8 +127,8 @@ gates and the floorplan and scan check; the top placed on the engine's early vie
 gates; the SLVT share; `signoff run --early` at both levels; and the scan flush through every
 chain and the four-state reset runs, each with its bad inputs. The parts run side by side in five
 lanes with their thread counts pinned (`mk/ci.mk`), and each leaves its log and verdict in
-`build/ci/`. The last run on a clean checkout, of commit 3597e40 through `.ci/run` with an
-empty HOME, took 21 minutes (1,275 s), with all 24 parts passed.
+`build/ci/`. The last run on a clean checkout, of commit 5304173 through `.ci/run` with an
+empty HOME, took 22 minutes (1,302 s), with all 24 parts passed.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole sign-off at both
 levels with the release bars and then the project's own checks (flat timing, engine utilization,
