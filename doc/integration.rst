@@ -574,6 +574,13 @@ of both levels):
 - the kit's sequential library without the condition on the clock gates'
   arc, which otherwise leaves the registers behind every gate unclocked in
   ``shift``
+- the list of the level's spare cells, with each instance's name, master,
+  cluster and location
+
+From release 1.2 both levels carry clusters of spare cells in their base
+layers (specification, Spare cells). Their inputs are tied low through tie
+cells of their own cluster and their outputs are open, so a chip-level ECO
+can take a spare from either level's list and connect it in metal only.
 
 The handoff is made only from the databases that the last sign-off runs
 read. Timing read from the folder alone gives every setup and hold figure of

@@ -1893,6 +1893,260 @@ eight. At eight engines the chain lengths come from the scan trace (see Scan
 chains), at most 1,289 flops a chain of the top's own.
 
 
+Spare cells
+-----------
+
+Once the base layers of a level are fixed, any functional change in its
+cells would need a respin of the whole base. Spare cells let us make a
+control fix in metal only, so release 1.2 puts clusters of spares into the
+base layers of both levels. The RTL, the testbench and the vectors do not
+change.
+
+Both levels meet two bars:
+
+- Every placed standard cell of a level lies within 30 um of a spare cluster
+  of its own level, measured from the centre of the cell to the centroid of
+  the cluster's cells. ``make spare-reach`` measures it on the routed
+  database of each level.
+- The spares of a level take at least 1% of its standard-cell area.
+
+Cluster sites
+~~~~~~~~~~~~~
+
+The clusters cover each level's standard-cell area and stand closer together
+where a control change is likely. Stage ``9_spares`` chooses their sites in
+three passes, each site on a placed cell so that the legalizer finds rows
+next to it:
+
+1. One site at each focus unit, on the cell nearest the centroid of the
+   unit's cells.
+2. One site for each square of a grid over the cell area, 30 um in the
+   engine and 36 um at the top, on the cell nearest the centroid of the
+   square's cells. A square of fewer than 100 cells gets no site, and
+   neither does one whose site would fall within a third of the pitch of a
+   site already chosen.
+3. One more site at the farthest cell, as long as any cell lies more than
+   25 um from every site.
+
+We aim at 25 um at insertion to leave 5 um of the 30 um bar to the
+legalizer, which spreads each cluster over the rows around its site.
+
+.. list-table:: Focus units
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Level
+     - Unit
+     - Instances
+   * - engine
+     - sequencer
+     - ``sched.*``
+   * - engine
+     - tables
+     - ``stage_*``, ``write_fields*``
+   * - engine
+     - load
+     - ``load.*``
+   * - engine
+     - drain
+     - ``drain.*``
+   * - engine
+     - syndrome
+     - ``syndrome.*``
+   * - engine
+     - shifter
+     - ``shifter.*``
+   * - engine
+     - lanes
+     - ``gen_lane*``
+   * - top
+     - ingress
+     - ``u_ingress.g_entry*``, ``u_ingress.broadcast_data*``,
+       ``u_ingress.prev_seq*``
+   * - top
+     - dispatch
+     - ``u_dispatch.*``
+   * - top
+     - release
+     - ``u_release.*``
+   * - top
+     - budget
+     - ``u_budget.*``
+   * - top
+     - egress
+     - ``u_egress.g_entry*``, ``u_egress.out_entry*``,
+       ``u_egress.skid_entry*``, ``u_egress.east_beat*``
+   * - top
+     - registers and crossings
+     - ``u_regs.*``, ``u_cdc.*``
+   * - top
+     - status
+     - ``u_status.*``
+   * - top
+     - load of column k, k = 0 to 3
+     - ``u_ingress.g_column[k].*``
+   * - top
+     - drain of column k, k = 0 to 3
+     - ``u_egress.g_column[k].*``
+
+The engine thus has seven focus clusters and the top fifteen.
+
+Cluster mix
+~~~~~~~~~~~
+
+Every cluster holds the same 23 spares and three tie cells, 26 cells of about
+2.45 um2 in all. The kind names the instance (see Ties, clocks and names).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 56
+
+   * - Master
+     - Kind
+     - Per cluster
+     - Use
+   * - SDFHx1_ASAP7_75t_L
+     - ``flop``
+     - 3
+     - a register, the design's own scan flop, whose scan mux gives it an
+       enable
+   * - NAND2xp5_ASAP7_75t_L
+     - ``nand``
+     - 4
+     - with the NOR2 and the inverters, any two-input function
+   * - NOR2xp33_ASAP7_75t_L
+     - ``nor``
+     - 4
+     - as above
+   * - INVx1_ASAP7_75t_L
+     - ``inv``
+     - 6
+     - as above, and polarity
+   * - AOI21xp5_ASAP7_75t_L
+     - ``aoi``
+     - 1
+     - a compact AND-OR cone
+   * - OAI21xp5_ASAP7_75t_L
+     - ``oai``
+     - 1
+     - a compact OR-AND cone
+   * - AOI22xp5_ASAP7_75t_L
+     - ``aoib``
+     - 1
+     - a two-way select or a wider cone
+   * - XNOR2xp5_ASAP7_75t_L
+     - ``xnor``
+     - 1
+     - a compare bit or a parity term
+   * - BUFx2_ASAP7_75t_L
+     - ``buf``
+     - 1
+     - buffering of a long or heavily loaded ECO net
+   * - HB1xp67_ASAP7_75t_L
+     - ``delay``
+     - 1
+     - a hold fix on a path that an ECO makes
+   * - TIELOx1_ASAP7_75t_L
+     - tie
+     - 3
+     - ties the cluster's 48 spare inputs low, 16 each
+
+Every spare is in the base LVT flavour and none in SLVT. The spares then
+leave the SLVT share that Timing bounds as it was, and they leak less than
+SLVT cells would.
+
+Ties, clocks and names
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Every input of every spare is tied low through a tie cell of its own
+  cluster, never straight to a rail, so that an ECO only lifts a metal
+  connection from the tie net. A tie cell drives at most 16 inputs.
+- Outputs are left open.
+- The spares and their tie nets are dont_touch, so that repair and buffer
+  removal in the later stages leave them in place.
+- The clock pins of the spare flops are tied low with their other inputs. A
+  spare flop thus loads no clock tree, adds no clock power and starts or ends
+  no timing path. An ECO that uses one connects its clock in metal to the
+  nearest leaf net of the tree. That adds one sink to the leaf, about the
+  clock-pin capacitance of one flop, and the ECO must time the leaf again.
+- The spare flops are on no scan chain, so the chains and the scan checks
+  count the functional flops only. An ECO that uses a spare flop can stitch
+  it into a chain in metal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Name
+   * - spare
+     - ``spare_cNN_<kind><i>`` (``spare_c04_nand2``)
+   * - tie cell
+     - ``spare_cNN_tie<t>``
+   * - tie net
+     - ``spare_cNN_lo<t>``
+
+NN is the cluster index from 00, and i and t count from 0 within the
+cluster. Our own scripts tell the spares from all other cells by the prefix
+``spare_``. ``make hold-cells`` does not count them as hold cells, the scan
+checks do not count the spare flops among the functional flops, and placed
+utilization counts them with every other cell. By the first engine run's
+figures below, the spares add 0.6 points to the engine's placed 47.0%,
+within the 1.5 points that the floorplan check allows.
+
+Flow stage and ECO
+~~~~~~~~~~~~~~~~~~
+
+Stage ``9_spares`` (``flow/engine/9_spares.tcl``, ``flow/top/9_spares.tcl``)
+runs after placement and its repair (stage ``9_place``) and before the clock
+tree (stage ``13_cts``). It inserts the clusters and ties, legalizes the
+placement, reports the farthest cell from a cluster centroid and the spares
+by master, and saves ``9_spares.odb``. Its settings are in the SPARES section
+of each level's ``settings.tcl``. The tree, the repairs and the router then
+see the spares as placed cells that they must leave alone.
+
+A change that uses the spares is made by an ECO stage on the routed layout.
+Its first version is a trial ECO (``flow/engine/21_spare_eco.tcl``,
+``flow/top/21_spare_eco.tcl``), run by ``make spare-eco-engine`` and
+``make spare-eco-top``. Its results are not recorded in this section.
+
+Spare figures
+~~~~~~~~~~~~~
+
+The engine's figures are those of the first engine layout with spares, as
+its stage ``9_spares`` reported them. The top's are to come from the release
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 8 20 14 18
+
+   * - Level
+     - Run
+     - Clusters
+     - Cells
+     - Area
+     - Farthest cell
+     - Leakage
+   * - engine
+     - first engine layout with spares
+     - 27 (7 focus, 18 grid, 2 reach)
+     - 702
+     - 66.1 um2, 1.29% of 5,125 um2 of cells
+     - 23.3 um after legalization
+     - not measured in that run
+   * - top
+     - to come from the release run
+     -
+     -
+     -
+     -
+     -
+
+The farthest cell of the engine is that of stage ``9_spares``. The bar
+applies on the routed database, where ``make spare-reach`` has not yet been
+recorded in this document for either level.
+
+
 Power
 -----
 
