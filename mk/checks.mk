@@ -1,5 +1,6 @@
 .PHONY: flat-timing engine-utilization vt-share-final top-outline ir-budget ir-maps ir-maps-fault hold-cells hold-cells-fault hold-cell-classes \
-    hold-cell-classes-fault engine-boundary signoff-figures signoff-engine signoff-top signoff
+    hold-cell-classes-fault engine-boundary spare-reach spare-reach-placed spare-reach-fault spare-cells spare-cells-placed \
+    spare-cells-fault signoff-figures signoff-engine signoff-top signoff
 
 # FLAT TIMING
 # Both levels' routed netlists with every engine copy annotated from the engine's SPEF, setup at the slow
@@ -20,11 +21,11 @@ flat-timing:
 	done; exit $$status
 
 # ENGINE UTILIZATION
-# The placed DEF is held to the outline target and gives the outline that the target asks for. The
-# routed DEF's figure is only reported.
+# The placed DEF, spares included, is held to the outline target and gives the outline that the target
+# asks for. The routed DEF's figure is only reported.
 engine-utilization:
 	@status=0; \
-	CHECK_LEVEL=engine CHECK_PARTS=utilization CHECK_DEF=build/pd/engine/9_place.def \
+	CHECK_LEVEL=engine CHECK_PARTS=utilization CHECK_DEF=build/pd/engine/9_spares.def \
 	    openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	CHECK_LEVEL=engine CHECK_PARTS=utilization CHECK_STAGE=routed CHECK_DEF=build/pd/engine/final.def \
 	    openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
@@ -150,6 +151,81 @@ hold-cells-fault:
 	    grep -q "^FAIL hold-cells .*$$expect" $$fault/$$name.log \
 	        || { echo "$$name: failed, but not with '$$expect'"; cat $$fault/$$name.log; exit 1; }; \
 	    echo "$$name: $$(grep -m1 '^FAIL' $$fault/$$name.log)"; \
+	done
+
+# SPARE REACH
+# Every placed cell of a level within 30 um of the centroid of a spare cluster, on both routed databases;
+# SPARE_STAGE=9_spares reads the placed ones.
+SPARE_STAGE ?= final
+
+spare-reach: PD_THREADS := 4
+spare-reach:
+	@mkdir -p build/checks
+	@status=0; for level in engine top; do \
+	    log=build/checks/spare_reach_$${level}_$(SPARE_STAGE).log; \
+	    SPARE_LEVEL=$$level SPARE_STAGE=$(SPARE_STAGE) $(PNR) scripts/spare_reach.tcl > $$log 2>&1; code=$$?; \
+	    grep -E '^(spare reach|  |PASS|FAIL|Error)' $$log; \
+	    if [ $$code -ne 0 ] || ! grep -q '^PASS spare:reach' $$log; then echo "spare reach of the $$level failed, see $$log"; status=1; fi; \
+	done; exit $$status
+
+spare-reach-placed: build/pd/engine/9_spares.odb build/pd/top/9_spares.odb
+	@$(MAKE) --no-print-directory spare-reach SPARE_STAGE=9_spares
+
+# The placed engine with the cluster nearest its farthest cell left out, the engine before the spares
+# went in, and a database that is not there must each fail with their own message.
+SPARE_REACH_FAULTS := dropped:9_spares:1:from.*limit.30 no_spares:9_place:0:no.spare.cells missing:no_stage:0:no.database
+
+spare-reach-fault: PD_THREADS := 4
+spare-reach-fault: build/pd/engine/9_spares.odb build/pd/engine/9_place.odb
+	@rm -rf build/checks/spare_reach_fault && mkdir -p build/checks/spare_reach_fault
+	@for entry in $(SPARE_REACH_FAULTS); do \
+	    IFS=: read -r name stage drop expect <<< "$$entry"; log=build/checks/spare_reach_fault/$$name.log; \
+	    if SPARE_LEVEL=engine SPARE_STAGE=$$stage SPARE_DROP_CLUSTERS=$$drop $(PNR) scripts/spare_reach.tcl > $$log 2>&1; then \
+	        echo "$$name: the reach check passed a bad database"; exit 1; fi; \
+	    grep -q "^FAIL spare:reach .*$$expect" $$log || { echo "$$name: failed, but not with '$$expect'"; tail -5 $$log; exit 1; }; \
+	    echo "$$name: $$(grep -m1 '^FAIL' $$log)"; \
+	done
+
+# SPARE CELLS
+# Spares of both routed levels by master, their clusters and share of the cell area, their power where
+# the level's sign-off run read the same DEF, and their mix, flavour and ties. SPARE_STAGE=9_spares
+# reads the placed DEFs.
+SPARE_CELL_ARGS := --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+spare-cells:
+	@mkdir -p build/checks
+	$(PYTHON) scripts/spare_cells.py $(SPARE_CELL_ARGS) \
+	    --level ldpc_engine=build/pd/engine/$(SPARE_STAGE).def --run ldpc_engine=build/signoff/ldpc_engine \
+	    --level ancud_ldpc=build/pd/top/$(SPARE_STAGE).def --run ancud_ldpc=build/signoff/ancud_ldpc \
+	    | tee build/checks/spare_cells_$(SPARE_STAGE).txt
+
+spare-cells-placed: build/pd/engine/9_spares.odb build/pd/top/9_spares.odb
+	@$(MAKE) --no-print-directory spare-cells SPARE_STAGE=9_spares
+
+# Copies of the placed engine's DEF, each spoilt in one way, and the DEF before the spares went in. Each
+# must fail with its own message.
+SPARE_CELL_FAULTS := no_spares:no.spare.cells slvt:spare_c00_flop0:.SLVT incomplete:c01.lacks.inverter \
+    output:spare_c02_inv0:.output.Y.is.on open_input:spare_c03_nand0:.input.A.is.open \
+    share:under.1% missing:cannot.read
+
+spare-cells-fault: build/pd/engine/9_spares.odb build/pd/engine/9_place.odb
+	@rm -rf build/checks/spare_cells_fault && mkdir -p build/checks/spare_cells_fault
+	@good=build/pd/engine/9_spares.def; fault=build/checks/spare_cells_fault; \
+	for entry in $(SPARE_CELL_FAULTS); do \
+	    name=$${entry%%:*}; expect=$${entry#*:}; copy=$$fault/$$name.def; \
+	    case $$name in \
+	    no_spares) copy=build/pd/engine/9_place.def;; \
+	    slvt) sed 's/^\( *- spare_c00_flop0 SDFHx1_ASAP7_75t\)_L /\1_SL /' $$good > $$copy;; \
+	    incomplete) grep -v '^ *- spare_c01_inv[0-9]* ' $$good > $$copy;; \
+	    output) sed 's/^\( *- spare_c02_lo0 \)/\1( spare_c02_inv0 Y ) /' $$good > $$copy;; \
+	    open_input) sed 's/ ( spare_c03_nand0 A )//' $$good > $$copy;; \
+	    share) grep -vE '^ *- spare_c(0[1-9]|[1-9][0-9])_\S+ \S+_ASAP7_75t_' $$good > $$copy;; \
+	    esac; \
+	    if $(PYTHON) scripts/spare_cells.py $(SPARE_CELL_ARGS) --level ldpc_engine=$$copy > $$fault/$$name.log 2>&1; then \
+	        echo "$$name: the spare check passed a bad DEF"; exit 1; fi; \
+	    grep -q "^FAIL spare:cells .*$$expect" $$fault/$$name.log \
+	        || { echo "$$name: failed, but not with '$$expect'"; cat $$fault/$$name.log; exit 1; }; \
+	    echo "$$name: $$(grep -m1 "^FAIL spare:cells .*$$expect" $$fault/$$name.log)"; \
 	done
 
 # SIGN-OFF FIGURES

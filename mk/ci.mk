@@ -25,7 +25,8 @@ ci-early-top: build/synth/ancud_ldpc/synth.v
 # The lanes run side by side and the parts of a lane one after another. A part still runs after a failure
 # in its lane, unless it needs a failed part (the names after the colon); it then counts as failed. The
 # top is placed on the engine's early views from its placed layout, so that integration does not wait for
-# the engine's routing, and the scan flush runs on both placed netlists.
+# the engine's routing, and the spare checks and the scan flush run on both placed netlists with their
+# spares.
 # The lanes hold about 15 threads together: four each, eight in the layout stages, and the top's mutants
 # one or two while they are drawn (two netlist steps of about 16 GB each) and eight once they run. A lane
 # is stopped after 90 minutes, so that a hung part fails ci well inside the time that CI allows.
@@ -41,7 +42,8 @@ CI_LANE_grants := bench-grants
 CI_LANE_coverage := coverage ci-bench-top
 CI_LANE_layout := synth equiv:synth place-engine:synth equiv-placed:place-engine gate:place-engine \
     check-floorplan:place-engine ci-early-engine:place-engine ci-early-top:synth place-top:place-engine \
-    gate-top:place-top check-floorplan-top:place-top vt-share:place-top scan-flush:place-top \
+    gate-top:place-top check-floorplan-top:place-top vt-share:place-top spare-reach-placed:place-top \
+    spare-cells-placed:place-top spare-reach-fault:place-engine spare-cells-fault:place-engine scan-flush:place-top \
     scan-flush-fault:scan-flush reset-4state reset-4state-fault:reset-4state
 
 ci-lane-%:
