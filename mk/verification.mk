@@ -9,16 +9,17 @@ KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OWN_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv
 
 # NETLISTS
-# The routed netlist of a level where it exists, else one written from a copy of its placed database,
-# so that a layout run going on beside this one cannot change the file half-way. Either can be given.
-SCAN_ENGINE_NETLIST ?= $(if $(wildcard build/pd/engine/final.v),build/pd/engine/final.v,$(VERIF)/pd/engine/9_place.v)
-SCAN_TOP_NETLIST ?= $(if $(wildcard build/pd/top/final.v),build/pd/top/final.v,$(VERIF)/pd/top/9_place.v)
+# The routed netlist of a level where it exists, else one written from a copy of its placed database
+# with the spares in, so that a layout run going on beside this one cannot change the file half-way.
+# Either can be given.
+SCAN_ENGINE_NETLIST ?= $(if $(wildcard build/pd/engine/final.v),build/pd/engine/final.v,$(VERIF)/pd/engine/9_spares.v)
+SCAN_TOP_NETLIST ?= $(if $(wildcard build/pd/top/final.v),build/pd/top/final.v,$(VERIF)/pd/top/9_spares.v)
 
-$(VERIF)/pd/%/9_place.v: PD_THREADS := $(VERIF_THREADS)
-$(VERIF)/pd/%/9_place.v: build/pd/%/9_place.odb flow/common/write_netlist.tcl
+$(VERIF)/pd/%/9_spares.v: PD_THREADS := $(VERIF_THREADS)
+$(VERIF)/pd/%/9_spares.v: build/pd/%/9_spares.odb flow/common/write_netlist.tcl
 	@mkdir -p $(@D)
-	cp $< $(@D)/9_place.odb
-	PD_BUILD=$(abspath $(VERIF)/pd) NETLIST_LEVEL=$* NETLIST_STAGE=9_place $(PNR) flow/common/write_netlist.tcl \
+	cp $< $(@D)/9_spares.odb
+	PD_BUILD=$(abspath $(VERIF)/pd) NETLIST_LEVEL=$* NETLIST_STAGE=9_spares $(PNR) flow/common/write_netlist.tcl \
 	    > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
 
 # SHIFT THROUGH EVERY CHAIN

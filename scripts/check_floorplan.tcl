@@ -273,10 +273,16 @@ proc check_chain_set {indices expected_flops} {
 }
 
 if {[wanted scan]} {
+  # Spare flops are tied off and stay off the chains, so they are counted apart.
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      incr scan_flops
+      if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+      } else {
+        incr scan_flops
+      }
     }
   }
   set plain_flops 0
@@ -285,7 +291,8 @@ if {[wanted scan]} {
       incr plain_flops
     }
   }
-  verdict scan:swap [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops plain flops left outside the exclusions"
+  verdict scan:swap [expr {$plain_flops == 0 && $scan_flops > 0}] \
+    "$scan_flops scan flops, $plain_flops plain flops left outside the exclusions, $spare_flops spare flops aside"
 
   if {$level eq "engine"} {
     set indices {}
@@ -329,7 +336,15 @@ if {[wanted scan]} {
       "longest chain $longest flops, limit $scan_max_chain"
     set needed 0
     set plan {}
-    dict for {clock insts} [scan_domains] {
+    # The clock trace of scan_domains stops with an error at a tie cell, so the spares' tied clock pins
+    # are kept out of it.
+    set domains {}
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        dict lappend domains [clock_root $inst] $inst
+      }
+    }
+    dict for {clock insts} $domains {
       set share [expr {([llength $insts] + $scan_chain_target - 1) / $scan_chain_target}]
       incr needed $share
       lappend plan "$clock [llength $insts] flops on $share"

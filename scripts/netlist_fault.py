@@ -28,7 +28,9 @@ def main():
     modules = {}
     scan_chains.parse_netlist(args.netlist, modules)
     module = modules[args.module]
-    flops = [name for name, (cell, _) in module.instances.items() if cell.startswith("SDFH")]
+    # Spare flops are on no chain and have their output open, so they are never chosen.
+    flops = [name for name, (cell, _) in module.instances.items()
+             if cell.startswith("SDFH") and not scan_chains.SPARE.match(name)]
     qn_of = {module.instances[name][1]["QN"][0]: name for name in flops}
 
     # The chosen flop must follow another flop on its chain.

@@ -10,6 +10,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^INV")
 CLOCK_GATE = re.compile(r"^ICG")
+SPARE = re.compile(r"^spare_")
 TIE = {"TIEHI": "1'b1", "TIELO": "1'b0"}
 
 
@@ -205,7 +206,11 @@ class Tracer:
             return self.results[name]
         module = self.modules[name]
         driver = self.drivers(module)
-        scan_flops = {inst for inst, (cell, _) in module.instances.items() if SCAN_FLOP.match(cell)}
+        # Spare flops are tied off and belong to no chain, so they are neither counted nor traced.
+        spare_flops = {inst for inst, (cell, _) in module.instances.items()
+                       if SCAN_FLOP.match(cell) and SPARE.match(inst)}
+        scan_flops = {inst for inst, (cell, _) in module.instances.items()
+                      if SCAN_FLOP.match(cell)} - spare_flops
         chains = {}
         seen_flops = {}
         seen_blocks = {}
@@ -216,6 +221,8 @@ class Tracer:
         # every scan flop on exactly one chain, every block chain used once
         for flop in sorted(scan_flops - set(seen_flops)):
             self.errors.append(f"{name}: scan flop {flop} is on no chain")
+        for flop in sorted(spare_flops & set(seen_flops)):
+            self.errors.append(f"{name}: spare flop {flop} is on chain {seen_flops[flop]}")
         for inst, (cell, _) in module.instances.items():
             if cell in self.modules and self.scan_out in self.modules[cell].ports:
                 block = self.trace_module(cell)
@@ -228,7 +235,7 @@ class Tracer:
         for inst, (cell, pins) in module.instances.items():
             pin = "SE" if SCAN_FLOP.match(cell) else self.scan_enable if (
                 cell in self.modules and self.scan_enable in self.modules[cell].ports) else None
-            if pin is None:
+            if pin is None or inst in spare_flops:
                 continue
             root = self.follow_buffers(module, driver, (pins.get(pin) or [None])[0])
             if root != self.scan_enable:
@@ -236,7 +243,7 @@ class Tracer:
             else:
                 enable_ok += 1
 
-        result = {"module": name, "chains": chains, "scan_flops": len(scan_flops),
+        result = {"module": name, "chains": chains, "scan_flops": len(scan_flops), "spare_flops": len(spare_flops),
                   "other_flops": sorted(inst for inst, (cell, _) in module.instances.items()
                                         if re.match(r"^(DFF|DHL|DLL|ASYNC)", cell)),
                   "scan_enable_pins": enable_ok}
@@ -417,7 +424,8 @@ def main():
                    if block["chains"][index]["kind"] == "flops"]
         print(f"{name}: {len(lengths)} chains of flops, lengths {min(lengths, default=0)} to "
               f"{max(lengths, default=0)}, {sum(lengths)} flops on them, {block['scan_flops']} scan flops "
-              f"of its own, {len(block['other_flops'])} flops outside the chains")
+              f"of its own, {len(block['other_flops'])} flops outside the chains, "
+              f"{block['spare_flops']} spare flops left out")
         for flop in block["other_flops"]:
             print(f"  outside the chains: {flop}")
     for index in sorted(result["chains"]):
