@@ -98,7 +98,13 @@ proc cell_class {inst} {
 
 set classes {}
 set count 0
+set spares 0
 foreach inst [$block getInsts] {
+  # Spares are never hold cells, whatever their master, and are counted apart.
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   if {![is_hold_cell $inst]} {
     continue
   }
@@ -126,3 +132,4 @@ foreach key [lsort [dict keys $classes *|cells]] {
   puts [format "  %-22s %7d %9.1f" $class [dict get $classes $key] $area]
 }
 puts [format "  %-22s %7d %9.1f" all $count $area_sum]
+puts "  $spares spare cells skipped"

@@ -8,6 +8,8 @@ import sys
 
 # Hold cells are the instances that hold repair names hold<N>, in the flow's stages and in the top's ECO.
 HOLD_NAME = re.compile(r"(^|/)hold\d+$")
+# Spare cells count among the level's cells but never as hold cells, whatever their master.
+SPARE_NAME = re.compile(r"(^|/)spare_")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", action="append", required=True, metavar="NAME=TABLE",
@@ -62,7 +64,7 @@ def count_level(name, table):
         if reader.fieldnames is None or not needed <= set(reader.fieldnames):
             fail(f"{name}: {table} has no columns {sorted(needed)}")
         level = {"cells": 0, "area": 0.0, "power": 0.0, "hold": 0, "hold_area": 0.0, "hold_power": 0.0,
-                 "masters": {}}
+                 "spares": 0, "masters": {}}
         for row in reader:
             cell = row["cell"]
             if cell.startswith("fakeregfile") or cell == "ldpc_engine":
@@ -78,7 +80,9 @@ def count_level(name, table):
             level["cells"] += 1
             level["area"] += sizes[cell]
             level["power"] += power
-            if HOLD_NAME.search(row["instance"]):
+            if SPARE_NAME.search(row["instance"]):
+                level["spares"] += 1
+            elif HOLD_NAME.search(row["instance"]):
                 level["hold"] += 1
                 level["hold_area"] += sizes[cell]
                 level["hold_power"] += power
@@ -101,6 +105,9 @@ for name, level in levels.items():
     print(f"{name:<12} {level['hold']:>10,} {level['hold_area']:>9.1f} "
           f"{100 * level['hold'] / level['cells']:>7.1f}% {100 * level['hold_area'] / level['area']:>7.1f}% "
           f"{100 * level['hold_power'] / level['power']:>7.2f}%  {masters}")
+
+for name, level in levels.items():
+    print(f"{name}: {level['spares']} spare cells among its cells, skipped as hold cells")
 
 status = 0
 chip = None
