@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-timing handoff-timing-fault handoff-gds-fault
+.PHONY: handoff handoff-timing handoff-timing-fault handoff-gds-fault handoff-spares-fault
 
 # HANDOFF
 # Both levels for chip integration, in build/handoff, from the databases that the last sign-off runs
@@ -66,6 +66,25 @@ $(foreach level,$(HANDOFF_LEVELS), \
     $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).limits.toml,signoff/$(level).limits.toml,signoff/$(level).limits.toml)))
 $(eval $(call handoff_copy,$(HANDOFF)/ldpc_engine/ldpc_engine.lef,build/pd/engine/ldpc_engine.lef))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF)/ldpc_engine/ldpc_engine_$(corner).lib,build/pd/engine/ldpc_engine_$(VIEW_CORNER_$(corner)).lib)))
+
+# SPARE CELLS
+# Every spare of a level with its master, cluster, placement origin and orientation, from the DEF that
+# sign-off read, for a metal-only ECO at the chip. A level without spares stops the handoff.
+define handoff_spares
+$(HANDOFF)/$(1)/$(1).spares.csv: $(HANDOFF_WORK)/signoff.key
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/handoff.py spares --def $(PD_$(1))/final.def --out $$@
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).spares.csv
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spares,$(level))))
+
+# The engine's placed DEF from before the spares went in must be refused.
+handoff-spares-fault: build/pd/engine/9_place.odb
+	@mkdir -p $(HANDOFF_WORK)/fault
+	@if $(PYTHON) scripts/handoff.py spares --def build/pd/engine/9_place.def --out $(HANDOFF_WORK)/fault/spares.csv \
+	    > $(HANDOFF_WORK)/fault/spares.log 2>&1; then echo "the spare list passed a level without spares"; exit 1; fi
+	@grep -m1 "^FAIL handoff: no spare cells" $(HANDOFF_WORK)/fault/spares.log
 
 # SEQUENTIAL CELLS
 # A copy of the kit's sequential library a Vt and corner, without the condition on the clock gates'

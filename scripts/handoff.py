@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import datetime
 import hashlib
 import json
@@ -105,6 +106,60 @@ def compare(args):
     sys.exit(1 if failed else 0)
 
 
+# SPARE CELLS
+
+SPARE = re.compile(r"^spare_c(\d+)_([a-z]+)\d+$")
+
+
+# Every spare of a level from its DEF: master, cluster, kind, placement origin and orientation.
+def spares(args):
+    try:
+        stream = open(args.def_file)
+    except OSError as error:
+        sys.exit(f"FAIL handoff: cannot read {args.def_file}: {error.strerror}")
+    units = None
+    rows = []
+    inside = False
+    statement = ""
+    with stream:
+        for line in stream:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[:1] == ["COMPONENTS"]:
+                inside = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif inside:
+                statement += line
+                if not line.rstrip().endswith(";"):
+                    continue
+                component, statement = statement, ""
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+)", component)
+                if not match:
+                    sys.exit(f"FAIL handoff: unparsed component in {args.def_file}: {component.strip()[:80]}")
+                name, master = match.groups()
+                spare = SPARE.match(name)
+                if not name.startswith("spare_"):
+                    continue
+                place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", component)
+                if not spare or not place:
+                    sys.exit(f"FAIL handoff: spare {name} in {args.def_file} is misnamed or not placed")
+                rows.append((int(spare.group(1)), name, master, spare.group(2), int(place.group(2)),
+                             int(place.group(3)), place.group(4)))
+    if units is None:
+        sys.exit(f"FAIL handoff: no UNITS in {args.def_file}")
+    if not rows:
+        sys.exit(f"FAIL handoff: no spare cells in {args.def_file}")
+    with open(args.out, "w", newline="") as out:
+        writer = csv.writer(out, lineterminator="\n")
+        writer.writerow(["instance", "master", "cluster", "kind", "x_um", "y_um", "orientation"])
+        for cluster, name, master, kind, x, y, orientation in sorted(rows):
+            writer.writerow([name, master, f"c{cluster:02d}", kind, f"{x / units:.3f}", f"{y / units:.3f}",
+                             orientation])
+    print(f"{args.out}: {len(rows)} spares in {len({row[0] for row in rows})} clusters from {args.def_file}")
+
+
 # MANIFEST
 
 def git(*words):
@@ -133,6 +188,9 @@ def sources(commit, changed):
                 table[f"{level}/{level}.{mode}.{corner}.sdc"] = (
                     f"written by scripts/handoff_sdc.tcl from constraints/{level}.sdc with SIGNOFF_MODE={mode}, "
                     f"on this folder's netlist and SPEF at {corner}")
+        table[f"{level}/{level}.spares.csv"] = (
+            f"written by scripts/handoff.py spares from {layout}/final.def: every spare cell with its master, "
+            "cluster, kind, placement origin in um and orientation as in the DEF")
         for name in (f"{level}.toml", f"{level}.limits.toml"):
             state = "changed in the tree since" if f"signoff/{name}" in changed else "as at"
             table[f"{level}/{name}"] = f"generated copy of signoff/{name}, {state} commit {commit[:7]}"
@@ -214,6 +272,10 @@ def main():
     step.add_argument("--tolerance-ps", type=float, required=True)
     step.add_argument("logs", nargs="+")
     step.set_defaults(action=compare)
+    step = commands.add_parser("spares")
+    step.add_argument("--def", dest="def_file", required=True)
+    step.add_argument("--out", required=True)
+    step.set_defaults(action=spares)
     step = commands.add_parser("manifest")
     step.add_argument("--folder", required=True)
     step.add_argument("--target", required=True)
