@@ -256,7 +256,8 @@ SIGNOFF_STEPS := route-engine views-engine:route-engine \
     signoff-engine:route-engine+route-top:views-engine signoff-top:route-top \
     flat-timing:route-engine,route-top engine-utilization:route-engine vt-share-final:route-engine,route-top \
     top-outline:route-top ir-budget hold-cells hold-cell-classes:route-engine,route-top \
-    engine-boundary:route-top scan-flush:route-engine,route-top
+    engine-boundary:route-top scan-flush:route-engine,route-top spare-reach:route-engine,route-top \
+    spare-cells:route-engine,route-top
 
 signoff:
 	@mkdir -p build/checks

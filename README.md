@@ -124,17 +124,17 @@ lock,design,bench`, under the four-state simulator and with the grant check boun
 engine; the mutants and coverage at both levels; synthesis and the equivalence of both netlists
 and of the placed engine with the RTL; the engine's layout through global placement with the flow
 gates and the floorplan and scan check; the top placed on the engine's early views with the same
-gates; the SLVT share; `signoff run --early` at both levels; and the scan flush through every
-chain and the four-state reset runs, each with its bad inputs. The parts run side by side in five
-lanes with their thread counts pinned (`mk/ci.mk`), and each leaves its log and verdict in
-`build/ci/`. The last run on a clean checkout, of commit 5304173 through `.ci/run` with an
+gates; the SLVT share; the spare cells of both placed levels; `signoff run --early` at both
+levels; and the scan flush through every chain and the four-state reset runs, each with its bad
+inputs. The parts run side by side in five lanes with their thread counts pinned (`mk/ci.mk`),
+and each leaves its log and verdict in `build/ci/`. The last run on a clean checkout, of commit 5304173 through `.ci/run` with an
 empty HOME, took 22 minutes (1,302 s), with all 24 parts passed.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole sign-off at both
 levels with the release bars and then the project's own checks (flat timing, engine utilization,
 SLVT share, top outline, IR at 1.25 times peak, the hold cells by count and by class, the arrivals
-at the engines' column inputs, and the scan flush of the routed netlists). The engine's sign-off
-runs beside the top's layout. It runs outside continuous integration; on a clean checkout of
+at the engines' column inputs, the scan flush of the routed netlists, and the spare cells' reach,
+mix and share). The engine's sign-off runs beside the top's layout. It runs outside continuous integration; on a clean checkout of
 fc2eecf it took 76 minutes on 15 cores. `make signoff-figures` then writes the main figures
 of both sign-off runs into `runs/signoff.csv`, which sign-off's record check holds the next run to.
 `make handoff` then collects the views for chip integration, and `make ir-maps` draws the drop
@@ -147,6 +147,7 @@ maps from the sign-off runs.
 | `make signoff-engine`, `make signoff-top` | the whole sign-off of one level |
 | `make flat-timing` | setup at SS and hold at FF across both levels, in both modes, and the hold of the engines' column inputs |
 | `make hold-cells`, `make hold-cell-classes` | the hold cells of both levels from the sign-off power tables, and by the class of path they pad in the routed layouts |
+| `make spare-reach`, `make spare-cells` | the distance from every placed cell to the nearest spare cluster in both routed layouts, and the spares by master with their share of the cell area, mix, ties and power |
 | `make engine-boundary` | the earliest arrival of the top's column data at the engines' inputs, at FF and SS |
 | `make ir-maps` | the drop maps of both rails at both levels at 1.25 times peak, from the sign-off runs (doc/images) |
 | `make mutant-proofs` | equivalence proofs of the mutants that only the register-file wrappers hold |
