@@ -127,8 +127,9 @@ gates and the floorplan and scan check; the top placed on the engine's early vie
 gates; the SLVT share; the spare cells of both placed levels; `signoff run --early` at both
 levels; and the scan flush through every chain and the four-state reset runs, each with its bad
 inputs. The parts run side by side in five lanes with their thread counts pinned (`mk/ci.mk`),
-and each leaves its log and verdict in `build/ci/`. The last run on a clean checkout, of commit 5304173 through `.ci/run` with an
-empty HOME, took 22 minutes (1,302 s), with all 24 parts passed.
+and each leaves its log and verdict in `build/ci/`. The last run on a clean checkout, of commit
+5304173 through `.ci/run` with an empty HOME, took 22 minutes (1,302 s), with all 24 parts
+passed.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole sign-off at both
 levels with the release bars and then the project's own checks (flat timing, engine utilization,
