@@ -57,12 +57,14 @@ include mk/mutant_proofs.mk
 include mk/handoff.mk
 
 # LAYOUT STAGES
-# Every stage reads its level's constraints again, so they key every stage.
+# Every stage reads its level's constraints again, so they key every stage. The spare ECO's procedures
+# serve only the trial after the final stage (mk/eco.mk), so they key none.
 STAGE_SDC_engine := constraints/ldpc_engine.sdc
 STAGE_SDC_top := constraints/ancud_ldpc.sdc
+STAGE_COMMON_SCRIPTS := $(filter-out flow/common/spare_eco.tcl,$(wildcard flow/common/*.tcl))
 
 define stage_rules
-build/pd/$(1)/$(2).key: $(3) flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(STAGE_SDC_$(1)) $(wildcard flow/common/*.tcl) \
+build/pd/$(1)/$(2).key: $(3) flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(STAGE_SDC_$(1)) $(STAGE_COMMON_SCRIPTS) \
     $(LAYOUT_TOOL_FILES) FORCE
 	$$(content_key)
 
@@ -131,6 +133,9 @@ $(eval $(call stage_rules,top,8_scan_stitch,build/pd/top/7_place_initial.odb))
 $(eval $(call stage_rules,top,9_place,build/pd/top/8_scan_stitch.odb))
 
 include mk/top_layout.mk
+
+# SPARE-CELL ECO TRIAL
+include mk/eco.mk
 
 # ENGINE VIEWS
 # LEF and one timing view a corner, each corner in a session of its own. The placed block gives early

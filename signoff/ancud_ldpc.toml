@@ -1,10 +1,14 @@
 include = "signoff/ancud_ldpc.limits.toml"
 design = "designs/ancud_ldpc.json"
 
+# The released layout; a trial is judged in its own folder with -D layout=FOLDER.
+[vars]
+layout = "build/pd/top"
+
 [files]
 synth = "build/synth/ancud_ldpc/synth.v"
-def = "build/pd/top/final.def"
-gds = "build/pd/top/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

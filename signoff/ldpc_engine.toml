@@ -1,10 +1,14 @@
 include = "signoff/ldpc_engine.limits.toml"
 design = "designs/ldpc_engine.json"
 
+# The released layout; a trial is judged in its own folder with -D layout=FOLDER.
+[vars]
+layout = "build/pd/engine"
+
 [files]
 synth = "build/synth/ldpc_engine/synth.v"
-def = "build/pd/engine/final.def"
-gds = "build/pd/engine/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,58 @@
+source [file dirname [info script]]/../common/stage.tcl
+source $flow_dir/common/query.tcl
+source $flow_dir/common/corners.tcl
+source $flow_dir/common/spares.tcl
+source $flow_dir/common/spare_eco.tcl
+source $flow_dir/engine/settings.tcl
+
+set dir [build_dir engine]
+set eco_dir $dir/eco
+file mkdir $eco_dir
+read_db $dir/final.odb
+read_corner_libs {slow fast}
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set ::env(SIGNOFF_MODE) func
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach corner {slow fast} {
+  read_spef -corner $corner $dir/final.spef
+}
+
+# TRIAL NET
+
+# A net that a flop's D pin alone loads, near a cluster, whose path keeps ample setup at SS and hold at
+# FF after an inverter pair of about 30 ps at SS.
+set eco_reach 5.0
+set eco_setup_margin 200
+set eco_hold_margin 20
+set candidates [spare_eco_candidates $eco_reach]
+puts "candidate nets within $eco_reach um of two free spare inverters: [llength $candidates]"
+lassign [choose_spare_eco_net $candidates $eco_setup_margin $eco_hold_margin] distance net load inv_a inv_b
+puts [format "chosen net %s, load %s, inverters %s and %s, %.1f um apart" [$net getName] \
+  [[$load getInst] getName]/[[$load getMTerm] getName] [$inv_a getName] [$inv_b getName] $distance]
+report_spare_eco_timing "extracted, before the spare ECO" $load
+
+# REWIRING
+
+set start [clock seconds]
+set touched [insert_spare_inverter_pair $net $load $inv_a $inv_b eco_1]
+puts "nets routed again: [join [lmap touched_net $touched {$touched_net getName}] {, }]"
+
+# ROUTE AGAIN
+
+# M5 stays off the register files' pin columns, as in the routing stages.
+set pin_keepouts [macro_pin_keepouts M5 $pin_column_inside $pin_column_outside]
+route_spare_eco M2 M6 1500 $eco_dir/drc.rpt
+foreach keepout $pin_keepouts {
+  odb::dbObstruction_destroy $keepout
+}
+puts "spare ECO routed in [expr {[clock seconds] - $start}] s"
+
+# VIEWS
+
+write_spare_eco $eco_dir
+report_spare_eco_timing "extracted, after the spare ECO" $load
