@@ -108,15 +108,16 @@ proc sta_pin {iterm} {
 }
 
 proc pin_slack {pin delay scene} {
-  set path [find_timing_paths -to $pin -path_delay $delay -scenes $scene -group_path_count 1]
-  if {[llength $path] == 0} {
+  set paths [find_timing_paths -to $pin -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
     return {}
   }
-  return [get_property $path slack]
+  return [get_property [lindex $paths 0] slack]
 }
 
+# One path a path group comes back, so the worst of them is taken.
 proc worst_slack {delay scene} {
-  set path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1]
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] 0]
   return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 
