@@ -86,8 +86,9 @@ $(eval $(call stage_rules,engine,6_scan_swap,build/pd/engine/5_pins.odb))
 $(eval $(call stage_rules,engine,7_place_initial,build/pd/engine/6_scan_swap.odb))
 $(eval $(call stage_rules,engine,8_scan_stitch,build/pd/engine/7_place_initial.odb))
 $(eval $(call stage_rules,engine,9_place,build/pd/engine/8_scan_stitch.odb))
+$(eval $(call stage_rules,engine,9_spares,build/pd/engine/9_place.odb))
 
-$(eval $(call stage_rules,engine,13_cts,build/pd/engine/9_place.odb))
+$(eval $(call stage_rules,engine,13_cts,build/pd/engine/9_spares.odb))
 $(eval $(call stage_rules,engine,14_repair,build/pd/engine/13_cts.odb))
 $(eval $(call stage_rules,engine,15_route_global,build/pd/engine/14_repair.odb))
 $(eval $(call stage_rules,engine,16_route_detail,build/pd/engine/15_route_global.odb))
@@ -131,6 +132,7 @@ $(eval $(call stage_rules,top,6_scan_swap,build/pd/top/5_pins.odb))
 $(eval $(call stage_rules,top,7_place_initial,build/pd/top/6_scan_swap.odb))
 $(eval $(call stage_rules,top,8_scan_stitch,build/pd/top/7_place_initial.odb))
 $(eval $(call stage_rules,top,9_place,build/pd/top/8_scan_stitch.odb))
+$(eval $(call stage_rules,top,9_spares,build/pd/top/9_place.odb))
 
 include mk/top_layout.mk
 
@@ -162,7 +164,7 @@ views-engine-placed: $(PLACED_VIEWS)
 
 # The gates fail the flow on an unconstrained endpoint, a constraint that matches nothing, an illegal
 # macro, an unconnected supply or a lost flop name.
-build/pd/%/gate.pass: build/pd/%/9_place.odb flow/%/gate.tcl flow/common/gate.tcl
+build/pd/%/gate.pass: build/pd/%/9_spares.odb flow/%/gate.tcl flow/common/gate.tcl
 	$(PNR) flow/$*/gate.tcl > build/pd/$*/logs/gate.log 2>&1 || { grep -E "FAIL|Error" build/pd/$*/logs/gate.log | head -30; exit 1; }
 	touch $@
 
@@ -170,11 +172,11 @@ gate: build/pd/engine/gate.pass
 
 gate-top: build/pd/top/gate.pass
 
-build/pd/%/congestion.done: build/pd/%/9_place.odb
+build/pd/%/congestion.done: build/pd/%/9_spares.odb
 	$(PNR) flow/$*/10_congestion.tcl > build/pd/$*/logs/10_congestion.log 2>&1 || { tail -30 build/pd/$*/logs/10_congestion.log; exit 1; }
 	touch $@
 
-build/pd/%/image.done: build/pd/%/9_place.odb
+build/pd/%/image.done: build/pd/%/9_spares.odb
 	openroad -no_init -exit flow/$*/12_image.tcl > build/pd/$*/logs/12_image.log 2>&1 || { tail -30 build/pd/$*/logs/12_image.log; exit 1; }
 	touch $@
 
@@ -184,21 +186,21 @@ build/pd/engine/ldpc_engine_routed.png: build/pd/engine/final.odb flow/engine/12
 
 image-engine: build/pd/engine/ldpc_engine_routed.png
 
-place-engine: build/pd/engine/9_place.odb
-place-top: build/pd/top/9_place.odb
+place-engine: build/pd/engine/9_spares.odb
+place-top: build/pd/top/9_spares.odb
 place: place-engine place-top
 
 # FLOORPLAN AND SCAN TARGETS
-check-floorplan: build/pd/engine/9_place.odb
-	CHECK_LEVEL=engine CHECK_DEF=build/pd/engine/9_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+check-floorplan: build/pd/engine/9_spares.odb
+	CHECK_LEVEL=engine CHECK_DEF=build/pd/engine/9_spares.def openroad -no_init -exit scripts/check_floorplan.tcl
 
-check-floorplan-top: build/pd/top/9_place.odb
-	CHECK_LEVEL=top CHECK_DEF=build/pd/top/9_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+check-floorplan-top: build/pd/top/9_spares.odb
+	CHECK_LEVEL=top CHECK_DEF=build/pd/top/9_spares.def openroad -no_init -exit scripts/check_floorplan.tcl
 
 # SLVT SHARE
-vt-share: build/pd/engine/9_place.odb build/pd/top/9_place.odb
-	$(PYTHON) scripts/vt_share.py build/pd/engine/9_place.def
-	$(PYTHON) scripts/vt_share.py build/pd/top/9_place.def
+vt-share: build/pd/engine/9_spares.odb build/pd/top/9_spares.odb
+	$(PYTHON) scripts/vt_share.py build/pd/engine/9_spares.def
+	$(PYTHON) scripts/vt_share.py build/pd/top/9_spares.def
 
 # SIGN-OFF
 bench:
@@ -212,8 +214,8 @@ mutants:
 	signoff run signoff/ldpc_engine.toml --only mutants --out build/signoff/ldpc_engine.mutants -j 4
 	signoff run signoff/ancud_ldpc.toml --only mutants --out build/signoff/ancud_ldpc.mutants -j 4
 
-early: build/pd/engine/9_place.odb build/synth/ancud_ldpc/synth.v
-	signoff run signoff/ldpc_engine.toml --early build/pd/engine/9_place.def
+early: build/pd/engine/9_spares.odb build/synth/ancud_ldpc/synth.v
+	signoff run signoff/ldpc_engine.toml --early build/pd/engine/9_spares.def
 	signoff run signoff/ancud_ldpc.toml --early build/synth/ancud_ldpc/synth.v
 
 # CONTINUOUS INTEGRATION

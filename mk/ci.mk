@@ -15,8 +15,8 @@ ci-mutants-engine:
 ci-mutants-top:
 	signoff run signoff/ancud_ldpc.toml --only mutants --out build/signoff/ancud_ldpc.mutants -j $(CI_TOP_MUTANT_JOBS)
 
-ci-early-engine: build/pd/engine/9_place.odb
-	signoff run signoff/ldpc_engine.toml --early build/pd/engine/9_place.def --out build/signoff/ldpc_engine.early -j 4
+ci-early-engine: build/pd/engine/9_spares.odb
+	signoff run signoff/ldpc_engine.toml --early build/pd/engine/9_spares.def --out build/signoff/ldpc_engine.early -j 4
 
 ci-early-top: build/synth/ancud_ldpc/synth.v
 	signoff run signoff/ancud_ldpc.toml --early build/synth/ancud_ldpc/synth.v --out build/signoff/ancud_ldpc.early -j 4

@@ -34,12 +34,12 @@ $(ENGINE_CLOCK_FILES) &: $(ENGINE_CLOCK_LAYOUT) $(TOP_ENGINE_VIEWS) flow/top/11_
 	done
 
 # Placement, the tree and every repair time the engines by their views, so the views key every stage.
-TOP_STAGES := 2_macros 3_taps 4_grid 5_pins 6_scan_swap 7_place_initial 8_scan_stitch 9_place 13_cts 14_repair \
+TOP_STAGES := 2_macros 3_taps 4_grid 5_pins 6_scan_swap 7_place_initial 8_scan_stitch 9_place 9_spares 13_cts 14_repair \
     15_route_global 16_route_detail 16_route_repair 16_route_eco 17_fill
 $(foreach stage,$(TOP_STAGES),$(eval build/pd/top/$(stage).key: $(TOP_ENGINE_VIEWS)))
 
 # CLOCK TREE TO FINAL VIEWS
-$(eval $(call stage_rules,top,13_cts,build/pd/top/9_place.odb $(ENGINE_CLOCK_FILES) flow/top/clocks.tcl))
+$(eval $(call stage_rules,top,13_cts,build/pd/top/9_spares.odb $(ENGINE_CLOCK_FILES) flow/top/clocks.tcl))
 $(eval $(call stage_rules,top,14_repair,build/pd/top/13_cts.odb flow/top/clocks.tcl))
 $(eval $(call stage_rules,top,15_route_global,build/pd/top/14_repair.odb flow/top/clocks.tcl))
 $(eval $(call stage_rules,top,16_route_detail,build/pd/top/15_route_global.odb))

@@ -64,8 +64,25 @@ proc check_constraints {sdc_file modes} {
     set_mode $mode
     set log ""
     set clean [tee -variable log -quiet "check_setup -verbose"]
-    set lines [split [string trim $log] \n]
-    gate "setup:$mode" [expr {$clean == 1}] "[llength [warning_lines $log]] findings [lrange $lines 0 5]"
+
+    # Spare flops stand with their clocks tied off, and only they may be unclocked.
+    set spare_clocks 0
+    set findings {}
+    foreach line [split [string trim $log] \n] {
+      if {[regexp {^\s+spare_c[0-9]+_flop[0-9]+/CLK$} $line]} {
+        incr spare_clocks
+      } elseif {[string trim $line] ne ""} {
+        lappend findings $line
+      }
+    }
+    set others {}
+    foreach line $findings {
+      if {!([regexp {There are ([0-9]+) unclocked register/latch pins} $line -> count] && $count == $spare_clocks)} {
+        lappend others $line
+      }
+    }
+    gate "setup:$mode" [expr {($clean == 1 && $spare_clocks == 0) || ($spare_clocks > 0 && [llength $others] == 0)}] \
+      "[llength $others] findings, $spare_clocks spare flop clocks tied off [lrange $others 0 5]"
   }
 }
 
@@ -208,7 +225,7 @@ proc check_enable_tree {port max_fanout} {
   }
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       incr scan_flops
     }
   }

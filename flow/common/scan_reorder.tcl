@@ -19,9 +19,10 @@ proc reorder_scan_chains {in_port out_port last_patterns scenes {order walk} {sk
       incr chained [llength [dict get $chain flops]]
     }
   }
+  # Spare flops stand off the chains.
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       incr scan_flops
     }
   }

@@ -2,7 +2,7 @@ source [file dirname [info script]]/../common/stage.tcl
 source $flow_dir/common/query.tcl
 source $flow_dir/engine/settings.tcl
 
-open_stage engine 9_place
+open_stage engine 9_spares
 set block [ord::get_db_block]
 set report_dir [build_dir engine]/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers

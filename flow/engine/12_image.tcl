@@ -3,7 +3,7 @@ source $flow_dir/common/query.tcl
 source $flow_dir/common/image.tcl
 
 # The placed stage by default; IMAGE_STAGE=final draws the routed engine.
-set stage 9_place
+set stage 9_spares
 set name ldpc_engine
 if {[info exists ::env(IMAGE_STAGE)]} {
   set stage $::env(IMAGE_STAGE)

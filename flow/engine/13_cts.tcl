@@ -5,7 +5,7 @@ source $flow_dir/common/scan.tcl
 source $flow_dir/common/scan_reorder.tcl
 source $flow_dir/engine/settings.tcl
 
-open_stage_corners engine 9_place {slow}
+open_stage_corners engine 9_spares {slow}
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set ::env(SIGNOFF_MODE) flow
 }

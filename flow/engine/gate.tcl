@@ -3,7 +3,7 @@ source $flow_dir/common/query.tcl
 source $flow_dir/common/gate.tcl
 source $flow_dir/engine/settings.tcl
 
-open_stage engine 9_place
+open_stage engine 9_spares
 
 run_gate constraints {
   check_constraints $sdc_file {func shift}

@@ -101,3 +101,19 @@ set repair_dont_use {*_ASAP7_75t_SL *_ASAP7_75t_R}  ;# repairs at placement use 
 
 set pin_column_inside 0.1          ;# M5 kept off the register files' pin columns while routing
 set pin_column_outside 0.03
+
+# SPARES
+
+# Clusters on a grid over the cell area, and one more at each unit where a control fix is most likely.
+# The target leaves 5 um of the 30 um reach to the legalizer.
+set spare_pitch 30
+set spare_reach_target 25
+set spare_focus_units {
+  sequencer {sched.*}
+  tables    {stage_* write_fields*}
+  load      {load.*}
+  drain     {drain.*}
+  syndrome  {syndrome.*}
+  shifter   {shifter.*}
+  lanes     {gen_lane*}
+}

@@ -2,7 +2,7 @@ source [file dirname [info script]]/../common/stage.tcl
 source $flow_dir/common/query.tcl
 source $flow_dir/top/settings.tcl
 
-open_stage top 9_place
+open_stage top 9_spares
 set block [ord::get_db_block]
 set report_dir [build_dir top]/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -4,7 +4,7 @@ source $flow_dir/common/image.tcl
 source $flow_dir/top/settings.tcl
 
 # The placed stage by default; IMAGE_STAGE=final draws the routed top.
-set stage 9_place
+set stage 9_spares
 set name ancud_ldpc
 if {[info exists ::env(IMAGE_STAGE)]} {
   set stage $::env(IMAGE_STAGE)

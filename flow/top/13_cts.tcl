@@ -6,7 +6,7 @@ source $flow_dir/common/scan_reorder.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/top/clocks.tcl
 
-open_stage_corners top 9_place {slow}
+open_stage_corners top 9_spares {slow}
 read_liberty -corner slow $engine_models(slow)
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set ::env(SIGNOFF_MODE) flow

@@ -3,7 +3,7 @@ source $flow_dir/common/query.tcl
 source $flow_dir/common/gate.tcl
 source $flow_dir/top/settings.tcl
 
-open_stage top 9_place [list $engine_model]
+open_stage top 9_spares [list $engine_model]
 
 run_gate constraints {
   check_constraints $sdc_file {func shift}

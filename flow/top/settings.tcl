@@ -112,3 +112,27 @@ set place_density 0.55
 set signal_layers M2-M7
 set clock_layers M4-M7
 set repair_dont_use {*_ASAP7_75t_SL *_ASAP7_75t_R}
+
+# SPARES
+
+# One cluster at each unit along the spine and at each column's load and drain stage, and the rest on a
+# grid. The target leaves 5 um of the 30 um reach to the legalizer.
+set spare_pitch 36
+set spare_reach_target 25
+set spare_focus_units {
+  ingress  {u_ingress.g_entry* u_ingress.broadcast_data* u_ingress.prev_seq*}
+  dispatch {u_dispatch.*}
+  release  {u_release.*}
+  budget   {u_budget.*}
+  egress   {u_egress.g_entry* u_egress.out_entry* u_egress.skid_entry* u_egress.east_beat*}
+  regs     {u_regs.* u_cdc.*}
+  status   {u_status.*}
+  load0    {u_ingress.g_column?0?.*}
+  load1    {u_ingress.g_column?1?.*}
+  load2    {u_ingress.g_column?2?.*}
+  load3    {u_ingress.g_column?3?.*}
+  drain0   {u_egress.g_column?0?.*}
+  drain1   {u_egress.g_column?1?.*}
+  drain2   {u_egress.g_column?2?.*}
+  drain3   {u_egress.g_column?3?.*}
+}
