@@ -35,7 +35,7 @@ $(ENGINE_CLOCK_FILES) &: $(ENGINE_CLOCK_LAYOUT) $(TOP_ENGINE_VIEWS) flow/top/11_
 
 # Placement, the tree and every repair time the engines by their views, so the views key every stage.
 TOP_STAGES := 2_macros 3_taps 4_grid 5_pins 6_scan_swap 7_place_initial 8_scan_stitch 9_place 9_spares 13_cts 14_repair \
-    15_route_global 16_route_detail 16_route_repair 16_route_eco 17_fill
+    15_route_global 16_route_detail 16_route_repair 16_route_eco 16_route_hold_func 16_route_hold_shift 17_fill
 $(foreach stage,$(TOP_STAGES),$(eval build/pd/top/$(stage).key: $(TOP_ENGINE_VIEWS)))
 
 # CLOCK TREE TO FINAL VIEWS
@@ -46,7 +46,11 @@ $(eval $(call stage_rules,top,16_route_detail,build/pd/top/15_route_global.odb))
 $(eval $(call stage_rules,top,16_route_repair,build/pd/top/16_route_detail.odb flow/top/clocks.tcl))
 # Hold repair on the extracted routed layout, with its nets routed again.
 $(eval $(call stage_rules,top,16_route_eco,build/pd/top/16_route_repair.odb flow/top/clocks.tcl))
-$(eval $(call stage_rules,top,17_fill,build/pd/top/16_route_eco.odb))
+# Hold at FF alone in each mode, as sign-off times it, on the ends still under the margin.
+HOLD_PASS_INPUTS := flow/top/16_route_hold.tcl $(ENGINE_CLOCK_FILES) flow/top/clocks.tcl
+$(eval $(call stage_rules,top,16_route_hold_func,build/pd/top/16_route_eco.odb $(HOLD_PASS_INPUTS)))
+$(eval $(call stage_rules,top,16_route_hold_shift,build/pd/top/16_route_hold_func.odb $(HOLD_PASS_INPUTS)))
+$(eval $(call stage_rules,top,17_fill,build/pd/top/16_route_hold_shift.odb))
 
 build/pd/top/final.odb: build/pd/top/17_fill.odb flow/top/18_final.tcl
 	$(PNR) flow/top/18_final.tcl > build/pd/top/logs/18_final.log 2>&1 || { tail -30 build/pd/top/logs/18_final.log; exit 1; }
