@@ -36,6 +36,8 @@ top         hold recovery r7                 GDS         +15.3    0           +6
 top         hold recovery r8                 GDS         +8.9     0           +8.3  0         0    1,880 hold cells, sign-off --only
 top         hold recovery r9                 GDS         +20.4    0           +8.3  0         0    1,880 hold cells, sign-off --only
 both        release 1.1, make signoff        GDS         +20.4    0           +8.3  0         0    SIGNOFF PASS at both levels, fc2eecf
+engine      spare ECO trial, 2c728e8         metal ECO   +95.2    0           +6.4            0    frozen: 0 cells changed, 4 nets rerouted
+top         spare ECO trial, 1c0883d         metal ECO   +16.7    0           +0.7            0    frozen: 0 cells changed, 4 nets rerouted
 ==========  ===============================  ==========  =======  ==========  ====  ========  ===  ===============================
 
 Records of the runs that decided something:
@@ -63,3 +65,5 @@ Records of the runs that decided something:
   alone, equal to both sign-off runs' figures
 - ``hold_recovery.rst``: the hold endpoints by class before repair, the cause of each class and its
   fix, from 59,581 hold cells in the chip to release 1.1's count
+- ``spare_eco_trial.rst``: an inverter pair of spare cells wired into one net of each routed level
+  in metal alone, judged by sign-off's frozen, slack and routing checks
