@@ -4,9 +4,9 @@
 # A trial metal-only change on each routed level: one net gets a pair of spare inverters, is routed
 # again, and goes to build/pd/LEVEL/eco, so the released layout stays as it is. Sign-off then judges the
 # trial against the released layout (frozen), and its timing and routing.
-# Layouts and sign-off runs share the machine with other runs, so each takes the heavy lock; with the
-# lock already held, call make with HEAVY_LOCK= .
-HEAVY_LOCK ?= flock /var/cache/ancud-ldpc/heavy.lock
+# Where layouts and sign-off runs share a machine, HEAVY_LOCK can name a command that serializes them
+# (flock FILE, say); it is empty by default.
+HEAVY_LOCK ?=
 SIGNOFF_ECO_CHECKS := frozen,slack,routing
 
 # The trial reads the released layout as it stands, and never remakes it, so it runs every time.
@@ -27,13 +27,15 @@ spare-eco-top: build/pd/top/eco/final.odb
 	$(HEAVY_LOCK) signoff run signoff/ancud_ldpc_spare_eco.toml -D layout=build/pd/top/eco \
 	    --only $(SIGNOFF_ECO_CHECKS) --out build/signoff_eco/top -j 4 2>&1 | tee build/signoff_eco/top.log
 
-# The engine's ECO must stop on a routed engine without spares (release 1.1's), with no net chosen.
-SPARE_ECO_FAULT_LAYOUT ?= /var/cache/ancud-ldpc-rel12/build/pd/engine
+# The engine's ECO must stop, with no net chosen, on the engine placed before its spares went in (with
+# the routed extraction, whose extra nets are only warned of).
+SPARE_ECO_FAULT_LAYOUT := build/pd/engine
 SPARE_ECO_FAULT := build/spare_eco_fault
 
-spare-eco-fault:
+spare-eco-fault: build/pd/engine/9_place.odb build/pd/engine/final.odb
 	rm -rf $(SPARE_ECO_FAULT) && mkdir -p $(SPARE_ECO_FAULT)/engine
-	cp $(SPARE_ECO_FAULT_LAYOUT)/final.odb $(SPARE_ECO_FAULT_LAYOUT)/final.spef $(SPARE_ECO_FAULT)/engine/
+	cp $(SPARE_ECO_FAULT_LAYOUT)/9_place.odb $(SPARE_ECO_FAULT)/engine/final.odb
+	cp $(SPARE_ECO_FAULT_LAYOUT)/final.spef $(SPARE_ECO_FAULT)/engine/
 	@if PD_BUILD=$(abspath $(SPARE_ECO_FAULT)) $(HEAVY_LOCK) $(PNR) flow/engine/21_spare_eco.tcl \
 	    > $(SPARE_ECO_FAULT)/21_spare_eco.log 2>&1; then \
 	    echo "FAIL: the spare ECO ran on a layout without spares"; exit 1; \
