@@ -1929,7 +1929,16 @@ next to it:
    25 um from every site.
 
 We aim at 25 um at insertion to leave 5 um of the 30 um bar to the
-legalizer, which spreads each cluster over the rows around its site.
+legalizer, which spreads each cluster over the rows around its site. Each
+cluster is set down in one row centred on its site.
+
+A site inside a unit region (the top's ``ingress_west``) puts its cluster
+into that region's group. On the first top layout with spares the legalizer
+pushed the three ingress clusters 27 to 47 um east to the region's edge,
+which left the west edge 48 um from the nearest cluster. The clusters then
+stood where the ingress paths leave the region, and the hold repair at
+placement put down 1,922 delay cells against about 1,070 with the clusters
+inside the region.
 
 .. list-table:: Focus units
    :header-rows: 1
