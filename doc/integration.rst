@@ -580,7 +580,86 @@ of both levels):
 From release 1.2 both levels carry clusters of spare cells in their base
 layers (specification, Spare cells). Their inputs are tied low through tie
 cells of their own cluster and their outputs are open, so a chip-level ECO
-can take a spare from either level's list and connect it in metal only.
+can take a spare from either level's list and connect it in metal only. The
+spare flops' clock pins are tied too: an ECO that uses one connects it to
+the nearest leaf net of the tree. The spares of the release layouts
+(``make spare-cells``, ``make spare-reach``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Master
+     - Engine, cells
+     - Engine, um2
+     - Top, cells
+     - Top, um2
+   * - SDFHx1_ASAP7_75t_L (scan flop)
+     - 81
+     - 29.52
+     - 177
+     - 64.52
+   * - NAND2xp5_ASAP7_75t_L
+     - 108
+     - 6.30
+     - 236
+     - 13.76
+   * - NOR2xp33_ASAP7_75t_L
+     - 108
+     - 6.30
+     - 236
+     - 13.76
+   * - INVx1_ASAP7_75t_L
+     - 162
+     - 7.09
+     - 354
+     - 15.48
+   * - AOI21xp5_ASAP7_75t_L
+     - 27
+     - 1.97
+     - 59
+     - 4.30
+   * - OAI21xp5_ASAP7_75t_L
+     - 27
+     - 1.97
+     - 59
+     - 4.30
+   * - AOI22xp5_ASAP7_75t_L
+     - 27
+     - 2.36
+     - 59
+     - 5.16
+   * - XNOR2xp5_ASAP7_75t_L
+     - 27
+     - 3.54
+     - 59
+     - 7.74
+   * - BUFx2_ASAP7_75t_L
+     - 27
+     - 1.97
+     - 59
+     - 4.30
+   * - HB1xp67_ASAP7_75t_L (delay cell)
+     - 27
+     - 1.57
+     - 59
+     - 3.44
+   * - TIELOx1_ASAP7_75t_L (ties)
+     - 81
+     - 3.54
+     - 177
+     - 7.74
+   * - all, in clusters
+     - 702 in 27
+     - 66.13
+     - 1,534 in 59
+     - 144.52
+
+The spares take 1.24% of the engine's standard-cell area (5,325.7 um2) and
+3.42% of the top's (4,220.6 um2). Every placed cell lies within 24.4 um of a
+cluster centroid in the engine and 24.8 um at the top, against a bound of
+30 um. The spares leak 0.47 uW an engine at TT (1.1% of its leakage), and
+they draw no dynamic power.
 
 The handoff is made only from the databases that the last sign-off runs
 read. Timing read from the folder alone gives every setup and hold figure of
