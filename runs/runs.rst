@@ -36,8 +36,14 @@ top         hold recovery r7                 GDS         +15.3    0           +6
 top         hold recovery r8                 GDS         +8.9     0           +8.3  0         0    1,880 hold cells, sign-off --only
 top         hold recovery r9                 GDS         +20.4    0           +8.3  0         0    1,880 hold cells, sign-off --only
 both        release 1.1, make signoff        GDS         +20.4    0           +8.3  0         0    SIGNOFF PASS at both levels, fc2eecf
-engine      spare ECO trial, 2c728e8         metal ECO   +95.2    0           +6.4            0    frozen: 0 cells changed, 4 nets rerouted
-top         spare ECO trial, 1c0883d         metal ECO   +16.7    0           +0.7            0    frozen: 0 cells changed, 4 nets rerouted
+engine      spares, 6c559f8                  GDS         +95.2    0           +6.4  0         0    27 clusters, 1,034 hold cells, whole sign-off
+top         spares pushed out of region      GDS         +13.8    0           +6.3  0         0    flow figures, reach 47.8 um, 2,705 hold cells
+top         spares in the region's group     GDS         +27.7    0           -2.3  0         0    flow figures, 1,800 hold cells
+top         hold pass at FF alone            GDS         +16.7    0           +0.7  0         0    1,986 hold cells, sign-off --only
+top         same, 6 ps ingress guard         GDS         -2.9     0           +10   0         0    flow figures, 2,149 hold cells
+top         two-corner hold pass, d5d9440    GDS         +18.7    0           +8.3  0         0    2,074 hold cells, sign-off --only
+engine      spare ECO trial, d5d9440         metal ECO   +95.2    0           +6.4            0    frozen: 0 cells changed, 4 nets rerouted
+top         spare ECO trial, d5d9440         metal ECO   +18.7    0           +8.3            0    frozen: 0 cells changed, 4 nets rerouted
 ==========  ===============================  ==========  =======  ==========  ====  ========  ===  ===============================
 
 Records of the runs that decided something:
@@ -65,5 +71,7 @@ Records of the runs that decided something:
   alone, equal to both sign-off runs' figures
 - ``hold_recovery.rst``: the hold endpoints by class before repair, the cause of each class and its
   fix, from 59,581 hold cells in the chip to release 1.1's count
+- ``spare_cells.rst``: the first layouts with spares, the ingress clusters pushed out of their
+  region, and the top's hold pass after the routed ECO
 - ``spare_eco_trial.rst``: an inverter pair of spare cells wired into one net of each routed level
   in metal alone, judged by sign-off's frozen, slack and routing checks

@@ -40,7 +40,7 @@ What was changed
 ==============  =======================================  =======================================
 item            engine                                   top
 ==============  =======================================  =======================================
-layout          final.def 952da7db (05:46 UTC)           final.def 476d5a1d (06:33 UTC)
+layout          final.def 952da7db (05:46 UTC)           final.def c688ba80 (07:15 UTC)
 net             ``_31270_`` (driver ``_54075_``,         ``_15902_`` (driver ``_24652_``,
                 AO32x1)                                  OAI22x1)
 load            ``syndrome.parity[51]$_DFFE_PP_/D``      ``u_release.record_parity[10]$_DFFE_PP_/D``
@@ -66,7 +66,7 @@ The items and figures of each run's ``report.json``:
             base_layers 0 changes, logic 0 changes, pins 0 changes, outline 0 changes
             cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 4
     top
-    PASS  frozen       4 of 4 items passed, 277 s
+    PASS  frozen       4 of 4 items passed, 258 s
             base_layers 0 changes, logic 0 changes, pins 0 changes, outline 0 changes
             cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 4
 
@@ -95,24 +95,25 @@ setup at SS of the chosen D pin, sign-off     +403.4 ps   +382.3 ps
 hold at FF of the chosen D pin, sign-off      +36.7 ps    +45.2 ps
 ============================================  ==========  ==========
 
-Top (released layout 476d5a1d):
+Top (released layout c688ba80):
 
 ============================================  ==========  ==========
 figure                                        before      after
 ============================================  ==========  ==========
-worst setup at SS, flow                       -0.8 ps     -0.8 ps
+worst setup at SS, flow                       -0.7 ps     -0.7 ps
 worst hold at FF, flow                        +10.1 ps    +10.1 ps
 setup at SS of the chosen D pin, flow         +689.1 ps   +671.0 ps
 hold at FF of the chosen D pin, flow          +26.6 ps    +34.6 ps
-worst setup at SS, sign-off                   +16.7 ps    +16.7 ps
-worst hold at FF, sign-off                    +0.7 ps     +0.7 ps
+worst setup at SS, sign-off                   +18.7 ps    +18.7 ps
+worst hold at FF, sign-off                    +8.3 ps     +8.3 ps
 setup at SS of the chosen D pin, sign-off     +693.4 ps   +675.9 ps
 hold at FF of the chosen D pin, sign-off      +26.1 ps    +34.1 ps
 ============================================  ==========  ==========
 
 The pair costs the chosen path 17 to 22 ps of setup at SS and adds 8 to 9 ps of hold at FF at
 both levels. No worst figure moved. The top's two-corner session reads its worst setup 17 ps
-below sign-off, at an ingress port input; on the chosen pins the two agree within 11 ps.
+below sign-off, at an ingress port input, since it picks another reference register for the port
+budgets (runs/spare_cells.rst); on the chosen pins the two agree within 5 ps.
 
 Routing
 -------
@@ -125,7 +126,7 @@ The items of each run's ``report.json``:
     PASS  routing      6 of 6 items passed, 433 s
             opens 0 of 37021 signal nets, 0 violations, 0 shorts, 0 nets above M6
     top
-    PASS  routing      6 of 6 items passed, 712 s
+    PASS  routing      6 of 6 items passed, 768 s
             opens 0 of 27267 signal nets, 0 violations, 0 shorts, 0 nets above M7
 
 Run time
@@ -135,9 +136,9 @@ Run time
 step                                                engine            top
 ==================================================  ================  ================
 ECO session (read, choose, rewire, route, write)    12 s              19 s
-incremental global route and detailed route         2 s               5 s
-sign-off frozen, slack, routing (in parallel)       177, 399, 433 s   277, 576, 712 s
-sign-off run in all                                 7 min 19 s        12 min 0 s
+incremental global route and detailed route         2 s               4 s
+sign-off frozen, slack, routing (in parallel)       199, 399, 433 s   258, 711, 768 s
+sign-off run in all                                 7 min 19 s        13 min 0 s
 ==================================================  ================  ================
 
 The times are wall times on 8 threads for the layout and 4 cores for sign-off, from the logs and
@@ -153,12 +154,14 @@ Open points
   ``spare_c12_inv1``, ``spare_c12_inv2``), so the spare checks, which count spares by the prefix
   ``spare_``, would still count them in a changed layout. A real ECO must decide whether used
   spares are renamed or those checks leave out spares whose output is connected.
-- A first top trial, on an intermediate layout of the top (final.def 842398db, 06:12 UTC), passed
-  ``frozen`` and ``routing`` but missed hold at FF by 7.5 ps at 52 ingress port inputs
-  (``llr_seq[9]`` to ``u_ingress.in_seq[9]$_DFF_P_/D``), far from the changed net. That layout
-  was replaced before its own sign-off run, so the miss was not traced to it. On the layout of
-  record (476d5a1d) the released top and the trial read the same hold, +0.7 ps.
+- Two earlier top trials ran on intermediate layouts of the top. On the first (final.def
+  842398db) the trial missed hold at FF by 7.5 ps at 52 ingress port inputs, far from the changed
+  net. That layout had no sign-off run of its own; its final timing read -2.3 ps at the same
+  pins, since its hold ECO had read them 12 ps better (runs/spare_cells.rst). On the second (476d5a1d) the released top and the trial
+  both read +0.7 ps. Both layouts were replaced by the top of record (c688ba80), whose hold pass
+  closes the ingress pins.
 - The figures hold for the layouts named above. A new release of either level needs
   ``make spare-eco-engine`` or ``make spare-eco-top`` again.
-- ``make spare-eco-fault`` runs the engine's stage on release 1.1's routed engine, which has no
-  spares. It stops with no net chosen and writes no trial layout, as it must.
+- ``make spare-eco-fault`` runs the engine's stage on the engine placed before its spares went in
+  (with the routed extraction). It stops with no net chosen and writes no trial layout, as it
+  must.
