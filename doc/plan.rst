@@ -2116,45 +2116,44 @@ see the spares as placed cells that they must leave alone.
 A change that uses the spares is made by an ECO stage on the routed layout.
 Its first version is a trial ECO (``flow/engine/21_spare_eco.tcl``,
 ``flow/top/21_spare_eco.tcl``), run by ``make spare-eco-engine`` and
-``make spare-eco-top``. Its results are not recorded in this section.
+``make spare-eco-top``. It wires two spare inverters of one cluster into a
+net as a pair and routes the changed nets alone; sign-off's frozen check
+found no cell added, removed, resized or moved at either level
+(runs/spare_eco_trial.rst).
 
 Spare figures
 ~~~~~~~~~~~~~
 
-The engine's figures are those of the first engine layout with spares, as
-its stage ``9_spares`` reported them. The top's are to come from the release
-run.
+The figures are those of the release 1.2 layouts (``make spare-cells``,
+``make spare-reach``; runs/spare_cells.rst). The cell area is that of the
+placed standard cells with the spares, fillers, taps and macros aside.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 20 10 8 20 14 18
+   :widths: 10 18 10 22 18 22
 
    * - Level
-     - Run
      - Clusters
      - Cells
      - Area
      - Farthest cell
-     - Leakage
+     - Leakage at TT
    * - engine
-     - first engine layout with spares
      - 27 (7 focus, 18 grid, 2 reach)
      - 702
-     - 66.1 um2, 1.29% of 5,125 um2 of cells
-     - 23.3 um after legalization
-     - not measured in that run
+     - 66.1 um2, 1.24% of 5,325.7 um2
+     - 24.4 um
+     - 0.47 uW, 1.1% of the engine's
    * - top
-     - to come from the release run
-     -
-     -
-     -
-     -
-     -
+     - 59 (15 focus, 35 grid, 9 reach)
+     - 1,534
+     - 144.5 um2, 3.42% of 4,220.6 um2
+     - 24.8 um
+     - see the release record
 
-The farthest cell of the engine is that of stage ``9_spares``. The bar
-applies on the routed database, where ``make spare-reach`` has not yet been
-recorded in this document for either level.
-
+The top needs more clusters than its cell area alone would ask for, since
+its cells stand along the 40 um spine and in the channels between the
+engines, where tap cells reach up the whole height of the die.
 
 Power
 -----
