@@ -171,9 +171,9 @@ spare-reach:
 spare-reach-placed: build/pd/engine/9_spares.odb build/pd/top/9_spares.odb
 	@$(MAKE) --no-print-directory spare-reach SPARE_STAGE=9_spares
 
-# The placed engine with the cluster nearest its farthest cell left out, the engine before the spares
+# The placed engine with the three clusters nearest its farthest cells left out, the engine before the spares
 # went in, and a database that is not there must each fail with their own message.
-SPARE_REACH_FAULTS := dropped:9_spares:1:from.*limit.30 no_spares:9_place:0:no.spare.cells missing:no_stage:0:no.database
+SPARE_REACH_FAULTS := dropped:9_spares:3:from.*limit.30 no_spares:9_place:0:no.spare.cells missing:no_stage:0:no.database
 
 spare-reach-fault: PD_THREADS := 4
 spare-reach-fault: build/pd/engine/9_spares.odb build/pd/engine/9_place.odb

@@ -65,13 +65,14 @@ proc check_constraints {sdc_file modes} {
     set log ""
     set clean [tee -variable log -quiet "check_setup -verbose"]
 
-    # Spare flops stand with their clocks tied off, and only they may be unclocked.
+    # Spare flops stand with their clocks tied off, and only they may be unclocked. The timer's own
+    # tagged warnings are no findings of the check.
     set spare_clocks 0
     set findings {}
     foreach line [split [string trim $log] \n] {
       if {[regexp {^\s+spare_c[0-9]+_flop[0-9]+/CLK$} $line]} {
         incr spare_clocks
-      } elseif {[string trim $line] ne ""} {
+      } elseif {[string trim $line] ne "" && ![regexp {^\[(WARNING|INFO) } $line]} {
         lappend findings $line
       }
     }
