@@ -656,10 +656,10 @@ the nearest leaf net of the tree. The spares of the release layouts
      - 144.52
 
 The spares take 1.24% of the engine's standard-cell area (5,325.7 um2) and
-3.42% of the top's (4,220.6 um2). Every placed cell lies within 24.4 um of a
+3.42% of the top's (4,227.5 um2). Every placed cell lies within 24.4 um of a
 cluster centroid in the engine and 24.8 um at the top, against a bound of
-30 um. The spares leak 0.47 uW an engine at TT (1.1% of its leakage), and
-they draw no dynamic power.
+30 um. The spares leak 0.47 uW an engine and 1.02 uW at the top at TT (1.1% and
+1.9% of each level's leakage), and they draw no dynamic power.
 
 The handoff is made only from the databases that the last sign-off runs
 read. Timing read from the folder alone gives every setup and hold figure of
@@ -678,15 +678,19 @@ Open items and differences from intent
   planned. Three ways of building the early offset into the engine's tree
   failed (run record Register-file clocks ahead of the registers, three
   attempts).
-- Hold repair still adds cells: 1,063 in the engine and 1,880 at the top,
-  10,384 in the chip, against 59,581 in release 1.0 (run record Hold-cell
-  recovery for release 1.1). The largest classes are the top's ingress pins
-  (1,357 cells), whose minimum delay stays 0 ps, and the engine's register
-  to register paths (634) and register-file inputs (396).
-- The flow's extraction reads hold up to 3 ps better than sign-off's on
-  paths into the engines' timing views and into the register files, for a
-  cause not found. The hold ECOs keep 10 ps (top) and 8.5 ps (engine) on the
-  flow's extraction to cover it.
+- Hold repair still adds cells: 1,034 in the engine and 2,074 at the top,
+  10,346 in the chip, against 59,581 in release 1.0 (run records Hold-cell
+  recovery for release 1.1 and Spare cells at both levels). The largest
+  classes are the top's ingress pins (1,578 cells), whose minimum delay stays
+  0 ps, and the engine's register to register paths (658) and register-file
+  inputs (341).
+- Sign-off reads the hold of the top's ingress pins 4 to 6 ps below the
+  flow, and of paths into the engines' timing views and into the register
+  files up to 3 ps below. The port budgets count from a register that each
+  session picks near the mean clock arrival, and sign-off's extraction puts
+  the deep west end of the top's tree a little later against that mean; the
+  rest has no cause found. The top's hold pass pads the ingress pins against
+  a 6 ps guard, and the hold ECOs keep 10 ps (top) and 8.5 ps (engine).
 - The top's VSS drop at peak was 1.70% against its share of 1.4% with the
   bump columns, because the east edge lay 85 um from the last VSS column.
   With the checkerboard it is 1.26% (VDD 1.06%).
@@ -698,7 +702,7 @@ Open items and differences from intent
   die's 1,653 windows, and 680,506 markers in 16 rules that the kit's own
   blocks break too are not judged.
 
-Mutants survive in the sign-off runs of release 1.0: five of the engine's
+Mutants survive in the sign-off runs of releases 1.0 to 1.2: five of the engine's
 draw (30, 90, 93, 99 and 103) and four of the top's (14, 26, 91 and 104), with
 29 of 30 and 28 of 30 caught in all. Four of them are answered outside the
 sign-off bench, and five stay misses. The specification (Verification,

@@ -2604,6 +2604,13 @@ recovery for release 1.1).
   flow's extraction at an engine register file's address pin, and up to
   3.0 ps below it on the top's paths into the engines, against 0.3 and 0.5 ps
   at other endpoints in release 1.0.
+- From release 1.2 the top adds a hold pass after its ECO, one stage a mode
+  (``16_route_hold_func``, ``16_route_hold_shift``), to 7 ps with 14 ps of
+  setup kept at SS. It reads the extraction ahead of the mode's constraints,
+  so that the port budgets count from the register that the final timing
+  picks, and it pads the ingress pins against an outside 6 ps earlier, since
+  sign-off read their hold 4 to 6 ps below the flow (run record Spare cells
+  at both levels).
 - Every repair pads only the ends under its margin.
 - The scan chains are walked again behind the tree, one clock leaf at a time
   (``flow/common/scan_reorder.tcl``), so that few links of a chain cross

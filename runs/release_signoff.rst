@@ -155,3 +155,90 @@ back from the folder alone: 12 of 12 figures of each level equal to the sign-off
 within 0.001 ps (setup at SS +96.472 and +20.437 ps, hold at FF +6.197 and +8.287 ps). The
 manifest records the tree as changed in the two tracked files that the first two commands had
 rewritten.
+
+Release 1.2
+-----------
+
+We cloned commit 70acb73 into an empty folder beside a copy of the shared folder that sign-off's
+lock check reads, linked an empty build folder and ran ``make signoff`` with eight threads a layout
+stage. The machine had a swap file of 24 GB, so that the top's mutant check could synthesize the
+whole top (32.9 GB at its peak when run alone) beside the other checks. The run took 73 minutes
+(07:47:48 to 09:01:02) and ended with every step passed:
+
+::
+
+    route-engine: pass
+    views-engine: pass
+    signoff-engine: pass
+    route-top: pass
+    signoff-top: pass
+    flat-timing: pass
+    engine-utilization: pass
+    vt-share-final: pass
+    top-outline: pass
+    ir-budget: pass
+    hold-cells: pass
+    hold-cell-classes: pass
+    engine-boundary: pass
+    scan-flush: pass
+    spare-reach: pass
+    spare-cells: pass
+
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ancud_ldpc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The routed DEF files of both levels are byte-identical to those of the working runs in the run
+record Spare cells at both levels (engine 952da7db, top c688ba80), and the record check passed
+at both levels against ``runs/signoff.csv`` of that commit.
+
+============================================  ==============================  ==============================
+figure                                        engine                          top
+============================================  ==============================  ==============================
+setup at SS, ``func``                         +95.2 ps                        +18.7 ps
+hold at FF, ``func`` and ``shift``            +6.4 ps                         +8.3 ps
+clock-pin slew at TT                          23.4 ps                         48.3 ps
+static drop at peak, VDD / VSS                0.30% / 0.47%                   1.06% / 1.26%
+power at peak (TT)                            32.71 mW                        266.5 mW
+placed cells, spares included                 34,752                          27,384
+spares, area, leakage                         702, 66.1 um2, 0.47 uW          1,534, 144.5 um2, 1.02 uW
+spare reach (farthest cell to a cluster)      24.4 um                         24.8 um
+hold cells, area, share of own power          1,034, 68.6 um2, 0.57%          2,074, 152.0 um2, 0.72%
+router and DRC violations                     0                               0
+coverage, lines / branches                    99.94% / 99.92%                 99.96% / 99.94%
+mutants caught, all / control                 29 of 30 / 16 of 20             28 of 30 / 18 of 20
+============================================  ==============================  ==============================
+
+The own checks of the same run:
+
+::
+
+    PASS flat:setup/func/slow         worst +15.109 ps, total negative 0.000 ps
+    PASS flat:hold/func/fast          worst +8.592 ps, total negative 0.000 ps
+    PASS flat:column_hold/func/fast   worst +11.399 ps through 3376 ld_ and ctl_ inputs
+    PASS flat:setup/shift/slow        worst +416.122 ps, total negative 0.000 ps
+    PASS floorplan:utilization  47.6% against 47% +- 1.5, cells 5191 um2 over 10904 um2 of core less 5431 um2 of macros
+    PASS vt:share SLVT 48 of 34050 cells (0.1%), LVT 34002, RVT 0, limit 32%, 702 spares aside (0 SLVT)
+    PASS vt:share SLVT 1077 of 25850 cells (4.2%), LVT 24773, RVT 0, limit 32%, 1534 spares aside (0 SLVT)
+    PASS floorplan:aspect       560.7 x 281.3 um, 1.993:1
+    PASS floorplan:channels     widest gap 6.05 um, limit 12.0
+    PASS ir:total/VDD       1.25 x (2.11 + 7.40) = 11.89 mV, 1.70% of 0.7 V against 3% (21.0 mV)
+    PASS ir:total/VSS       1.25 x (3.26 + 8.79) = 15.06 mV, 2.15% of 0.7 V against 3% (21.0 mV)
+    PASS hold-cells chip 10346 cells, at most 22500
+    SCAN PASS (engine: 4 chains; top: 38 chains, 32 through the engines)
+    PASS spare:reach engine final 24.37 um at most, limit 30 um
+    PASS spare:reach top final 24.82 um at most, limit 30 um
+    PASS spare:cells ldpc_engine 702 spares in 27 complete clusters, 1.24% of the cell area, none SLVT, every input tied, every output open
+    PASS spare:cells ancud_ldpc 1534 spares in 59 complete clusters, 3.42% of the cell area, none SLVT, every input tied, every output open
+
+In this run the top's mutant check tried its survivors for equivalence, with no note that it
+could not; four survivors stayed (14, 26, 91 and 104), as in release 1.1. The top's DRC deck ran on
+331 of the die's 1,653 windows, as before.
+
+After it, in the same checkout, ``make signoff-figures`` wrote ``runs/signoff.csv`` (the same
+figures as the committed file, in its generator's order), ``make image-top-routed image-engine``
+drew the routed pictures of both levels (``doc/images``), and ``make handoff handoff-timing``
+collected the hand-off views (44 files, with ``ldpc_engine.spares.csv`` of 702 spares and
+``ancud_ldpc.spares.csv`` of 1,534) and read their timing back from the folder alone: 12 of 12
+figures of each level equal to the sign-off run's, each within 0.001 ps (setup at SS +95.150 and
++18.741 ps, hold at FF +6.395 and +8.302 ps). The manifest records the tree as changed in the one
+tracked file that ``make signoff-figures`` had rewritten.
