@@ -242,3 +242,11 @@ collected the hand-off views (44 files, with ``ldpc_engine.spares.csv`` of 702 s
 figures of each level equal to the sign-off run's, each within 0.001 ps (setup at SS +95.150 and
 +18.741 ps, hold at FF +6.395 and +8.302 ps). The manifest records the tree as changed in the one
 tracked file that ``make signoff-figures`` had rewritten.
+
+Continuous integration (``make ci`` through ``.ci/run``, empty HOME) on a clean clone of b6086df,
+whose code is that of 70acb73, passed 26 of 28 parts in 1,304 s. The top's placement gates failed,
+since the gate took the timer's tagged notes on the engine model's tied pins for findings once the
+spare flops' tied clocks made the setup check unclean, and the reach check's fault run passed its
+bad input, since one dropped cluster left the placed engine within 30 um. Commit 6f053d0 mended
+both checks; neither is part of ``make signoff``. The run on a clean clone of 7f8f5b2 passed all
+28 parts in 1,344 s.

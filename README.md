@@ -148,8 +148,10 @@ gates; the SLVT share; the spare cells of both placed levels; `signoff run --ear
 levels; and the scan flush through every chain and the four-state reset runs, each with its bad
 inputs. The parts run side by side in five lanes with their thread counts pinned (`mk/ci.mk`),
 and each leaves its log and verdict in `build/ci/`. The last run on a clean checkout, of commit
-5304173 through `.ci/run` with an empty HOME, took 22 minutes (1,302 s), with all 24 parts
-passed.
+7f8f5b2 through `.ci/run` with an empty HOME, took 22 minutes (1,344 s), with all 28 parts
+passed. A run on 6f053d0's parent (b6086df, the code of release 1.2) had failed two parts, the
+top's placement gates and the reach check's fault run, both own checks that `make signoff` does
+not run; 6f053d0 mended both.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole sign-off at both
 levels with the release bars and then the project's own checks (flat timing, engine utilization,
