@@ -1,0 +1,133 @@
+[[mode]]
+name = "func"
+sdc = ["constraints/ancud_ldpc.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ancud_ldpc.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# The supply enters only at the bumps, 50 um apart in both directions from 25 um in, VDD and VSS
+# alternating along rows and columns. Each bump feeds the two M9 straps of its net under it at its
+# centre and at the ends of its 16 um footprint, each point within its strap. The points are those
+# that flow/top/4_grid.tcl writes to build/pd/top/bumps.toml.
+# Each engine counts with the power of its own sign-off run, which includes its register files.
+[power]
+sources.VDD = [
+    ["M9", 19.0, 17.0], ["M9", 19.0, 25.0], ["M9", 19.0, 33.0], ["M9", 19.0, 117.0], ["M9", 19.0, 125.0], ["M9", 19.0, 133.0], ["M9", 19.0, 217.0], ["M9", 19.0, 225.0], ["M9", 19.0, 233.0],
+    ["M9", 27.0, 17.0], ["M9", 27.0, 25.0], ["M9", 27.0, 33.0], ["M9", 27.0, 117.0], ["M9", 27.0, 125.0], ["M9", 27.0, 133.0], ["M9", 27.0, 217.0], ["M9", 27.0, 225.0], ["M9", 27.0, 233.0],
+    ["M9", 69.0, 67.0], ["M9", 69.0, 75.0], ["M9", 69.0, 83.0], ["M9", 69.0, 167.0], ["M9", 69.0, 175.0], ["M9", 69.0, 183.0], ["M9", 69.0, 267.0], ["M9", 69.0, 275.0], ["M9", 69.0, 277.8],
+    ["M9", 77.0, 67.0], ["M9", 77.0, 75.0], ["M9", 77.0, 83.0], ["M9", 77.0, 167.0], ["M9", 77.0, 175.0], ["M9", 77.0, 183.0], ["M9", 77.0, 267.0], ["M9", 77.0, 275.0], ["M9", 77.0, 277.8],
+    ["M9", 119.0, 17.0], ["M9", 119.0, 25.0], ["M9", 119.0, 33.0], ["M9", 119.0, 117.0], ["M9", 119.0, 125.0], ["M9", 119.0, 133.0], ["M9", 119.0, 217.0], ["M9", 119.0, 225.0], ["M9", 119.0, 233.0],
+    ["M9", 127.0, 17.0], ["M9", 127.0, 25.0], ["M9", 127.0, 33.0], ["M9", 127.0, 117.0], ["M9", 127.0, 125.0], ["M9", 127.0, 133.0], ["M9", 127.0, 217.0], ["M9", 127.0, 225.0], ["M9", 127.0, 233.0],
+    ["M9", 169.0, 67.0], ["M9", 169.0, 75.0], ["M9", 169.0, 83.0], ["M9", 169.0, 167.0], ["M9", 169.0, 175.0], ["M9", 169.0, 183.0], ["M9", 169.0, 267.0], ["M9", 169.0, 275.0], ["M9", 169.0, 277.8],
+    ["M9", 177.0, 67.0], ["M9", 177.0, 75.0], ["M9", 177.0, 83.0], ["M9", 177.0, 167.0], ["M9", 177.0, 175.0], ["M9", 177.0, 183.0], ["M9", 177.0, 267.0], ["M9", 177.0, 275.0], ["M9", 177.0, 277.8],
+    ["M9", 219.0, 17.0], ["M9", 219.0, 25.0], ["M9", 219.0, 33.0], ["M9", 219.0, 117.0], ["M9", 219.0, 125.0], ["M9", 219.0, 133.0], ["M9", 219.0, 217.0], ["M9", 219.0, 225.0], ["M9", 219.0, 233.0],
+    ["M9", 227.0, 17.0], ["M9", 227.0, 25.0], ["M9", 227.0, 33.0], ["M9", 227.0, 117.0], ["M9", 227.0, 125.0], ["M9", 227.0, 133.0], ["M9", 227.0, 217.0], ["M9", 227.0, 225.0], ["M9", 227.0, 233.0],
+    ["M9", 269.0, 67.0], ["M9", 269.0, 75.0], ["M9", 269.0, 83.0], ["M9", 269.0, 167.0], ["M9", 269.0, 175.0], ["M9", 269.0, 183.0], ["M9", 269.0, 267.0], ["M9", 269.0, 275.0], ["M9", 269.0, 277.8],
+    ["M9", 277.0, 67.0], ["M9", 277.0, 75.0], ["M9", 277.0, 83.0], ["M9", 277.0, 167.0], ["M9", 277.0, 175.0], ["M9", 277.0, 183.0], ["M9", 277.0, 267.0], ["M9", 277.0, 275.0], ["M9", 277.0, 277.8],
+    ["M9", 319.0, 17.0], ["M9", 319.0, 25.0], ["M9", 319.0, 33.0], ["M9", 319.0, 117.0], ["M9", 319.0, 125.0], ["M9", 319.0, 133.0], ["M9", 319.0, 217.0], ["M9", 319.0, 225.0], ["M9", 319.0, 233.0],
+    ["M9", 327.0, 17.0], ["M9", 327.0, 25.0], ["M9", 327.0, 33.0], ["M9", 327.0, 117.0], ["M9", 327.0, 125.0], ["M9", 327.0, 133.0], ["M9", 327.0, 217.0], ["M9", 327.0, 225.0], ["M9", 327.0, 233.0],
+    ["M9", 369.0, 67.0], ["M9", 369.0, 75.0], ["M9", 369.0, 83.0], ["M9", 369.0, 167.0], ["M9", 369.0, 175.0], ["M9", 369.0, 183.0], ["M9", 369.0, 267.0], ["M9", 369.0, 275.0], ["M9", 369.0, 277.8],
+    ["M9", 377.0, 67.0], ["M9", 377.0, 75.0], ["M9", 377.0, 83.0], ["M9", 377.0, 167.0], ["M9", 377.0, 175.0], ["M9", 377.0, 183.0], ["M9", 377.0, 267.0], ["M9", 377.0, 275.0], ["M9", 377.0, 277.8],
+    ["M9", 419.0, 17.0], ["M9", 419.0, 25.0], ["M9", 419.0, 33.0], ["M9", 419.0, 117.0], ["M9", 419.0, 125.0], ["M9", 419.0, 133.0], ["M9", 419.0, 217.0], ["M9", 419.0, 225.0], ["M9", 419.0, 233.0],
+    ["M9", 427.0, 17.0], ["M9", 427.0, 25.0], ["M9", 427.0, 33.0], ["M9", 427.0, 117.0], ["M9", 427.0, 125.0], ["M9", 427.0, 133.0], ["M9", 427.0, 217.0], ["M9", 427.0, 225.0], ["M9", 427.0, 233.0],
+    ["M9", 469.0, 67.0], ["M9", 469.0, 75.0], ["M9", 469.0, 83.0], ["M9", 469.0, 167.0], ["M9", 469.0, 175.0], ["M9", 469.0, 183.0], ["M9", 469.0, 267.0], ["M9", 469.0, 275.0], ["M9", 469.0, 277.8],
+    ["M9", 477.0, 67.0], ["M9", 477.0, 75.0], ["M9", 477.0, 83.0], ["M9", 477.0, 167.0], ["M9", 477.0, 175.0], ["M9", 477.0, 183.0], ["M9", 477.0, 267.0], ["M9", 477.0, 275.0], ["M9", 477.0, 277.8],
+    ["M9", 519.0, 17.0], ["M9", 519.0, 25.0], ["M9", 519.0, 33.0], ["M9", 519.0, 117.0], ["M9", 519.0, 125.0], ["M9", 519.0, 133.0], ["M9", 519.0, 217.0], ["M9", 519.0, 225.0], ["M9", 519.0, 233.0],
+    ["M9", 527.0, 17.0], ["M9", 527.0, 25.0], ["M9", 527.0, 33.0], ["M9", 527.0, 117.0], ["M9", 527.0, 125.0], ["M9", 527.0, 133.0], ["M9", 527.0, 217.0], ["M9", 527.0, 225.0], ["M9", 527.0, 233.0],
+]
+sources.VSS = [
+    ["M9", 23.0, 67.0], ["M9", 23.0, 75.0], ["M9", 23.0, 83.0], ["M9", 23.0, 167.0], ["M9", 23.0, 175.0], ["M9", 23.0, 183.0], ["M9", 23.0, 267.0], ["M9", 23.0, 272.8],
+    ["M9", 31.0, 67.0], ["M9", 31.0, 75.0], ["M9", 31.0, 83.0], ["M9", 31.0, 167.0], ["M9", 31.0, 175.0], ["M9", 31.0, 183.0], ["M9", 31.0, 267.0], ["M9", 31.0, 272.8],
+    ["M9", 73.0, 17.0], ["M9", 73.0, 25.0], ["M9", 73.0, 33.0], ["M9", 73.0, 117.0], ["M9", 73.0, 125.0], ["M9", 73.0, 133.0], ["M9", 73.0, 217.0], ["M9", 73.0, 225.0], ["M9", 73.0, 233.0],
+    ["M9", 81.0, 17.0], ["M9", 81.0, 25.0], ["M9", 81.0, 33.0], ["M9", 81.0, 117.0], ["M9", 81.0, 125.0], ["M9", 81.0, 133.0], ["M9", 81.0, 217.0], ["M9", 81.0, 225.0], ["M9", 81.0, 233.0],
+    ["M9", 123.0, 67.0], ["M9", 123.0, 75.0], ["M9", 123.0, 83.0], ["M9", 123.0, 167.0], ["M9", 123.0, 175.0], ["M9", 123.0, 183.0], ["M9", 123.0, 267.0], ["M9", 123.0, 272.8],
+    ["M9", 131.0, 67.0], ["M9", 131.0, 75.0], ["M9", 131.0, 83.0], ["M9", 131.0, 167.0], ["M9", 131.0, 175.0], ["M9", 131.0, 183.0], ["M9", 131.0, 267.0], ["M9", 131.0, 272.8],
+    ["M9", 173.0, 17.0], ["M9", 173.0, 25.0], ["M9", 173.0, 33.0], ["M9", 173.0, 117.0], ["M9", 173.0, 125.0], ["M9", 173.0, 133.0], ["M9", 173.0, 217.0], ["M9", 173.0, 225.0], ["M9", 173.0, 233.0],
+    ["M9", 181.0, 17.0], ["M9", 181.0, 25.0], ["M9", 181.0, 33.0], ["M9", 181.0, 117.0], ["M9", 181.0, 125.0], ["M9", 181.0, 133.0], ["M9", 181.0, 217.0], ["M9", 181.0, 225.0], ["M9", 181.0, 233.0],
+    ["M9", 223.0, 67.0], ["M9", 223.0, 75.0], ["M9", 223.0, 83.0], ["M9", 223.0, 167.0], ["M9", 223.0, 175.0], ["M9", 223.0, 183.0], ["M9", 223.0, 267.0], ["M9", 223.0, 272.8],
+    ["M9", 231.0, 67.0], ["M9", 231.0, 75.0], ["M9", 231.0, 83.0], ["M9", 231.0, 167.0], ["M9", 231.0, 175.0], ["M9", 231.0, 183.0], ["M9", 231.0, 267.0], ["M9", 231.0, 272.8],
+    ["M9", 273.0, 17.0], ["M9", 273.0, 25.0], ["M9", 273.0, 33.0], ["M9", 273.0, 117.0], ["M9", 273.0, 125.0], ["M9", 273.0, 133.0], ["M9", 273.0, 217.0], ["M9", 273.0, 225.0], ["M9", 273.0, 233.0],
+    ["M9", 281.0, 17.0], ["M9", 281.0, 25.0], ["M9", 281.0, 33.0], ["M9", 281.0, 117.0], ["M9", 281.0, 125.0], ["M9", 281.0, 133.0], ["M9", 281.0, 217.0], ["M9", 281.0, 225.0], ["M9", 281.0, 233.0],
+    ["M9", 323.0, 67.0], ["M9", 323.0, 75.0], ["M9", 323.0, 83.0], ["M9", 323.0, 167.0], ["M9", 323.0, 175.0], ["M9", 323.0, 183.0], ["M9", 323.0, 267.0], ["M9", 323.0, 272.8],
+    ["M9", 331.0, 67.0], ["M9", 331.0, 75.0], ["M9", 331.0, 83.0], ["M9", 331.0, 167.0], ["M9", 331.0, 175.0], ["M9", 331.0, 183.0], ["M9", 331.0, 267.0], ["M9", 331.0, 272.8],
+    ["M9", 373.0, 17.0], ["M9", 373.0, 25.0], ["M9", 373.0, 33.0], ["M9", 373.0, 117.0], ["M9", 373.0, 125.0], ["M9", 373.0, 133.0], ["M9", 373.0, 217.0], ["M9", 373.0, 225.0], ["M9", 373.0, 233.0],
+    ["M9", 381.0, 17.0], ["M9", 381.0, 25.0], ["M9", 381.0, 33.0], ["M9", 381.0, 117.0], ["M9", 381.0, 125.0], ["M9", 381.0, 133.0], ["M9", 381.0, 217.0], ["M9", 381.0, 225.0], ["M9", 381.0, 233.0],
+    ["M9", 423.0, 67.0], ["M9", 423.0, 75.0], ["M9", 423.0, 83.0], ["M9", 423.0, 167.0], ["M9", 423.0, 175.0], ["M9", 423.0, 183.0], ["M9", 423.0, 267.0], ["M9", 423.0, 272.8],
+    ["M9", 431.0, 67.0], ["M9", 431.0, 75.0], ["M9", 431.0, 83.0], ["M9", 431.0, 167.0], ["M9", 431.0, 175.0], ["M9", 431.0, 183.0], ["M9", 431.0, 267.0], ["M9", 431.0, 272.8],
+    ["M9", 473.0, 17.0], ["M9", 473.0, 25.0], ["M9", 473.0, 33.0], ["M9", 473.0, 117.0], ["M9", 473.0, 125.0], ["M9", 473.0, 133.0], ["M9", 473.0, 217.0], ["M9", 473.0, 225.0], ["M9", 473.0, 233.0],
+    ["M9", 481.0, 17.0], ["M9", 481.0, 25.0], ["M9", 481.0, 33.0], ["M9", 481.0, 117.0], ["M9", 481.0, 125.0], ["M9", 481.0, 133.0], ["M9", 481.0, 217.0], ["M9", 481.0, 225.0], ["M9", 481.0, 233.0],
+    ["M9", 523.0, 67.0], ["M9", 523.0, 75.0], ["M9", 523.0, 83.0], ["M9", 523.0, 167.0], ["M9", 523.0, 175.0], ["M9", 523.0, 183.0], ["M9", 523.0, 267.0], ["M9", 523.0, 272.8],
+    ["M9", 531.0, 67.0], ["M9", 531.0, 75.0], ["M9", 531.0, 83.0], ["M9", 531.0, 167.0], ["M9", 531.0, 175.0], ["M9", 531.0, 183.0], ["M9", 531.0, 267.0], ["M9", 531.0, 272.8],
+]
+
+# The top is laid out on its own copy of the engine's abstract, with the pins taken out of the
+# obstructions.
+[[macro]]
+name = "ldpc_engine"
+lef = "build/pd/top/ldpc_engine.lef"
+gds = "build/pd/engine/final.gds"
+lib = { slow = "build/pd/engine/ldpc_engine_slow.lib", typical = "build/pd/engine/ldpc_engine_typical.lib", fast = "build/pd/engine/ldpc_engine_fast.lib" }
+report = "build/signoff/ldpc_engine/report.json"
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { slow = "build/views/fakeregfile_64x64.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains are stitched by location after the first global placement"
+
+# ALLOWED STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "scan_in[38]", "scan_in[39]"]
+reason = "no register has a field above bit 19 (doc/interface.rst, Register map), and chains 38 and 39 are spare ports of the test interface with no flops at eight engines"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out[38]", "scan_out[39]"]
+reason = "chains 38 and 39 are spare ports of the test interface, tied low at eight engines"
+
+# CLOCK-DOMAIN CROSSINGS
+# Register accesses and configuration copies cross as toggle handshakes (doc/plan.rst, Clocks, resets
+# and test): the request and the acknowledge pass through sync_2ff, and the data stay held until the
+# handshake has come back.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.access_ack", "u_cdc.access_req", "u_cdc.snapshot_ack", "u_cdc.snapshot_req", "u_reset.cfg_rst_n", "u_reset.core_rst_n"]
+reason = "toggle request and acknowledge of the register access and of the configuration copy, and each domain's synchronized reset passed into the other domain, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset.u_core_sync.first"]
+reason = "reset pin, asserted asynchronously and released through the synchronizer of clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_reset.u_cfg_sync.first"]
+reason = "reset pin, asserted asynchronously and released through the synchronizer of clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_wdata", "u_cdc.held_index", "u_cdc.held_write", "u_cdc.snapshot"]
+reason = "written in clk_cfg with the request's toggle and held until the acknowledge returns; clk_core takes them only on a change of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.response_data", "u_cdc.response_error"]
+reason = "written in clk_core with the acknowledge's toggle and held until the next request; the register port takes them only once the synchronized acknowledge equals its request"
