@@ -1,6 +1,6 @@
-.PHONY: flat-timing engine-utilization vt-share-final top-outline ir-budget ir-maps ir-maps-fault hold-cells hold-cells-fault hold-cell-classes \
+.PHONY: flat-timing flat-timing-eco engine-utilization vt-share-final top-outline ir-budget ir-budget-eco ir-maps ir-maps-fault hold-cells hold-cells-fault hold-cell-classes \
     hold-cell-classes-fault engine-boundary spare-reach spare-reach-placed spare-reach-fault spare-cells spare-cells-placed \
-    spare-cells-fault signoff-figures signoff-engine signoff-top signoff
+    spare-cells-fault signoff-figures signoff-engine signoff-top signoff-top-eco signoff
 
 # FLAT TIMING
 # Both levels' routed netlists with every engine copy annotated from the engine's SPEF, setup at the slow
@@ -8,10 +8,12 @@
 # exits 0 and the script prints its PASSED line.
 FLAT_SESSIONS := func/slow func/fast shift/slow shift/fast
 
-flat-timing:
-	@mkdir -p build/checks/flat
+# $(call flat_timing,LOG_DIR,TOP_LAYOUT)
+define flat_timing
+	@mkdir -p $(1)
 	@status=0; for session in $(FLAT_SESSIONS); do \
-	    mode=$${session%/*}; corner=$${session#*/}; log=build/checks/flat/$${mode}_$$corner.log; \
+	    mode=$${session%/*}; corner=$${session#*/}; log=$(1)/$${mode}_$$corner.log; \
+	    FLAT_TOP_NETLIST=$(2)/final.v FLAT_TOP_SPEF=$(2)/final.spef \
 	    SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner $(PNR) scripts/flat_timing.tcl > $$log 2>&1; \
 	    code=$$?; \
 	    grep -E '^(PASS|FAIL) ' $$log; \
@@ -19,6 +21,14 @@ flat-timing:
 	        echo "flat timing $$session failed (exit $$code), see $$log"; status=1; \
 	    fi; \
 	done; exit $$status
+endef
+
+flat-timing:
+	$(call flat_timing,build/checks/flat,build/pd/top)
+
+# The top of release 1.3 (the ECO on the released top) with the same engines.
+flat-timing-eco:
+	$(call flat_timing,build/checks/flat_eco,build/pd/top_eco)
 
 # ENGINE UTILIZATION
 # The placed DEF, spares included, is held to the outline target and gives the outline that the target
@@ -47,6 +57,9 @@ top-outline:
 # Reads the drop that sign-off found at each level; both sign-off runs must have been made.
 ir-budget:
 	$(PYTHON) scripts/ir_budget.py build/signoff/ldpc_engine build/signoff/ancud_ldpc
+
+ir-budget-eco:
+	$(PYTHON) scripts/ir_budget.py build/signoff/ldpc_engine build/signoff/ancud_ldpc_eco
 
 # IR MAPS AT 1.25 TIMES THE PEAK
 # One picture a rail and level into doc/images, from the voltage files of both sign-off runs, and the sum
@@ -229,10 +242,11 @@ spare-cells-fault: build/pd/engine/9_spares.odb build/pd/engine/9_place.odb
 	done
 
 # SIGN-OFF FIGURES
-# Every figure of both sign-off runs into runs/signoff.csv, which is committed after a release run.
+# Every figure of the three sign-off runs (engine, released top, top of release 1.3) into runs/signoff.csv,
+# which is committed after a release run.
 signoff-figures:
 	$(PYTHON) scripts/signoff_figures.py build/signoff/ldpc_engine/report.json build/signoff/ancud_ldpc/report.json \
-	    --out runs/signoff.csv
+	    build/signoff/ancud_ldpc_eco/report.json --out runs/signoff.csv
 
 # SIGN-OFF
 # Each level runs with the release bars, and only SIGNOFF PASS passes here, since an open item leaves
@@ -247,6 +261,12 @@ signoff-top:
 	@mkdir -p build/checks
 	signoff run signoff/ancud_ldpc.toml --release --out build/signoff/ancud_ldpc 2>&1 | tee build/checks/signoff_ancud_ldpc.log; \
 	    tail -1 build/checks/signoff_ancud_ldpc.log | grep -qE '^SIGNOFF PASS( |$$)'
+
+# The top of release 1.3 against the released top, with its own configuration.
+signoff-top-eco:
+	@mkdir -p build/checks
+	signoff run signoff/ancud_ldpc_eco.toml --release --out build/signoff/ancud_ldpc_eco 2>&1 | tee build/checks/signoff_ancud_ldpc_eco.log; \
+	    tail -1 build/checks/signoff_ancud_ldpc_eco.log | grep -qE '^SIGNOFF PASS( |$$)'
 
 # Every level from the sources to GDS, both sign-off runs and the own checks. Each step runs even when an
 # earlier one failed, unless it needs the result of a failed step (the names after the colon); the
