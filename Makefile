@@ -199,8 +199,8 @@ check-floorplan-top: build/pd/top/9_spares.odb
 
 # SLVT SHARE
 vt-share: build/pd/engine/9_spares.odb build/pd/top/9_spares.odb
-	$(PYTHON) scripts/vt_share.py build/pd/engine/9_spares.def
-	$(PYTHON) scripts/vt_share.py build/pd/top/9_spares.def
+	$(VT_SHARE) build/pd/engine/9_spares.def
+	$(VT_SHARE) build/pd/top/9_spares.def
 
 # SIGN-OFF
 bench:

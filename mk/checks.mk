@@ -1,6 +1,7 @@
 .PHONY: flat-timing flat-timing-eco engine-utilization vt-share-final top-outline ir-budget ir-budget-eco ir-maps ir-maps-fault hold-cells hold-cells-fault hold-cell-classes \
     hold-cell-classes-fault engine-boundary spare-reach spare-reach-placed spare-reach-fault spare-cells spare-cells-placed \
-    spare-cells-fault signoff-figures signoff-engine signoff-top signoff-top-eco signoff
+    spare-cells-fault signoff-figures signoff-engine signoff-top signoff-top-eco signoff vt-share-eco vt-share-fault \
+    check-floorplan-fault hold-cells-eco hold-cell-classes-eco spare-reach-eco spare-cells-eco
 
 # FLAT TIMING
 # Both levels' routed netlists with every engine copy annotated from the engine's SPEF, setup at the slow
@@ -42,11 +43,60 @@ engine-utilization:
 	exit $$status
 
 # SLVT SHARE OF THE ROUTED LEVELS
+# The own checks of the routed top read it from CHECK_TOP_LAYOUT, and their -eco targets read the top of
+# release 1.3 from ECO_TOP_LAYOUT (mk/verification.mk).
+CHECK_TOP_LAYOUT ?= build/pd/top
+VT_SHARE := $(PYTHON) scripts/vt_share.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
 vt-share-final:
 	@status=0; \
-	$(PYTHON) scripts/vt_share.py build/pd/engine/final.def || status=1; \
-	$(PYTHON) scripts/vt_share.py build/pd/top/final.def || status=1; \
+	$(VT_SHARE) build/pd/engine/final.def || status=1; \
+	$(VT_SHARE) $(CHECK_TOP_LAYOUT)/final.def || status=1; \
 	exit $$status
+
+vt-share-eco:
+	$(VT_SHARE) $(ECO_TOP_LAYOUT)/final.def
+
+# Copies of the placed engine's DEF: every cell SLVT, and one spare inverter SLVT while free and while
+# used, both against a limit of 0%. The free one must pass and every other copy fail.
+VT_SHARE_FAULTS := all_slvt:32:SLVT.[0-9]+.of used_slvt:0:SLVT.1.of.*[1-9].used.spares.counted free_slvt:0: \
+    missing:32:cannot.read
+
+vt-share-fault: build/pd/engine/9_spares.odb
+	@rm -rf build/checks/vt_share_fault && mkdir -p build/checks/vt_share_fault
+	@good=build/pd/engine/9_spares.def; fault=build/checks/vt_share_fault; \
+	slvt='s/^\( *- spare_c00_inv0 INVx1_ASAP7_75t\)_L /\1_SL /'; \
+	for entry in $(VT_SHARE_FAULTS); do \
+	    IFS=: read -r name limit expect <<< "$$entry"; copy=$$fault/$$name.def; \
+	    case $$name in \
+	    all_slvt) sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $$good > $$copy;; \
+	    used_slvt) sed -e "$$slvt" -e 's/^\( *- spare_c00_lo0 \)/\1( spare_c00_inv0 Y ) /' $$good > $$copy;; \
+	    free_slvt) sed "$$slvt" $$good > $$copy;; \
+	    esac; \
+	    $(VT_SHARE) --limit $$limit $$copy > $$fault/$$name.log 2>&1; code=$$?; \
+	    if [ -z "$$expect" ]; then \
+	        [ $$code -eq 0 ] || { echo "$$name: a free SLVT spare failed the share"; cat $$fault/$$name.log; exit 1; }; \
+	        echo "$$name: $$(cat $$fault/$$name.log)"; continue; \
+	    fi; \
+	    if [ $$code -eq 0 ]; then echo "$$name: the share check passed a bad DEF"; exit 1; fi; \
+	    grep -qE "^FAIL vt:share .*$$expect" $$fault/$$name.log \
+	        || { echo "$$name: failed, but not with '$$expect'"; cat $$fault/$$name.log; exit 1; }; \
+	    echo "$$name: $$(cat $$fault/$$name.log)"; \
+	done
+
+# FLOOR PLAN AND SCAN FAULT
+# The placed engine with the output of one spare flop on a net, which makes it a used, functional flop
+# that no chain holds. The scan count must take it in and the chain check fail.
+check-floorplan-fault: build/pd/engine/9_spares.odb
+	@rm -rf build/checks/floorplan_fault && mkdir -p build/checks/floorplan_fault
+	@copy=build/checks/floorplan_fault/used_flop.def; \
+	sed 's/^\( *- spare_c00_lo0 \)/\1( spare_c00_flop0 QN ) /' build/pd/engine/9_spares.def > $$copy; \
+	if CHECK_LEVEL=engine CHECK_PARTS=scan CHECK_DEF=$$copy openroad -no_init -exit scripts/check_floorplan.tcl \
+	    > build/checks/floorplan_fault/used_flop.log 2>&1; then echo "used_flop: the scan check passed a bad DEF"; exit 1; fi; \
+	log=build/checks/floorplan_fault/used_flop.log; \
+	grep -q '^PASS scan:swap .*(1 used spares among them)' $$log || { echo "used_flop: the used spare flop was not counted"; exit 1; }; \
+	grep -q '^FAIL scan:chains' $$log || { echo "used_flop: failed, but not on the chains"; cat $$log; exit 1; }; \
+	grep -E '^(PASS scan:swap|FAIL)' $$log
 
 # TOP CHANNELS AND ASPECT
 top-outline:
@@ -127,11 +177,22 @@ HOLD_CELL_ARGS := --lef-dir $(FLOW_HOME)/platforms/asap7/lef --engines 8 \
     --max-cells ldpc_engine=2500 --max-cells ancud_ldpc=2500 --max-chip-cells 22500 \
     --max-area ldpc_engine=205.5 --max-area ancud_ldpc=299.2
 
+# Each table goes with the DEF that its run read, which tells used spares from free ones.
+HOLD_ENGINE_LEVEL := --level ldpc_engine=build/signoff/ldpc_engine/power/instances.tsv \
+    --def ldpc_engine=build/pd/engine/final.def
+
 hold-cells:
 	@mkdir -p build/checks
-	$(PYTHON) scripts/hold_cells.py --level ldpc_engine=build/signoff/ldpc_engine/power/instances.tsv \
-	    --level ancud_ldpc=build/signoff/ancud_ldpc/power/instances.tsv $(HOLD_CELL_ARGS) \
-	    | tee build/checks/hold_cells.txt
+	$(PYTHON) scripts/hold_cells.py $(HOLD_ENGINE_LEVEL) --level ancud_ldpc=build/signoff/ancud_ldpc/power/instances.tsv \
+	    --def ancud_ldpc=$(CHECK_TOP_LAYOUT)/final.def $(HOLD_CELL_ARGS) | tee build/checks/hold_cells.txt
+
+# The top of release 1.3 from its own sign-off run, beside the released engine.
+ECO_TOP_RUN ?= build/signoff/ancud_ldpc_eco
+
+hold-cells-eco:
+	@mkdir -p build/checks
+	$(PYTHON) scripts/hold_cells.py $(HOLD_ENGINE_LEVEL) --level ancud_ldpc=$(ECO_TOP_RUN)/power/instances.tsv \
+	    --def ancud_ldpc=$(ECO_TOP_LAYOUT)/final.def $(HOLD_CELL_ARGS) | tee build/checks/hold_cells_eco.txt
 
 # Hold cells of both routed levels by the class of the path that each pads.
 hold-cell-classes:
@@ -143,6 +204,13 @@ hold-cell-classes:
 	    grep -E '^Error' build/checks/hold_cell_classes_$$level.log; \
 	done; exit $$status
 
+hold-cell-classes-eco:
+	@mkdir -p build/checks
+	@HOLD_LEVEL=top HOLD_DATABASE=$(ECO_TOP_LAYOUT)/final.odb $(PNR) scripts/hold_cell_classes.tcl \
+	    > build/checks/hold_cell_classes_eco.log 2>&1; code=$$?; \
+	sed -n '/^hold cells of/,$$p' build/checks/hold_cell_classes_eco.log; \
+	grep -E '^Error' build/checks/hold_cell_classes_eco.log; exit $$code
+
 # The placed engine, which has no hold cells yet, must fail.
 hold-cell-classes-fault: build/pd/engine/9_place.odb
 	@rm -rf build/checks/hold_class_fault && mkdir -p build/checks/hold_class_fault/engine
@@ -151,15 +219,20 @@ hold-cell-classes-fault: build/pd/engine/9_place.odb
 	    > build/checks/hold_class_fault/run.log 2>&1; then echo "the placed engine passed"; exit 1; fi
 	@grep -m1 "no hold cells" build/checks/hold_class_fault/run.log
 
-# A table without hold cells, one without its power column and a missing table must each fail.
-hold-cells-fault:
+# A table without hold cells, one without its power column and a missing table must each fail, and so
+# must the real table with the engine's DEF from before the spares went in.
+HOLD_CELL_FAULTS := no_hold:no.hold.cells no_power:has.no.columns missing:cannot.read no_spares:is.in.no.DEF
+
+hold-cells-fault: build/pd/engine/9_place.odb
 	@rm -rf build/checks/hold_fault && mkdir -p build/checks/hold_fault
 	@table=build/signoff/ldpc_engine/power/instances.tsv; fault=build/checks/hold_fault; \
 	grep -v -E '(^|/)hold[0-9]+\s' $$table > $$fault/no_hold.tsv; \
 	cut -f1,2 $$table > $$fault/no_power.tsv; \
-	for entry in no_hold:no.hold.cells no_power:has.no.columns missing:cannot.read; do \
-	    name=$${entry%%:*}; expect=$${entry#*:}; \
-	    if $(PYTHON) scripts/hold_cells.py --level ldpc_engine=$$fault/$$name.tsv $(HOLD_CELL_ARGS) \
+	cp $$table $$fault/no_spares.tsv; \
+	for entry in $(HOLD_CELL_FAULTS); do \
+	    name=$${entry%%:*}; expect=$${entry#*:}; def=build/pd/engine/final.def; \
+	    if [ $$name = no_spares ]; then def=build/pd/engine/9_place.def; fi; \
+	    if $(PYTHON) scripts/hold_cells.py --level ldpc_engine=$$fault/$$name.tsv --def ldpc_engine=$$def $(HOLD_CELL_ARGS) \
 	        > $$fault/$$name.log 2>&1; then echo "$$name: passed a bad table"; exit 1; fi; \
 	    grep -q "^FAIL hold-cells .*$$expect" $$fault/$$name.log \
 	        || { echo "$$name: failed, but not with '$$expect'"; cat $$fault/$$name.log; exit 1; }; \
@@ -167,58 +240,82 @@ hold-cells-fault:
 	done
 
 # SPARE REACH
-# Every placed cell of a level within 30 um of the centroid of a spare cluster, on both routed databases;
-# SPARE_STAGE=9_spares reads the placed ones.
+# Every placed cell of a level within 30 um of the centroid of a cluster of free spares, on both routed
+# databases; SPARE_STAGE=9_spares reads the placed ones. Used spares count as design cells.
 SPARE_STAGE ?= final
+
+# $(call spare_reach,LEVEL,DATABASE,LOG)
+define spare_reach
+	SPARE_LEVEL=$(1) SPARE_STAGE=$(SPARE_STAGE) SPARE_DATABASE=$(2) $(PNR) scripts/spare_reach.tcl > $(3) 2>&1; code=$$?; \
+	grep -E '^(spare reach|  |PASS|FAIL|Error)' $(3); \
+	if [ $$code -ne 0 ] || ! grep -q '^PASS spare:reach' $(3); then echo "spare reach of the $(1) failed, see $(3)"; status=1; fi
+endef
 
 spare-reach: PD_THREADS := 4
 spare-reach:
 	@mkdir -p build/checks
-	@status=0; for level in engine top; do \
-	    log=build/checks/spare_reach_$${level}_$(SPARE_STAGE).log; \
-	    SPARE_LEVEL=$$level SPARE_STAGE=$(SPARE_STAGE) $(PNR) scripts/spare_reach.tcl > $$log 2>&1; code=$$?; \
-	    grep -E '^(spare reach|  |PASS|FAIL|Error)' $$log; \
-	    if [ $$code -ne 0 ] || ! grep -q '^PASS spare:reach' $$log; then echo "spare reach of the $$level failed, see $$log"; status=1; fi; \
-	done; exit $$status
+	@status=0; \
+	$(call spare_reach,engine,build/pd/engine/$(SPARE_STAGE).odb,build/checks/spare_reach_engine_$(SPARE_STAGE).log); \
+	$(call spare_reach,top,$(CHECK_TOP_LAYOUT)/$(SPARE_STAGE).odb,build/checks/spare_reach_top_$(SPARE_STAGE).log); \
+	exit $$status
+
+spare-reach-eco: PD_THREADS := 4
+spare-reach-eco:
+	@mkdir -p build/checks
+	@status=0; $(call spare_reach,top,$(ECO_TOP_LAYOUT)/final.odb,build/checks/spare_reach_top_eco.log); exit $$status
 
 spare-reach-placed: build/pd/engine/9_spares.odb build/pd/top/9_spares.odb
 	@$(MAKE) --no-print-directory spare-reach SPARE_STAGE=9_spares
 
-# The placed engine with the three clusters nearest its farthest cells left out, the engine before the spares
-# went in, and a database that is not there must each fail with their own message.
-SPARE_REACH_FAULTS := dropped:9_spares:3:from.*limit.30 no_spares:9_place:0:no.spare.cells missing:no_stage:0:no.database
+# The placed engine with the three clusters nearest its farthest cells left out, the same with every spare
+# of those clusters wired up in memory (used, so no longer free), the engine before the spares went in,
+# and a database that is not there must each fail with their own message.
+SPARE_REACH_FAULTS := dropped:9_spares:3:0:from.*limit.30 wired:9_spares:0:3:from.*limit.30 \
+    no_spares:9_place:0:0:no.spare.cells missing:no_stage:0:0:no.database
 
 spare-reach-fault: PD_THREADS := 4
 spare-reach-fault: build/pd/engine/9_spares.odb build/pd/engine/9_place.odb
 	@rm -rf build/checks/spare_reach_fault && mkdir -p build/checks/spare_reach_fault
 	@for entry in $(SPARE_REACH_FAULTS); do \
-	    IFS=: read -r name stage drop expect <<< "$$entry"; log=build/checks/spare_reach_fault/$$name.log; \
-	    if SPARE_LEVEL=engine SPARE_STAGE=$$stage SPARE_DROP_CLUSTERS=$$drop $(PNR) scripts/spare_reach.tcl > $$log 2>&1; then \
+	    IFS=: read -r name stage drop wire expect <<< "$$entry"; log=build/checks/spare_reach_fault/$$name.log; \
+	    if SPARE_LEVEL=engine SPARE_STAGE=$$stage SPARE_DROP_CLUSTERS=$$drop SPARE_WIRE_CLUSTERS=$$wire \
+	        $(PNR) scripts/spare_reach.tcl > $$log 2>&1; then \
 	        echo "$$name: the reach check passed a bad database"; exit 1; fi; \
 	    grep -q "^FAIL spare:reach .*$$expect" $$log || { echo "$$name: failed, but not with '$$expect'"; tail -5 $$log; exit 1; }; \
+	    if [ $$wire -gt 0 ] && ! grep -qE '^  used spares +[1-9]' $$log; then \
+	        echo "$$name: the wired spares were not counted as used"; exit 1; fi; \
 	    echo "$$name: $$(grep -m1 '^FAIL' $$log)"; \
 	done
 
 # SPARE CELLS
-# Spares of both routed levels by master, their clusters and share of the cell area, their power where
-# the level's sign-off run read the same DEF, and their mix, flavour and ties. SPARE_STAGE=9_spares
-# reads the placed DEFs.
+# Spares of both routed levels by master, placed, used and free, their clusters and the free share of the
+# cell area, the free spares' power where the level's sign-off run read the same DEF, and their mix,
+# flavour and ties. SPARE_STAGE=9_spares reads the placed DEFs. The released layouts may use no spare
+# (SPARE_MAX_USED); spare-cells-eco reads the top of release 1.3, whose used spares it lists.
 SPARE_CELL_ARGS := --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+SPARE_MAX_USED ?= 0
 
 spare-cells:
 	@mkdir -p build/checks
-	$(PYTHON) scripts/spare_cells.py $(SPARE_CELL_ARGS) \
+	$(PYTHON) scripts/spare_cells.py $(SPARE_CELL_ARGS) $(if $(SPARE_MAX_USED),--max-used $(SPARE_MAX_USED)) \
 	    --level ldpc_engine=build/pd/engine/$(SPARE_STAGE).def --run ldpc_engine=build/signoff/ldpc_engine \
-	    --level ancud_ldpc=build/pd/top/$(SPARE_STAGE).def --run ancud_ldpc=build/signoff/ancud_ldpc \
+	    --level ancud_ldpc=$(CHECK_TOP_LAYOUT)/$(SPARE_STAGE).def --run ancud_ldpc=build/signoff/ancud_ldpc \
 	    | tee build/checks/spare_cells_$(SPARE_STAGE).txt
+
+spare-cells-eco:
+	@mkdir -p build/checks
+	$(PYTHON) scripts/spare_cells.py $(SPARE_CELL_ARGS) \
+	    --level ancud_ldpc=$(ECO_TOP_LAYOUT)/final.def --run ancud_ldpc=$(ECO_TOP_RUN) | tee build/checks/spare_cells_eco.txt
 
 spare-cells-placed: build/pd/engine/9_spares.odb build/pd/top/9_spares.odb
 	@$(MAKE) --no-print-directory spare-cells SPARE_STAGE=9_spares
 
 # Copies of the placed engine's DEF, each spoilt in one way, and the DEF before the spares went in. Each
-# must fail with its own message.
+# must fail with its own message. In "used" the output of one spare inverter is on a net, so it and the
+# cluster's ties that now reach logic are used, which a layout before any ECO may not have; its table
+# must show the inverter as used and not as free.
 SPARE_CELL_FAULTS := no_spares:no.spare.cells slvt:spare_c00_flop0:.SLVT incomplete:c01.lacks.inverter \
-    output:spare_c02_inv0:.output.Y.is.on open_input:spare_c03_nand0:.input.A.is.open \
+    used:3.spares.used,.at.most.0 open_input:spare_c03_nand0:.input.A.is.open \
     share:under.1% missing:cannot.read
 
 spare-cells-fault: build/pd/engine/9_spares.odb build/pd/engine/9_place.odb
@@ -230,16 +327,19 @@ spare-cells-fault: build/pd/engine/9_spares.odb build/pd/engine/9_place.odb
 	    no_spares) copy=build/pd/engine/9_place.def;; \
 	    slvt) sed 's/^\( *- spare_c00_flop0 SDFHx1_ASAP7_75t\)_L /\1_SL /' $$good > $$copy;; \
 	    incomplete) grep -v '^ *- spare_c01_inv[0-9]* ' $$good > $$copy;; \
-	    output) sed 's/^\( *- spare_c02_lo0 \)/\1( spare_c02_inv0 Y ) /' $$good > $$copy;; \
+	    used) sed 's/^\( *- spare_c02_lo0 \)/\1( spare_c02_inv0 Y ) /' $$good > $$copy;; \
 	    open_input) sed 's/ ( spare_c03_nand0 A )//' $$good > $$copy;; \
 	    share) grep -vE '^ *- spare_c(0[1-9]|[1-9][0-9])_\S+ \S+_ASAP7_75t_' $$good > $$copy;; \
 	    esac; \
-	    if $(PYTHON) scripts/spare_cells.py $(SPARE_CELL_ARGS) --level ldpc_engine=$$copy > $$fault/$$name.log 2>&1; then \
-	        echo "$$name: the spare check passed a bad DEF"; exit 1; fi; \
+	    if $(PYTHON) scripts/spare_cells.py $(SPARE_CELL_ARGS) --max-used 0 --level ldpc_engine=$$copy \
+	        > $$fault/$$name.log 2>&1; then echo "$$name: the spare check passed a bad DEF"; exit 1; fi; \
 	    grep -q "^FAIL spare:cells .*$$expect" $$fault/$$name.log \
 	        || { echo "$$name: failed, but not with '$$expect'"; cat $$fault/$$name.log; exit 1; }; \
 	    echo "$$name: $$(grep -m1 "^FAIL spare:cells .*$$expect" $$fault/$$name.log)"; \
-	done
+	done; \
+	grep -E '^  INVx1_ASAP7_75t_L +([0-9]+) +1 +' $$fault/used.log | awk '{ exit !($$2 == $$3 + $$4) }' \
+	    || { echo "used: the inverter is not counted once as used"; exit 1; }; \
+	echo "used: $$(grep -E '^  INVx1_ASAP7_75t_L ' $$fault/used.log)"
 
 # SIGN-OFF FIGURES
 # Every figure of the three sign-off runs (engine, released top, top of release 1.3) into runs/signoff.csv,

@@ -43,7 +43,8 @@ CI_LANE_coverage := coverage ci-bench-top
 CI_LANE_layout := synth equiv:synth place-engine:synth equiv-placed:place-engine gate:place-engine \
     check-floorplan:place-engine ci-early-engine:place-engine ci-early-top:synth place-top:place-engine \
     gate-top:place-top check-floorplan-top:place-top vt-share:place-top spare-reach-placed:place-top \
-    spare-cells-placed:place-top spare-reach-fault:place-engine spare-cells-fault:place-engine scan-flush:place-top \
+    spare-cells-placed:place-top spare-reach-fault:place-engine spare-cells-fault:place-engine \
+    vt-share-fault:place-engine check-floorplan-fault:place-engine scan-flush:place-top \
     scan-flush-fault:scan-flush reset-4state reset-4state-fault:reset-4state
 
 ci-lane-%:

@@ -8,6 +8,7 @@ set repo [file normalize [file dirname [info script]]/..]
 source $repo/flow/common/stage.tcl
 source $repo/flow/common/query.tcl
 source $repo/flow/common/scan.tcl
+source $repo/scripts/spare_use.tcl
 
 set level $::env(CHECK_LEVEL)
 if {$level ni {engine top}} {
@@ -273,15 +274,18 @@ proc check_chain_set {indices expected_flops} {
 }
 
 if {[wanted scan]} {
-  # Spare flops are tied off and stay off the chains, so they are counted apart.
+  # Free spare flops are tied off and stay off the chains, so they are counted apart. A used one is a
+  # functional flop and belongs on a chain.
   set scan_flops 0
   set spare_flops 0
+  set used_spare_flops 0
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      if {[string match spare_* [$inst getName]]} {
+      if {[is_free_spare $inst]} {
         incr spare_flops
       } else {
         incr scan_flops
+        incr used_spare_flops [is_spare_name $inst]
       }
     }
   }
@@ -292,7 +296,7 @@ if {[wanted scan]} {
     }
   }
   verdict scan:swap [expr {$plain_flops == 0 && $scan_flops > 0}] \
-    "$scan_flops scan flops, $plain_flops plain flops left outside the exclusions, $spare_flops spare flops aside"
+    "$scan_flops scan flops ($used_spare_flops used spares among them), $plain_flops plain flops left outside the exclusions, $spare_flops free spare flops aside"
 
   if {$level eq "engine"} {
     set indices {}
@@ -336,11 +340,11 @@ if {[wanted scan]} {
       "longest chain $longest flops, limit $scan_max_chain"
     set needed 0
     set plan {}
-    # The clock trace of scan_domains stops with an error at a tie cell, so the spares' tied clock pins
-    # are kept out of it.
+    # The clock trace of scan_domains stops with an error at a tie cell, so the free spares' tied clock
+    # pins are kept out of it.
     set domains {}
     foreach inst [$block getInsts] {
-      if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+      if {[string match SDFH* [[$inst getMaster] getName]] && ![is_free_spare $inst]} {
         dict lappend domains [clock_root $inst] $inst
       }
     }

@@ -1,10 +1,16 @@
 source [file dirname [info script]]/../flow/common/stage.tcl
 source $flow_dir/common/query.tcl
+source [file dirname [info script]]/spare_use.tcl
 
 # Hold cells of a routed level by the class of the path they pad: the pins that their chain drives,
-# and where that chain starts. HOLD_LEVEL is engine or top.
+# and where that chain starts. HOLD_LEVEL is engine or top, HOLD_DATABASE a database elsewhere (an ECO
+# layout).
 set level $::env(HOLD_LEVEL)
-read_db [build_dir $level]/final.odb
+set database [build_dir $level]/final.odb
+if {[info exists ::env(HOLD_DATABASE)]} {
+  set database $::env(HOLD_DATABASE)
+}
+read_db $database
 set block [ord::get_db_block]
 
 proc is_hold_cell {inst} {
@@ -99,10 +105,16 @@ proc cell_class {inst} {
 set classes {}
 set count 0
 set spares 0
+set used_spares 0
 foreach inst [$block getInsts] {
-  # Spares are never hold cells, whatever their master, and are counted apart.
-  if {[string match spare_* [$inst getName]]} {
-    incr spares
+  # Spares are never hold cells, whatever their master. Free ones are counted apart, used ones are design
+  # cells that a hold chain may reach.
+  if {[is_spare_name $inst]} {
+    if {[spare_used $inst]} {
+      incr used_spares
+    } else {
+      incr spares
+    }
     continue
   }
   if {![is_hold_cell $inst]} {
@@ -120,7 +132,7 @@ foreach inst [$block getInsts] {
   incr count
 }
 if {$count == 0} {
-  error "no hold cells in [build_dir $level]/final.odb"
+  error "no hold cells in $database"
 }
 puts "hold cells of the routed $level by class"
 puts [format "  %-22s %7s %9s" class cells "area um2"]
@@ -132,4 +144,4 @@ foreach key [lsort [dict keys $classes *|cells]] {
   puts [format "  %-22s %7d %9.1f" $class [dict get $classes $key] $area]
 }
 puts [format "  %-22s %7d %9.1f" all $count $area_sum]
-puts "  $spares spare cells skipped"
+puts "  $spares free spare cells skipped, $used_spares used spares among the design cells"

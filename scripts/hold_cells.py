@@ -1,19 +1,21 @@
 #!/usr/bin/env python3
 import argparse
 import csv
-import glob
-import os
+import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from spare_use import SpareError, read_cells, read_def, spares_of  # noqa: E402
+
 # Hold cells are the instances that hold repair names hold<N>, in the flow's stages and in the top's ECO.
 HOLD_NAME = re.compile(r"(^|/)hold\d+$")
-# Spare cells count among the level's cells but never as hold cells, whatever their master.
-SPARE_NAME = re.compile(r"(^|/)spare_")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", action="append", required=True, metavar="NAME=TABLE",
                     help="a level and its sign-off power table (power/instances.tsv)")
+parser.add_argument("--def", dest="defs", action="append", default=[], metavar="NAME=DEF",
+                    help="the DEF that the level's sign-off run read, which tells used spares from free ones")
 parser.add_argument("--lef-dir", required=True, help="folder of the kit's cell LEF files")
 parser.add_argument("--engines", type=int, default=8, help="engines in the chip")
 parser.add_argument("--engine", default="ldpc_engine", help="the level that the chip holds --engines times")
@@ -27,20 +29,11 @@ def fail(message):
     sys.exit(f"FAIL hold-cells {message}")
 
 
-sizes = {}
-lef_files = sorted(glob.glob(os.path.join(arguments.lef_dir, "asap7sc7p5t_28_*_1x_*.lef")))
-if not lef_files:
-    fail(f"no cell LEF in {arguments.lef_dir}")
-for lef in lef_files:
-    master = None
-    with open(lef) as handle:
-        for line in handle:
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                master = words[1]
-            elif words[:1] == ["SIZE"] and master:
-                sizes[master] = float(words[1]) * float(words[3])
-                master = None
+try:
+    masters = read_cells(arguments.lef_dir)
+except SpareError as error:
+    fail(str(error))
+sizes = {name: master["area"] for name, master in masters.items()}
 
 
 def pairs(entries, kind):
@@ -53,7 +46,16 @@ def pairs(entries, kind):
     return result
 
 
-def count_level(name, table):
+# Spare cells count among the level's cells but never as hold cells, whatever their master. A used spare
+# is design logic like any other cell, and a free one is counted apart.
+def level_spares(name, def_path):
+    try:
+        return spares_of(read_def(def_path), masters)
+    except SpareError as error:
+        fail(f"{name}: {error}")
+
+
+def count_level(name, table, spares):
     try:
         handle = open(table, newline="")
     except OSError as error:
@@ -64,7 +66,8 @@ def count_level(name, table):
         if reader.fieldnames is None or not needed <= set(reader.fieldnames):
             fail(f"{name}: {table} has no columns {sorted(needed)}")
         level = {"cells": 0, "area": 0.0, "power": 0.0, "hold": 0, "hold_area": 0.0, "hold_power": 0.0,
-                 "spares": 0, "masters": {}}
+                 "free_spares": 0, "used_spares": 0, "masters": {}}
+        listed = set()
         for row in reader:
             cell = row["cell"]
             if cell.startswith("fakeregfile") or cell == "ldpc_engine":
@@ -80,8 +83,17 @@ def count_level(name, table):
             level["cells"] += 1
             level["area"] += sizes[cell]
             level["power"] += power
-            if SPARE_NAME.search(row["instance"]):
-                level["spares"] += 1
+            spare = spares.get(row["instance"])
+            if spare is not None:
+                listed.add(spare.name)
+                if spare.master != cell:
+                    fail(f"{name}: {spare.name} is {cell} in {table} but {spare.master} in the DEF")
+            elif re.search(r"(^|/)spare_", row["instance"]):
+                fail(f"{name}: {row['instance']} of {table} is in no DEF given")
+            if spare is not None and not spare.used:
+                level["free_spares"] += 1
+            elif spare is not None:
+                level["used_spares"] += 1
             elif HOLD_NAME.search(row["instance"]):
                 level["hold"] += 1
                 level["hold_area"] += sizes[cell]
@@ -91,13 +103,18 @@ def count_level(name, table):
         fail(f"{name}: {table} lists no standard cells")
     if level["hold"] == 0:
         fail(f"{name}: {table} lists no hold cells (a layout without any is not expected)")
+    if listed != set(spares):
+        fail(f"{name}: {table} lists {len(listed)} spares, the DEF {len(spares)}")
     return level
 
 
+defs = pairs(arguments.defs, str)
 levels = {}
 for entry in arguments.level:
     name, _, table = entry.partition("=")
-    levels[name] = count_level(name, table)
+    if name not in defs:
+        fail(f"{name}: no DEF given, so used spares cannot be told from free ones")
+    levels[name] = count_level(name, table, level_spares(name, defs[name]))
 
 print(f"{'level':<12} {'hold cells':>10} {'area um2':>9} {'of cells':>8} {'of area':>8} {'of power':>8}  masters")
 for name, level in levels.items():
@@ -107,7 +124,8 @@ for name, level in levels.items():
           f"{100 * level['hold_power'] / level['power']:>7.2f}%  {masters}")
 
 for name, level in levels.items():
-    print(f"{name}: {level['spares']} spare cells among its cells, skipped as hold cells")
+    print(f"{name}: {level['free_spares']} free spare cells among its cells, skipped as hold cells; "
+          f"{level['used_spares']} used spares counted as design cells")
 
 status = 0
 chip = None

@@ -1,16 +1,15 @@
 #!/usr/bin/env python3
 import argparse
 import csv
-import glob
 import hashlib
 import json
 import os
+import pathlib
 import re
 import sys
 
-SPARE_NAME = re.compile(r"^spare_c(\d+)_([a-z]+)(\d+)$")
-PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
-TIE = re.compile(r"^TIE(LO|HI)")
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from spare_use import PHYSICAL, TIE, SpareError, read_cells, read_def, spares_of  # noqa: E402
 
 # Every cluster must offer each of these, so that a metal-only fix finds its gate near the logic.
 NEEDED = {
@@ -28,7 +27,8 @@ parser.add_argument("--level", action="append", required=True, metavar="NAME=DEF
 parser.add_argument("--run", action="append", default=[], metavar="NAME=FOLDER",
                     help="the level's sign-off run, for the spares' power where its table is there")
 parser.add_argument("--lef-dir", required=True, help="folder of the kit's cell LEF files")
-parser.add_argument("--min-share", type=float, default=1.0, help="least spare share of the cell area, percent")
+parser.add_argument("--min-share", type=float, default=1.0, help="least free spare share of the cell area, percent")
+parser.add_argument("--max-used", type=int, help="most spares that may be used (0 for a layout before any ECO)")
 arguments = parser.parse_args()
 
 
@@ -37,94 +37,10 @@ def stop(message):
     sys.exit(1)
 
 
-# KIT CELLS
-masters = {}
-lef_files = sorted(glob.glob(os.path.join(arguments.lef_dir, "asap7sc7p5t_28_*_1x_*.lef")))
-if not lef_files:
-    stop(f"no cell LEF in {arguments.lef_dir}")
-for lef in lef_files:
-    master = pin = None
-    with open(lef) as handle:
-        for line in handle:
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                master = {"area": None, "inputs": set(), "outputs": set()}
-                masters[words[1]] = master
-            elif words[:1] == ["SIZE"] and master is not None:
-                master["area"] = float(words[1]) * float(words[3])
-            elif words[:1] == ["PIN"] and master is not None:
-                pin = {"name": words[1], "direction": None, "use": "SIGNAL"}
-            elif words[:1] == ["DIRECTION"] and pin is not None:
-                pin["direction"] = words[1]
-            elif words[:1] == ["USE"] and pin is not None:
-                pin["use"] = words[1]
-            elif words[:1] == ["END"] and pin is not None and words[1:2] == [pin["name"]]:
-                if pin["use"] == "SIGNAL" and pin["direction"] == "INPUT":
-                    master["inputs"].add(pin["name"])
-                elif pin["use"] == "SIGNAL" and pin["direction"] == "OUTPUT":
-                    master["outputs"].add(pin["name"])
-                pin = None
-
-
-# ROUTED DEF
-# Components with their master and status, and the pins of every net that reaches a spare.
-CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
-
-
-def read_def(level, path):
-    try:
-        handle = open(path)
-    except OSError as error:
-        stop(f"{level} cannot read {path}: {error.strerror}")
-    components = {}
-    nets = {}
-    section = None
-    statement = []
-    wiring = False
-    with handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] in ("COMPONENTS", "NETS") and section is None:
-                section = words[0]
-                continue
-            if words[0] == "END" and words[1:2] == [section]:
-                section = None
-                continue
-            if section is None:
-                continue
-            if words[0] == "-":
-                statement = []
-                wiring = False
-            # The wiring of a routed net follows its pins and is not kept.
-            if section == "NETS" and words[0] in ("+", "NEW"):
-                wiring = True
-            if not wiring:
-                statement.append(line)
-            if not line.rstrip().endswith(";"):
-                continue
-            text = " ".join(statement)
-            statement = []
-            wiring = False
-            if section == "COMPONENTS":
-                match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*);", text, re.S)
-                if not match:
-                    stop(f"{level} unparsed component in {path}: {text.strip()[:80]}")
-                name, master, rest = match.groups()
-                status = re.search(r"\+\s+(PLACED|FIXED|COVER|UNPLACED)\b", rest)
-                components[name] = (master, status.group(1) if status else "UNPLACED")
-            else:
-                match = re.match(r"\s*-\s+(\S+)(.*)", text, re.S)
-                if not match:
-                    stop(f"{level} unparsed net in {path}: {text.strip()[:80]}")
-                head = re.split(r"\s\+\s|;", match.group(2), maxsplit=1)[0]
-                pins = CONNECTION.findall(head)
-                if any(instance.startswith("spare_") for instance, _ in pins):
-                    nets[match.group(1)] = pins
-    if not components:
-        stop(f"{level} no COMPONENTS in {path}")
-    return components, nets
+try:
+    masters = read_cells(arguments.lef_dir)
+except SpareError as error:
+    stop(str(error))
 
 
 def sha256(path):
@@ -135,8 +51,10 @@ def sha256(path):
     return digest.hexdigest()
 
 
-# Spares' own power from the sign-off run's table, only when that run read this very DEF.
-def spare_power(level, def_path, run, expected):
+# POWER
+# Free spares' own power from the sign-off run's table, only when that run read this very DEF. Used
+# spares are design logic and stay in the level's power.
+def spare_power(level, def_path, run, spares):
     report = os.path.join(run, "report.json")
     table = os.path.join(run, "power", "instances.tsv")
     if not os.path.isfile(report) or not os.path.isfile(table):
@@ -147,9 +65,9 @@ def spare_power(level, def_path, run, expected):
     if sha256(def_path) not in read.values():
         return f"not stated, the DEF that {run} read ({', '.join(sorted(read)) or 'none'}) is not this one"
     columns = ("leakage_w", "internal_w", "switching_w", "total_w")
-    spares = dict.fromkeys(columns, 0.0)
+    free = dict.fromkeys(columns, 0.0)
     level_sum = dict.fromkeys(columns, 0.0)
-    counted = 0
+    counted = set()
     with open(table, newline="") as handle:
         reader = csv.DictReader(handle, delimiter="\t")
         if reader.fieldnames is None or not {"instance", *columns} <= set(reader.fieldnames):
@@ -161,105 +79,136 @@ def spare_power(level, def_path, run, expected):
                 stop(f"{level} unreadable power in {table} for {row['instance']}")
             for column in columns:
                 level_sum[column] += values[column]
-            if SPARE_NAME.match(row["instance"]):
-                counted += 1
+            spare = spares.get(row["instance"])
+            if spare is None:
+                continue
+            counted.add(spare.name)
+            if not spare.used:
                 for column in columns:
-                    spares[column] += values[column]
-    if counted == 0:
+                    free[column] += values[column]
+    if not counted:
         stop(f"{level} {table} lists no spares, though its run read this DEF")
-    if counted != expected:
-        stop(f"{level} {table} lists {counted} spares, the DEF {expected}")
-    share = 100 * spares["leakage_w"] / level_sum["leakage_w"] if level_sum["leakage_w"] else 0.0
-    return (f"{counted} spares in {table}: leakage {spares['leakage_w'] * 1e9:.4g} nW ({share:.2f}% of the "
-            f"level's), internal {spares['internal_w'] * 1e9:.4g} nW, switching {spares['switching_w'] * 1e9:.4g} nW, "
-            f"total {spares['total_w'] * 1e9:.4g} nW")
+    if counted != set(spares):
+        stop(f"{level} {table} lists {len(counted)} spares, the DEF {len(spares)}")
+    share = 100 * free["leakage_w"] / level_sum["leakage_w"] if level_sum["leakage_w"] else 0.0
+    free_count = sum(not spare.used for spare in spares.values())
+    return (f"{free_count} free spares in {table}: leakage {free['leakage_w'] * 1e9:.4g} nW ({share:.2f}% of the "
+            f"level's), internal {free['internal_w'] * 1e9:.4g} nW, switching {free['switching_w'] * 1e9:.4g} nW, "
+            f"total {free['total_w'] * 1e9:.4g} nW")
+
+
+def describe(spare):
+    pins = [f"{pin} {net or 'open'}" for pin, net in list(spare.inputs.items()) + list(spare.outputs.items())]
+    return ", ".join(pins)
 
 
 runs = dict(entry.split("=", 1) for entry in arguments.run)
 failed = False
 for entry in arguments.level:
     level, _, def_path = entry.partition("=")
-    components, nets = read_def(level, def_path)
+    try:
+        layout = read_def(def_path)
+        all_spares = spares_of(layout, masters)
+    except SpareError as error:
+        print(f"FAIL spare:cells {level} {error}")
+        failed = True
+        continue
+    components = layout.components
     problems = []
+    notes = []
 
     # AREA
     cell_area = 0.0
-    spares = {}
-    for name, (master, status) in components.items():
-        if master not in masters:
-            if name.startswith("spare_"):
-                problems.append(f"{name}: master {master} is in no kit LEF")
-            continue
-        if master.startswith(PHYSICAL) or status not in ("PLACED", "FIXED"):
+    for name, (master, status, *_) in components.items():
+        if master not in masters or master.startswith(PHYSICAL) or status not in ("PLACED", "FIXED"):
             continue
         cell_area += masters[master]["area"]
-        if name.startswith("spare_"):
-            spares[name] = master
+    spares = {name: spare for name, spare in all_spares.items() if components[name][1] in ("PLACED", "FIXED")}
     if not spares:
         print(f"FAIL spare:cells {level} no spare cells in {def_path}")
         failed = True
         continue
+    for name in sorted(set(all_spares) - set(spares)):
+        problems.append(f"{name}: not placed")
+    used = {name: spare for name, spare in spares.items() if spare.used}
+    free = {name: spare for name, spare in spares.items() if not spare.used}
 
-    by_master = {}
-    clusters = {}
-    for name, master in spares.items():
-        match = SPARE_NAME.match(name)
-        if not match:
-            problems.append(f"{name}: not named spare_cNN_<kind><index>")
-            continue
-        by_master.setdefault(master, []).append(name)
-        clusters.setdefault(match.group(1), set()).add(master)
-        if master.endswith("_ASAP7_75t_SL"):
-            problems.append(f"{name}: SLVT master {master}")
+    # FLAVOUR
+    for name, spare in sorted(spares.items()):
+        if spare.master.endswith("_ASAP7_75t_SL"):
+            problems.append(f"{name}: SLVT master {spare.master}")
 
     # CLUSTER MIX
-    for cluster, kinds in sorted(clusters.items()):
+    # Every cluster was placed with the whole mix. A kind that an ECO has used up is only noted, and
+    # the reach check tells how far the next free one lies.
+    placed_kinds = {}
+    free_kinds = {}
+    for spare in spares.values():
+        placed_kinds.setdefault(spare.cluster, set()).add(spare.master)
+        if not spare.used:
+            free_kinds.setdefault(spare.cluster, set()).add(spare.master)
+    complete = 0
+    for cluster, kinds in sorted(placed_kinds.items()):
         lacking = [need for need, pattern in NEEDED.items() if not any(pattern.match(kind) for kind in kinds)]
         if lacking:
-            problems.append(f"cluster c{cluster} lacks {', '.join(lacking)}")
-
-    # TIES AND OPEN OUTPUTS
-    pin_net = {}
-    for net, pins in nets.items():
-        for instance, pin in pins:
-            pin_net[(instance, pin)] = net
-    tied = 0
-    for name, master in sorted(spares.items()):
-        if TIE.match(master):
+            problems.append(f"cluster c{cluster:02d} lacks {', '.join(lacking)}")
             continue
-        for pin in sorted(masters[master]["outputs"]):
-            if (name, pin) in pin_net:
-                problems.append(f"{name}: output {pin} is on net {pin_net[(name, pin)]}")
-        for pin in sorted(masters[master]["inputs"]):
-            net = pin_net.get((name, pin))
-            drivers = [instance for instance, driver_pin in nets.get(net, [])
-                       if instance in components and TIE.match(components[instance][0])
-                       and driver_pin in masters[components[instance][0]]["outputs"]]
+        left = free_kinds.get(cluster, set())
+        spent = [need for need, pattern in NEEDED.items() if not any(pattern.match(kind) for kind in left)]
+        if spent:
+            notes.append(f"cluster c{cluster:02d} has no free {', '.join(spent)} left")
+        else:
+            complete += 1
+
+    # TIES AND PINS
+    # A free spare has every input on a net of a tie cell and its outputs open. A used spare must have no
+    # open input.
+    drivers = {}
+    for net, pins in layout.nets.items():
+        drivers[net] = [instance for instance, pin in pins if instance in components
+                        and TIE.match(components[instance][0])
+                        and pin in masters.get(components[instance][0], {}).get("outputs", ())]
+    tied = 0
+    for name, spare in sorted(spares.items()):
+        if spare.is_tie:
+            continue
+        for pin, net in spare.inputs.items():
             if net is None:
                 problems.append(f"{name}: input {pin} is open")
-            elif not drivers:
+            elif not spare.used and not drivers.get(net):
                 problems.append(f"{name}: input {pin} is on net {net}, which no tie cell drives")
-            else:
+            elif not spare.used:
                 tied += 1
+    if arguments.max_used is not None and len(used) > arguments.max_used:
+        problems.append(f"{len(used)} spares used, at most {arguments.max_used}: {', '.join(sorted(used)[:8])}")
 
     # REPORT
-    spare_area = sum(masters[master]["area"] for master in spares.values())
-    share = 100 * spare_area / cell_area
+    free_area = sum(masters[spare.master]["area"] for spare in free.values())
+    share = 100 * free_area / cell_area
     print(f"spares of {level} ({def_path})")
-    print(f"  {'master':<26} {'cells':>6} {'area um2':>9}")
-    for master in sorted(by_master):
-        count = len(by_master[master])
-        print(f"  {master:<26} {count:>6} {count * masters[master]['area']:>9.2f}")
-    print(f"  {'all':<26} {len(spares):>6} {spare_area:>9.2f}")
-    print(f"  clusters {len(clusters)}, {tied} spare inputs on tie nets")
-    print(f"  share {spare_area:.2f} of {cell_area:.1f} um2 = {share:.2f}% (cell area of the placed standard cells, "
-          f"spares and tie cells included, fillers, taps, decaps and macros aside)")
+    print(f"  {'master':<26} {'placed':>6} {'used':>6} {'free':>6} {'free um2':>9}")
+    for master in sorted({spare.master for spare in spares.values()}):
+        placed = sum(spare.master == master for spare in spares.values())
+        spent = sum(spare.master == master for spare in used.values())
+        print(f"  {master:<26} {placed:>6} {spent:>6} {placed - spent:>6} "
+              f"{(placed - spent) * masters[master]['area']:>9.2f}")
+    print(f"  {'all':<26} {len(spares):>6} {len(used):>6} {len(free):>6} {free_area:>9.2f}")
+    print(f"  clusters {len(placed_kinds)}, {complete} with a free spare of every kind, "
+          f"{tied} free spare inputs on tie nets")
+    for name, spare in sorted(used.items()):
+        x, y = components[name][2:4]
+        print(f"  used {name} {spare.master} at ({x / layout.units:.3f}, {y / layout.units:.3f}) um: "
+              f"{describe(spare)}")
+    for note in notes:
+        print(f"  {note}")
+    print(f"  share {free_area:.2f} of {cell_area:.1f} um2 = {share:.2f}% (free spares against the cell area of "
+          f"the placed standard cells, spares and tie cells included, fillers, taps, decaps and macros aside)")
     if level in runs:
-        print(f"  power: {spare_power(level, def_path, runs[level], len(spares))}")
+        print(f"  power: {spare_power(level, def_path, runs[level], spares)}")
     else:
         print("  power: not stated, no sign-off run given")
     if share < arguments.min_share:
-        problems.append(f"spares are {share:.2f}% of the cell area, under {arguments.min_share:g}%")
+        problems.append(f"free spares are {share:.2f}% of the cell area, under {arguments.min_share:g}%")
     for problem in problems[:40]:
         print(f"FAIL spare:cells {level} {problem}")
     if len(problems) > 40:
@@ -267,6 +216,6 @@ for entry in arguments.level:
     if problems:
         failed = True
     else:
-        print(f"PASS spare:cells {level} {len(spares)} spares in {len(clusters)} complete clusters, {share:.2f}% "
-              f"of the cell area, none SLVT, every input tied, every output open")
+        print(f"PASS spare:cells {level} {len(free)} free and {len(used)} used spares in {len(placed_kinds)} clusters, "
+              f"{share:.2f}% of the cell area free, none SLVT, every free input tied, no used input open")
 sys.exit(1 if failed else 0)
