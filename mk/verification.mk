@@ -1,7 +1,7 @@
 # SCAN SHIFT AND RESET SIMULATION
 include tools/verification.mk
 
-.PHONY: scan-flush scan-flush-engine scan-flush-top scan-flush-fault reset-4state reset-4state-fault
+.PHONY: scan-flush scan-flush-engine scan-flush-top scan-flush-top-eco scan-flush-fault reset-4state reset-4state-fault
 
 VERIF := build/verif
 VERIF_THREADS := 4
@@ -14,6 +14,10 @@ OWN_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_64x64.sv tb/m
 # Either can be given.
 SCAN_ENGINE_NETLIST ?= $(if $(wildcard build/pd/engine/final.v),build/pd/engine/final.v,$(VERIF)/pd/engine/9_spares.v)
 SCAN_TOP_NETLIST ?= $(if $(wildcard build/pd/top/final.v),build/pd/top/final.v,$(VERIF)/pd/top/9_spares.v)
+
+# The top of release 1.3, the metal-only ECO on the released top. Its own checks read it from here.
+ECO_TOP_LAYOUT ?= build/pd/top_eco
+SCAN_TOP_ECO_NETLIST ?= $(ECO_TOP_LAYOUT)/final.v
 
 $(VERIF)/pd/%/9_spares.v: PD_THREADS := $(VERIF_THREADS)
 $(VERIF)/pd/%/9_spares.v: build/pd/%/9_spares.odb flow/common/write_netlist.tcl
@@ -49,14 +53,24 @@ $(VERIF)/scan_top/pass: $(SCAN_TOP_NETLIST) $(SCAN_ENGINE_NETLIST) $(SCAN_FLUSH_
 	$(call scan_flush,$(@D),ancud_ldpc,$(SCAN_TOP_NETLIST) $(SCAN_ENGINE_NETLIST),SCAN_TOP)
 	touch $@
 
+# The top of release 1.3 shifts in a folder of its own. Its used spare flop is a functional flop: the
+# trace must find it on a chain, and the shift runs through that chain.
+$(VERIF)/scan_top_eco/pass: $(SCAN_TOP_ECO_NETLIST) $(SCAN_ENGINE_NETLIST) $(SCAN_FLUSH_INPUTS)
+	$(call scan_flush,$(@D),ancud_ldpc,$(SCAN_TOP_ECO_NETLIST) $(SCAN_ENGINE_NETLIST),SCAN_TOP)
+	grep -E '^  used spare flop' $(@D)/chains.txt || echo "no used spare flop in $(SCAN_TOP_ECO_NETLIST)"
+	touch $@
+
 scan-flush-engine: $(VERIF)/scan_engine/pass
 scan-flush-top: $(VERIF)/scan_top/pass
+scan-flush-top-eco: $(VERIF)/scan_top_eco/pass
 scan-flush: scan-flush-engine scan-flush-top
 
 # BAD NETLISTS
 # Copies of the engine netlist with one SI pin moved past a flop, and with one SE pin tied low. The
-# trace must refuse each, and the shift, run with the good netlist's chain table, must fail too.
-SCAN_FAULTS := si se
+# trace must refuse each, and the shift, run with the good netlist's chain table, must fail too. In a
+# third copy the output of a free spare flop is on a net, which makes it a functional flop off every
+# chain: the trace must refuse it, while the shift, which never reaches that flop, is not run.
+SCAN_FAULTS := si se spare
 
 $(VERIF)/scan_fault/pass: $(VERIF)/scan_engine/pass scripts/netlist_fault.py
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -67,6 +81,11 @@ $(VERIF)/scan_fault/pass: $(VERIF)/scan_engine/pass scripts/netlist_fault.py
 	        $$(printf -- '--models %s ' $(VERIF)/scan_engine/cells/*.v $(OWN_MODELS)) \
 	        --json $(@D)/$$fault.json --header $(@D)/$$fault.svh >> $(@D)/$$fault.txt; then \
 	        echo "$$fault: the trace passed a bad netlist"; exit 1; fi; \
+	    if [ $$fault = spare ]; then \
+	        grep -q "^FAIL ldpc_engine: scan flop spare_c[0-9]*_flop[0-9]* is on no chain" $(@D)/$$fault.txt \
+	            || { echo "spare: the trace failed, but not on the used spare flop"; exit 1; }; \
+	        echo "$$fault: $$(head -1 $(@D)/$$fault.txt)"; grep "^FAIL" $(@D)/$$fault.txt | head -1; continue; \
+	    fi; \
 	    sed 's|^$(SCAN_ENGINE_NETLIST)$$|$(@D)/'$$fault'.v|' $(VERIF)/scan_engine/files.f > $(@D)/$$fault.f; \
 	    if $(call simulate_gates,$(@D)/$$fault.f,$(VERIF)/scan_engine,,$(@D)/$$fault.log); then \
 	        echo "$$fault: the shift passed a bad netlist"; exit 1; fi; \

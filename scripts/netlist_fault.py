@@ -18,8 +18,9 @@ def written(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--module", required=True)
-    parser.add_argument("--fault", choices=["si", "se"], required=True,
-                        help="si: skip the flop ahead of the chosen one; se: tie the chosen flop's SE low")
+    parser.add_argument("--fault", choices=["si", "se", "spare"], required=True,
+                        help="si: skip the flop ahead of the chosen one; se: tie the chosen flop's SE low; "
+                             "spare: put the output of a free spare flop on a net of its own, off every chain")
     parser.add_argument("--flop", type=int, default=1000, help="the chosen flop, counted in file order")
     parser.add_argument("netlist")
     parser.add_argument("out")
@@ -28,10 +29,27 @@ def main():
     modules = {}
     scan_chains.parse_netlist(args.netlist, modules)
     module = modules[args.module]
-    # Spare flops are on no chain and have their output open, so they are never chosen.
-    flops = [name for name, (cell, _) in module.instances.items()
-             if cell.startswith("SDFH") and not scan_chains.SPARE.match(name)]
+    # Free spare flops are on no chain and have their output open, so they are chosen only to be used.
+    # QN is the only output of the scan flop.
+    flops = [name for name, (cell, pins) in module.instances.items()
+             if cell.startswith("SDFH") and not scan_chains.free_spare(name, pins, {"QN"})]
+    spares = [name for name, (cell, pins) in module.instances.items()
+              if cell.startswith("SDFH") and scan_chains.free_spare(name, pins, {"QN"})]
     qn_of = {module.instances[name][1]["QN"][0]: name for name in flops}
+    text = pathlib.Path(args.netlist).read_text()
+
+    if args.fault == "spare":
+        if not spares:
+            sys.exit("no free spare flop in the netlist")
+        victim = spares[args.flop % len(spares)]
+        found = re.search(r"\s" + re.escape(written(victim)) + r"\s*\(", text)
+        if not found:
+            sys.exit(f"instance {victim} not found in the text")
+        start = text.index("(", found.start())
+        net = "fault_spare_qn"
+        pathlib.Path(args.out).write_text(text[:start + 1] + f".QN({net}),\n    " + text[start + 1:])
+        print(f"QN of the free spare flop {victim} put on the new net {net}, so it is used and on no chain")
+        return
 
     # The chosen flop must follow another flop on its chain.
     candidates = [name for name in flops if module.instances[name][1]["SI"][0] in qn_of]
@@ -47,7 +65,6 @@ def main():
         pin = "SE"
         note = f"SE of {victim} tied low instead of {old}"
 
-    text = pathlib.Path(args.netlist).read_text()
     found = re.search(r"\s" + re.escape(written(victim)) + r"\s*\(", text)
     if not found:
         sys.exit(f"instance {victim} not found in the text")

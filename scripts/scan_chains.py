@@ -18,6 +18,12 @@ class NetlistError(Exception):
     pass
 
 
+# A spare is free while every output of it is open. Once one is on a net the spare is design logic,
+# and a used spare flop is a functional flop that belongs on a chain.
+def free_spare(name, pins, outputs):
+    return SPARE.match(name) is not None and not any(pins.get(pin) for pin in outputs)
+
+
 def tokens(text):
     text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
     return [word[1:] if word.startswith("\\") else word for word in TOKEN.findall(text)]
@@ -150,6 +156,15 @@ class Tracer:
         self.scan_enable = scan_enable
         self.results = {}
         self.errors = []
+        self.flop_clocks = {}
+        self.flop_places = {}
+
+    def outputs_of(self, cell):
+        if cell in self.modules:
+            return {pin for pin, (direction, _, _) in self.modules[cell].ports.items() if direction == "output"}
+        if cell not in self.outputs:
+            raise NetlistError(f"no model for cell {cell}")
+        return self.outputs[cell]
 
     def is_output(self, cell, pin):
         if cell in self.modules:
@@ -206,11 +221,12 @@ class Tracer:
             return self.results[name]
         module = self.modules[name]
         driver = self.drivers(module)
-        # Spare flops are tied off and belong to no chain, so they are neither counted nor traced.
-        spare_flops = {inst for inst, (cell, _) in module.instances.items()
-                       if SCAN_FLOP.match(cell) and SPARE.match(inst)}
+        # Free spare flops are tied off and belong to no chain, so they are neither counted nor traced.
+        spare_flops = {inst for inst, (cell, pins) in module.instances.items()
+                       if SCAN_FLOP.match(cell) and free_spare(inst, pins, self.outputs_of(cell))}
         scan_flops = {inst for inst, (cell, _) in module.instances.items()
                       if SCAN_FLOP.match(cell)} - spare_flops
+        used_spare_flops = sorted(inst for inst in scan_flops if SPARE.match(inst))
         chains = {}
         seen_flops = {}
         seen_blocks = {}
@@ -222,7 +238,7 @@ class Tracer:
         for flop in sorted(scan_flops - set(seen_flops)):
             self.errors.append(f"{name}: scan flop {flop} is on no chain")
         for flop in sorted(spare_flops & set(seen_flops)):
-            self.errors.append(f"{name}: spare flop {flop} is on chain {seen_flops[flop]}")
+            self.errors.append(f"{name}: free spare flop {flop} is on chain {seen_flops[flop]}")
         for inst, (cell, _) in module.instances.items():
             if cell in self.modules and self.scan_out in self.modules[cell].ports:
                 block = self.trace_module(cell)
@@ -244,6 +260,7 @@ class Tracer:
                 enable_ok += 1
 
         result = {"module": name, "chains": chains, "scan_flops": len(scan_flops), "spare_flops": len(spare_flops),
+                  "used_spare_flops": {flop: seen_flops.get(flop) for flop in used_spare_flops},
                   "other_flops": sorted(inst for inst, (cell, _) in module.instances.items()
                                         if re.match(r"^(DFF|DHL|DLL|ASYNC)", cell)),
                   "scan_enable_pins": enable_ok}
@@ -323,8 +340,11 @@ class Tracer:
                     self.errors.append(f"{module.name}: {where} is on chains {seen_flops[where]} and {index}")
                     return {"kind": "broken", "length": flops, "inverts": inversions % 2, "parts": parts}
                 seen_flops[where] = index
-                clocks.add(self.clock_root(module, driver, where))
+                root = self.clock_root(module, driver, where)
+                clocks.add(root)
                 flops += 1
+                self.flop_clocks[(module.name, where)] = root
+                self.flop_places[(module.name, where)] = f"{flops} from {out_bit}"
                 inversions += 1
                 first = where
                 if not parts or parts[-1][0] != "flops":
@@ -425,9 +445,16 @@ def main():
         print(f"{name}: {len(lengths)} chains of flops, lengths {min(lengths, default=0)} to "
               f"{max(lengths, default=0)}, {sum(lengths)} flops on them, {block['scan_flops']} scan flops "
               f"of its own, {len(block['other_flops'])} flops outside the chains, "
-              f"{block['spare_flops']} spare flops left out")
+              f"{block['spare_flops']} free spare flops left out, {len(block['used_spare_flops'])} used spare "
+              f"flops among the scan flops")
         for flop in block["other_flops"]:
             print(f"  outside the chains: {flop}")
+        for flop, chain in block["used_spare_flops"].items():
+            if chain is None:
+                print(f"  used spare flop {flop} on no chain")
+            else:
+                print(f"  used spare flop {flop} on chain {chain}, flop {tracer.flop_places[(name, flop)]}, "
+                      f"clock {tracer.flop_clocks[(name, flop)]}")
     for index in sorted(result["chains"]):
         chain = result["chains"][index]
         where = ", ".join(f"{part[1]} own flops" if part[0] == "flops" else f"chain {part[2]} of {part[1]}"
