@@ -1,0 +1,91 @@
+Used and free spares in the own checks
+======================================
+
+A metal-only ECO wires spares into logic and leaves their instance names as they were, so a name
+that starts with ``spare_`` no longer tells a spare. The own checks now use one rule, in
+``scripts/spare_use.py`` and ``scripts/spare_use.tcl``: a spare is used once an output pin of it is
+on a net, whatever the net, and from then on it counts as design logic everywhere. A used spare
+flop is a functional flop that must sit on a scan chain with its SE on the scan-enable tree. A tie
+cell of a cluster is used once its net reaches anything but a free spare. Only free spares count
+as spares.
+
+What each check does with the rule
+----------------------------------
+
+=====================================  ============================================================
+check                                  used spares
+=====================================  ============================================================
+``spare-cells``                        table of placed, used and free spares by master; mix, ties
+                                       and share over free spares; each used spare listed with its
+                                       pins; ``--max-used 0`` on the released layouts
+``spare-reach``                        clusters served by their free spares only; used spares are
+                                       cells that need a cluster within 30 um
+``vt-share-final``                     used spares count in the SLVT share, free ones stay aside
+``hold-cells``, ``hold-cell-classes``  free spares counted apart, used ones among the design cells;
+                                       ``hold-cells`` reads the DEF that the sign-off run read
+``check-floorplan`` (scan)             used spare flops count as scan flops and join the clock plan
+``scan-flush`` (trace)                 a used spare flop must be on a chain; its chain, place and
+                                       clock are printed
+``handoff``                            the spare lists carry a ``used`` column
+=====================================  ============================================================
+
+Each of these has an ``-eco`` target that reads the top of release 1.3 from ``ECO_TOP_LAYOUT``
+(``build/pd/top_eco`` by default): ``spare-cells-eco``, ``spare-reach-eco``, ``vt-share-eco``,
+``hold-cells-eco``, ``hold-cell-classes-eco`` and ``scan-flush-top-eco``. The checks of the
+released top read ``CHECK_TOP_LAYOUT`` (``build/pd/top``).
+
+Results
+-------
+
+We ran the checks on three top layouts: the released top (``build/pd/top/final.def``, sha256
+``c688ba80``), the spare ECO trial written from it by ``flow/top/21_spare_eco.tcl`` into a copy
+(``479cc970``, two inverters of ``spare_c12`` wired as a pair into ``_15902_``), and the first
+layout of the release 1.3 ECO (``build/pd/top_eco/final.def``, ``bded5173``).
+
+============================  ==================  ==================  ==================
+top                           released            trial ECO           release 1.3 ECO
+============================  ==================  ==================  ==================
+spares placed / used / free   1,534 / 0 / 1,534   1,534 / 2 / 1,532   1,534 / 4 / 1,530
+used                          none                INVx1 2             SDFHx1, INVx1,
+                                                                      NAND2xp5, NOR2xp33
+free spare area               144.52 um2, 3.42%   144.43 um2, 3.42%   143.99 um2, 3.41%
+clusters with every kind      59 of 59            59 of 59            59 of 59
+reach over free spares        24.82 um            24.82 um            24.82 um
+SLVT share                    1,077 of 25,850     1,077 of 25,852     1,077 of 25,854
+hold cells by class           2,074               2,074               2,074
+top scan flops (own)          6,545               6,545               6,546
+============================  ==================  ==================  ==================
+
+The release 1.3 ECO uses four spares of ``spare_c03``. The scan trace of its netlist
+(``make scan-flush-top-eco``) finds ``spare_c03_flop2`` on chain 34, the 281st flop from
+``scan_out[34]``, clocked from ``clk_core``. That chain grew from 1,289 to 1,290 flops and no longer
+inverts, and the testbench shifted 63,586 flops through the 38 chains in 2,111 cycles
+(``SCAN PASS``). The engine's figures did not move: 702 free spares, 24.37 um of reach, SLVT 0.1%,
+1,034 hold cells.
+
+Fault runs
+----------
+
+Each changed check was seen to fail on a bad input:
+
+- ``spare-cells-fault``: the placed engine with ``spare_c02_inv0``'s output on a net fails with
+  ``3 spares used, at most 0`` (the inverter and the two ties whose nets now reach it), and its
+  table reads INVx1 162 placed, 1 used, 161 free.
+- ``spare-reach-fault``: every spare of the three clusters nearest the farthest cell wired up in
+  memory leaves 44.89 um to the nearest free cluster, against 30 um.
+- ``vt-share-fault``: one SLVT spare inverter passes a 0% limit while free and fails once used.
+- ``check-floorplan-fault``: a used spare flop off the chains gives ``7130 of 7131 flops``.
+- ``scan-flush-fault``: a free spare flop with its output on a net is refused by the trace as a
+  scan flop on no chain.
+- ``handoff-eco-fault``: the released top against itself has no change to list, and the engine
+  against the top changes the base layers; both are refused.
+
+Not run
+-------
+
+``hold-cells``, ``hold-cells-eco`` and ``hold-cells-fault`` need the sign-off power tables, which
+were not there. The script was tried only on a table made up from the engine's DEF, with the DEF
+itself, the placed DEF without spares and no DEF. The free spares' power, ``make handoff`` and
+``make handoff-timing`` for the ECO top wait for its sign-off run. The scan part of
+``check-floorplan`` is meant for placed DEFs. On the routed tops, released and ECO alike, its chain
+trace ends early (``chain 35 ends at ''``), so its verdicts were not used for the ECO.

@@ -113,9 +113,9 @@ Release 1.1 (fc2eecf) and 1.0 (dd6d310) are recorded in runs/release_signoff.rst
   extraction puts the deep west end of the top's tree a little later against that mean; the
   cause of the rest is not found. The top's hold pass pads the ingress pins against a 6 ps guard,
   and the hold ECOs keep 10 ps (top) and 8.5 ps (engine) (runs/spare_cells.rst).
-- The spares are told apart by their names. A used spare keeps its name, so after a real ECO the
-  spare checks would still count it; the ECO must rename it or the checks must leave out spares
-  with a connected output. The trial ECOs were judged by `frozen`, `slack` and `routing` only.
+- A used spare keeps its name. The own checks count a spare as used once its output is on a net,
+  and then as design logic (runs/spare_use.rst). The trial ECOs were judged by `frozen`, `slack`
+  and `routing` only.
   A spare flop's clock pin is tied, so an ECO that uses one connects it to a leaf of the tree and
   times that leaf again.
 - The top carries 3.42% of its cell area in spares, more than the 1% asked for, because the tap
@@ -170,7 +170,8 @@ maps from the sign-off runs.
 | `make signoff-engine`, `make signoff-top` | the whole sign-off of one level |
 | `make flat-timing` | setup at SS and hold at FF across both levels, in both modes, and the hold of the engines' column inputs |
 | `make hold-cells`, `make hold-cell-classes` | the hold cells of both levels from the sign-off power tables, and by the class of path they pad in the routed layouts |
-| `make spare-reach`, `make spare-cells` | the distance from every placed cell to the nearest spare cluster in both routed layouts, and the spares by master with their share of the cell area, mix, ties and power |
+| `make spare-reach`, `make spare-cells` | the distance from every placed cell to the nearest cluster of free spares in both routed layouts, and the spares by master (placed, used, free) with the free share of the cell area, mix, ties and power |
+| `make spare-reach-eco`, `make spare-cells-eco`, `make vt-share-eco`, `make hold-cells-eco`, `make hold-cell-classes-eco`, `make scan-flush-top-eco` | the same checks on the top of release 1.3 (`ECO_TOP_LAYOUT`, by default `build/pd/top_eco`), whose used spares count as design logic (runs/spare_use.rst) |
 | `make spare-eco-engine`, `make spare-eco-top` | the trial metal-only ECO on a routed level, judged by sign-off's `frozen`, `slack` and `routing` against the released layout (runs/spare_eco_trial.rst) |
 | `make engine-boundary` | the earliest arrival of the top's column data at the engines' inputs, at FF and SS |
 | `make ir-maps` | the drop maps of both rails at both levels at 1.25 times peak, from the sign-off runs (doc/images) |
