@@ -77,15 +77,17 @@ Each changed check was seen to fail on a bad input:
 - ``check-floorplan-fault``: a used spare flop off the chains gives ``7130 of 7131 flops``.
 - ``scan-flush-fault``: a free spare flop with its output on a net is refused by the trace as a
   scan flop on no chain.
-- ``handoff-eco-fault``: the released top against itself has no change to list, and the engine
-  against the top changes the base layers; both are refused.
+- ``hold-cells-fault``: the engine's table with the placed DEF from before the spares went in
+  fails with ``spare_c00_aoi0 ... is in no DEF given``.
 
 Not run
 -------
 
-``hold-cells``, ``hold-cells-eco`` and ``hold-cells-fault`` need the sign-off power tables, which
-were not there. The script was tried only on a table made up from the engine's DEF, with the DEF
-itself, the placed DEF without spares and no DEF. The free spares' power, ``make handoff`` and
-``make handoff-timing`` for the ECO top wait for its sign-off run. The scan part of
+``hold-cells`` and ``hold-cells-eco`` need the tops' sign-off power tables, which were not there.
+On the engine's own sign-off run (SIGNOFF PASS on ``952da7db``) the hold-cell count gave 1,034
+cells and 702 free spares, ``hold-cells-fault`` failed each of its four bad inputs (among them the
+table with the DEF from before the spares went in), and ``spare-cells`` gave the free spares'
+leakage as 466.2 nW, 1.11% of the engine's. The free spares' power, ``make handoff`` and ``make
+handoff-timing`` for the ECO top wait for its sign-off run. The scan part of
 ``check-floorplan`` is meant for placed DEFs. On the routed tops, released and ECO alike, its chain
 trace ends early (``chain 35 ends at ''``), so its verdicts were not used for the ECO.
