@@ -264,19 +264,34 @@ events, taken in the order of the clock edges at which they happen at the pins.
   valid code is taken, the limit becomes ``ITER_MAX``. This holds even when
   the codeword is later aborted. A first beat with an invalid code leaves the
   limit alone.
-- Strobe. At each edge at which ``dl_strobe`` is high and the limit is above
-  ``ITER_MIN``, the limit becomes the larger of ``ITER_MIN`` and
-  limit - ``ITER_STEP``. A strobe never raises the limit. A strobe held high
-  for n cycles counts n times, and two one-cycle strobes in consecutive cycles
-  count twice.
-- A strobe at the edge that takes a PPDU-start beat, or at the edge after it,
-  is lost, and the limit is ``ITER_MAX``. A strobe at any earlier edge is
+- Deadline step. At each step, if the limit is above ``ITER_MIN``, the limit
+  becomes the larger of ``ITER_MIN`` and limit - ``ITER_STEP``. A strobe never
+  raises the limit.
+
+Which edges of ``dl_strobe`` are steps depends on the release.
+
+- Release 1.3. A step is an edge at which ``dl_strobe`` is high after an edge
+  at which it was low (a rising edge). A strobe that stays high is one step,
+  however long it is held, so a strobe high in two consecutive cycles counts
+  once. Two strobes with at least one low edge between them are two steps.
+- Release 1.2 and earlier. Every edge at which ``dl_strobe`` is high is a
+  step. A strobe held high for n cycles counts n times, and two one-cycle
+  strobes in consecutive cycles count twice.
+
+The following rules hold in both releases, with steps as each release counts
+them.
+
+- A step at the edge that takes a PPDU-start beat, or at the edge after it,
+  is lost, and the limit is ``ITER_MAX``. A step at any earlier edge is
   applied and then replaced by ``ITER_MAX``.
 - After a core reset the limit becomes ``ITER_MAX`` when the configuration
-  sent after the reset lands. Strobes during the reset are ignored.
+  sent after the reset lands. Strobes during the reset are ignored. The strobe
+  port register reads 0 from E4 until F, so in release 1.3 a strobe that is
+  high at F is a rising edge at F. Its step is replaced by ``ITER_MAX`` when
+  the configuration lands, like any step before the landing.
 - A write to ``ITER`` does not change the limit itself. A new ``ITER_MAX`` is
   used at the next PPDU start, and new ``ITER_MIN`` and ``ITER_STEP`` values at
-  the next strobe.
+  the next step.
 - A new limit reaches every engine within 40 cycles of its event, and an
   engine decision inside that time may use the old or the new value.
 - An engine treats a limit of 0 as 1.
@@ -683,14 +698,33 @@ Where requests meet
    * - ``cfg_req`` low at an edge during a register-port reset and high when
        it ends
      - served from F on
-   * - two ``dl_strobe`` cycles in a row, or a strobe held for n cycles
-     - the limit is lowered two or n times, never below ``ITER_MIN``
-   * - ``dl_strobe`` at the edge that takes a PPDU-start first beat, or at
-       the next edge
-     - the limit is ``ITER_MAX`` and the strobe is lost
-   * - ``dl_strobe`` at the edge that takes a first beat with an invalid code
-       and ``llr_ppdu_start``
-     - the codeword leaves the limit alone, the strobe is applied, and the
+   * - ``dl_strobe`` high in two consecutive cycles, or held for n cycles
+     - 1.3: one step, so the limit is lowered once. 1.2: the limit is lowered
+       two or n times, never below ``ITER_MIN``
+   * - a step at the edge that takes a PPDU-start first beat, or at the next
+       edge
+     - the limit is ``ITER_MAX`` and the step is lost
+   * - ``dl_strobe`` held high across the edge that takes a PPDU-start first
+       beat
+     - 1.3: the strobe is not counted again while held. If it rose at the
+       beat's edge or earlier, or at the next edge, the limit is ``ITER_MAX``.
+       If it rose two edges after the beat or later, ``ITER_MAX`` is lowered
+       once. 1.2: every edge from the second after the beat lowers the limit
+   * - ``dl_strobe`` high when a core reset ends, held from before F
+     - 1.3: a rising edge at F, whose step the configuration landing after
+       the reset replaces by ``ITER_MAX``. The strobe is not counted again
+       while held. 1.2: every edge from F is a step, and after the landing
+       the limit falls from ``ITER_MAX`` towards ``ITER_MIN`` while the strobe
+       is held
+   * - ``dl_strobe`` held high while a configuration lands
+     - 1.3: the strobe is not counted again while held. The landing after a
+       core reset sets ``ITER_MAX``, and a landing after a write leaves the
+       limit, with the new ``ITER_MIN`` and ``ITER_STEP`` used from the next
+       rising edge. 1.2: every edge after the landing lowers the limit with
+       the landed values
+   * - a step at the edge that takes a first beat with an invalid code and
+       ``llr_ppdu_start``
+     - the codeword leaves the limit alone, the step is applied, and the
        codeword is dropped
    * - a first beat in the middle of a codeword
      - the partial codeword is counted once, its engine receives pads for its
