@@ -138,6 +138,7 @@ include mk/top_layout.mk
 
 # SPARE-CELL ECO TRIAL
 include mk/eco.mk
+include mk/eco_rtl.mk
 
 # ENGINE VIEWS
 # LEF and one timing view a corner, each corner in a session of its own. The placed block gives early
