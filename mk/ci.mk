@@ -29,7 +29,8 @@ ci-early-top: build/synth/ancud_ldpc/synth.v
 # spares.
 # The lanes hold about 15 threads together: four each, eight in the layout stages, and the top's mutants
 # one or two while they are drawn (two netlist steps of about 16 GB each) and eight once they run. A lane
-# is stopped after 90 minutes, so that a hung part fails ci well inside the time that CI allows.
+# is stopped after 90 minutes, so that a hung part fails ci well inside the time that CI allows. The
+# release 1.3 parts follow the grant check, whose lane held that one part before.
 CI_TOP_MUTANT_JOBS := 8
 CI_MAKE_VARS := ENGINE_VIEW_DIR=build/pd/engine/placed PD_THREADS=8
 CI_LANE_LIMIT := 90m
@@ -38,7 +39,8 @@ CI_DIR := build/ci
 CI_LANES := mutants-top mutants-engine grants coverage layout
 CI_LANE_mutants-top := ci-mutants-top
 CI_LANE_mutants-engine := ci-mutants-engine ci-bench-engine bench-4state test-model
-CI_LANE_grants := bench-grants
+CI_LANE_grants := bench-grants eco-sources eco-bench:eco-sources eco-bench-fault:eco-sources \
+    eco-mutants:eco-sources eco-reset-4state:eco-sources
 CI_LANE_coverage := coverage ci-bench-top
 CI_LANE_layout := synth equiv:synth place-engine:synth equiv-placed:place-engine gate:place-engine \
     check-floorplan:place-engine ci-early-engine:place-engine ci-early-top:synth place-top:place-engine \
