@@ -41,6 +41,28 @@ build/synth/ancud_ldpc/synth.v: build/synth/ancud_ldpc.key
 .PHONY: synth
 synth: build/synth/ldpc_engine/synth.v build/synth/ancud_ldpc/synth.v
 
+# SYNTHESIS OF THE RELEASE 1.3 ECO
+# The top again, by the same script, from the frozen RTL with the patches of eco/ applied to a copy (make
+# eco-sources, which ECO_SOURCES marks as done). The patch of the ECO layout is derived from this netlist,
+# and sign-off compares that layout with it.
+ECO_SOURCES ?= build/eco/src/applied
+ECO_RTL_DIR ?= $(dir $(ECO_SOURCES))rtl
+ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(TOP_RTL))
+
+$(ECO_TOP_RTL): $(ECO_SOURCES) ;
+
+build/synth/ancud_ldpc_eco.key: tools/synth.tcl tools/libraries.tcl constraints/ancud_ldpc.sdc $(ECO_TOP_RTL) $(REGFILE_VIEWS) FORCE
+	$(content_key)
+
+build/synth/ancud_ldpc_eco/synth.v: build/synth/ancud_ldpc_eco.key
+	rm -rf $(@D) && mkdir -p $(@D)
+	gatesyn tools/synth.tcl ancud_ldpc $(@D) constraints/ancud_ldpc.sdc ldpc_engine $(ECO_TOP_RTL) > $(@D).log 2>&1 \
+	    || { tail -20 $(@D).log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $(@D).log
+
+.PHONY: synth-eco
+synth-eco: build/synth/ancud_ldpc_eco/synth.v
+
 # CELLS BY UNIT
 # A second build keeps the units apart for counting. Its total lies within 3% of the flat netlist's.
 ENGINE_UNITS := sched/* shifter/* syndrome/* load/* drain/* $(foreach lane,$(shell seq 0 80),gen_lane[$(lane)].lane/*)
@@ -148,3 +170,8 @@ PNR = laypnr -threads $(PD_THREADS) -no_splash -exit
 # Options of the router's own that the stages take through the hook file; the file keys every stage.
 LAYOUT_TOOL_FILES := tools/layout_hooks.tcl
 export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
+
+# The ECO stage takes the router's own means of holding its nets to their layers from a hook file of its
+# own, which keys that stage alone.
+ECO_TOOL_FILES := tools/eco_hooks.tcl
+export ECO_HOOKS := $(abspath tools/eco_hooks.tcl)
