@@ -575,7 +575,19 @@ of both levels):
   arc, which otherwise leaves the registers behind every gate unclocked in
   ``shift``
 - the list of the level's spare cells, with each instance's name, master,
-  cluster and location
+  cluster and location, and whether an ECO has used it
+- for the top of release 1.3, the ECO change list (``ancud_ldpc.eco.rst``):
+  the spares used, with master, cluster, location and what they now drive,
+  the nets added and rewired, and the metal and via layers whose shapes
+  differ from the released top, which are the masks to make again
+
+The top of release 1.3 is a metal-only ECO on the released top. Once its
+layout is there (``HANDOFF_TOP_LAYOUT``, by default ``build/pd/top_eco``), its
+views, sign-off run (``build/signoff/ancud_ldpc_eco``) and configuration
+(``signoff/ancud_ldpc_eco.toml`` with the files it includes) take the
+released top's place, and the manifest names that run. A spare that an ECO
+wired in keeps its name, so the lists mark it as used: its output is on a
+net. Only spares marked free can be taken for a later ECO.
 
 From release 1.2 both levels carry clusters of spare cells in their base
 layers (specification, Spare cells). Their inputs are tied low through tie

@@ -1,19 +1,31 @@
-.PHONY: handoff handoff-timing handoff-timing-fault handoff-gds-fault handoff-spares-fault
+.PHONY: handoff handoff-timing handoff-timing-fault handoff-gds-fault handoff-spares-fault handoff-eco-fault
 
 # HANDOFF
 # Both levels for chip integration, in build/handoff, from the databases that the last sign-off runs
 # read. `make signoff` comes first: the handoff reruns neither layout nor sign-off, and refuses to start
 # when an input of either run has changed since. Each step below reruns when its inputs' content changes.
+# The top of release 1.3 (HANDOFF_TOP_LAYOUT, an ECO on the released top's base layers) takes the
+# released top's place when its DEF is there, with its own sign-off run and configuration, and the
+# handoff then lists the changes against the released top.
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
-HANDOFF_RUNS := build/signoff/ldpc_engine build/signoff/ancud_ldpc
 HANDOFF_LEVELS := ldpc_engine ancud_ldpc
+HANDOFF_TOP_LAYOUT ?= build/pd/top_eco
+HANDOFF_BASE_TOP := build/pd/top
+HANDOFF_ECO := $(if $(filter-out $(HANDOFF_BASE_TOP),$(HANDOFF_TOP_LAYOUT:%/=%)),$(wildcard $(HANDOFF_TOP_LAYOUT)/final.def))
+PD_ldpc_engine := build/pd/engine
+PD_ancud_ldpc := $(if $(HANDOFF_ECO),$(HANDOFF_TOP_LAYOUT),$(HANDOFF_BASE_TOP))
+RUN_ldpc_engine := build/signoff/ldpc_engine
+RUN_ancud_ldpc := $(if $(HANDOFF_ECO),build/signoff/ancud_ldpc_eco,build/signoff/ancud_ldpc)
+HANDOFF_RUNS := $(RUN_ldpc_engine) $(RUN_ancud_ldpc)
+# Each level's configuration and the files it includes, under their own names.
+CONFIGS_ldpc_engine := signoff/ldpc_engine.toml signoff/ldpc_engine.limits.toml
+CONFIGS_ancud_ldpc := $(if $(HANDOFF_ECO),signoff/ancud_ldpc_eco.toml,signoff/ancud_ldpc.toml) \
+    signoff/ancud_ldpc.limits.toml signoff/ancud_ldpc_common.toml
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SESSIONS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(mode)/$(corner)))
 HANDOFF_TOLERANCE_PS := 0.1
 HANDOFF_JOBS := 3
-PD_ldpc_engine := build/pd/engine
-PD_ancud_ldpc := build/pd/top
 VIEW_CORNER_SS := slow
 VIEW_CORNER_TT := typical
 VIEW_CORNER_FF := fast
@@ -36,10 +48,13 @@ endef
 
 # SIGNED-OFF DATABASES
 # The sign-off parasitics are the same at every corner (ASAP7 has one set of extraction rules), so one
-# SPEF a level is handed off, and a difference between corners stops the handoff.
+# SPEF a level is handed off, and a difference between corners stops the handoff. The top's abstract of
+# the engine is the released top's, which a metal-only ECO keeps.
+HANDOFF_TOP_ENGINE_LEF := $(firstword $(wildcard $(PD_ancud_ldpc)/ldpc_engine.lef) $(HANDOFF_BASE_TOP)/ldpc_engine.lef)
 HANDOFF_DATABASES := $(foreach level,$(HANDOFF_LEVELS),$(PD_$(level))/final.def $(PD_$(level))/final.gds) \
     build/pd/engine/ldpc_engine.lef $(foreach corner,slow typical fast,build/pd/engine/ldpc_engine_$(corner).lib) \
-    build/pd/top/ldpc_engine.lef $(foreach run,$(HANDOFF_RUNS),$(run)/report.json $(run)/parasitics/SS.spef)
+    $(HANDOFF_TOP_ENGINE_LEF) $(foreach run,$(HANDOFF_RUNS),$(run)/report.json $(run)/parasitics/SS.spef) \
+    $(if $(HANDOFF_ECO),$(HANDOFF_BASE_TOP)/final.def)
 
 $(HANDOFF_WORK)/signoff.key: scripts/handoff.py FORCE
 	@mkdir -p $(@D)
@@ -61,19 +76,21 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS), \
     $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).gds,$(PD_$(level))/final.gds)) \
-    $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).spef,build/signoff/$(level)/parasitics/SS.spef)) \
-    $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).toml,signoff/$(level).toml,signoff/$(level).toml)) \
-    $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).limits.toml,signoff/$(level).limits.toml,signoff/$(level).limits.toml)))
+    $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).spef,$(RUN_$(level))/parasitics/SS.spef)) \
+    $(foreach config,$(CONFIGS_$(level)),$(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(notdir $(config)),$(config),$(config)))))
 $(eval $(call handoff_copy,$(HANDOFF)/ldpc_engine/ldpc_engine.lef,build/pd/engine/ldpc_engine.lef))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF)/ldpc_engine/ldpc_engine_$(corner).lib,build/pd/engine/ldpc_engine_$(VIEW_CORNER_$(corner)).lib)))
 
 # SPARE CELLS
-# Every spare of a level with its master, cluster, placement origin and orientation, from the DEF that
-# sign-off read, for a metal-only ECO at the chip. A level without spares stops the handoff.
+# Every spare of a level with its master, cluster, placement origin and orientation, and whether an ECO
+# has used it, from the DEF that sign-off read, for a metal-only ECO at the chip. A level without spares
+# stops the handoff.
+HANDOFF_CELL_LEF := --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
 define handoff_spares
 $(HANDOFF)/$(1)/$(1).spares.csv: $(HANDOFF_WORK)/signoff.key
 	@mkdir -p $$(@D)
-	$(PYTHON) scripts/handoff.py spares --def $(PD_$(1))/final.def --out $$@
+	$(PYTHON) scripts/handoff.py spares $(HANDOFF_CELL_LEF) --def $(PD_$(1))/final.def --out $$@
 HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).spares.csv
 endef
 
@@ -82,9 +99,37 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spares,$(level))))
 # The engine's placed DEF from before the spares went in must be refused.
 handoff-spares-fault: build/pd/engine/9_place.odb
 	@mkdir -p $(HANDOFF_WORK)/fault
-	@if $(PYTHON) scripts/handoff.py spares --def build/pd/engine/9_place.def --out $(HANDOFF_WORK)/fault/spares.csv \
-	    > $(HANDOFF_WORK)/fault/spares.log 2>&1; then echo "the spare list passed a level without spares"; exit 1; fi
+	@if $(PYTHON) scripts/handoff.py spares $(HANDOFF_CELL_LEF) --def build/pd/engine/9_place.def \
+	    --out $(HANDOFF_WORK)/fault/spares.csv > $(HANDOFF_WORK)/fault/spares.log 2>&1; then \
+	    echo "the spare list passed a level without spares"; exit 1; fi
 	@grep -m1 "^FAIL handoff: no spare cells" $(HANDOFF_WORK)/fault/spares.log
+
+# ECO CHANGE LIST
+# For the top of release 1.3: the spares that the ECO used, with master, cluster, location and what they
+# now drive, the nets added and rewired, and the layers whose wires or vias differ from the released
+# top's DEF, which are the masks to make again. A change to any cell, pin or supply wire stops it, since
+# the base layers must stay as released.
+HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+HANDOFF_ECO_LIST := $(HANDOFF)/ancud_ldpc/ancud_ldpc.eco.rst
+
+$(HANDOFF_ECO_LIST): $(HANDOFF_WORK)/signoff.key scripts/eco_compare.py scripts/spare_use.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff.py eco $(HANDOFF_CELL_LEF) --tech-lef $(HANDOFF_TECH_LEF) \
+	    --base $(HANDOFF_BASE_TOP)/final.def --eco $(PD_ancud_ldpc)/final.def --out $@
+HANDOFF_FILES += $(if $(HANDOFF_ECO),$(HANDOFF_ECO_LIST))
+
+# The released top against itself has no change to list, and the released engine against the top
+# is no metal-only change: each must be refused.
+handoff-eco-fault:
+	@mkdir -p $(HANDOFF_WORK)/fault
+	@for entry in same:$(HANDOFF_BASE_TOP)/final.def:no.change other:build/pd/engine/final.def:base.layers; do \
+	    IFS=: read -r name eco expect <<< "$$entry"; log=$(HANDOFF_WORK)/fault/eco_$$name.log; \
+	    if $(PYTHON) scripts/handoff.py eco $(HANDOFF_CELL_LEF) --tech-lef $(HANDOFF_TECH_LEF) \
+	        --base $(HANDOFF_BASE_TOP)/final.def --eco $$eco --out $(HANDOFF_WORK)/fault/eco_$$name.rst > $$log 2>&1; then \
+	        echo "$$name: the change list passed a layout that is no metal-only ECO"; exit 1; fi; \
+	    grep -q "^FAIL handoff: .*$$expect" $$log || { echo "$$name: failed, but not with '$$expect'"; cat $$log; exit 1; }; \
+	    echo "$$name: $$(grep -m1 '^FAIL' $$log)"; \
+	done
 
 # SEQUENTIAL CELLS
 # A copy of the kit's sequential library a Vt and corner, without the condition on the clock gates'
@@ -95,6 +140,17 @@ HANDOFF_FILES += $(HANDOFF_SEQ_LIBS)
 
 $(HANDOFF)/kit/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/strip_gate_condition.tcl
 	tclsh scripts/strip_gate_condition.tcl $< $@
+
+# THE TOP'S LAYOUT FOLDER
+# The flow's scripts read the top from build_dir top, so they get a folder of links to the handed-off
+# top's DEF and its abstract of the engine, and PD_BUILD names it.
+HANDOFF_PD := $(HANDOFF_WORK)/pd
+
+define handoff_top_folder
+	rm -rf $(HANDOFF_PD)/top && mkdir -p $(HANDOFF_PD)/top
+	ln -s $(abspath $(PD_ancud_ldpc)/final.def) $(HANDOFF_PD)/top/final.def
+	ln -s $(abspath $(HANDOFF_TOP_ENGINE_LEF)) $(HANDOFF_PD)/top/ldpc_engine.lef
+endef
 
 # ROUTED NETLISTS
 HANDOFF_NETLISTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level).pg.v)
@@ -108,8 +164,10 @@ $(HANDOFF_NETLISTS) &: $(HANDOFF_WORK)/netlists.key
 	@mkdir -p $(HANDOFF_WORK)/logs
 	NETLIST_LEVEL=engine NETLIST_OUT=$(HANDOFF)/ldpc_engine/ldpc_engine $(PNR) flow/common/write_routed_netlist.tcl \
 	    > $(HANDOFF_WORK)/logs/netlist_engine.log 2>&1 || { tail -20 $(HANDOFF_WORK)/logs/netlist_engine.log; exit 1; }
-	NETLIST_LEVEL=top NETLIST_OUT=$(HANDOFF)/ancud_ldpc/ancud_ldpc $(PNR) flow/common/write_routed_netlist.tcl \
-	    > $(HANDOFF_WORK)/logs/netlist_top.log 2>&1 || { tail -20 $(HANDOFF_WORK)/logs/netlist_top.log; exit 1; }
+	$(handoff_top_folder)
+	PD_BUILD=$(abspath $(HANDOFF_PD)) NETLIST_LEVEL=top NETLIST_OUT=$(HANDOFF)/ancud_ldpc/ancud_ldpc \
+	    $(PNR) flow/common/write_routed_netlist.tcl > $(HANDOFF_WORK)/logs/netlist_top.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/logs/netlist_top.log; exit 1; }
 
 # VIEWS OF THE TOP
 # LEF and one timing view a corner, each corner in a session of its own, timed with the SPEF that is
@@ -124,9 +182,11 @@ $(HANDOFF_WORK)/views.key: $(HANDOFF_WORK)/signoff.key $(HANDOFF)/ancud_ldpc/anc
 
 $(HANDOFF_TOP_VIEWS) &: $(HANDOFF_WORK)/views.key
 	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/views
+	$(handoff_top_folder)
 	for corner in $(HANDOFF_CORNERS); do \
 	    case $$corner in SS) view=slow;; TT) view=typical;; FF) view=fast;; esac; \
-	    VIEW_CORNER=$$view VIEW_DIR=$(HANDOFF_WORK)/views VIEW_SPEF=$(HANDOFF)/ancud_ldpc/ancud_ldpc.spef \
+	    PD_BUILD=$(abspath $(HANDOFF_PD)) VIEW_CORNER=$$view VIEW_DIR=$(abspath $(HANDOFF_WORK)/views) \
+	        VIEW_SPEF=$(HANDOFF)/ancud_ldpc/ancud_ldpc.spef \
 	        $(PNR) flow/top/20_views.tcl > $(HANDOFF_WORK)/logs/views_$$corner.log 2>&1 \
 	        || { tail -30 $(HANDOFF_WORK)/logs/views_$$corner.log; exit 1; }; \
 	    cp $(HANDOFF_WORK)/views/ancud_ldpc_$$view.lib $(HANDOFF)/ancud_ldpc/ancud_ldpc_$$corner.lib || exit 1; \
@@ -167,8 +227,9 @@ define handoff_timing
 	        HANDOFF_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_LEVEL=$$1 HANDOFF_MODE=$$2 HANDOFF_CORNER=$$3 \
 	        $(HANDOFF_TIMER) scripts/handoff_timing.tcl > $(HANDOFF_CHECK_WORK)/$$1_$$2_$$3.log 2>&1; \
 	        echo "$$1 $$2 $$3 exit $$?" >> $(HANDOFF_CHECK_WORK)/exits.txt'
-	@status=0; for level in $(1); do \
-	    $(PYTHON) scripts/handoff.py compare --run build/signoff/$$level --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+	@status=0; for pair in $(foreach level,$(1),$(level)=$(RUN_$(level))); do \
+	    level=$${pair%%=*}; run=$${pair#*=}; \
+	    $(PYTHON) scripts/handoff.py compare --run $$run --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
 	        $(HANDOFF_CHECK_WORK)/$${level}_*.log > $(HANDOFF_CHECK_WORK)/$$level.txt; code=$$?; \
 	    cat $(HANDOFF_CHECK_WORK)/$$level.txt; [ $$code -eq 0 ] || status=1; \
 	done; \
@@ -185,8 +246,8 @@ handoff-timing:
 # BAD SPEF
 # Copies of the handoff with the top's SPEF spoilt, each checked as above, and each must fail. In
 # "resistance" every resistance of the handed-off SPEF is 10% higher, which must move the figures; in
-# "flow" it is the flow's own extraction (build/pd/top/final.spef), which sets no via resistance and may
-# come from a later layout, so the figures or the annotation must fail.
+# "flow" it is the flow's own extraction (final.spef of the top's layout), which sets no via resistance
+# and may come from a later layout, so the figures or the annotation must fail.
 HANDOFF_SPEF_FAULTS := resistance flow
 
 handoff-timing-fault:
@@ -200,7 +261,7 @@ handoff-timing-fault:
 	    resistance) awk '/^\*RES/ { section = 1; print; next } /^\*(END|CAP|CONN|D_NET)/ { section = 0 } \
 	        section && NF == 4 { $$4 = sprintf("%.6g", $$4 * 1.1) } 1' $(HANDOFF)/ancud_ldpc/ancud_ldpc.spef \
 	        > $$copy/ancud_ldpc/ancud_ldpc.spef;; \
-	    flow) cp build/pd/top/final.spef $$copy/ancud_ldpc/ancud_ldpc.spef;; \
+	    flow) cp $(PD_ancud_ldpc)/final.spef $$copy/ancud_ldpc/ancud_ldpc.spef;; \
 	    esac; \
 	    if $(MAKE) --no-print-directory handoff-timing-levels HANDOFF_CHECK_LEVELS=ancud_ldpc HANDOFF_CHECK_DIR=$$copy \
 	        HANDOFF_CHECK_WORK=$(HANDOFF_WORK)/fault/$$fault/timing > $(HANDOFF_WORK)/fault/$$fault/check.log 2>&1; then \
@@ -234,4 +295,6 @@ handoff: $(HANDOFF_FILES)
 	cp $(HANDOFF_WORK)/timing/comparison.txt $(HANDOFF)/timing_check.txt
 	@sha256sum $(HANDOFF_DATABASES) scripts/handoff.py | cmp -s - $(HANDOFF_WORK)/signoff.key \
 	    || { echo "FAIL handoff: the databases changed while the handoff was made"; exit 1; }
-	$(PYTHON) scripts/handoff.py manifest --folder $(HANDOFF) --target "make handoff" $(HANDOFF_RUNS)
+	$(PYTHON) scripts/handoff.py manifest --folder $(HANDOFF) --target "make handoff" \
+	    $(foreach level,$(HANDOFF_LEVELS),--layout $(level)=$(PD_$(level)) --run $(level)=$(RUN_$(level)) \
+	    $(addprefix --config $(level)=,$(CONFIGS_$(level)))) $(if $(HANDOFF_ECO),--eco-base $(HANDOFF_BASE_TOP))

@@ -63,6 +63,30 @@ inverts, and the testbench shifted 63,586 flops through the 38 chains in 2,111 c
 (``SCAN PASS``). The engine's figures did not move: 702 free spares, 24.37 um of reach, SLVT 0.1%,
 1,034 hold cells.
 
+Hand-off of the ECO top
+-----------------------
+
+``make handoff`` takes the top from ``HANDOFF_TOP_LAYOUT`` (``build/pd/top_eco``) once its DEF is
+there, with the sign-off run ``build/signoff/ancud_ldpc_eco`` and ``signoff/ancud_ldpc_eco.toml``
+with the two files it includes, and adds ``ancud_ldpc.eco.rst``. On the first ECO layout the change
+list (``scripts/handoff.py eco``, 36 s) gives the four used spares of ``spare_c03`` with what each
+drives, 14 nets (4 added, 6 rewired, 4 rerouted) and the changed masks:
+
+=====  ==============  ============  ====
+layer  shapes removed  shapes added  nets
+=====  ==============  ============  ====
+M1     21              28            12
+V1     21              28            12
+M2     124             197           14
+V2     48              87            14
+M3     121             188           14
+V3     19              24            9
+M4     31              38            9
+=====  ==============  ============  ====
+
+Every other metal and via layer keeps every shape. The netlist and the slow view of the trial ECO
+were written by hand with ``PD_BUILD`` naming such a folder of links, as the handoff does.
+
 Fault runs
 ----------
 
@@ -79,6 +103,8 @@ Each changed check was seen to fail on a bad input:
   scan flop on no chain.
 - ``hold-cells-fault``: the engine's table with the placed DEF from before the spares went in
   fails with ``spare_c00_aoi0 ... is in no DEF given``.
+- ``handoff-eco-fault``: the released top against itself has no change to list, and the engine
+  against the top changes the base layers; both are refused.
 
 Not run
 -------
@@ -88,6 +114,7 @@ On the engine's own sign-off run (SIGNOFF PASS on ``952da7db``) the hold-cell co
 cells and 702 free spares, ``hold-cells-fault`` failed each of its four bad inputs (among them the
 table with the DEF from before the spares went in), and ``spare-cells`` gave the free spares'
 leakage as 466.2 nW, 1.11% of the engine's. The free spares' power, ``make handoff`` and ``make
-handoff-timing`` for the ECO top wait for its sign-off run. The scan part of
+handoff-timing`` for the ECO top wait for its sign-off run: without it the handoff stops at its
+first step (``no sign-off report build/signoff/ancud_ldpc_eco/report.json``). The scan part of
 ``check-floorplan`` is meant for placed DEFs. On the routed tops, released and ECO alike, its chain
 trace ends early (``chain 35 ends at ''``), so its verdicts were not used for the ECO.

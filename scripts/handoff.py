@@ -5,9 +5,15 @@ import datetime
 import hashlib
 import json
 import os
+import pathlib
 import re
 import subprocess
 import sys
+import textwrap
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import eco_compare  # noqa: E402
+import spare_use  # noqa: E402
 
 
 def sha256(path):
@@ -108,56 +114,157 @@ def compare(args):
 
 # SPARE CELLS
 
-SPARE = re.compile(r"^spare_c(\d+)_([a-z]+)\d+$")
-
-
-# Every spare of a level from its DEF: master, cluster, kind, placement origin and orientation.
+# Every spare of a level from its DEF: master, cluster, kind, placement origin, orientation and whether
+# it is used (its output on a net), so that a chip-level ECO takes only free ones.
 def spares(args):
     try:
-        stream = open(args.def_file)
-    except OSError as error:
-        sys.exit(f"FAIL handoff: cannot read {args.def_file}: {error.strerror}")
-    units = None
-    rows = []
-    inside = False
-    statement = ""
-    with stream:
-        for line in stream:
-            words = line.split()
-            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-                units = int(words[3])
-            elif words[:1] == ["COMPONENTS"]:
-                inside = True
-            elif words[:2] == ["END", "COMPONENTS"]:
-                break
-            elif inside:
-                statement += line
-                if not line.rstrip().endswith(";"):
-                    continue
-                component, statement = statement, ""
-                match = re.match(r"\s*-\s+(\S+)\s+(\S+)", component)
-                if not match:
-                    sys.exit(f"FAIL handoff: unparsed component in {args.def_file}: {component.strip()[:80]}")
-                name, master = match.groups()
-                spare = SPARE.match(name)
-                if not name.startswith("spare_"):
-                    continue
-                place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", component)
-                if not spare or not place:
-                    sys.exit(f"FAIL handoff: spare {name} in {args.def_file} is misnamed or not placed")
-                rows.append((int(spare.group(1)), name, master, spare.group(2), int(place.group(2)),
-                             int(place.group(3)), place.group(4)))
-    if units is None:
+        layout = spare_use.read_def(args.def_file)
+        found = spare_use.spares_of(layout, spare_use.read_cells(args.lef_dir))
+    except spare_use.SpareError as error:
+        sys.exit(f"FAIL handoff: {error}")
+    if layout.units is None:
         sys.exit(f"FAIL handoff: no UNITS in {args.def_file}")
-    if not rows:
+    if not found:
         sys.exit(f"FAIL handoff: no spare cells in {args.def_file}")
+    rows = []
+    for name, spare in found.items():
+        master, status, x, y, orientation = layout.components[name]
+        if status not in ("PLACED", "FIXED"):
+            sys.exit(f"FAIL handoff: spare {name} in {args.def_file} is not placed")
+        rows.append((spare.cluster, name, master, spare.kind, x, y, orientation, spare.used))
     with open(args.out, "w", newline="") as out:
         writer = csv.writer(out, lineterminator="\n")
-        writer.writerow(["instance", "master", "cluster", "kind", "x_um", "y_um", "orientation"])
-        for cluster, name, master, kind, x, y, orientation in sorted(rows):
-            writer.writerow([name, master, f"c{cluster:02d}", kind, f"{x / units:.3f}", f"{y / units:.3f}",
-                             orientation])
-    print(f"{args.out}: {len(rows)} spares in {len({row[0] for row in rows})} clusters from {args.def_file}")
+        writer.writerow(["instance", "master", "cluster", "kind", "x_um", "y_um", "orientation", "used"])
+        for cluster, name, master, kind, x, y, orientation, used in sorted(rows):
+            writer.writerow([name, master, f"c{cluster:02d}", kind, f"{x / layout.units:.3f}", f"{y / layout.units:.3f}",
+                             orientation, "yes" if used else "no"])
+    used = sum(row[-1] for row in rows)
+    print(f"{args.out}: {len(rows)} spares in {len({row[0] for row in rows})} clusters from {args.def_file}, "
+          f"{used} used")
+
+
+# ECO CHANGE LIST
+
+def literal(text):
+    return " ".join(f"``{word}``" for word in text.split()) if text not in ("-", "") else text
+
+
+def metal_layers(tech_lef):
+    layers = []
+    name = None
+    with open(tech_lef) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["LAYER"] and len(words) == 2:
+                name = words[1]
+            elif words[:1] == ["TYPE"] and name is not None:
+                if words[1] in ("ROUTING", "CUT"):
+                    layers.append(name)
+                name = None
+    return layers
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(f"{str(cell):<{width}}" for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return lines
+
+
+def eco(args):
+    try:
+        base = eco_compare.read_def(args.base, args.tech_lef)
+        after = eco_compare.read_def(args.eco, args.tech_lef)
+        masters = spare_use.read_cells(args.lef_dir)
+        used = {name: spare for name, spare in spare_use.spares_of(after, masters).items() if spare.used}
+        was_used = {name for name, spare in spare_use.spares_of(base, masters).items() if spare.used}
+    except (eco_compare.DefError, spare_use.SpareError, OSError, ValueError, IndexError) as error:
+        sys.exit(f"FAIL handoff: {error}")
+    units = 1000
+
+    # BASE LAYERS
+    cells = sorted(name for name in set(base.components) | set(after.components)
+                   if base.components.get(name) != after.components.get(name))
+    pins = sorted(name for name in set(base.pins) | set(after.pins) if base.pins.get(name) != after.pins.get(name))
+    supplies = sorted(name for name in set(base.special) | set(after.special)
+                      if base.special.get(name) != after.special.get(name))
+    if cells or pins or supplies or base.die != after.die:
+        sys.exit(f"FAIL handoff: {args.eco} changes the base layers of {args.base}: {len(cells)} cells "
+                 f"({', '.join(cells[:4])}), {len(pins)} pins, {len(supplies)} supply nets"
+                 f"{', the die area' if base.die != after.die else ''}")
+
+    # NETS AND MASKS
+    rows = []
+    for name in sorted(set(base.nets) | set(after.nets)):
+        before = set(base.nets.get(name, []))
+        now = set(after.nets.get(name, []))
+        rewired = before != now
+        rerouted = base.wiring.get(name, set()) != after.wiring.get(name, set())
+        if not rewired and not rerouted:
+            continue
+        change = "added" if name not in base.nets else "removed" if name not in after.nets else \
+            "rewired" if rewired else "rerouted"
+        gained = " ".join(f"{inst}/{pin}" for inst, pin in sorted(now - before)) or "-"
+        lost = " ".join(f"{inst}/{pin}" for inst, pin in sorted(before - now)) or "-"
+        rows.append((literal(name), change, literal(gained), literal(lost)))
+    layers = {}
+    for name in (row[0].strip("`") for row in rows):
+        before = base.wiring.get(name, set())
+        now = after.wiring.get(name, set())
+        for layer, _ in before - now:
+            layers.setdefault(layer, [0, 0, set()])[0] += 1
+            layers[layer][2].add(name)
+        for layer, _ in now - before:
+            layers.setdefault(layer, [0, 0, set()])[1] += 1
+            layers[layer][2].add(name)
+    if not rows and not used.keys() - was_used:
+        sys.exit(f"FAIL handoff: no change from {args.base} to {args.eco}")
+    kept = sorted(set(metal_layers(args.tech_lef)) - set(layers), key=eco_compare.layer_order)
+    changed = sorted(layers, key=eco_compare.layer_order)
+
+    # SPARES
+    spare_rows = []
+    for name, spare in sorted(used.items()):
+        master, _, x, y, orientation = after.components[name]
+        inputs = ", ".join(f"{pin} {literal(net) if net else 'open'}" for pin, net in spare.inputs.items())
+        outputs = []
+        for pin, net in spare.outputs.items():
+            if net is None:
+                continue
+            loads = [literal(f"{inst}/{load}") for inst, load in after.nets.get(net, []) if inst != name]
+            outputs.append(f"{pin} drives {literal(net)} ({', '.join(loads[:3]) or 'no load'}"
+                           f"{f' and {len(loads) - 3} more' if len(loads) > 3 else ''})")
+        state = "used before" if name in was_used else "newly used"
+        spare_rows.append((literal(name), master, f"c{spare.cluster:02d}", f"{int(x) / units:.3f}", f"{int(y) / units:.3f}",
+                           orientation, state, f"{inputs}; {'; '.join(outputs)}"))
+
+    lines = ["ECO change list of ancud_ldpc", "=" * 29, ""]
+    lines += textwrap.wrap(
+        f"The ECO layout ``{args.eco}`` (sha256 {sha256(args.eco)[:12]}) against the released layout "
+        f"``{args.base}`` (sha256 {sha256(args.base)[:12]}), written by ``scripts/handoff.py eco``. Cells, "
+        "pins, supply wiring and the die area are the same in both.", 100)
+    lines += ["", "Spares used", "-----------", ""]
+    lines += textwrap.wrap("Each used spare keeps its instance name and placement. Its function is given by the "
+                           "nets on its inputs and what its output now drives.", 100) + [""]
+    lines += rst_table(("instance", "master", "cluster", "x um", "y um", "orient", "state", "function"),
+                       spare_rows) if spare_rows else ["No spare is used."]
+    lines += ["", "Nets", "----", ""]
+    lines += textwrap.wrap("Nets added, nets whose pins changed (rewired) and nets whose wiring alone changed "
+                           "(rerouted).", 100) + [""]
+    lines += rst_table(("net", "change", "pins gained", "pins lost"), rows) if rows else ["No net changed."]
+    lines += ["", "Masks", "-----", ""]
+    lines += textwrap.wrap(
+        "Wires and vias of the nets above, shape by shape, a via counted on its cut and both metals. The "
+        f"changed masks are {', '.join(changed) or 'none'}. The other metal and via layers "
+        f"({', '.join(kept) or 'none'}) keep every shape.", 100) + [""]
+    lines += rst_table(("layer", "shapes removed", "shapes added", "nets"),
+                       [(layer, layers[layer][0], layers[layer][1], len(layers[layer][2])) for layer in changed]) \
+        if changed else ["No wire or via changed."]
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print(f"{args.out}: {len(spare_rows)} spares used, {len(rows)} nets changed, masks {' '.join(changed) or 'none'}")
 
 
 # MANIFEST
@@ -166,16 +273,25 @@ def git(*words):
     return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout
 
 
-LEVELS = {"ldpc_engine": "build/pd/engine", "ancud_ldpc": "build/pd/top"}
 CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
 
 
+def level_pairs(entries, option):
+    result = {}
+    for entry in entries:
+        level, _, value = entry.partition("=")
+        if not value:
+            sys.exit(f"FAIL handoff: {option} {entry} is not LEVEL=VALUE")
+        result.setdefault(level, []).append(value)
+    return result
+
+
 # What made each file of the folder, by its path in it.
-def sources(commit, changed):
+def sources(commit, changed, layouts, runs, configs, eco_base):
     table = {"timing_check.txt": "make handoff-timing: flat timing of each level from this folder alone, "
                                  "against the setup and hold figures of its sign-off report"}
-    for level, layout in LEVELS.items():
-        run = f"build/signoff/{level}"
+    for level, layout in layouts.items():
+        run = runs[level]
         table[f"{level}/{level}.gds"] = f"copy of {layout}/final.gds, read by the sign-off run {run}" + (
             ", with the engine merged in" if level == "ancud_ldpc" else "")
         table[f"{level}/{level}.spef"] = (f"copy of {run}/parasitics/SS.spef, the sign-off run's own extraction, "
@@ -190,38 +306,67 @@ def sources(commit, changed):
                     f"on this folder's netlist and SPEF at {corner}")
         table[f"{level}/{level}.spares.csv"] = (
             f"written by scripts/handoff.py spares from {layout}/final.def: every spare cell with its master, "
-            "cluster, kind, placement origin in um and orientation as in the DEF")
-        for name in (f"{level}.toml", f"{level}.limits.toml"):
-            state = "changed in the tree since" if f"signoff/{name}" in changed else "as at"
-            table[f"{level}/{name}"] = f"generated copy of signoff/{name}, {state} commit {commit[:7]}"
+            "cluster, kind, placement origin in um and orientation as in the DEF, and whether it is used "
+            "(its output on a net)")
+        for config in configs[level]:
+            name = os.path.basename(config)
+            state = "changed in the tree since" if config in changed else "as at"
+            table[f"{level}/{name}"] = f"generated copy of {config}, {state} commit {commit[:7]}"
     table["ldpc_engine/ldpc_engine.lef"] = "copy of build/pd/engine/ldpc_engine.lef, written by flow/engine/20_views.tcl"
-    table["ancud_ldpc/ancud_ldpc.lef"] = ("written by flow/top/20_views.tcl from build/pd/top/final.def, "
+    table["ancud_ldpc/ancud_ldpc.lef"] = (f"written by flow/top/20_views.tcl from {layouts['ancud_ldpc']}/final.def, "
                                           "the M9 straps added to the supply pins")
     for corner, name in CORNERS.items():
         table[f"ldpc_engine/ldpc_engine_{corner}.lib"] = (
             f"copy of build/pd/engine/ldpc_engine_{name}.lib, written by flow/engine/20_views.tcl, "
             "the view that the top's sign-off read")
         table[f"ancud_ldpc/ancud_ldpc_{corner}.lib"] = (
-            f"written by flow/top/20_views.tcl at {corner} from build/pd/top/final.def and ancud_ldpc.spef, "
-            "without the driving cell")
+            f"written by flow/top/20_views.tcl at {corner} from {layouts['ancud_ldpc']}/final.def and "
+            "ancud_ldpc.spef, without the driving cell")
     for vt in ("RVT", "LVT", "SLVT"):
         for corner in CORNERS:
             name = f"asap7sc7p5t_SEQ_{vt}_{corner}_nldm_220123.lib"
             table[f"kit/{name}"] = (f"written by scripts/strip_gate_condition.tcl from the kit's {name}, "
                                     "the clock gates' arc condition removed as sign-off does")
+    if eco_base:
+        table["ancud_ldpc/ancud_ldpc.eco.rst"] = (
+            f"written by scripts/handoff.py eco from {layouts['ancud_ldpc']}/final.def against {eco_base}/final.def: "
+            "the spares used, the nets added and rewired, and the layers whose wires or vias differ")
     return table
+
+
+# Every configuration handed off must find the files it includes beside it.
+def check_includes(folder, configs):
+    for level, paths in configs.items():
+        names = {os.path.basename(path) for path in paths}
+        for path in paths:
+            with open(path) as stream:
+                text = stream.read()
+            included = re.search(r"^include\s*=\s*(\[[^\]]*\]|\"[^\"]*\")", text, re.M)
+            wanted = re.findall(r"\"([^\"]+)\"", included.group(1)) if included else []
+            missing = [name for name in wanted if os.path.basename(name) not in names]
+            if missing:
+                sys.exit(f"FAIL handoff: {path} includes {', '.join(missing)}, which is not handed off")
 
 
 def manifest(args):
     folder = args.folder
     changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
     commit = git("rev-parse", "HEAD").strip()
-    table = sources(commit, changed)
+    layouts = {level: values[-1] for level, values in level_pairs(args.layout, "--layout").items()}
+    run_of = {level: values[-1] for level, values in level_pairs(args.run, "--run").items()}
+    configs = level_pairs(args.config, "--config")
+    if set(layouts) != set(run_of) or set(layouts) != set(configs) or "ancud_ldpc" not in layouts:
+        sys.exit("FAIL handoff: every level needs --layout, --run and --config, the top among them")
+    check_includes(folder, configs)
+    table = sources(commit, changed, layouts, run_of, configs, args.eco_base)
     runs = {}
-    for run in args.runs:
+    for level, run in run_of.items():
         path, report = load_report(run)
         figures = report.get("figures", {})
         runs[report["name"]] = {
+            "level": level,
+            "layout": layouts[level],
+            "configuration": configs[level][0],
             "report": path,
             "sha256": sha256(path),
             "verdict": report.get("verdict"),
@@ -245,7 +390,8 @@ def manifest(args):
         sys.exit(f"FAIL handoff: recorded but not written: {', '.join(missing)}")
     record = {
         "design": "ancud_ldpc",
-        "levels": ["ldpc_engine", "ancud_ldpc"],
+        "levels": list(layouts),
+        "top_release": "ECO on the released top" if args.eco_base else "released top",
         "commit": commit,
         "tree_clean": not changed,
         "tree_changes": changed,
@@ -274,13 +420,25 @@ def main():
     step.set_defaults(action=compare)
     step = commands.add_parser("spares")
     step.add_argument("--def", dest="def_file", required=True)
+    step.add_argument("--lef-dir", required=True, help="folder of the kit's cell LEF files")
     step.add_argument("--out", required=True)
     step.set_defaults(action=spares)
+    step = commands.add_parser("eco")
+    step.add_argument("--base", required=True, help="the released DEF")
+    step.add_argument("--eco", required=True, help="the DEF after the ECO")
+    step.add_argument("--lef-dir", required=True, help="folder of the kit's cell LEF files")
+    step.add_argument("--tech-lef", required=True, help="technology LEF, for the layers of its vias")
+    step.add_argument("--out", required=True)
+    step.set_defaults(action=eco)
     step = commands.add_parser("manifest")
     step.add_argument("--folder", required=True)
     step.add_argument("--target", required=True)
     step.add_argument("--out", default="manifest.json")
-    step.add_argument("runs", nargs="+")
+    step.add_argument("--layout", action="append", default=[], metavar="LEVEL=FOLDER")
+    step.add_argument("--run", action="append", default=[], metavar="LEVEL=FOLDER", help="the level's sign-off run")
+    step.add_argument("--config", action="append", default=[], metavar="LEVEL=FILE",
+                      help="the level's sign-off configuration first, then the files it includes")
+    step.add_argument("--eco-base", help="the released top's layout folder, when the top is an ECO on it")
     step.set_defaults(action=manifest)
     args = parser.parse_args()
     args.action(args)

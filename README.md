@@ -176,7 +176,7 @@ maps from the sign-off runs.
 | `make engine-boundary` | the earliest arrival of the top's column data at the engines' inputs, at FF and SS |
 | `make ir-maps` | the drop maps of both rails at both levels at 1.25 times peak, from the sign-off runs (doc/images) |
 | `make mutant-proofs` | equivalence proofs of the mutants that only the register-file wrappers hold |
-| `make handoff`, `make handoff-timing` | the views of both levels for chip integration in `build/handoff`, from the databases of the last sign-off runs, and their timing from that folder alone against the sign-off figures (runs/handoff.rst) |
+| `make handoff`, `make handoff-timing` | the views of both levels for chip integration in `build/handoff`, from the databases of the last sign-off runs, and their timing from that folder alone against the sign-off figures (runs/handoff.rst); the top of release 1.3 (`HANDOFF_TOP_LAYOUT`) takes the released top's place once its layout is there, with its ECO change list |
 | `make vectors` | regenerates `rtl/eng_tables.sv` and `tests/cases/` from the model |
 | `make synth`, `make synth-units` | flat netlists of both levels, and cell counts by unit |
 | `make model` | the Murphi models of the release protocol and the tracker pipeline |
