@@ -85,9 +85,9 @@
 +    dl_strobe <= 1'b0;
 +  endtask
 +
-+  // The shortest codeword of the current OFFSET whose bits and parity differ at every limit, so that
-+  // its result names the one limit it was decoded at.
-+  function automatic int limit_probe(input bit early_stop);
++  // The codeword of the current OFFSET whose bits and parity differ at every limit, so that its result
++  // names the one limit it was decoded at, and which is the shortest at the given limit.
++  function automatic int limit_probe(input bit early_stop, input int limit);
 +    int best;
 +    int columns;
 +    bit apart;
@@ -108,7 +108,7 @@
 +              if (model_bits(index, early_stop, low, column) != model_bits(index, early_stop, high, column)) same = 1'b0;
 +            if (same) apart = 1'b0;
 +          end
-+        if (apart && (best < 0 || model_cycles(index, early_stop, LIMITS) < model_cycles(best, early_stop, LIMITS))) best = index;
++        if (apart && (best < 0 || model_cycles(index, early_stop, limit) < model_cycles(best, early_stop, limit))) best = index;
 +      end
 +    end
 +    return best;
@@ -163,65 +163,65 @@
 +    // RELEASE 1.3: ONE STEP FOR EACH RISING EDGE
 +    // Each case starts from ITER_MAX, set by a PPDU start or a core reset, and a probe codeword reads
 +    // the limit back.
-+    configure(32'h0000_0010, 32'h0001_0108);
-+    probe = limit_probe(1'b0);
++    configure(32'h0000_0010, 32'h0001_0104);
++    probe = limit_probe(1'b0, 4);
 +    if (probe < 0) abort_run("bench: no codeword of OFFSET 1 decodes differently at every limit");
 +
 +    add_codeword(probe, 0, 1'b1);
 +    wait_idle("PPDU start before a held strobe");
 +    hold_strobe(20);
 +    settle();
-+    expect_limit(probe, 7, "a strobe held for 20 cycles");
++    expect_limit(probe, 3, "a strobe held for 20 cycles");
 +
 +    add_codeword(probe, 0, 1'b1);
 +    wait_idle("PPDU start before strobes in consecutive cycles");
 +    hold_strobe(2);
 +    settle();
-+    expect_limit(probe, 7, "a strobe high in two consecutive cycles");
++    expect_limit(probe, 3, "a strobe high in two consecutive cycles");
 +
 +    add_codeword(probe, 0, 1'b1);
 +    wait_idle("PPDU start before two strobes");
 +    strobe();
 +    strobe();
 +    settle();
-+    expect_limit(probe, 6, "two strobes with one low cycle between them");
++    expect_limit(probe, 2, "two strobes with one low cycle between them");
 +
 +    // ITER_MAX replaces a rise before the beat or at it, a rise at the next edge is lost, and
 +    // the held strobe is not counted again.
 +    strobe_across_ppdu(probe, -3, "a strobe rising three edges before a PPDU-start beat");
-+    expect_limit(probe, 8, "a strobe rising three edges before a PPDU-start beat");
++    expect_limit(probe, 4, "a strobe rising three edges before a PPDU-start beat");
 +    strobe_across_ppdu(probe, 0, "a strobe rising at a PPDU-start beat");
-+    expect_limit(probe, 8, "a strobe rising at a PPDU-start beat");
++    expect_limit(probe, 4, "a strobe rising at a PPDU-start beat");
 +    strobe_across_ppdu(probe, 1, "a strobe rising at the edge after a PPDU-start beat");
-+    expect_limit(probe, 8, "a strobe rising at the edge after a PPDU-start beat");
++    expect_limit(probe, 4, "a strobe rising at the edge after a PPDU-start beat");
 +    strobe_across_ppdu(probe, 2, "a strobe rising two edges after a PPDU-start beat");
-+    expect_limit(probe, 7, "a strobe rising two edges after a PPDU-start beat");
++    expect_limit(probe, 3, "a strobe rising two edges after a PPDU-start beat");
 +
 +    // A strobe held across the end of a core reset rises again at F, and the configuration that
 +    // lands after the reset replaces that step by ITER_MAX.
 +    dl_strobe <= 1'b1;
 +    repeat (10) @(negedge clk_core);
 +    core_reset_pulse(20, 1'b0);
-+    repeat (200) @(negedge clk_core);
++    repeat (100) @(negedge clk_core);
 +    dl_strobe <= 1'b0;
 +    settle();
-+    expect_limit(probe, 8, "a strobe held across the end of a core reset");
++    expect_limit(probe, 4, "a strobe held across the end of a core reset");
 +
 +    // A strobe held while a write of ITER lands steps once with the old ITER_STEP, and the new one
 +    // applies from the next rising edge.
 +    add_codeword(probe, 0, 1'b1);
 +    wait_idle("PPDU start before a write of ITER");
 +    dl_strobe <= 1'b1;
-+    write_register(ADDRESS_ITER, 32'h0002_0108);
-+    repeat (200) @(negedge clk_core);
++    write_register(ADDRESS_ITER, 32'h0002_0104);
++    repeat (100) @(negedge clk_core);
 +    dl_strobe <= 1'b0;
 +    settle();
-+    expect_limit(probe, 7, "a strobe held while a write of ITER lands");
++    expect_limit(probe, 3, "a strobe held while a write of ITER lands");
 +    add_codeword(probe, 0, 1'b1);
 +    wait_idle("PPDU start after a write of ITER");
 +    strobe();
 +    settle();
-+    expect_limit(probe, 6, "the first strobe after a write of ITER");
++    expect_limit(probe, 2, "the first strobe after a write of ITER");
    endtask
  
    task automatic test_regs();

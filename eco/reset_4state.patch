@@ -98,7 +98,22 @@
    logic clk_core = 1'b1;
    logic clk_cfg = 1'b1;
    logic rst_core_n = 1'b1;
-@@ -98,7 +171,7 @@
+@@ -73,6 +146,14 @@
+   logic out_parity_ok;
+   logic [31:0] cfg_rdata;
+   logic [39:0] scan_out;
++  logic [39:0] scan_chains_known;
++
++  // In a netlist each scan output is the last flop of its chain, which the reset need not clear.
++`ifdef RESET_NETLIST
++  assign scan_chains_known = '0;
++`else
++  assign scan_chains_known = scan_out;
++`endif
+ 
+   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
+   always #(CFG_PERIOD / 2) clk_cfg = ~clk_cfg;
+@@ -98,7 +179,7 @@
      .out_user       (out_user),
      .out_seq        (out_seq),
      .out_parity_ok  (out_parity_ok),
@@ -107,7 +122,16 @@
      .cfg_req        (cfg_req),
      .cfg_write      (cfg_write),
      .cfg_addr       (cfg_addr),
-@@ -237,6 +310,13 @@
+@@ -132,7 +213,7 @@
+       fail($sformatf("core outputs unknown: llr_ready %b out_valid %b out_first %b out_last %b",
+                      llr_ready, out_valid, out_first, out_last));
+     end
+-    if (core_known && $isunknown({out_data, out_user, out_seq, out_parity_ok, scan_out})) begin
++    if (core_known && $isunknown({out_data, out_user, out_seq, out_parity_ok, scan_chains_known})) begin
+       fail($sformatf("core data outputs unknown: out_data %h out_user %h out_seq %h out_parity_ok %b scan_out %h",
+                      out_data, out_user, out_seq, out_parity_ok, scan_out));
+     end
+@@ -237,6 +318,13 @@
    initial begin
      string test;
      if (!$value$plusargs("test=%s", test)) test = "both";
@@ -121,7 +145,7 @@
      $assertoff(0, dut);
      case (test)
        "both": begin
-@@ -292,8 +372,15 @@
+@@ -292,8 +380,15 @@
      $display("FIGURE reset_core_checks %0d", core_checks);
      $display("FIGURE reset_cfg_checks %0d", cfg_checks);
      $display("FIGURE reset_gate_checks %0d", reset_4state::gate_checks);
