@@ -57,11 +57,12 @@ include mk/mutant_proofs.mk
 include mk/handoff.mk
 
 # LAYOUT STAGES
-# Every stage reads its level's constraints again, so they key every stage. The spare ECO's procedures
-# serve only the trial after the final stage (mk/eco.mk), so they key none.
+# Every stage reads its level's constraints again, so they key every stage. The spare ECO's procedures and
+# those of the release 1.3 patch serve only steps after the final stage (mk/eco.mk, mk/top_eco.mk), so they
+# key none.
 STAGE_SDC_engine := constraints/ldpc_engine.sdc
 STAGE_SDC_top := constraints/ancud_ldpc.sdc
-STAGE_COMMON_SCRIPTS := $(filter-out flow/common/spare_eco.tcl,$(wildcard flow/common/*.tcl))
+STAGE_COMMON_SCRIPTS := $(filter-out flow/common/spare_eco.tcl flow/common/eco_patch.tcl,$(wildcard flow/common/*.tcl))
 
 define stage_rules
 build/pd/$(1)/$(2).key: $(3) flow/$(1)/$(2).tcl flow/$(1)/settings.tcl $(STAGE_SDC_$(1)) $(STAGE_COMMON_SCRIPTS) \
@@ -135,6 +136,9 @@ $(eval $(call stage_rules,top,9_place,build/pd/top/8_scan_stitch.odb))
 $(eval $(call stage_rules,top,9_spares,build/pd/top/9_place.odb))
 
 include mk/top_layout.mk
+
+# RELEASE 1.3 ECO ON THE ROUTED TOP
+include mk/top_eco.mk
 
 # SPARE-CELL ECO TRIAL
 include mk/eco.mk
