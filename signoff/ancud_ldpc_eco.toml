@@ -37,6 +37,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The change rewires ten nets, and the router moved four neighbours of them to make room.
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 14
