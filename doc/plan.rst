@@ -898,8 +898,12 @@ Iteration budget
 ~~~~~~~~~~~~~~~~
 
 A first beat with a valid code that marks a PPDU start resets the limit to
-``ITER_MAX`` (default 8). Every cycle with ``dl_strobe`` high takes
-``ITER_STEP`` off the limit, stopping at ``ITER_MIN``. All engines see the
+``ITER_MAX`` (default 8). Each deadline step takes ``ITER_STEP`` off the
+limit, stopping at ``ITER_MIN``. Up to release 1.2 every cycle with
+``dl_strobe`` high is a step. From release 1.3 only a rising edge is a step,
+so a strobe that PHY timing holds for several cycles counts once; release 1.3
+makes this change as a metal-only ECO of the released top (see Release 1.3
+ECO). All engines see the
 same live limit and compare it with their iteration count at every decision.
 The interface specification, section Deadline strobe and iteration limit,
 gives the exact rules, including a strobe in the same cycle as a PPDU start.
@@ -2096,9 +2100,12 @@ Ties, clocks and names
 
 NN is the cluster index from 00, and i and t count from 0 within the
 cluster. Our own scripts tell the spares from all other cells by the prefix
-``spare_``. ``make hold-cells`` does not count them as hold cells, the scan
-checks do not count the spare flops among the functional flops, and placed
-utilization counts them with every other cell. By the first engine run's
+``spare_``, and a spare whose output is on a net is used: an ECO keeps the
+names, so a used spare counts as design logic in every own check and only
+the free ones count as spares. ``make hold-cells`` does not count free spares
+as hold cells, the scan checks do not count free spare flops among the
+functional flops, and placed utilization counts all spares with every other
+cell. By the first engine run's
 figures below, the spares add 0.6 points to the engine's placed 47.0%,
 within the 1.5 points that the floorplan check allows.
 
@@ -2154,6 +2161,41 @@ placed standard cells with the spares, fillers, taps and macros aside.
 The top needs more clusters than its cell area alone would ask for, since
 its cells stand along the 40 um spine and in the channels between the
 engines, where tap cells reach up the whole height of the die.
+
+Release 1.3 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.3 lowers the limit once per rising edge of ``dl_strobe`` (see
+Iteration budget). In the RTL this is one register, ``strobe_previous``,
+behind the strobe port register of ``top_budget``, reset with it, and one
+term in the limit's enable. The frozen RTL, bench and scripts of release 1.2
+stay as they are, so that ``make`` rebuilds the released databases. The
+change is a set of patches in ``eco/`` that ``make eco-sources`` applies to a
+copy in ``build/eco/src``: the RTL, the bench with ten directed cases of the
+new rule, the four-state reset test, and one mutant patch for each new term.
+
+The layout change is stage ``22_eco`` on the routed top
+(``make route-top-eco``):
+
+- the patched copy is synthesized with the top's own script;
+- ``scripts/eco_patch.py`` pairs the registers of both netlists by name,
+  finds by simulation the registers whose next state changed (the four
+  limit bits) and the new one, and maps the new register's input and one cut
+  in the limit's enable onto the spare masters, then proves the patched
+  netlist equal to the new one over the budget unit's registers;
+- ``flow/top/22_eco.tcl`` wires the patch onto the spares of the budget
+  unit's cluster, takes the flop's clock from the leaf that clocks the
+  strobe port register, its scan enable from the nearest ``scan_en`` leaf,
+  and links it into the nearest chain, then routes the changed nets on M2
+  to M4 with every shape from V4 up as released;
+- ``scripts/eco_compare.py`` compares the DEF with the released one by
+  component and by layer.
+
+The ECO has its own sign-off configuration, ``signoff/ancud_ldpc_eco.toml``,
+with the top's limits, the patched RTL, the netlist synthesized from it, a
+frozen table that keeps the base layers, ports, pins, pin order, outline and
+the layers from V4 to M9, and goals of no cell added, removed, moved or
+resized. The run record is runs/top_eco_strobe.rst.
 
 Power
 -----
@@ -2725,7 +2767,10 @@ registers at the end.
      - pass
    * - ``deadline``
      - strobes that lower the limit during decoding, a strobe at the floor,
-       a new PPDU that restores ``ITER_MAX``, and a limit of 0
+       a new PPDU that restores ``ITER_MAX``, and a limit of 0; in release
+       1.3 also ten cases of the rising-edge rule (held strobes, consecutive
+       cycles, strobes across a PPDU-start beat, a core reset and a
+       configuration landing), each read back by a probe codeword
      - pass
    * - ``regs``
      - reset values, read-write fields, read-only registers, unmapped
