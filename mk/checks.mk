@@ -368,16 +368,28 @@ signoff-top-eco:
 	signoff run signoff/ancud_ldpc_eco.toml --release --out build/signoff/ancud_ldpc_eco 2>&1 | tee build/checks/signoff_ancud_ldpc_eco.log; \
 	    tail -1 build/checks/signoff_ancud_ldpc_eco.log | grep -qE '^SIGNOFF PASS( |$$)'
 
+# The top of release 1.3: its layout against the released one, the proof of the patch on its netlist,
+# flat timing with the engines, the own checks on its layout and sign-off run, the scan shift through the
+# changed chain and the reset tests on the patched RTL and on its netlist.
+ECO_SIGNOFF_STEPS := eco-compare:route-top-eco eco-proof:route-top-eco flat-timing-eco:route-top-eco \
+    vt-share-eco:route-top-eco ir-budget-eco:signoff-top-eco hold-cells-eco:signoff-top-eco \
+    hold-cell-classes-eco:route-top-eco scan-flush-top-eco:route-engine,route-top-eco \
+    spare-reach-eco:route-top-eco spare-cells-eco:signoff-top-eco eco-mutants eco-reset-4state \
+    eco-reset-4state-netlist:route-top-eco
+
 # Every level from the sources to GDS, both sign-off runs and the own checks. Each step runs even when an
 # earlier one failed, unless it needs the result of a failed step (the names after the colon); the
 # target fails at the end if any step failed or was left out. Steps joined by + run side by side, each
-# with its own log under build/checks: the engine's sign-off beside the top's layout.
+# with its own log under build/checks: the engine's sign-off beside the top's layout, and the released top's sign-off
+# beside the ECO stage of release 1.3.
 SIGNOFF_STEPS := route-engine views-engine:route-engine \
-    signoff-engine:route-engine+route-top:views-engine signoff-top:route-top \
+    signoff-engine:route-engine+route-top:views-engine signoff-top:route-top+route-top-eco:route-top \
+    signoff-top-eco:route-top-eco,signoff-engine \
     flat-timing:route-engine,route-top engine-utilization:route-engine vt-share-final:route-engine,route-top \
     top-outline:route-top ir-budget hold-cells hold-cell-classes:route-engine,route-top \
     engine-boundary:route-top scan-flush:route-engine,route-top spare-reach:route-engine,route-top \
-    spare-cells:route-engine,route-top
+    spare-cells:route-engine,route-top \
+    $(ECO_SIGNOFF_STEPS)
 
 signoff:
 	@mkdir -p build/checks
