@@ -209,7 +209,8 @@ $(HANDOFF_SDC) &: $(HANDOFF_WORK)/sdc.key
 	printf '%s\n' $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(HANDOFF_SESSIONS))) \
 	    | xargs -P $(HANDOFF_JOBS) -I{} sh -c 'set -- $$(echo {} | tr / " "); \
 	        log=$(HANDOFF_WORK)/logs/sdc_$$1_$$2_$$3.log; \
-	        HANDOFF_LEVEL=$$1 HANDOFF_MODE=$$2 HANDOFF_CORNER=$$3 $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $$log 2>&1 \
+	        HANDOFF_DIR=$(HANDOFF) HANDOFF_LEVEL=$$1 HANDOFF_MODE=$$2 HANDOFF_CORNER=$$3 $(HANDOFF_TIMER) scripts/handoff_sdc.tcl \
+	            > $$log 2>&1 \
 	            && grep -q "^wrote " $$log || { echo "constraints of {} failed, see $$log"; exit 255; }'
 
 # TIMING FROM THE HANDOFF ALONE

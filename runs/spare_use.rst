@@ -84,8 +84,17 @@ V3     19              24            9
 M4     31              38            9
 =====  ==============  ============  ====
 
-Every other metal and via layer keeps every shape. The netlist and the slow view of the trial ECO
-were written by hand with ``PD_BUILD`` naming such a folder of links, as the handoff does.
+Every other metal and via layer keeps every shape.
+
+With no sign-off run of the ECO top yet, we ran its ``slack`` check alone (``signoff run
+signoff/ancud_ldpc_eco.toml --only slack``, 530 s, setup +18.7 ps at SS, hold +8.3 ps at FF) and the
+whole handoff into a scratch folder with that run in place of the top's
+(``HANDOFF``, ``HANDOFF_WORK`` and ``RUN_ancud_ldpc`` set on the command line, 15 minutes). The
+GDS check found eight engines in the ECO top's GDS, the spare list marks the four spares of
+``spare_c03`` as used, and ``handoff-timing`` read all 24 setup and hold figures of both levels
+back within 0.001 ps. ``handoff-timing-fault`` missed 12 figures with each spoilt SPEF, and
+``handoff-gds-fault`` refused the engine's GDS. That run gave the SDC sessions ``HANDOFF_DIR``,
+which they lacked, so until then they read ``build/handoff`` whatever ``HANDOFF`` named.
 
 Fault runs
 ----------
@@ -113,8 +122,8 @@ Not run
 On the engine's own sign-off run (SIGNOFF PASS on ``952da7db``) the hold-cell count gave 1,034
 cells and 702 free spares, ``hold-cells-fault`` failed each of its four bad inputs (among them the
 table with the DEF from before the spares went in), and ``spare-cells`` gave the free spares'
-leakage as 466.2 nW, 1.11% of the engine's. The free spares' power, ``make handoff`` and ``make
-handoff-timing`` for the ECO top wait for its sign-off run: without it the handoff stops at its
-first step (``no sign-off report build/signoff/ancud_ldpc_eco/report.json``). The scan part of
+leakage as 466.2 nW, 1.11% of the engine's. The free spares' power and ``make handoff`` into ``build/handoff``
+wait for the ECO top's whole sign-off run: without it the handoff stops at its first step (``no
+sign-off report build/signoff/ancud_ldpc_eco/report.json``). The scan part of
 ``check-floorplan`` is meant for placed DEFs. On the routed tops, released and ECO alike, its chain
 trace ends early (``chain 35 ends at ''``), so its verdicts were not used for the ECO.
