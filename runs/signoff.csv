@@ -48,3 +48,28 @@ ancud_ldpc,setup_slack_ns,0.018741
 ancud_ldpc,synth_cells,15335
 ancud_ldpc,timed_endpoints,33350
 ancud_ldpc,wire_length_um,548714
+ancud_ldpc-eco,bench_codeword_overhead_cycles,0
+ancud_ldpc-eco,bench_cycles,10239
+ancud_ldpc-eco,bench_engines,8
+ancud_ldpc-eco,bench_r12_codeword_cycles,1720
+ancud_ldpc-eco,bench_r12_codewords_per_second,4.65116e+06
+ancud_ldpc-eco,bench_r12_iteration_cycles,215
+ancud_ldpc-eco,bench_r56_codeword_cycles,1089
+ancud_ldpc-eco,bench_r56_codewords_per_second,7.34619e+06
+ancud_ldpc-eco,bench_r56_iteration_cycles,123
+ancud_ldpc-eco,bench_r56_sweep_cycles,105
+ancud_ldpc-eco,bench_sustained_end_ns,9509
+ancud_ldpc-eco,bench_sustained_start_ns,2998
+ancud_ldpc-eco,cell_area_um2,4227.54
+ancud_ldpc-eco,core_area_um2,157757
+ancud_ldpc-eco,die_area_um2,157757
+ancud_ldpc-eco,excepted_endpoints,522
+ancud_ldpc-eco,exceptions,12
+ancud_ldpc-eco,hold_slack_ns,0.008302
+ancud_ldpc-eco,max_delays_ns,1
+ancud_ldpc-eco,period_ns,1
+ancud_ldpc-eco,power_mw,266.517
+ancud_ldpc-eco,setup_slack_ns,0.018741
+ancud_ldpc-eco,synth_cells,15380
+ancud_ldpc-eco,timed_endpoints,33354
+ancud_ldpc-eco,wire_length_um,548727
