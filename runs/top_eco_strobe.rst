@@ -177,20 +177,64 @@ build/signoff_eco/top_eco -j 4`` on the ECO layout. This is the release 1.3 conf
     PASS  routing      6 of 6 items passed, 707 s
             0 of 27357 signal nets open, 0 violations, 0 shorts
 
+Whole sign-off
+--------------
+
+The whole sign-off of the ECO layout ran next, with the release bars, on the same DEF
+(``make signoff-top-eco``, commit 91626cd, build folder of the working checkout). Every check
+passed but ``record``, which had no figures of ``ancud_ldpc-eco`` yet; commit 89a5cd4 adds them to
+runs/signoff.csv from this run.
+
+::
+
+    PASS  frozen       15 of 15 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        11 of 11 items passed
+    SIGNOFF FAIL ancud_ldpc-eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+=================================  ================  ================
+figure                             released top      top of 1.3
+=================================  ================  ================
+setup at SS (func / shift)         +18.7 / +434.9    +18.7 / +434.9
+hold at FF (func and shift)        +8.3              +8.3
+power at peak                      266.515 mW        266.517 mW
+wire length                        548,714 um        548,727 um
+timed endpoints                    33,350            33,354
+synthesized cells                  15,335            15,380
+mutants caught, all / control      93.3% / 90%       90% / 90%
+=================================  ================  ================
+
+The synthesized count is that of the netlist from the patched RTL, which sign-off's ``size`` and
+``equiv`` read; the routed cells are those of the released top. The mutants are drawn anew over
+the patched RTL, so the two sets differ.
+
+The own checks on the ECO layout passed in the same checkout: ``make eco-compare``,
+``make eco-proof``, ``make flat-timing-eco`` (setup +15.1 ps, hold +8.6 ps, column inputs
++11.3 ps, both modes), ``make vt-share-eco`` (SLVT 4.2%, the four used spares counted as LVT
+logic), ``make ir-budget-eco`` (VDD 1.70%, VSS 2.15% at 1.25 x peak), ``make hold-cells-eco``
+(2,074 at the top, unchanged), ``make spare-reach-eco`` (24.82 um over the free spares),
+``make spare-cells-eco``, ``make scan-flush-top-eco`` (``spare_c03_flop2`` on chain 34),
+``make eco-mutants`` (six of six caught) and ``make eco-reset-4state-netlist``.
+
 Open points
 -----------
 
-- Only ``frozen``, ``slack``, ``routing`` and ``equiv`` ran. The whole sign-off of the ECO layout,
-  with DRC, LVS, antennas, the netlist and scan checks, gate-level simulation and the goals of
-  ``signoff/ancud_ldpc_eco.toml``, was not run here. The frozen figures lie within those goals
-  (no cell changed, 14 nets rerouted against at most 16), but the goals check did not judge them.
-- ``make route-top-eco`` builds the GDS, but no check read it here.
 - The Yosys proof of the make targets covers the next states of ``u_budget``'s registers. The
   whole design was proved once by hand (``--scope ""``) and by sign-off's ``equiv``. Neither Yosys
   proof compares outputs, engine inputs or clocks, which sign-off's ``equiv`` does.
 - No clock or scan-enable leaf with wiring on M5 or above had to be joined. The stage takes the
   nearest leaf under M5 and refuses to route a net wired on M5 again, so it has no branch
   technique. A layout whose leaves are all wired on M5 would stop the stage with that error.
+- The router's layer limit of the detailed route cannot be set to M4 on this layout (it reroutes
+  every net with wires above M4 and stops at the top's pins on M6 and M7), so the ECO nets are held
+  to M2 to M4 by the router's own net settings (``tools/eco_hooks.tcl``), and the comparison with
+  the released DEF shows that nothing changed from V4 up.
 - The inverter ``_22827_`` stays in the path. The cut before it was chosen so that no gate is
   left without a load.
 - The figures hold for the released top c688ba80. A new release of the top needs ``make
