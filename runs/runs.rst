@@ -44,6 +44,7 @@ top         same, 6 ps ingress guard         GDS         -2.9     0           +1
 top         two-corner hold pass, d5d9440    GDS         +18.7    0           +8.3  0         0    2,074 hold cells, sign-off --only
 engine      spare ECO trial, d5d9440         metal ECO   +95.2    0           +6.4            0    frozen: 0 cells changed, 4 nets rerouted
 top         spare ECO trial, d5d9440         metal ECO   +18.7    0           +8.3            0    frozen: 0 cells changed, 4 nets rerouted
+top         release 1.3 ECO, 89c2ef0         metal ECO   +18.7    0           +8.3            0    0 cells changed, 14 nets on M1-M4, whole sign-off
 ==========  ===============================  ==========  =======  ==========  ====  ========  ===  ===============================
 
 Records of the runs that decided something:
@@ -75,3 +76,7 @@ Records of the runs that decided something:
   region, and the top's hold pass after the routed ECO
 - ``spare_eco_trial.rst``: an inverter pair of spare cells wired into one net of each routed level
   in metal alone, judged by sign-off's frozen, slack and routing checks
+- ``spare_use.rst``: the own checks that tell used spares from free ones, on the released top, the
+  trial ECO and the top of release 1.3
+- ``top_eco_strobe.rst``: release 1.3, the deadline strobe's edge detection made on the routed top
+  in metal alone from spares, its derived patch, routing under M5 and whole sign-off
