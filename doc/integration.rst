@@ -581,6 +581,13 @@ of both levels):
   the nets added and rewired, and the metal and via layers whose shapes
   differ from the released top, which are the masks to make again
 
+Release 1.3 changes what ``dl_strobe`` does: the limit is lowered once per
+rising edge, so PHY timing may hold the strobe high for more than one cycle
+per deadline step, and two steps need a low cycle between them (interface
+specification, Deadline strobe and iteration limit). Ports, pins, timing
+budgets, views' pin lists and the base layers are those of release 1.2. Only
+the masks of M1 to M4 and V1 to V3 change.
+
 The top of release 1.3 is a metal-only ECO on the released top. Once its
 layout is there (``HANDOFF_TOP_LAYOUT``, by default ``build/pd/top_eco``), its
 views, sign-off run (``build/signoff/ancud_ldpc_eco``) and configuration
