@@ -1,4 +1,4 @@
-.PHONY: route-top-eco eco-patch eco-proof eco-proof-fault eco-compare eco-compare-fault
+.PHONY: route-top-eco eco-patch eco-proof eco-proof-fault eco-compare eco-compare-fault image-top-eco
 
 # RELEASE 1.3 ECO ON THE ROUTED TOP
 # The patch is derived from the released top's netlist and the netlist synthesized from the changed RTL,
@@ -100,3 +100,14 @@ eco-compare-fault: $(ECO_DIR)/final.odb
 	    && grep -q "^FAIL eco-compare: M5 changed" build/eco_layout/compare_fault/held.log \
 	    || { echo "FAIL: a fault run failed for another cause"; exit 1; }
 	@echo "PASS: the comparison refused both broken DEFs"
+
+# PICTURE
+# The used spares and the rerouted nets are read from the stage's log, the cell sizes from the kit's LEFs.
+ECO_IMAGE := doc/images/ancud_ldpc_eco.png
+ECO_CELL_LEFS := $(foreach vt,L SL R,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(ECO_IMAGE): $(ECO_DIR)/final.def scripts/eco_picture.py scripts/eco_compare.py
+	$(PYTHON) scripts/eco_picture.py $(ECO_BASE)/final.def $(ECO_DIR)/final.def --log $(ECO_DIR)/logs/22_eco.log \
+	    --tech-lef $(ECO_TECH_LEF) --lef $(ECO_CELL_LEFS) --out $@
+
+image-top-eco: $(ECO_IMAGE)
