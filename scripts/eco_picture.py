@@ -178,7 +178,7 @@ def main():
     parser.add_argument("--log", required=True, help="the ECO stage's log, for the used spares and the rerouted nets")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs")
-    parser.add_argument("--size", nargs=2, type=float, default=(30.0, 20.0), help="smallest window, um")
+    parser.add_argument("--size", nargs=2, type=float, default=(12.0, 8.0), help="smallest window, um")
     parser.add_argument("--margin", type=float, default=3.0, help="around the used spares, um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
