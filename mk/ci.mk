@@ -30,7 +30,8 @@ ci-early-top: build/synth/ancud_ldpc/synth.v
 # The lanes hold about 15 threads together: four each, eight in the layout stages, and the top's mutants
 # one or two while they are drawn (two netlist steps of about 16 GB each) and eight once they run. A lane
 # is stopped after 90 minutes, so that a hung part fails ci well inside the time that CI allows. The
-# release 1.3 parts follow the grant check, whose lane held that one part before.
+# release 1.3 parts end the layout lane, which without them is about 160 s shorter than the grant
+# check's lane, the longest with them.
 CI_TOP_MUTANT_JOBS := 8
 CI_MAKE_VARS := ENGINE_VIEW_DIR=build/pd/engine/placed PD_THREADS=8
 CI_LANE_LIMIT := 90m
@@ -39,15 +40,15 @@ CI_DIR := build/ci
 CI_LANES := mutants-top mutants-engine grants coverage layout
 CI_LANE_mutants-top := ci-mutants-top
 CI_LANE_mutants-engine := ci-mutants-engine ci-bench-engine bench-4state test-model
-CI_LANE_grants := bench-grants eco-sources eco-bench:eco-sources eco-bench-fault:eco-sources \
-    eco-mutants:eco-sources eco-reset-4state:eco-sources
+CI_LANE_grants := bench-grants
 CI_LANE_coverage := coverage ci-bench-top
 CI_LANE_layout := synth equiv:synth place-engine:synth equiv-placed:place-engine gate:place-engine \
     check-floorplan:place-engine ci-early-engine:place-engine ci-early-top:synth place-top:place-engine \
     gate-top:place-top check-floorplan-top:place-top vt-share:place-top spare-reach-placed:place-top \
     spare-cells-placed:place-top spare-reach-fault:place-engine spare-cells-fault:place-engine \
     vt-share-fault:place-engine check-floorplan-fault:place-engine scan-flush:place-top \
-    scan-flush-fault:scan-flush reset-4state reset-4state-fault:reset-4state
+    scan-flush-fault:scan-flush reset-4state reset-4state-fault:reset-4state eco-sources eco-bench:eco-sources \
+    eco-bench-fault:eco-sources eco-mutants:eco-sources eco-reset-4state:eco-sources
 
 ci-lane-%:
 	@failed=""; for entry in $(CI_LANE_$*); do \
