@@ -156,6 +156,102 @@ within 0.001 ps (setup at SS +96.472 and +20.437 ps, hold at FF +6.197 and +8.28
 manifest records the tree as changed in the two tracked files that the first two commands had
 rewritten.
 
+Release 1.3
+-----------
+
+We cloned commit 89a5cd4 into an empty folder beside a copy of the shared folder that sign-off's
+lock check reads, linked an empty build folder and ran ``make signoff`` with eight threads a layout
+stage, with a swap file of 24 GB (the top's mutant check peaks near the machine's memory, and the
+released top's sign-off ran beside the ECO stage). The run took 152 minutes (12:29:02 to
+15:00:32). Continuous integration ran on another clone during its last 45 minutes, from the ECO
+sign-off's DRC on, which slowed both. Every step passed:
+
+::
+
+    route-engine: pass
+    views-engine: pass
+    signoff-engine: pass
+    route-top: pass
+    signoff-top: pass
+    route-top-eco: pass
+    signoff-top-eco: pass
+    flat-timing: pass
+    engine-utilization: pass
+    vt-share-final: pass
+    top-outline: pass
+    ir-budget: pass
+    hold-cells: pass
+    hold-cell-classes: pass
+    engine-boundary: pass
+    scan-flush: pass
+    spare-reach: pass
+    spare-cells: pass
+    eco-compare: pass
+    eco-proof: pass
+    flat-timing-eco: pass
+    vt-share-eco: pass
+    ir-budget-eco: pass
+    hold-cells-eco: pass
+    hold-cell-classes-eco: pass
+    scan-flush-top-eco: pass
+    spare-reach-eco: pass
+    spare-cells-eco: pass
+    eco-mutants: pass
+    eco-reset-4state: pass
+    eco-reset-4state-netlist: pass
+
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ancud_ldpc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS ancud_ldpc-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The routed DEFs of the engine and of the released top are byte-identical to release 1.2's
+(engine 952da7db, top c688ba80), and the ECO's DEF to that of the working run in the run record
+Release 1.3 ECO (bded5173). The record check passed in all three runs. ``make signoff-figures``
+in the release checkout then wrote ``runs/signoff.csv`` equal to the committed file.
+
+============================================  ==============================  ==============================
+figure                                        released top                    top of 1.3
+============================================  ==============================  ==============================
+setup at SS, ``func`` / ``shift``             +18.7 / +434.9 ps               +18.7 / +434.9 ps
+hold at FF, ``func`` and ``shift``            +8.3 ps                         +8.3 ps
+cells added, removed, moved, resized                                          0, 0, 0, 0
+nets rerouted                                                                 14
+clock-pin slew at TT, port skew               48.3 ps, 16.2 ps                48.3 ps, 16.2 ps
+static drop at peak, VDD / VSS                1.06% / 1.26%                   1.06% / 1.26%
+power at peak (TT)                            266.515 mW                      266.517 mW
+coverage, lines / branches                    99.96% / 99.94%                 99.96% / 99.94%
+mutants caught, all / control                 93.3% / 90%                     90% / 90%
+============================================  ==============================  ==============================
+
+The engine's figures equal release 1.2's (setup +95.2 ps, hold +6.4 ps, 32.71 mW). The own checks
+of the ECO'd top in the same run:
+
+::
+
+    PASS eco-compare: no component, pin or special net changed, and no shape on V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+    PASS eco-proof: build/pd/top_eco/final.v equals build/synth/ancud_ldpc_eco/synth.v in the next state of the 39 registers under u_budget.
+    PASS flat:setup/func/slow         worst +15.109 ps, total negative 0.000 ps
+    PASS flat:hold/func/fast          worst +8.592 ps, total negative 0.000 ps
+    PASS flat:column_hold/func/fast   worst +11.286 ps through 3376 ld_ and ctl_ inputs
+    PASS flat:setup/shift/slow        worst +416.122 ps, total negative 0.000 ps
+    PASS vt:share SLVT 1077 of 25854 cells (4.2%), LVT 24777, RVT 0, limit 32%, 1530 free spares aside (0 SLVT), 4 used spares counted
+    PASS ir:total/VDD       1.25 x (2.11 + 7.40) = 11.89 mV, 1.70% of 0.7 V against 3% (21.0 mV)
+    PASS ir:total/VSS       1.25 x (3.26 + 8.79) = 15.06 mV, 2.15% of 0.7 V against 3% (21.0 mV)
+    PASS hold-cells chip 10346 cells, at most 22500
+      used spare flop spare_c03_flop2 on chain 34, flop 281 from scan_out[34], clock clk_core
+    SCAN PASS
+    PASS spare:reach top final 24.82 um at most over free spares, limit 30 um
+    PASS spare:cells ancud_ldpc 1530 free and 4 used spares in 59 clusters, 3.41% of the cell area free, none SLVT, every free input tied, no used input open
+
+The column inputs read +11.3 ps on the ECO'd top against +11.4 ps on the released one; the rest of
+flat timing is equal. In the same checkout ``make handoff`` then wrote 46 files
+for commit 89a5cd4: the engine's views and those of the top of 1.3 (its GDS with the eight engines,
+LEF, Liberty at SS, TT and FF, netlists, sign-off's SPEF, SDC a mode and corner, its configuration
+with the files it includes), ``ancud_ldpc.eco.rst`` (four spares used, ten nets added or rewired
+and four rerouted, masks M1, V1, M2, V2, M3, V3 and M4) and the spare lists with a ``used``
+column. Its timing check read the 24 setup and hold figures of the engine and of the top of 1.3
+back from that folder, each equal to sign-off's to the 0.001 ps printed.
+
 Release 1.2
 -----------
 

@@ -45,6 +45,7 @@ top         two-corner hold pass, d5d9440    GDS         +18.7    0           +8
 engine      spare ECO trial, d5d9440         metal ECO   +95.2    0           +6.4            0    frozen: 0 cells changed, 4 nets rerouted
 top         spare ECO trial, d5d9440         metal ECO   +18.7    0           +8.3            0    frozen: 0 cells changed, 4 nets rerouted
 top         release 1.3 ECO, 89c2ef0         metal ECO   +18.7    0           +8.3            0    0 cells changed, 14 nets on M1-M4, whole sign-off
+all         release 1.3, make signoff        GDS, ECO    +18.7    0           +8.3  0         0    SIGNOFF PASS at all three, 89a5cd4
 ==========  ===============================  ==========  =======  ==========  ====  ========  ===  ===============================
 
 Records of the runs that decided something:
@@ -65,7 +66,7 @@ Records of the runs that decided something:
 - ``top_route.rst``: the top from the clock tree to GDS, and its first whole sign-off
 - ``top_grid_checker.rst``: checkerboard bumps, the drop of both rails before and after
 - ``top_hold_eco.rst``: hold repair on the routed top, with the flow's and sign-off's figures
-- ``release_signoff.rst``: ``make signoff`` on a clean checkout of release 1.0
+- ``release_signoff.rst``: ``make signoff`` on a clean checkout of each release, 1.0 to 1.3
 - ``ir_maps.rst``: the drop maps of both levels at 1.25 times the peak, before the checkerboard
   bumps, and the sum of both levels at the worst engine
 - ``handoff.rst``: the hand-off views of both levels, and their timing from the handoff folder

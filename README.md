@@ -17,13 +17,53 @@ along the spine. The routed engine of the same run is in `doc/images/ldpc_engine
 ## Releases
 
 Releases are named by their commit. Each is the commit of one `make signoff` on a clean checkout
-that gave `SIGNOFF PASS` at both levels with the release bars and passed every own check.
+that gave `SIGNOFF PASS` at every level with the release bars and passed every own check. From
+release 1.3 that run signs off three designs: the engine, the released top of 1.2 that `make`
+rebuilds, and the ECO'd top of 1.3 against it.
 
 | release | commit | run | what it brought |
 |---|---|---|---|
+| 1.3 | 89a5cd4 | `make signoff` on a clean checkout, 152 minutes (runs/release_signoff.rst) | the deadline strobe lowers the limit once per rising edge: a functional ECO of the top in metal only, on spares of release 1.2's base layers (runs/top_eco_strobe.rst); the hand-off top is this ECO'd top on the 1.2 base |
 | 1.2 | 70acb73 | `make signoff` on a clean checkout, 73 minutes (runs/release_signoff.rst) | spare cells in the base layers of both levels, ready for metal-only ECOs (runs/spare_cells.rst, runs/spare_eco_trial.rst) |
 | 1.1 | fc2eecf | `make signoff` on a clean checkout, 76 minutes (runs/release_signoff.rst) | hold cells recovered: 10,384 in the chip, against 59,581 (runs/hold_recovery.rst) |
 | 1.0 | dd6d310 | `make signoff` on a clean checkout, 79 minutes (runs/release_signoff.rst) | both levels signed off |
+
+## Release 1.3
+
+Release 1.3 changes one rule of the interface (doc/interface.rst, Deadline strobe and iteration
+limit): the live limit is lowered once per rising edge of `dl_strobe`, where release 1.2 lowered
+it at every edge with the strobe high. The RTL, testbench, vector sets and layout scripts of
+release 1.2 stay frozen, so `make` rebuilds the released databases. The change is a set of patches
+in `eco/` that `make eco-sources` applies to a copy: the RTL (one register behind the strobe port
+register and one term in the limit's enable), the bench with ten directed cases of the new rule,
+the four-state reset test, and six mutants of the new terms. The layout change is a scripted stage
+on the routed top (`make route-top-eco`, doc/plan.rst, Release 1.3 ECO): the patch is derived from
+the netlist synthesized from the patched copy against the released netlist, mapped onto four spares
+of the budget unit's cluster, and routed under M5.
+
+| ECO of release 1.3 | figure |
+|---|---|
+| patch | new register `u_budget.strobe_previous`, D = NOR2 of the strobe and reset registers' QN; the limit's enable takes NAND2(INV(strobe), QN of the new register) in place of the strobe |
+| spares used (cluster `spare_c03`) | `spare_c03_flop2` (the register), `spare_c03_nor1`, `spare_c03_inv0`, `spare_c03_nand0`; 1,530 of the top's 1,534 spares stay free |
+| clock, scan | the leaf `clknet_leaf_72_clk_core` that clocks the strobe port register; scan enable from the nearest `scan_en` leaf; chain 34, between `u_reset.budget_rst_n` and `u_cdc.snapshot_ack` |
+| sign-off `frozen` against the released DEF | cells added, removed, moved, resized: 0; nets rerouted 14 (10 rewired, 4 neighbours moved by the router) |
+| masks changed | M1, V1, M2, V2, M3, V3, M4; nothing from V4 up (`make eco-compare`) |
+| touched paths, flow timing | strobe to limit: setup +713.5 to +677.4 ps at SS, hold +46.9 to +62.5 ps at FF; new register D +819.0 / +35.7 ps, SI hold +21.3 ps; neighbour SI hold +21.2 to +16.7 ps |
+
+`make signoff` on a clean checkout of commit 89a5cd4 rebuilt the engine and the released top to
+GDS (routed DEFs byte-identical to release 1.2's), made the ECO on that top (DEF identical to the
+working run's), ran the three whole sign-offs with the release bars and then the own checks, in
+152 minutes. Its verdict lines were:
+
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ancud_ldpc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS ancud_ldpc-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+There is no `signoff/pending`. The hand-off top is the ECO'd top of release 1.3 on the base layers
+of release 1.2 (`make handoff`, with its ECO change list). The close-up `doc/images/ancud_ldpc_eco.png`
+(`make image-top-eco`) shows the used spares in red and the ECO's wiring by layer. Every figure
+below comes from that run of commit 89a5cd4 (logs in `build/checks/` and `build/signoff/` of the
+run) unless its row names another run.
 
 ## Release 1.2
 
@@ -55,12 +95,28 @@ A trial ECO at each level wired two spare inverters of one cluster into a net as
 the changed nets alone; sign-off's `frozen` check (keeping base layers, logic, pins and outline)
 found no cell added, removed, resized or moved, with four nets rerouted, and `slack` and `routing`
 passed (runs/spare_eco_trial.rst, `make spare-eco-engine`, `make spare-eco-top`). The hand-off
-lists each level's spares with their locations (`make handoff`). Every figure below comes from
-that `make signoff` run of commit 70acb73 (logs in `build/checks/` and `build/signoff/` of the
-run) unless its row names another run.
+lists each level's spares with their locations (`make handoff`). The engine's and the released
+top's figures of release 1.3's run equal those of release 1.2's.
+
+## Targets and results
+
+From the release 1.3 run of commit 89a5cd4. "Top" is the released top of 1.2, rebuilt by that
+run; "top of 1.3" is the ECO'd top, which the hand-off delivers. The bars marked 1.2 and 1.3 are
+those that each release set for itself on top of the specification's.
 
 | target (specification) | bound | measured | run |
 |---|---|---|---|
+| sign-off, top of 1.3 (ECO'd top against the released DEF) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, release bars | `make signoff-top-eco` |
+| metal-only change, top of 1.3 | 1.3: no cell added, removed, moved or resized; nets rerouted as the change needs | 0 / 0 / 0 / 0; 14 nets rerouted (10 rewired, 4 moved by the router), goal at most 14 | sign-off `frozen`, `goals` |
+| masks changed, top of 1.3 | 1.3: M1 to M4 and their vias only | M1, V1, M2, V2, M3, V3, M4; no shape from V4 up | sign-off `frozen` (`layers`), `make eco-compare` |
+| setup at SS / hold at FF, top of 1.3 | 1.3: >= +10 ps / >= +5 ps, both modes | +18.7 ps (func), +434.9 ps (shift) / +8.3 ps (func and shift) | sign-off `slack` |
+| flat timing with the eight engines, top of 1.3 | slack >= 0, both modes | setup +15.1 ps, hold +8.6 ps, column inputs +11.3 ps | `make flat-timing-eco` |
+| power at peak, top of 1.3 | 1.3: within 0.1 mW of the released top | 266.517 mW against 266.515 mW | sign-off `power` |
+| hold cells, SLVT share, outline, top of 1.3 | 1.3: unchanged | 2,074; 4.2%; 560.736 x 281.340 um | `make hold-cells-eco`, `make vt-share-eco`, sign-off `frozen` |
+| spares of the top after the ECO | reach over free spares <= 30 um | 4 used (SDFHx1, INVx1, NAND2xp5, NOR2xp33), 1,530 free; 24.8 um | `make spare-cells-eco`, `make spare-reach-eco` |
+| new register on the scan chains | full scan | `spare_c03_flop2` on chain 34, counted as functional, shifted with every chain | `make scan-flush-top-eco` |
+| the ECO's terms under test | every mutant of a new term caught | 6 of 6 (4 by the bench, 2 by the reset run's register check) | `make eco-mutants` |
+| no control output unknown after reset, patched RTL and top of 1.3 | none | none, the new register included | `make eco-reset-4state`, `make eco-reset-4state-netlist` |
 | sign-off, engine | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, release bars | `make signoff-engine` |
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, release bars | `make signoff-top` |
 | setup at SS, engine (func, extracted, 5% OCV, 30 ps) | slack >= 0; 1.2: >= +50 ps | +95.2 ps | sign-off `slack` |
@@ -78,10 +134,10 @@ run) unless its row names another run.
 | power at peak, top | 1.2: <= 267.7 mW and the spares' leakage | 266.5 mW, each engine at 32.71 mW | sign-off `power` |
 | hold cells, engine / top / chip (spares aside) | 1.2: <= 2,500 / 2,500 | 1,034 (68.6 um2) / 2,074 (152.0 um2) / 10,346 | `make hold-cells` |
 | DRC and LVS, both levels | clean | 0 violations at both levels; LVS traced to the cells' pins, the kit has no device deck | sign-off `drc`, `lvs` |
-| testbench, both levels | all runs pass | 12 runs pass, also on netlists from random state | sign-off `bench`, `gatesim` |
-| coverage of lines / branches | 90% | engine 99.94% / 99.92%; top 99.96% / 99.94% | sign-off `coverage` |
-| mutants caught, all / control | 85% / 70% | engine 96.7% / 80%; top 93.3% / 90% | sign-off `mutants` |
-| equivalence, netlists against RTL | proved | both levels, synthesized and routed | sign-off `equiv`, `rtl` |
+| testbench, both levels | all runs pass | 12 runs pass, also on netlists from random state; the top of 1.3 with the bench of 1.3 (ten more deadline cases), which fails 8 of them on release 1.2's RTL (`make eco-bench-fault`) | sign-off `bench`, `gatesim` |
+| coverage of lines / branches | 90% | engine 99.94% / 99.92%; top 99.96% / 99.94%; top of 1.3 99.96% / 99.94% | sign-off `coverage` |
+| mutants caught, all / control | 85% / 70% | engine 96.7% / 80%; top 93.3% / 90%; top of 1.3 90% / 90% | sign-off `mutants` |
+| equivalence, netlists against RTL | proved | both levels, synthesized and routed; the top of 1.3 against the patched RTL and its netlist | sign-off `equiv`, `rtl` |
 | iteration, 1,944 bits, rate 1/2 | <= 235 cycles | 215 | bench `test=workload` (goal) |
 | iteration, 1,944 bits, rate 5/6 | <= 130 cycles | 123 | bench `test=r56` (goal) |
 | load and drain a codeword | <= 60 cycles | 0 | bench (goal) |
@@ -95,7 +151,7 @@ run) unless its row names another run.
 | SLVT share, each level | <= 32% | engine 0.1%, top 4.2% | `make vt-share-final` |
 | scan chains flushed, routed netlists | every chain | engine 4 chains of 1,782 and 1,783 flops; top 38 chains (32 through the engines); spare flops on none | `make scan-flush` |
 | no control output unknown after reset | none | none, with every gate enable low at the start | `make reset-4state` (continuous integration) |
-| hand-off views equal to the signed-off ones | every figure | 24 setup and hold figures of both levels read back from `build/handoff` of the release checkout, each equal to sign-off within 0.001 ps; the hand-off also lists the spares of each level | `make handoff`, `make handoff-timing` |
+| hand-off views equal to the signed-off ones | every figure | 46 files in `build/handoff` of the release 1.3 checkout: the engine and the top of 1.3, with its ECO change list (`ancud_ldpc.eco.rst`: 4 spares used, 14 nets, masks M1 to M4 and V1 to V3) and the spare lists marking the used spares; the 24 setup and hold figures of the engine and the top of 1.3, read back from that folder alone, each equal to sign-off's to the 0.001 ps printed | `make handoff`, `make handoff-timing` |
 
 Release 1.1 (fc2eecf) and 1.0 (dd6d310) are recorded in runs/release_signoff.rst.
 
@@ -114,10 +170,23 @@ Release 1.1 (fc2eecf) and 1.0 (dd6d310) are recorded in runs/release_signoff.rst
   cause of the rest is not found. The top's hold pass pads the ingress pins against a 6 ps guard,
   and the hold ECOs keep 10 ps (top) and 8.5 ps (engine) (runs/spare_cells.rst).
 - A used spare keeps its name. The own checks count a spare as used once its output is on a net,
-  and then as design logic (runs/spare_use.rst). The trial ECOs were judged by `frozen`, `slack`
-  and `routing` only.
-  A spare flop's clock pin is tied, so an ECO that uses one connects it to a leaf of the tree and
-  times that leaf again.
+  and then as design logic (runs/spare_use.rst). The trial ECOs of release 1.2 were judged by
+  `frozen`, `slack` and `routing` only, and the top's trial, redone on the rebuilt top, read setup
+  -0.7 ps at SS in the flow's own extraction (sign-off's `slack` read +18.7 ps on the ECO of
+  release 1.3); the trials are not part of any release.
+- The ECO stage holds the changed nets to M2 to M4 with the router's own net settings, because
+  the detailed router's layer limit cannot be set to M4 on this top (runs/top_eco_strobe.rst). It
+  has no way to add a branch to a net already wired on M5 or above: it takes the nearest clock or
+  scan-enable leaf wired under M5 and stops if there is none. Its own proof (Yosys) covers the
+  next states of the budget unit's registers; sign-off's `equiv` covers the whole top.
+- Two of the six mutants of the ECO's terms (the new register's reset value) cannot show at the
+  ports, since the strobe port register is also 0 when the reset ends; only the four-state reset
+  run's register check catches them. The ECO'd top's sign-off mutants, drawn anew over the patched
+  RTL, caught 90% (control 90%), against 93.3% (90%) on the released top.
+- The four-state reset run on the top netlists checks the engines' control inputs only where both
+  resets come together, and on the gates the configuration handshake stays unknown after a reset
+  of one domain alone (on release 1.2's netlist too); real hardware is expected to resolve it, but
+  that is not proved.
 - The top carries 3.42% of its cell area in spares, more than the 1% asked for, because the tap
   cells in the channels between the engines count among the cells that must lie within 30 um of
   a cluster.
@@ -128,7 +197,7 @@ Release 1.1 (fc2eecf) and 1.0 (dd6d310) are recorded in runs/release_signoff.rst
 - The top's VSS drop leaves little of its share, and the VSS rail reads about 1.2 mV above VDD at
   the same engines for a cause we have not traced (runs/top_grid_checker.rst).
 - The two synchronizers that carry each domain's reset into the other cannot be set or read in
-  test, and no reset run has been made on the netlists.
+  test.
 - Flat timing reads the flow's one extraction for both corners.
 - The kit has no LVS deck or antenna rules; sign-off's DRC ran on a sample of the top's windows.
 - The design review's state is in doc/design_review.rst.
@@ -146,20 +215,27 @@ and of the placed engine with the RTL; the engine's layout through global placem
 gates and the floorplan and scan check; the top placed on the engine's early views with the same
 gates; the SLVT share; the spare cells of both placed levels; `signoff run --early` at both
 levels; and the scan flush through every chain and the four-state reset runs, each with its bad
-inputs. The parts run side by side in five lanes with their thread counts pinned (`mk/ci.mk`),
-and each leaves its log and verdict in `build/ci/`. The last run on a clean checkout, of commit
-7f8f5b2 through `.ci/run` with an empty HOME, took 22 minutes (1,344 s), with all 28 parts
-passed. A run on 6f053d0's parent (b6086df, the code of release 1.2) had failed two parts, the
-top's placement gates and the reach check's fault run, both own checks that `make signoff` does
-not run; 6f053d0 mended both.
+inputs; and the parts of release 1.3: the patches applied to a copy, the top's sign-off bench on
+it, that bench failing on release 1.2's RTL, the mutants of the ECO's terms and the four-state
+reset run on the patched RTL. The parts run side by side in five lanes with their thread counts
+pinned (`mk/ci.mk`), and each leaves its log and verdict in `build/ci/`. The last run on a clean
+checkout, of commit 71a003f through `.ci/run` with an empty HOME, took 22 minutes (1,320 s), with
+all 35 parts passed; the top's mutants set that time (1,317 s). It ran beside the last 15 minutes
+of the release 1.3 run and its hand-off. A run of cf11c11, with the release 1.3 parts in the grant
+check's lane and beside the release run's DRC, took 1,553 s, also with all 35 parts passed.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the whole sign-off at both
-levels with the release bars and then the project's own checks (flat timing, engine utilization,
-SLVT share, top outline, IR at 1.25 times peak, the hold cells by count and by class, the arrivals
-at the engines' column inputs, the scan flush of the routed netlists, and the spare cells' reach,
-mix and share). The engine's sign-off runs beside the top's layout. It runs outside continuous integration; on a clean checkout of
-70acb73 it took 73 minutes on 15 cores. `make signoff-figures` then writes the main figures
-of both sign-off runs into `runs/signoff.csv`, which sign-off's record check holds the next run to.
+`make signoff` rebuilds every level from a clean checkout to GDS, makes the ECO of release 1.3 on
+the routed top, runs the whole sign-off of the engine, the released top and the ECO'd top with the
+release bars, and then the project's own checks (flat timing, engine utilization, SLVT share, top
+outline, IR at 1.25 times peak, the hold cells by count and by class, the arrivals at the engines'
+column inputs, the scan flush of the routed netlists, and the spare cells' reach, mix and share;
+and for the ECO'd top its comparison with the released layout, the proof of its patch, flat
+timing, SLVT share, IR budget, hold cells, scan flush, spares, the ECO's mutants and the reset
+runs). The engine's sign-off runs beside the top's layout, and the released top's sign-off beside
+the ECO stage. It runs outside continuous integration; on a clean checkout of 89a5cd4 it took
+152 minutes on 15 cores, with a swap file of 24 GB for the mutant checks' peaks.
+`make signoff-figures` then writes the main figures of the three sign-off runs into
+`runs/signoff.csv`, which sign-off's record check holds the next run to.
 `make handoff` then collects the views for chip integration, and `make ir-maps` draws the drop
 maps from the sign-off runs.
 
@@ -172,6 +248,9 @@ maps from the sign-off runs.
 | `make hold-cells`, `make hold-cell-classes` | the hold cells of both levels from the sign-off power tables, and by the class of path they pad in the routed layouts |
 | `make spare-reach`, `make spare-cells` | the distance from every placed cell to the nearest cluster of free spares in both routed layouts, and the spares by master (placed, used, free) with the free share of the cell area, mix, ties and power |
 | `make spare-reach-eco`, `make spare-cells-eco`, `make vt-share-eco`, `make hold-cells-eco`, `make hold-cell-classes-eco`, `make scan-flush-top-eco` | the same checks on the top of release 1.3 (`ECO_TOP_LAYOUT`, by default `build/pd/top_eco`), whose used spares count as design logic (runs/spare_use.rst) |
+| `make route-top-eco`, `make signoff-top-eco` | the ECO of release 1.3 on the routed top (synthesis of the patched copy, patch derivation, wiring onto spares, routing under M5, timing of both layouts, GDS) into `build/pd/top_eco`, and its whole sign-off (runs/top_eco_strobe.rst) |
+| `make eco-sources`, `make eco-bench`, `make eco-bench-fault`, `make eco-mutants`, `make eco-reset-4state`, `make eco-reset-4state-netlist` | the patches of `eco/` applied to a copy of the frozen sources, the top's sign-off bench on it, that bench failing on release 1.2's RTL, the mutants of the ECO's terms, and the four-state reset runs on the patched RTL and on a top netlist |
+| `make eco-compare`, `make eco-proof`, `make flat-timing-eco`, `make ir-budget-eco`, `make image-top-eco` | the ECO layout against the released DEF by component and by layer, the proof of its netlist against the patched RTL's, flat timing and the IR budget with the ECO'd top, and its close-up picture (`doc/images/ancud_ldpc_eco.png`); `eco-compare` and `eco-proof` have fault runs |
 | `make spare-eco-engine`, `make spare-eco-top` | the trial metal-only ECO on a routed level, judged by sign-off's `frozen`, `slack` and `routing` against the released layout (runs/spare_eco_trial.rst) |
 | `make engine-boundary` | the earliest arrival of the top's column data at the engines' inputs, at FF and SS |
 | `make ir-maps` | the drop maps of both rails at both levels at 1.25 times peak, from the sign-off runs (doc/images) |
@@ -186,7 +265,7 @@ maps from the sign-off runs.
 - The `signoff` command, which is the project's sign-off.
 - The installed synthesis, place-and-route, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), with their versions and the step each one runs.
-- OpenROAD (pictures and the floorplan check), Verilator (used by `signoff` and by the grant
+- OpenROAD (pictures and the floorplan check), Yosys (the proof of the ECO's patch), Verilator (used by `signoff` and by the grant
   check), KLayout's Python module (the GDS merge), the ASAP7 platform of OpenROAD-flow-scripts in
   `$FLOW_HOME`, Tcl, and Python 3 with NumPy and pytest. `make model` installs Debian's `rumur`,
   and `make ir-maps` installs Matplotlib for the drop maps.
@@ -200,6 +279,7 @@ maps from the sign-off runs.
 | `rtl/` | the SystemVerilog of both levels (`rtl/eng_tables.sv` is generated by `model/tables.py`) |
 | `tb/` | the top-level testbench, the grant checker, the scan-flush and reset benches, the register-file models |
 | `tests/cases/` | vector sets generated by `model/vectors.py`, the reset faults of `make reset-4state`, the mutant patches of `make mutant-proofs` |
+| `eco/` | the patches of release 1.3 to the frozen RTL, bench and reset test, and the mutants of the ECO's terms (`eco/mutants/`) |
 | `constraints/` | one SDC a level, with the `func`, `shift` and layout modes |
 | `flow/` | the layout stages of both levels and their settings |
 | `mk/` | make rules of the top's layout, the own checks, the verification runs, coverage, continuous integration, the hand-off and the mutant proofs |
