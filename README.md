@@ -12,7 +12,8 @@ partition `ldpc_engine` (22 register files) and the top `ancud_ldpc`.
 The picture is the routed top of release 1.2, drawn by `flow/top/12_image.tcl` from the routed
 layout of that release run (`make image-top-routed`): engines dark grey, the top's units in colour
 along the spine. The routed engine of the same run is in `doc/images/ldpc_engine_routed.png`
-(`make image-engine`, copied from `build/pd/engine`).
+(`make image-engine`, copied from `build/pd/engine`). The top of release 1.3 is the same layout with
+four spares wired in on M1 to M4, shown close up in `doc/images/ancud_ldpc_eco.png`.
 
 ## Releases
 
