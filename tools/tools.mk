@@ -175,3 +175,23 @@ export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
 # own, which keys that stage alone.
 ECO_TOOL_FILES := tools/eco_hooks.tcl
 export ECO_HOOKS := $(abspath tools/eco_hooks.tcl)
+
+# SYNTHESIS OF THE RELEASE 1.4 DERIVATIVE
+# The six-engine top (ancud_ldpc6) by the same script, from the copy that make derivative-sources patches.
+DERIVATIVE_SOURCES ?= build/derivative/src/applied
+DERIVATIVE_RTL_DIR ?= $(dir $(DERIVATIVE_SOURCES))rtl
+DERIVATIVE_TOP_RTL := $(patsubst rtl/%,$(DERIVATIVE_RTL_DIR)/%,$(TOP_RTL))
+
+$(DERIVATIVE_TOP_RTL): $(DERIVATIVE_SOURCES) ;
+
+build/synth/ancud_ldpc6.key: tools/synth.tcl tools/libraries.tcl constraints/ancud_ldpc.sdc $(DERIVATIVE_TOP_RTL) $(REGFILE_VIEWS) FORCE
+	$(content_key)
+
+build/synth/ancud_ldpc6/synth.v: build/synth/ancud_ldpc6.key
+	rm -rf $(@D) && mkdir -p $(@D)
+	gatesyn tools/synth.tcl ancud_ldpc6 $(@D) constraints/ancud_ldpc.sdc ldpc_engine $(DERIVATIVE_TOP_RTL) > $(@D).log 2>&1 \
+	    || { tail -20 $(@D).log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $(@D).log
+
+.PHONY: synth-derivative
+synth-derivative: build/synth/ancud_ldpc6/synth.v
