@@ -1,4 +1,4 @@
-include = ["signoff/ancud_ldpc.limits.toml", "signoff/ancud_ldpc_common.toml"]
+include = ["signoff/ancud_ldpc.limits.toml", "signoff/top_modes.toml", "signoff/ancud_ldpc_common.toml"]
 design = "designs/ancud_ldpc.json"
 
 # The released layout; a trial is judged in its own folder with -D layout=FOLDER.

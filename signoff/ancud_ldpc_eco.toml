@@ -1,4 +1,4 @@
-include = ["signoff/ancud_ldpc.limits.toml", "signoff/ancud_ldpc_common.toml"]
+include = ["signoff/ancud_ldpc.limits.toml", "signoff/top_modes.toml", "signoff/ancud_ldpc_common.toml"]
 name = "ancud_ldpc-eco"
 design = "designs/ancud_ldpc_eco.json"
 
