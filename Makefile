@@ -144,6 +144,10 @@ include mk/top_eco.mk
 include mk/eco.mk
 include mk/eco_rtl.mk
 
+# RELEASE 1.4 SIX-ENGINE DERIVATIVE
+include mk/derivative.mk
+include mk/derivative_layout.mk
+
 # ENGINE VIEWS
 # LEF and one timing view a corner, each corner in a session of its own. The placed block gives early
 # views under build/pd/engine/placed, the routed block those of record.

@@ -5,12 +5,12 @@ source $flow_dir/top/settings.tcl
 
 # The placed stage by default; IMAGE_STAGE=final draws the routed top.
 set stage 9_spares
-set name ancud_ldpc
+set name $design
 if {[info exists ::env(IMAGE_STAGE)]} {
   set stage $::env(IMAGE_STAGE)
 }
 if {$stage eq "final"} {
-  set name ancud_ldpc_routed
+  set name ${design}_routed
 }
 open_picture top $stage [list $engine_lef]
 set colours {

@@ -17,6 +17,9 @@ set engines [llength [insts_of_master $engine_master]]
 if {$engines < $min_engines || $engines > [dict size $engine_slots]} {
   error "$engines engines in the netlist, $min_engines to [dict size $engine_slots] fit the floorplan"
 }
+if {$engines != $engine_count} {
+  error "$engines engines in the netlist, the settings plan $engine_count"
+}
 puts "$engines engines"
 
 proc slot_box {slot} {
@@ -85,6 +88,21 @@ foreach inst [insts_matching $west_units] {
 }
 lappend groups $west_group
 
+# EAST END OF THE SPINE
+
+# Without free slots, a derivative keeps the egress's output stage, the register port and the status
+# block at the east end of the spine, beside their pins, as the ingress is at the west end.
+set east_group {}
+if {$east_spine_region ne {} && [llength $free_slots] == 0} {
+  set east_group [odb::dbGroup_create [odb::dbRegion_create $block $east_spine_region] $east_spine_region]
+  foreach inst [insts_matching $east_units] {
+    if {![matches_pattern [$inst getName] $east_unit_exceptions]} {
+      $east_group addInst $inst
+    }
+  }
+  lappend groups $east_group
+}
+
 # GATES OF THE REGIONS
 
 set added [add_group_logic $groups $region_neutral]
@@ -99,5 +117,14 @@ set west_width [snap_up [expr {[group_area $west_group] / ($region_fill * $spine
 odb::dbBox_create [$west_group getRegion] 0 [dbu $spine_low] [dbu $west_width] \
   [dbu [expr {$spine_low + $spine_height}]]
 puts [format "region %s: 0 %.3f %.3f %.3f um" $west_region $spine_low $west_width [expr {$spine_low + $spine_height}]]
+if {$east_group ne {}} {
+  set die_width [microns [[$block getDieArea] xMax]]
+  set east_width [snap_up [expr {[group_area $east_group] / ($region_fill * $spine_height)}] 0.432]
+  set east_low [expr {$die_width - $east_width}]
+  odb::dbBox_create [$east_group getRegion] [dbu $east_low] [dbu $spine_low] [dbu $die_width] \
+    [dbu [expr {$spine_low + $spine_height}]]
+  puts [format "region %s: %.3f %.3f %.3f %.3f um" $east_spine_region $east_low $spine_low $die_width \
+    [expr {$spine_low + $spine_height}]]
+}
 
 save_stage top 2_macros

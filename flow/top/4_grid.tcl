@@ -24,8 +24,14 @@ add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_spacing 
   -offset [expr {$m7_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_spacing -pitch $m8_strap_pitch \
   -offset [expr {$m8_strap_pitch / 4}]
+set bump_offset_x $bump_offset
+if {$bump_columns_centred} {
+  set span [expr {floor(($die_width - 2 * $bump_offset) / $bump_pitch) * $bump_pitch}]
+  set bump_offset_x [expr {floor(($die_width - $span) / 2 * 2) / 2}]
+}
+puts [format "bump columns from %.3f um, pitch %.1f um" $bump_offset_x $bump_pitch]
 foreach pair {-0.5 0.5} {
-  set first_strap [expr {$bump_offset + $pair * $m9_pair_step - ($m9_strap_spacing + $m9_strap_width) / 2}]
+  set first_strap [expr {$bump_offset_x + $pair * $m9_pair_step - ($m9_strap_spacing + $m9_strap_width) / 2}]
   add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
     -pitch $bump_pitch -offset $first_strap -starts_with POWER
 }
@@ -66,7 +72,7 @@ set channel [open $bump_file w]
 set sources {VDD {} VSS {}}
 set bumps {VDD 0 VSS 0}
 set column 0
-for {set x $bump_offset} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+for {set x $bump_offset_x} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
   set row 0
   for {set y $bump_offset} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]

@@ -41,12 +41,19 @@ dict for {index slot} $engine_slots {
     }
   }
 }
-set half [expr {[llength $scan_own_chains] / 2}]
-foreach chain [lrange $scan_own_chains 0 [expr {$half - 1}]] {
-  lappend north "$scan_in_port\\\[$chain\\\]" "$scan_out_port\\\[$chain\\\]"
+# Ports of chains that no engine slot takes, as with fewer columns, are split like the top's own.
+set slot_chains {}
+for {set chain [expr {4 * [dict size $engine_slots]}]} {$chain < [lindex $scan_own_chains 0]} {incr chain} {
+  lappend slot_chains $chain
 }
-foreach chain [lrange $scan_own_chains $half end] {
-  lappend south "$scan_in_port\\\[$chain\\\]" "$scan_out_port\\\[$chain\\\]"
+foreach chains [list $slot_chains $scan_own_chains] {
+  set half [expr {[llength $chains] / 2}]
+  foreach chain [lrange $chains 0 [expr {$half - 1}]] {
+    lappend north "$scan_in_port\\\[$chain\\\]" "$scan_out_port\\\[$chain\\\]"
+  }
+  foreach chain [lrange $chains $half end] {
+    lappend south "$scan_in_port\\\[$chain\\\]" "$scan_out_port\\\[$chain\\\]"
+  }
 }
 set_io_pin_constraint -pin_names [ports_matching $north] -region top:*
 set_io_pin_constraint -pin_names [ports_matching $south] -region bottom:*

@@ -1,7 +1,10 @@
 # INPUTS
 
 set design ancud_ldpc
-set netlist $repo_dir/build/synth/ancud_ldpc/synth.v
+if {[info exists ::env(TOP_DESIGN)]} {
+  set design $::env(TOP_DESIGN)
+}
+set netlist $repo_dir/build/synth/$design/synth.v
 if {[info exists ::env(TOP_NETLIST)]} {
   set netlist $::env(TOP_NETLIST)
 }
@@ -25,20 +28,29 @@ set engine_lef [build_dir top]/ldpc_engine.lef
 
 # FLOORPLAN
 
-# Eight engine slots in two rows of four, pins toward the spine between the rows. The die is always
-# sized for eight; with fewer engines the free slots of the east column hold the east-end logic. The
-# channel is the narrowest multiple of 0.432 um (sites and the M3 and M5 pitches) above 6 um, and the
-# spine a whole number of row pairs near 40 um.
+# Engines stand in columns of two, one row each side of the spine, with their pins toward it. The
+# eight-engine die has four columns; a derivative sets its engine and column counts. Where the engines
+# leave slots free, they are the east column's, and those slots hold the east-end logic. The channel is
+# the narrowest multiple of 0.432 um (sites and the M3 and M5 pitches) above 6 um, and the spine a whole
+# number of row pairs near 40 um.
+set engine_count 8
 set engine_columns 4
+if {[info exists ::env(TOP_ENGINES)]} {
+  set engine_count $::env(TOP_ENGINES)
+}
+if {[info exists ::env(TOP_COLUMNS)]} {
+  set engine_columns $::env(TOP_COLUMNS)
+}
 set channel_width 6.048
 set spine_height 40.5
 set engine_pattern {*g_engine\[%d\].u_engine}
 # Engines 2c and 2c+1 share the load and drain stages of column c, so they take its north and south slots.
-set engine_slots {
-  0 {0 north} 1 {0 south} 2 {1 north} 3 {1 south}
-  4 {2 north} 5 {2 south} 6 {3 north} 7 {3 south}
+set engine_slots {}
+for {set column 0} {$column < $engine_columns} {incr column} {
+  dict set engine_slots [expr {2 * $column}] [list $column north]
+  dict set engine_slots [expr {2 * $column + 1}] [list $column south]
 }
-set min_engines 6
+set min_engines [expr {min(6, $engine_count)}]
 set east_region east_logic
 # The budget and the reset stand outside the east region, since they drive every engine column and
 # every register of the top. The drop counter of the status block counts ingress events only, so it
@@ -46,6 +58,10 @@ set east_region east_logic
 set east_units {u_egress.* u_regs.* u_cdc.* u_status.*}
 set east_unit_exceptions {u_egress.g_column* *.column_* {u_status.g_count\[2\].*}}
 set west_region ingress_west
+set east_spine_region {}
+if {$engine_columns != 4} {
+  set east_spine_region egress_east
+}
 set west_units {u_ingress.* {u_status.g_count\[2\].*}}
 set west_unit_exceptions {u_ingress.g_column* u_ingress.ld_valid* u_ingress.broadcast_valid*}
 set column_units {{u_ingress.g_column\[%d\].*} {u_egress.g_column\[%d\].*}}
@@ -55,7 +71,11 @@ set engine_halo 0.54
 set engine_grid {0.432 0.54}       ;# engine corners on the engine's own sites, tracks and row pairs
 set region_density_limit 0.55
 set max_channel 12.0
+# Near 2:1 is the eight-engine die's rule. Three columns of two give about 1.49:1.
 set aspect_limits {1.9 2.1}
+if {$engine_columns == 3} {
+  set aspect_limits {1.45 1.55}
+}
 
 # TAPS
 
@@ -69,6 +89,9 @@ set tap_distance 25
 # the engines' M6 pins and the rails.
 set bump_pitch 50.0
 set bump_offset 25.0
+# The eight-engine die's columns start 25 um in from the west edge. On a narrower die that leaves an
+# east strip over whole engines without a column, so the derivative centres its columns on the die.
+set bump_columns_centred [expr {$engine_columns != 4}]
 set bump_footprint 16.0            ;# the bump's contact along its straps, fed at three points
 set m9_strap_width 1.6             ;# the rule allows 2 um at most
 set m9_strap_spacing 2.4
@@ -127,12 +150,10 @@ set spare_focus_units {
   egress   {u_egress.g_entry* u_egress.out_entry* u_egress.skid_entry* u_egress.east_beat*}
   regs     {u_regs.* u_cdc.*}
   status   {u_status.*}
-  load0    {u_ingress.g_column?0?.*}
-  load1    {u_ingress.g_column?1?.*}
-  load2    {u_ingress.g_column?2?.*}
-  load3    {u_ingress.g_column?3?.*}
-  drain0   {u_egress.g_column?0?.*}
-  drain1   {u_egress.g_column?1?.*}
-  drain2   {u_egress.g_column?2?.*}
-  drain3   {u_egress.g_column?3?.*}
+}
+for {set column 0} {$column < $engine_columns} {incr column} {
+  lappend spare_focus_units load$column "u_ingress.g_column?$column?.*"
+}
+for {set column 0} {$column < $engine_columns} {incr column} {
+  lappend spare_focus_units drain$column "u_egress.g_column?$column?.*"
 }
