@@ -31,7 +31,8 @@ ci-early-top: build/synth/ancud_ldpc/synth.v
 # one or two while they are drawn (two netlist steps of about 16 GB each) and eight once they run. A lane
 # is stopped after 90 minutes, so that a hung part fails ci well inside the time that CI allows. The
 # release 1.3 parts end the layout lane, which without them is about 160 s shorter than the grant
-# check's lane, the longest with them.
+# check's lane, the longest with them. The derivative's parts of release 1.4 need no layout and follow
+# the grant check, which is the shortest lane without them.
 CI_TOP_MUTANT_JOBS := 8
 CI_MAKE_VARS := ENGINE_VIEW_DIR=build/pd/engine/placed PD_THREADS=8
 CI_LANE_LIMIT := 90m
@@ -40,7 +41,10 @@ CI_DIR := build/ci
 CI_LANES := mutants-top mutants-engine grants coverage layout
 CI_LANE_mutants-top := ci-mutants-top
 CI_LANE_mutants-engine := ci-mutants-engine ci-bench-engine bench-4state test-model
-CI_LANE_grants := bench-grants
+CI_LANE_grants := bench-grants derivative-sources derivative-sources-fault derivative-bench:derivative-sources \
+    derivative-bench-fault:derivative-sources derivative-range-proof:derivative-sources \
+    derivative-range-proof-fault:derivative-sources derivative-reset-4state:derivative-sources \
+    derivative-reset-4state-fault:derivative-reset-4state
 CI_LANE_coverage := coverage ci-bench-top
 CI_LANE_layout := synth equiv:synth place-engine:synth equiv-placed:place-engine gate:place-engine \
     check-floorplan:place-engine ci-early-engine:place-engine ci-early-top:synth place-top:place-engine \
