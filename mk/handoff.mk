@@ -1,27 +1,21 @@
-.PHONY: handoff handoff-timing handoff-timing-fault handoff-gds-fault handoff-spares-fault handoff-eco-fault
+.PHONY: handoff handoff-engine handoff-timing handoff-timing-fault handoff-gds-fault handoff-spares-fault handoff-eco-fault \
+    handoff-engine-fault engine-released engine-released-merge engine-released-fault engine-released-record
 
 # HANDOFF
-# Both levels for chip integration, in build/handoff, from the databases that the last sign-off runs
-# read. `make signoff` comes first: the handoff reruns neither layout nor sign-off, and refuses to start
-# when an input of either run has changed since. Each step below reruns when its inputs' content changes.
+# Every level for chip integration, in build/handoff, from the databases that the last sign-off runs
+# read. The engine's part is a step of its own (make handoff-engine), made right after the engine's
+# sign-off from that run alone, so that a top can be laid out from it before any top is signed off.
+# make handoff takes the engine's part from that step and adds the tops. Neither reruns layout or
+# sign-off, and each refuses to start when an input of a run it reads has changed since. Each step below
+# reruns when its inputs' content changes.
 # The top of release 1.3 (HANDOFF_TOP_LAYOUT, an ECO on the released top's base layers) takes the
 # released top's place when its DEF is there, with its own sign-off run and configuration, and the
 # handoff then lists the changes against the released top.
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
-HANDOFF_LEVELS := ldpc_engine ancud_ldpc
 HANDOFF_TOP_LAYOUT ?= build/pd/top_eco
 HANDOFF_BASE_TOP := build/pd/top
 HANDOFF_ECO := $(if $(filter-out $(HANDOFF_BASE_TOP),$(HANDOFF_TOP_LAYOUT:%/=%)),$(wildcard $(HANDOFF_TOP_LAYOUT)/final.def))
-PD_ldpc_engine := build/pd/engine
-PD_ancud_ldpc := $(if $(HANDOFF_ECO),$(HANDOFF_TOP_LAYOUT),$(HANDOFF_BASE_TOP))
-RUN_ldpc_engine := build/signoff/ldpc_engine
-RUN_ancud_ldpc := $(if $(HANDOFF_ECO),build/signoff/ancud_ldpc_eco,build/signoff/ancud_ldpc)
-HANDOFF_RUNS := $(RUN_ldpc_engine) $(RUN_ancud_ldpc)
-# Each level's configuration and the files it includes, under their own names.
-CONFIGS_ldpc_engine := signoff/ldpc_engine.toml signoff/ldpc_engine.limits.toml
-CONFIGS_ancud_ldpc := $(if $(HANDOFF_ECO),signoff/ancud_ldpc_eco.toml,signoff/ancud_ldpc.toml) \
-    signoff/ancud_ldpc.limits.toml signoff/ancud_ldpc_common.toml
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SESSIONS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(mode)/$(corner)))
 HANDOFF_TOLERANCE_PS := 0.1
@@ -32,6 +26,30 @@ VIEW_CORNER_FF := fast
 
 $(HANDOFF)/%: PD_THREADS := 4
 $(HANDOFF_WORK)/%: PD_THREADS := 4
+
+# LEVELS
+# The engine, then each top: layout, sign-off run, configuration with the files it includes (handed
+# off under their own names), constraints, engine count, the top's abstract of the engine, and the
+# settings that the top's flow scripts take. A top is added by such a block and its name in HANDOFF_TOPS.
+PD_ldpc_engine := build/pd/engine
+RUN_ldpc_engine := build/signoff/ldpc_engine
+CONFIGS_ldpc_engine := signoff/ldpc_engine.toml signoff/ldpc_engine.limits.toml
+CONSTRAINTS_ldpc_engine := constraints/ldpc_engine.sdc
+
+HANDOFF_TOPS := ancud_ldpc
+
+PD_ancud_ldpc := $(if $(HANDOFF_ECO),$(HANDOFF_TOP_LAYOUT),$(HANDOFF_BASE_TOP))
+RUN_ancud_ldpc := $(if $(HANDOFF_ECO),build/signoff/ancud_ldpc_eco,build/signoff/ancud_ldpc)
+CONFIGS_ancud_ldpc := $(if $(HANDOFF_ECO),signoff/ancud_ldpc_eco.toml,signoff/ancud_ldpc.toml) \
+    signoff/ancud_ldpc.limits.toml signoff/top_modes.toml signoff/ancud_ldpc_common.toml
+CONSTRAINTS_ancud_ldpc := constraints/ancud_ldpc.sdc
+ENGINES_ancud_ldpc := 8
+# A metal-only ECO keeps the released top's abstract of the engine.
+ABSTRACT_ancud_ldpc := $(firstword $(wildcard $(PD_ancud_ldpc)/ldpc_engine.lef) $(HANDOFF_BASE_TOP)/ldpc_engine.lef)
+FLOW_ENV_ancud_ldpc :=
+KEY_EXTRA_ancud_ldpc := $(if $(HANDOFF_ECO),$(HANDOFF_BASE_TOP)/final.def)
+
+HANDOFF_LEVELS := ldpc_engine $(HANDOFF_TOPS)
 
 # The constraint and timing sessions run in the open timer that sign-off runs. The layout tool's timer
 # reads slack up to 0.04 ps apart from it, enough for the constraints to pick another register for the
@@ -46,55 +64,286 @@ define handoff_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# SIGNED-OFF DATABASES
-# The sign-off parasitics are the same at every corner (ASAP7 has one set of extraction rules), so one
-# SPEF a level is handed off, and a difference between corners stops the handoff. The top's abstract of
-# the engine is the released top's, which a metal-only ECO keeps.
-HANDOFF_TOP_ENGINE_LEF := $(firstword $(wildcard $(PD_ancud_ldpc)/ldpc_engine.lef) $(HANDOFF_BASE_TOP)/ldpc_engine.lef)
-HANDOFF_DATABASES := $(foreach level,$(HANDOFF_LEVELS),$(PD_$(level))/final.def $(PD_$(level))/final.gds) \
-    build/pd/engine/ldpc_engine.lef $(foreach corner,slow typical fast,build/pd/engine/ldpc_engine_$(corner).lib) \
-    $(HANDOFF_TOP_ENGINE_LEF) $(foreach run,$(HANDOFF_RUNS),$(run)/report.json $(run)/parasitics/SS.spef) \
-    $(if $(HANDOFF_ECO),$(HANDOFF_BASE_TOP)/final.def)
-
-$(HANDOFF_WORK)/signoff.key: scripts/handoff.py FORCE
+# $(call handoff_current,RUN,OPTIONS): every input that the run's report hashed must still have that
+# content. The sign-off parasitics are the same at every corner (ASAP7 has one set of extraction rules),
+# so one SPEF a level is handed off, and a difference between corners stops the handoff.
+define handoff_current
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/handoff.py current $(HANDOFF_RUNS) > $@.runs
-	@for run in $(HANDOFF_RUNS); do for corner in TT FF; do \
-	    cmp -s $$run/parasitics/SS.spef $$run/parasitics/$$corner.spef \
-	        || { echo "FAIL handoff: $$run/parasitics/$$corner.spef differs from SS.spef"; exit 1; }; \
-	done; done
-	$(call handoff_key,$(HANDOFF_DATABASES))
-
-# COPIES
-# $(call handoff_copy,COPY,SOURCE,PREREQUISITES)
-define handoff_copy
-$(1): $(HANDOFF_WORK)/signoff.key $(3)
-	@mkdir -p $$(@D)
-	cp $(2) $$@
-HANDOFF_FILES += $(1)
+	$(PYTHON) scripts/handoff.py current $(2) $(1) > $@.runs
+	@for corner in TT FF; do \
+	    cmp -s $(1)/parasitics/SS.spef $(1)/parasitics/$$corner.spef \
+	        || { echo "FAIL handoff: $(1)/parasitics/$$corner.spef differs from SS.spef"; exit 1; }; \
+	done
 endef
 
-$(foreach level,$(HANDOFF_LEVELS), \
-    $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).gds,$(PD_$(level))/final.gds)) \
-    $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).spef,$(RUN_$(level))/parasitics/SS.spef)) \
-    $(foreach config,$(CONFIGS_$(level)),$(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(notdir $(config)),$(config),$(config)))))
-$(eval $(call handoff_copy,$(HANDOFF)/ldpc_engine/ldpc_engine.lef,build/pd/engine/ldpc_engine.lef))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF)/ldpc_engine/ldpc_engine_$(corner).lib,build/pd/engine/ldpc_engine_$(VIEW_CORNER_$(corner)).lib)))
+# $(call handoff_copy,COPY,SOURCE,PREREQUISITES)
+# A copy replaces the old file in one step, since a top's layout or sign-off may be reading it.
+define handoff_copy
+$(1): $(3)
+	@mkdir -p $$(@D)
+	cp $(2) $$@.part && mv $$@.part $$@
+endef
+
+# $(call handoff_constraints,LEVEL,LOG PREFIX): the level's SDC for each mode and corner, in parallel.
+define handoff_constraints
+	printf '%s\n' $(addprefix $(1)/,$(HANDOFF_SESSIONS)) \
+	    | xargs -P $(HANDOFF_JOBS) -I{} sh -c 'set -- $$(echo {} | tr / " "); \
+	        log=$(2)_$$1_$$2_$$3.log; \
+	        HANDOFF_DIR=$(HANDOFF) HANDOFF_CONSTRAINTS=$(CONSTRAINTS_$(1)) HANDOFF_LEVEL=$$1 HANDOFF_MODE=$$2 HANDOFF_CORNER=$$3 \
+	            $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $$log 2>&1 \
+	            && grep -q "^wrote " $$log || { echo "constraints of {} failed, see $$log"; exit 255; }'
+endef
+
+# SEQUENTIAL CELLS
+# A copy of the kit's sequential library a Vt and corner, without the condition on the clock gates'
+# arcs, which stops the clock in shift mode (scripts/strip_gate_condition.tcl). Sign-off times with
+# such a copy, and timing from the handoff must too.
+HANDOFF_SEQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/kit/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(HANDOFF)/kit/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/strip_gate_condition.tcl
+	tclsh scripts/strip_gate_condition.tcl $< $@
+
+HANDOFF_CELL_LEF := --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+# THE ENGINE'S STEP
+# Keyed on the engine's sign-off run alone: its report (verdict PASS), the files it read, its own SPEF
+# and its configuration. The engine's database, flow extraction and views are not read by sign-off,
+# so they are tied to the signed-off DEF before anything is handed off: the database must write that DEF
+# again, a fresh extraction must give each net the flow's total capacitance, and the views written again
+# from the database must equal those of the engine's build folder. The clock table is read from the same
+# database, as the top's flow reads it (flow/top/11_engine_clock.tcl). The step writes build/handoff/ldpc_engine
+# and the kit's copies in build/handoff/kit, which timing from the engine's folder needs.
+ENGINE_HANDOFF := $(HANDOFF)/ldpc_engine
+ENGINE_HANDOFF_WORK := $(HANDOFF_WORK)/ldpc_engine
+ENGINE_RELEASE_RECORD := runs/engine_gds_content.txt
+ENGINE_VIEWS_KEPT := $(PD_ldpc_engine)/ldpc_engine.lef $(foreach corner,slow typical fast,$(PD_ldpc_engine)/ldpc_engine_$(corner).lib)
+ENGINE_TIE_PD := $(ENGINE_HANDOFF_WORK)/pd
+
+$(ENGINE_HANDOFF_WORK)/signoff.key: scripts/handoff.py FORCE
+	$(call handoff_current,$(RUN_ldpc_engine),--require-pass)
+	$(call handoff_key,$(RUN_ldpc_engine)/report.json $(RUN_ldpc_engine)/parasitics/SS.spef $(CONFIGS_ldpc_engine) \
+	    $(PD_ldpc_engine)/final.def $(PD_ldpc_engine)/final.gds $(PD_ldpc_engine)/final.odb $(PD_ldpc_engine)/final.spef \
+	    $(ENGINE_VIEWS_KEPT))
+
+$(ENGINE_HANDOFF_WORK)/layout.key: $(ENGINE_HANDOFF_WORK)/signoff.key scripts/handoff_engine_layout.tcl \
+    flow/engine/20_views.tcl flow/top/11_engine_clock.tcl flow/engine/settings.tcl flow/common/stage.tcl \
+    flow/common/platform.tcl flow/common/query.tcl flow/common/corners.tcl $(CONSTRAINTS_ldpc_engine) FORCE
+	$(call handoff_key,)
+
+$(ENGINE_HANDOFF_WORK)/layout.txt: $(ENGINE_HANDOFF_WORK)/layout.key
+	rm -rf $(ENGINE_TIE_PD) $(ENGINE_HANDOFF_WORK)/layout && mkdir -p $(ENGINE_TIE_PD)/engine $(ENGINE_HANDOFF_WORK)/logs
+	ln -s $(abspath $(PD_ldpc_engine)/final.odb) $(abspath $(PD_ldpc_engine)/final.spef) $(ENGINE_TIE_PD)/engine/
+	PD_BUILD=$(abspath $(ENGINE_TIE_PD)) HANDOFF_LAYOUT_OUT=$(ENGINE_HANDOFF_WORK)/layout $(PNR) scripts/handoff_engine_layout.tcl \
+	    > $(ENGINE_HANDOFF_WORK)/logs/layout.log 2>&1 || { tail -20 $(ENGINE_HANDOFF_WORK)/logs/layout.log; exit 1; }
+	for corner in slow typical fast; do \
+	    PD_BUILD=$(abspath $(ENGINE_TIE_PD)) VIEW_CORNER=$$corner $(PNR) flow/engine/20_views.tcl \
+	        > $(ENGINE_HANDOFF_WORK)/logs/views_$$corner.log 2>&1 || { tail -20 $(ENGINE_HANDOFF_WORK)/logs/views_$$corner.log; exit 1; }; \
+	    PD_BUILD=$(abspath $(ENGINE_TIE_PD)) ENGINE_CORNER=$$corner $(PNR) flow/top/11_engine_clock.tcl \
+	        > $(ENGINE_HANDOFF_WORK)/logs/clock_$$corner.log 2>&1 || { tail -20 $(ENGINE_HANDOFF_WORK)/logs/clock_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/handoff.py layout --def $(PD_ldpc_engine)/final.def --def-again $(ENGINE_HANDOFF_WORK)/layout/final.def \
+	    --spef $(PD_ldpc_engine)/final.spef --spef-again $(ENGINE_HANDOFF_WORK)/layout/final.spef \
+	    $(foreach view,$(ENGINE_VIEWS_KEPT),--view $(view)=$(ENGINE_TIE_PD)/engine/$(notdir $(view))) > $@.new \
+	    || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# COPIES AND TABLES
+ENGINE_HANDOFF_FILES := $(ENGINE_HANDOFF)/ldpc_engine.gds $(ENGINE_HANDOFF)/ldpc_engine.spef \
+    $(ENGINE_HANDOFF)/ldpc_engine.report.json $(ENGINE_HANDOFF)/ldpc_engine.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_HANDOFF)/ldpc_engine_$(corner).lib) \
+    $(foreach config,$(CONFIGS_ldpc_engine),$(ENGINE_HANDOFF)/$(notdir $(config)))
+
+$(eval $(call handoff_copy,$(ENGINE_HANDOFF)/ldpc_engine.gds,$(PD_ldpc_engine)/final.gds,$(ENGINE_HANDOFF_WORK)/signoff.key))
+$(eval $(call handoff_copy,$(ENGINE_HANDOFF)/ldpc_engine.spef,$(RUN_ldpc_engine)/parasitics/SS.spef,$(ENGINE_HANDOFF_WORK)/signoff.key))
+$(eval $(call handoff_copy,$(ENGINE_HANDOFF)/ldpc_engine.report.json,$(RUN_ldpc_engine)/report.json,$(ENGINE_HANDOFF_WORK)/signoff.key))
+$(eval $(call handoff_copy,$(ENGINE_HANDOFF)/ldpc_engine.lef,$(PD_ldpc_engine)/ldpc_engine.lef,$(ENGINE_HANDOFF_WORK)/layout.txt))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(ENGINE_HANDOFF)/ldpc_engine_$(corner).lib,$(PD_ldpc_engine)/ldpc_engine_$(VIEW_CORNER_$(corner)).lib,$(ENGINE_HANDOFF_WORK)/layout.txt)))
+$(foreach config,$(CONFIGS_ldpc_engine),$(eval $(call handoff_copy,$(ENGINE_HANDOFF)/$(notdir $(config)),$(config),$(ENGINE_HANDOFF_WORK)/signoff.key $(config))))
+
+ENGINE_HANDOFF_FILES += $(ENGINE_HANDOFF)/ldpc_engine.clock.csv $(ENGINE_HANDOFF)/ldpc_engine.spares.csv
+
+$(ENGINE_HANDOFF)/ldpc_engine.clock.csv: $(ENGINE_HANDOFF_WORK)/layout.txt
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff.py clock --out $@ $(foreach corner,slow typical fast,$(ENGINE_TIE_PD)/top/engine_clock_$(corner).tcl)
 
 # SPARE CELLS
 # Every spare of a level with its master, cluster, placement origin and orientation, and whether an ECO
 # has used it, from the DEF that sign-off read, for a metal-only ECO at the chip. A level without spares
 # stops the handoff.
-HANDOFF_CELL_LEF := --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+$(ENGINE_HANDOFF)/ldpc_engine.spares.csv: $(ENGINE_HANDOFF_WORK)/signoff.key
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff.py spares $(HANDOFF_CELL_LEF) --def $(PD_ldpc_engine)/final.def --out $@
 
-define handoff_spares
-$(HANDOFF)/$(1)/$(1).spares.csv: $(HANDOFF_WORK)/signoff.key
-	@mkdir -p $$(@D)
-	$(PYTHON) scripts/handoff.py spares $(HANDOFF_CELL_LEF) --def $(PD_$(1))/final.def --out $$@
-HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).spares.csv
+# ROUTED NETLISTS
+ENGINE_NETLISTS := $(ENGINE_HANDOFF)/ldpc_engine.v $(ENGINE_HANDOFF)/ldpc_engine.pg.v
+ENGINE_HANDOFF_FILES += $(ENGINE_NETLISTS)
+
+$(ENGINE_HANDOFF_WORK)/netlists.key: $(ENGINE_HANDOFF_WORK)/signoff.key flow/common/write_routed_netlist.tcl \
+    flow/common/stage.tcl flow/common/platform.tcl FORCE
+	$(call handoff_key,)
+
+$(ENGINE_NETLISTS) &: $(ENGINE_HANDOFF_WORK)/netlists.key
+	@mkdir -p $(ENGINE_HANDOFF_WORK)/logs
+	NETLIST_LEVEL=engine NETLIST_OUT=$(ENGINE_HANDOFF)/ldpc_engine $(PNR) flow/common/write_routed_netlist.tcl \
+	    > $(ENGINE_HANDOFF_WORK)/logs/netlist.log 2>&1 || { tail -20 $(ENGINE_HANDOFF_WORK)/logs/netlist.log; exit 1; }
+
+# CONSTRAINTS
+# One SDC a mode and corner, written from the handed-off netlist and SPEF.
+ENGINE_SDC := $(foreach session,$(HANDOFF_SESSIONS),$(ENGINE_HANDOFF)/ldpc_engine.$(subst /,.,$(session)).sdc)
+ENGINE_HANDOFF_FILES += $(ENGINE_SDC)
+
+$(ENGINE_HANDOFF_WORK)/sdc.key: $(ENGINE_NETLISTS) $(ENGINE_HANDOFF)/ldpc_engine.spef $(HANDOFF_SEQ_LIBS) \
+    scripts/handoff_sdc.tcl scripts/handoff_design.tcl $(CONSTRAINTS_ldpc_engine) FORCE
+	$(call handoff_key,)
+
+$(ENGINE_SDC) &: $(ENGINE_HANDOFF_WORK)/sdc.key
+	@mkdir -p $(ENGINE_HANDOFF_WORK)/logs
+	$(call handoff_constraints,ldpc_engine,$(ENGINE_HANDOFF_WORK)/logs/sdc)
+
+# TIMING AND MANIFEST
+# The engine timed from the folder alone, each figure against its sign-off report, then the GDS's
+# content hash and the manifest: the run, the commit and every file of the folder and of kit/.
+$(ENGINE_HANDOFF)/ldpc_engine.timing_check.txt: HANDOFF_CHECK_WORK := $(ENGINE_HANDOFF_WORK)/timing
+$(ENGINE_HANDOFF)/ldpc_engine.timing_check.txt: $(ENGINE_HANDOFF_FILES) $(HANDOFF_SEQ_LIBS) scripts/handoff_timing.tcl
+	$(call handoff_timing,ldpc_engine)
+	cp $(ENGINE_HANDOFF_WORK)/timing/comparison.txt $@
+
+$(ENGINE_HANDOFF_WORK)/gds_content.txt: $(ENGINE_HANDOFF)/ldpc_engine.gds scripts/gds_content.py
+	$(PYTHON_EXE) scripts/gds_content.py $< > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+
+ENGINE_HANDOFF_ARGS := --layout ldpc_engine=$(PD_ldpc_engine) --run ldpc_engine=$(RUN_ldpc_engine) \
+    $(addprefix --config ldpc_engine=,$(CONFIGS_ldpc_engine))
+
+$(ENGINE_HANDOFF)/manifest.json: $(ENGINE_HANDOFF_FILES) $(HANDOFF_SEQ_LIBS) $(ENGINE_HANDOFF)/ldpc_engine.timing_check.txt \
+    $(ENGINE_HANDOFF_WORK)/gds_content.txt $(ENGINE_RELEASE_RECORD)
+	sha256sum --check --quiet $(ENGINE_HANDOFF_WORK)/signoff.key \
+	    || { echo "FAIL handoff: the engine's databases changed while the handoff was made"; exit 1; }
+	$(PYTHON) scripts/handoff.py manifest --folder $(HANDOFF) --only ldpc_engine kit --out ldpc_engine/manifest.json \
+	    --target "make handoff-engine" $(ENGINE_HANDOFF_ARGS) \
+	    --gds-content $(ENGINE_HANDOFF_WORK)/gds_content.txt --released $(ENGINE_RELEASE_RECORD)
+
+handoff-engine: $(ENGINE_HANDOFF)/manifest.json
+	@sha256sum --check --quiet $(ENGINE_HANDOFF_WORK)/signoff.key \
+	    || { echo "FAIL handoff: the engine's databases changed while the handoff was made"; exit 1; }
+	@echo "$(ENGINE_HANDOFF): $$(ls $(ENGINE_HANDOFF) | wc -l) files from $(RUN_ldpc_engine), $$(tail -1 $(ENGINE_HANDOFF)/ldpc_engine.timing_check.txt)"
+
+# Each tie of the engine's layout to its sign-off must refuse a bad input: a DEF with one byte changed,
+# a SPEF with one net's capacitance 1% higher, and a view with one byte changed. A run whose verdict is
+# not PASS must be refused as well.
+ENGINE_FAULT := $(ENGINE_HANDOFF_WORK)/fault
+
+handoff-engine-fault: $(ENGINE_HANDOFF_WORK)/layout.txt
+	@rm -rf $(ENGINE_FAULT) && mkdir -p $(ENGINE_FAULT)/run
+	@$(PYTHON) -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); at = data.index(b"PLACED ( ") + 9; \
+	    data[at] = ord("1") if data[at] != ord("1") else ord("2"); open(sys.argv[2], "wb").write(data)' \
+	    $(PD_ldpc_engine)/final.def $(ENGINE_FAULT)/final.def
+	@awk '!done && /^\*D_NET / { $$3 = sprintf("%.6g", $$3 * 1.01); done = 1 } 1' \
+	    $(ENGINE_HANDOFF_WORK)/layout/final.spef > $(ENGINE_FAULT)/final.spef
+	@sed '0,/SIZE 135.648/s//SIZE 135.649/' $(PD_ldpc_engine)/ldpc_engine.lef > $(ENGINE_FAULT)/ldpc_engine.lef
+	@for entry in def:$(ENGINE_FAULT)/final.def:$(ENGINE_HANDOFF_WORK)/layout/final.spef:$(PD_ldpc_engine)/ldpc_engine.lef:handoff:def \
+	    spef:$(ENGINE_HANDOFF_WORK)/layout/final.def:$(ENGINE_FAULT)/final.spef:$(PD_ldpc_engine)/ldpc_engine.lef:handoff:spef \
+	    view:$(ENGINE_HANDOFF_WORK)/layout/final.def:$(ENGINE_HANDOFF_WORK)/layout/final.spef:$(ENGINE_FAULT)/ldpc_engine.lef:handoff:view; do \
+	    IFS=: read -r name def spef lef expect <<< "$$entry"; log=$(ENGINE_FAULT)/$$name.log; \
+	    if $(PYTHON) scripts/handoff.py layout --def $(PD_ldpc_engine)/final.def --def-again $$def \
+	        --spef $(PD_ldpc_engine)/final.spef --spef-again $$spef \
+	        --view $$lef=$(ENGINE_TIE_PD)/engine/ldpc_engine.lef > $$log 2>&1; then \
+	        echo "$$name: the layout tie passed a bad input"; exit 1; fi; \
+	    grep -q "^FAIL $$expect" $$log || { echo "$$name: failed, but not with '$$expect'"; cat $$log; exit 1; }; \
+	    echo "$$name: $$(grep -m1 '^FAIL' $$log)"; \
+	done
+	@sed 's/"verdict": "PASS"/"verdict": "FAIL"/' $(RUN_ldpc_engine)/report.json > $(ENGINE_FAULT)/run/report.json
+	@if $(PYTHON) scripts/handoff.py current --require-pass $(ENGINE_FAULT)/run > $(ENGINE_FAULT)/verdict.log 2>&1; then \
+	    echo "verdict: the currency check passed a failed run"; exit 1; fi
+	@echo "verdict: $$(grep -A1 '^FAIL' $(ENGINE_FAULT)/verdict.log | tail -1)"
+
+# THE TOPS
+# For each top: the currency of its run, copies, spares, netlists, views and constraints. The flow's
+# scripts read a top from build_dir top, so each top gets a folder of links to its handed-off DEF and its
+# abstract of the engine, and PD_BUILD names it. They read the engine's views from the engine's handoff,
+# under the flow's names, through ENGINE_LEF.
+HANDOFF_FILES :=
+
+# $(call handoff_top_folder,TOP)
+define handoff_top_folder
+	rm -rf $(HANDOFF_WORK)/$(1)/pd/top $(HANDOFF_WORK)/$(1)/engine_views
+	mkdir -p $(HANDOFF_WORK)/$(1)/pd/top $(HANDOFF_WORK)/$(1)/engine_views
+	ln -s $(abspath $(PD_$(1))/final.def) $(HANDOFF_WORK)/$(1)/pd/top/final.def
+	ln -s $(abspath $(ABSTRACT_$(1))) $(HANDOFF_WORK)/$(1)/pd/top/ldpc_engine.lef
+	ln -s $(abspath $(ENGINE_HANDOFF))/ldpc_engine.lef $(HANDOFF_WORK)/$(1)/engine_views/
+	$(foreach corner,$(HANDOFF_CORNERS),ln -s $(abspath $(ENGINE_HANDOFF))/ldpc_engine_$(corner).lib $(HANDOFF_WORK)/$(1)/engine_views/ldpc_engine_$(VIEW_CORNER_$(corner)).lib &&) true
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spares,$(level))))
+# $(call handoff_flow_env,TOP): the settings of the top's flow scripts in the handoff's sessions
+handoff_flow_env = PD_BUILD=$(abspath $(HANDOFF_WORK)/$(1)/pd) ENGINE_LEF=$(abspath $(HANDOFF_WORK)/$(1)/engine_views)/ldpc_engine.lef \
+    $(FLOW_ENV_$(1))
+
+define handoff_top
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/$(1)/$(1).spares.csv \
+    $(foreach config,$(CONFIGS_$(1)),$(HANDOFF)/$(1)/$(notdir $(config))) \
+    $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v \
+    $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+    $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF)/$(1)/$(1).$(subst /,.,$(session)).sdc)
+
+$(HANDOFF_WORK)/$(1)/signoff.key: scripts/handoff.py FORCE
+	$$(call handoff_current,$(RUN_$(1)))
+	$$(call handoff_key,$(RUN_$(1))/report.json $(RUN_$(1))/parasitics/SS.spef $(PD_$(1))/final.def $(PD_$(1))/final.gds \
+	    $(ABSTRACT_$(1)) $(KEY_EXTRA_$(1)))
+
+$(call handoff_copy,$(HANDOFF)/$(1)/$(1).gds,$(PD_$(1))/final.gds,$(HANDOFF_WORK)/$(1)/signoff.key)
+$(call handoff_copy,$(HANDOFF)/$(1)/$(1).spef,$(RUN_$(1))/parasitics/SS.spef,$(HANDOFF_WORK)/$(1)/signoff.key)
+$(foreach config,$(CONFIGS_$(1)),$(call handoff_copy,$(HANDOFF)/$(1)/$(notdir $(config)),$(config),$(HANDOFF_WORK)/$(1)/signoff.key $(config))
+)
+
+$(HANDOFF)/$(1)/$(1).spares.csv: $(HANDOFF_WORK)/$(1)/signoff.key
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/handoff.py spares $(HANDOFF_CELL_LEF) --def $(PD_$(1))/final.def --out $$@
+
+$(HANDOFF_WORK)/$(1)/netlists.key: $(HANDOFF_WORK)/$(1)/signoff.key flow/common/write_routed_netlist.tcl \
+    flow/common/stage.tcl flow/common/platform.tcl flow/top/settings.tcl FORCE
+	$$(call handoff_key,)
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v &: $(HANDOFF_WORK)/$(1)/netlists.key
+	@mkdir -p $(HANDOFF_WORK)/$(1)/logs $(HANDOFF)/$(1)
+	$$(call handoff_top_folder,$(1))
+	$$(call handoff_flow_env,$(1)) NETLIST_LEVEL=top NETLIST_OUT=$(HANDOFF)/$(1)/$(1) \
+	    $$(PNR) flow/common/write_routed_netlist.tcl > $(HANDOFF_WORK)/$(1)/logs/netlist.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/$(1)/logs/netlist.log; exit 1; }
+
+# LEF and one timing view a corner, each corner in a session of its own, timed with the SPEF that is
+# handed off.
+$(HANDOFF_WORK)/$(1)/views.key: $(HANDOFF_WORK)/$(1)/signoff.key $(HANDOFF)/$(1)/$(1).spef flow/top/20_views.tcl \
+    flow/top/settings.tcl flow/common/stage.tcl flow/common/platform.tcl flow/common/corners.tcl \
+    flow/common/query.tcl $(CONSTRAINTS_$(1)) $(ENGINE_HANDOFF)/ldpc_engine.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_HANDOFF)/ldpc_engine_$(corner).lib) FORCE
+	$$(call handoff_key,)
+
+$(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) &: $(HANDOFF_WORK)/$(1)/views.key
+	@mkdir -p $(HANDOFF_WORK)/$(1)/logs $(HANDOFF_WORK)/$(1)/views
+	$$(call handoff_top_folder,$(1))
+	for corner in $(HANDOFF_CORNERS); do \
+	    case $$$$corner in SS) view=slow;; TT) view=typical;; FF) view=fast;; esac; \
+	    $$(call handoff_flow_env,$(1)) VIEW_CORNER=$$$$view \
+	        VIEW_DIR=$(abspath $(HANDOFF_WORK)/$(1)/views) VIEW_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+	        $$(PNR) flow/top/20_views.tcl > $(HANDOFF_WORK)/$(1)/logs/views_$$$$corner.log 2>&1 \
+	        || { tail -30 $(HANDOFF_WORK)/$(1)/logs/views_$$$$corner.log; exit 1; }; \
+	    cp $(HANDOFF_WORK)/$(1)/views/$(1)_$$$$view.lib $(HANDOFF)/$(1)/$(1)_$$$$corner.lib || exit 1; \
+	done
+	cp $(HANDOFF_WORK)/$(1)/views/$(1).lef $(HANDOFF)/$(1)/
+
+# One SDC a mode and corner, written from the handed-off netlist and SPEF.
+$(HANDOFF_WORK)/$(1)/sdc.key: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef $(ENGINE_HANDOFF)/ldpc_engine.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_HANDOFF)/ldpc_engine_$(corner).lib) $(HANDOFF_SEQ_LIBS) \
+    scripts/handoff_sdc.tcl scripts/handoff_design.tcl $(CONSTRAINTS_$(1)) FORCE
+	$$(call handoff_key,)
+
+$(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF)/$(1)/$(1).$(subst /,.,$(session)).sdc) &: $(HANDOFF_WORK)/$(1)/sdc.key
+	@mkdir -p $(HANDOFF_WORK)/$(1)/logs
+	$$(call handoff_constraints,$(1),$(HANDOFF_WORK)/$(1)/logs/sdc)
+endef
+
+$(foreach top,$(HANDOFF_TOPS),$(eval $(call handoff_top,$(top))))
 
 # The engine's placed DEF from before the spares went in must be refused.
 handoff-spares-fault: build/pd/engine/9_place.odb
@@ -112,7 +361,7 @@ handoff-spares-fault: build/pd/engine/9_place.odb
 HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 HANDOFF_ECO_LIST := $(HANDOFF)/ancud_ldpc/ancud_ldpc.eco.rst
 
-$(HANDOFF_ECO_LIST): $(HANDOFF_WORK)/signoff.key scripts/eco_compare.py scripts/spare_use.py
+$(HANDOFF_ECO_LIST): $(HANDOFF_WORK)/ancud_ldpc/signoff.key scripts/eco_compare.py scripts/spare_use.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/handoff.py eco $(HANDOFF_CELL_LEF) --tech-lef $(HANDOFF_TECH_LEF) \
 	    --base $(HANDOFF_BASE_TOP)/final.def --eco $(PD_ancud_ldpc)/final.def --out $@
@@ -130,88 +379,6 @@ handoff-eco-fault:
 	    grep -q "^FAIL handoff: .*$$expect" $$log || { echo "$$name: failed, but not with '$$expect'"; cat $$log; exit 1; }; \
 	    echo "$$name: $$(grep -m1 '^FAIL' $$log)"; \
 	done
-
-# SEQUENTIAL CELLS
-# A copy of the kit's sequential library a Vt and corner, without the condition on the clock gates'
-# arcs, which stops the clock in shift mode (scripts/strip_gate_condition.tcl). Sign-off times with
-# such a copy, and timing from the handoff must too.
-HANDOFF_SEQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/kit/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
-HANDOFF_FILES += $(HANDOFF_SEQ_LIBS)
-
-$(HANDOFF)/kit/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/strip_gate_condition.tcl
-	tclsh scripts/strip_gate_condition.tcl $< $@
-
-# THE TOP'S LAYOUT FOLDER
-# The flow's scripts read the top from build_dir top, so they get a folder of links to the handed-off
-# top's DEF and its abstract of the engine, and PD_BUILD names it.
-HANDOFF_PD := $(HANDOFF_WORK)/pd
-
-define handoff_top_folder
-	rm -rf $(HANDOFF_PD)/top && mkdir -p $(HANDOFF_PD)/top
-	ln -s $(abspath $(PD_ancud_ldpc)/final.def) $(HANDOFF_PD)/top/final.def
-	ln -s $(abspath $(HANDOFF_TOP_ENGINE_LEF)) $(HANDOFF_PD)/top/ldpc_engine.lef
-endef
-
-# ROUTED NETLISTS
-HANDOFF_NETLISTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level).pg.v)
-HANDOFF_FILES += $(HANDOFF_NETLISTS)
-
-$(HANDOFF_WORK)/netlists.key: $(HANDOFF_WORK)/signoff.key flow/common/write_routed_netlist.tcl flow/common/stage.tcl \
-    flow/common/platform.tcl flow/top/settings.tcl FORCE
-	$(call handoff_key,)
-
-$(HANDOFF_NETLISTS) &: $(HANDOFF_WORK)/netlists.key
-	@mkdir -p $(HANDOFF_WORK)/logs
-	NETLIST_LEVEL=engine NETLIST_OUT=$(HANDOFF)/ldpc_engine/ldpc_engine $(PNR) flow/common/write_routed_netlist.tcl \
-	    > $(HANDOFF_WORK)/logs/netlist_engine.log 2>&1 || { tail -20 $(HANDOFF_WORK)/logs/netlist_engine.log; exit 1; }
-	$(handoff_top_folder)
-	PD_BUILD=$(abspath $(HANDOFF_PD)) NETLIST_LEVEL=top NETLIST_OUT=$(HANDOFF)/ancud_ldpc/ancud_ldpc \
-	    $(PNR) flow/common/write_routed_netlist.tcl > $(HANDOFF_WORK)/logs/netlist_top.log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK)/logs/netlist_top.log; exit 1; }
-
-# VIEWS OF THE TOP
-# LEF and one timing view a corner, each corner in a session of its own, timed with the SPEF that is
-# handed off.
-HANDOFF_TOP_VIEWS := $(HANDOFF)/ancud_ldpc/ancud_ldpc.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ancud_ldpc/ancud_ldpc_$(corner).lib)
-HANDOFF_FILES += $(HANDOFF_TOP_VIEWS)
-
-$(HANDOFF_WORK)/views.key: $(HANDOFF_WORK)/signoff.key $(HANDOFF)/ancud_ldpc/ancud_ldpc.spef flow/top/20_views.tcl \
-    flow/top/settings.tcl flow/common/stage.tcl flow/common/platform.tcl flow/common/corners.tcl \
-    flow/common/query.tcl constraints/ancud_ldpc.sdc FORCE
-	$(call handoff_key,)
-
-$(HANDOFF_TOP_VIEWS) &: $(HANDOFF_WORK)/views.key
-	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/views
-	$(handoff_top_folder)
-	for corner in $(HANDOFF_CORNERS); do \
-	    case $$corner in SS) view=slow;; TT) view=typical;; FF) view=fast;; esac; \
-	    PD_BUILD=$(abspath $(HANDOFF_PD)) VIEW_CORNER=$$view VIEW_DIR=$(abspath $(HANDOFF_WORK)/views) \
-	        VIEW_SPEF=$(HANDOFF)/ancud_ldpc/ancud_ldpc.spef \
-	        $(PNR) flow/top/20_views.tcl > $(HANDOFF_WORK)/logs/views_$$corner.log 2>&1 \
-	        || { tail -30 $(HANDOFF_WORK)/logs/views_$$corner.log; exit 1; }; \
-	    cp $(HANDOFF_WORK)/views/ancud_ldpc_$$view.lib $(HANDOFF)/ancud_ldpc/ancud_ldpc_$$corner.lib || exit 1; \
-	done
-	cp $(HANDOFF_WORK)/views/ancud_ldpc.lef $(HANDOFF)/ancud_ldpc/
-
-# CONSTRAINTS
-# One SDC a level, mode and corner, written from the handed-off netlist and SPEF.
-HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF)/$(level)/$(level).$(subst /,.,$(session)).sdc))
-HANDOFF_FILES += $(HANDOFF_SDC)
-
-$(HANDOFF_WORK)/sdc.key: $(HANDOFF_NETLISTS) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).spef) \
-    $(HANDOFF)/ldpc_engine/ldpc_engine.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ldpc_engine/ldpc_engine_$(corner).lib) \
-    $(HANDOFF_SEQ_LIBS) scripts/handoff_sdc.tcl scripts/handoff_design.tcl constraints/ldpc_engine.sdc \
-    constraints/ancud_ldpc.sdc FORCE
-	$(call handoff_key,)
-
-$(HANDOFF_SDC) &: $(HANDOFF_WORK)/sdc.key
-	@mkdir -p $(HANDOFF_WORK)/logs
-	printf '%s\n' $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(HANDOFF_SESSIONS))) \
-	    | xargs -P $(HANDOFF_JOBS) -I{} sh -c 'set -- $$(echo {} | tr / " "); \
-	        log=$(HANDOFF_WORK)/logs/sdc_$$1_$$2_$$3.log; \
-	        HANDOFF_DIR=$(HANDOFF) HANDOFF_LEVEL=$$1 HANDOFF_MODE=$$2 HANDOFF_CORNER=$$3 $(HANDOFF_TIMER) scripts/handoff_sdc.tcl \
-	            > $$log 2>&1 \
-	            && grep -q "^wrote " $$log || { echo "constraints of {} failed, see $$log"; exit 255; }'
 
 # TIMING FROM THE HANDOFF ALONE
 # Each level in one session a mode and corner, from the handoff folder and the kit only. Every setup
@@ -279,23 +446,96 @@ handoff-timing-levels:
 	$(call handoff_timing,$(HANDOFF_CHECK_LEVELS))
 
 # MERGED GDS
-# The top's GDS must hold the eight engines, each with its own layout. The fault run gives the engine's
-# GDS in place of the top's, which the check must refuse.
-HANDOFF_GDS_CHECK := $(PYTHON_EXE) scripts/handoff_gds.py --top ancud_ldpc --block ldpc_engine --copies 8
+# Each top's GDS must hold its engines, each with its own layout. The fault run gives the engine's GDS
+# in place of the top's, which the check must refuse.
+HANDOFF_GDS_CHECK = $(PYTHON_EXE) scripts/handoff_gds.py --top $(1) --block ldpc_engine --copies $(ENGINES_$(1))
 
 handoff-gds-fault:
-	if $(HANDOFF_GDS_CHECK) $(HANDOFF)/ldpc_engine/ldpc_engine.gds; then echo "the GDS check passed the engine's GDS"; exit 1; fi
+	if $(call HANDOFF_GDS_CHECK,ancud_ldpc) $(ENGINE_HANDOFF)/ldpc_engine.gds; then echo "the GDS check passed the engine's GDS"; exit 1; fi
 	@echo "the GDS check refused the engine's GDS as the top's, as it must"
 
 # MANIFEST
 # Every file with its checksum and source, the commit and the sign-off runs. The timing comparison goes
-# into the folder too.
-handoff: $(HANDOFF_FILES)
-	$(HANDOFF_GDS_CHECK) $(HANDOFF)/ancud_ldpc/ancud_ldpc.gds
-	$(MAKE) --no-print-directory handoff-timing
-	cp $(HANDOFF_WORK)/timing/comparison.txt $(HANDOFF)/timing_check.txt
-	@sha256sum $(HANDOFF_DATABASES) scripts/handoff.py | cmp -s - $(HANDOFF_WORK)/signoff.key \
-	    || { echo "FAIL handoff: the databases changed while the handoff was made"; exit 1; }
-	$(PYTHON) scripts/handoff.py manifest --folder $(HANDOFF) --target "make handoff" \
-	    $(foreach level,$(HANDOFF_LEVELS),--layout $(level)=$(PD_$(level)) --run $(level)=$(RUN_$(level)) \
-	    $(addprefix --config $(level)=,$(CONFIGS_$(level)))) $(if $(HANDOFF_ECO),--eco-base $(HANDOFF_BASE_TOP))
+# into the folder too: the engine's from its own step, which is not run again, and the tops' made here.
+handoff: handoff-engine $(HANDOFF_FILES)
+	$(foreach top,$(HANDOFF_TOPS),$(call HANDOFF_GDS_CHECK,$(top)) $(HANDOFF)/$(top)/$(top).gds &&) true
+	$(MAKE) --no-print-directory handoff-timing-levels HANDOFF_CHECK_LEVELS="$(HANDOFF_TOPS)"
+	cat $(ENGINE_HANDOFF)/ldpc_engine.timing_check.txt $(HANDOFF_WORK)/timing/comparison.txt > $(HANDOFF)/timing_check.txt
+	@for key in $(ENGINE_HANDOFF_WORK)/signoff.key $(foreach top,$(HANDOFF_TOPS),$(HANDOFF_WORK)/$(top)/signoff.key); do \
+	    sha256sum --check --quiet $$key || { echo "FAIL handoff: the databases of $$key changed while the handoff was made"; exit 1; }; \
+	done
+	$(PYTHON) scripts/handoff.py manifest --folder $(HANDOFF) --target "make handoff" $(ENGINE_HANDOFF_ARGS) \
+	    $(foreach top,$(HANDOFF_TOPS),--layout $(top)=$(PD_$(top)) --run $(top)=$(RUN_$(top)) \
+	    $(addprefix --config $(top)=,$(CONFIGS_$(top)))) $(if $(HANDOFF_ECO),--eco-base $(HANDOFF_BASE_TOP))
+
+# THE ENGINE AS RELEASED
+# The engine's routed DEF must be release 1.2's byte for byte, and its GDS the released one by content
+# (scripts/gds_content.py: cells, hierarchy and every shape by layer and datatype), since each merge
+# writes its own time stamps. Both values are in runs/engine_gds_content.txt, written from a release
+# run's build folder by make engine-released-record ENGINE_RECORD_BUILD=FOLDER ENGINE_RECORD_RUN=TEXT.
+ENGINE_RELEASED_DEF ?= build/pd/engine/final.def
+ENGINE_RELEASED_GDS ?= build/pd/engine/final.gds
+ENGINE_RELEASE_CHECK ?= build/checks/engine_release
+
+engine-released:
+	@mkdir -p $(ENGINE_RELEASE_CHECK)
+	@def=$$(awk '$$1 == "def_sha256" { print $$2 }' $(ENGINE_RELEASE_RECORD)); \
+	content=$$(awk '$$1 == "gds_content_sha256" { print $$2 }' $(ENGINE_RELEASE_RECORD)); \
+	if [ $${#def} -ne 64 ] || [ $${#content} -ne 64 ]; then \
+	    echo "FAIL engine-released: no def_sha256 or gds_content_sha256 in $(ENGINE_RELEASE_RECORD)"; exit 1; fi; \
+	status=0; actual=$$(sha256sum < $(ENGINE_RELEASED_DEF) | cut -c1-64); \
+	if [ "$$actual" = "$$def" ]; then echo "PASS engine-released:def $(ENGINE_RELEASED_DEF) sha256 $$def"; \
+	else echo "FAIL engine-released:def $(ENGINE_RELEASED_DEF) sha256 '$$actual', released $$def"; status=1; fi; \
+	$(PYTHON_EXE) scripts/gds_content.py --expect $$content --detail $(ENGINE_RELEASE_CHECK)/gds_content.txt \
+	    $(ENGINE_RELEASED_GDS) > $(ENGINE_RELEASE_CHECK)/gds_content.log 2>&1; code=$$?; \
+	if [ $$code -eq 0 ] && head -1 $(ENGINE_RELEASE_CHECK)/gds_content.log | grep -q "^$$content "; then \
+	    echo "PASS engine-released:gds $$(head -1 $(ENGINE_RELEASE_CHECK)/gds_content.log)"; \
+	else echo "FAIL engine-released:gds $(ENGINE_RELEASED_GDS) is not the released engine by content"; \
+	    cat $(ENGINE_RELEASE_CHECK)/gds_content.log; status=1; fi; \
+	exit $$status
+
+# The merge of make route-engine, made again into a folder of its own: its bytes must differ from the
+# build's GDS (the time stamps), and its content must be the released one.
+engine-released-merge: build/pd/engine/final.def flow/common/merge_gds.py
+	@mkdir -p $(ENGINE_RELEASE_CHECK)_merge
+	$(PYTHON_EXE) flow/common/merge_gds.py --def build/pd/engine/final.def --top ldpc_engine $(ENGINE_GDS_INPUTS) \
+	    --allow-empty 'fake.*' --out $(ENGINE_RELEASE_CHECK)_merge/final.gds > $(ENGINE_RELEASE_CHECK)_merge/merge.log 2>&1 \
+	    || { tail -20 $(ENGINE_RELEASE_CHECK)_merge/merge.log; exit 1; }
+	@if cmp -s $(ENGINE_RELEASE_CHECK)_merge/final.gds build/pd/engine/final.gds; then \
+	    echo "the merge again is byte-identical to build/pd/engine/final.gds, so the content check is not shown"; exit 1; fi
+	@echo "bytes: $$(cmp $(ENGINE_RELEASE_CHECK)_merge/final.gds build/pd/engine/final.gds | head -1)"
+	$(MAKE) --no-print-directory engine-released ENGINE_RELEASED_GDS=$(ENGINE_RELEASE_CHECK)_merge/final.gds \
+	    ENGINE_RELEASE_CHECK=$(ENGINE_RELEASE_CHECK)_merge
+
+# A GDS with one shape moved and a DEF with one byte changed must each fail. The same GDS written again
+# by KLayout without the move must pass, so that the failure is the shape's.
+ENGINE_RELEASE_FAULT := $(ENGINE_RELEASE_CHECK)_fault
+
+engine-released-fault:
+	@rm -rf $(ENGINE_RELEASE_FAULT) && mkdir -p $(ENGINE_RELEASE_FAULT)
+	$(PYTHON_EXE) scripts/gds_shape_fault.py build/pd/engine/final.gds --out $(ENGINE_RELEASE_FAULT)/rewritten.gds --move 0
+	$(PYTHON_EXE) scripts/gds_shape_fault.py build/pd/engine/final.gds --out $(ENGINE_RELEASE_FAULT)/moved.gds --move 36
+	@$(PYTHON) -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); at = data.index(b"PLACED ( ") + 9; \
+	    data[at] = ord("1") if data[at] != ord("1") else ord("2"); open(sys.argv[2], "wb").write(data)' \
+	    build/pd/engine/final.def $(ENGINE_RELEASE_FAULT)/changed.def
+	@echo "$$(cmp build/pd/engine/final.def $(ENGINE_RELEASE_FAULT)/changed.def)"
+	@$(MAKE) --no-print-directory engine-released ENGINE_RELEASED_GDS=$(ENGINE_RELEASE_FAULT)/rewritten.gds \
+	    ENGINE_RELEASE_CHECK=$(ENGINE_RELEASE_FAULT)/rewritten > $(ENGINE_RELEASE_FAULT)/rewritten.log 2>&1 \
+	    || { cat $(ENGINE_RELEASE_FAULT)/rewritten.log; echo "rewritten: the unmoved GDS failed"; exit 1; }
+	@echo "rewritten: $$(grep '^PASS engine-released:gds' $(ENGINE_RELEASE_FAULT)/rewritten.log)"
+	@for entry in moved:ENGINE_RELEASED_GDS=$(ENGINE_RELEASE_FAULT)/moved.gds:gds \
+	    changed:ENGINE_RELEASED_DEF=$(ENGINE_RELEASE_FAULT)/changed.def:def; do \
+	    IFS=: read -r name setting expect <<< "$$entry"; log=$(ENGINE_RELEASE_FAULT)/$$name.log; \
+	    if $(MAKE) --no-print-directory engine-released $$setting ENGINE_RELEASE_CHECK=$(ENGINE_RELEASE_FAULT)/$$name \
+	        > $$log 2>&1; then echo "$$name: the release check passed a changed engine"; exit 1; fi; \
+	    grep -q "^FAIL engine-released:$$expect" $$log || { echo "$$name: failed, but not on $$expect"; cat $$log; exit 1; }; \
+	    echo "$$name: $$(grep -m1 "^FAIL engine-released:$$expect" $$log)"; \
+	done
+
+engine-released-record:
+	@test -n "$(ENGINE_RECORD_BUILD)" && test -n "$(ENGINE_RECORD_RUN)" \
+	    || { echo "name the release run's build folder and the run: ENGINE_RECORD_BUILD=FOLDER ENGINE_RECORD_RUN=TEXT"; exit 1; }
+	$(PYTHON_EXE) scripts/gds_content.py $(ENGINE_RECORD_BUILD)/pd/engine/final.gds \
+	    --record $(ENGINE_RELEASE_RECORD) --record-def $(ENGINE_RECORD_BUILD)/pd/engine/final.def \
+	    --record-report $(ENGINE_RECORD_BUILD)/signoff/ldpc_engine/report.json --record-run "$(ENGINE_RECORD_RUN)"
+	cat $(ENGINE_RELEASE_RECORD)

@@ -32,6 +32,9 @@ def load_report(run):
         return path, json.load(stream)
 
 
+CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
+
+
 def run_time(path):
     stamp = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
     return stamp.strftime("%Y-%m-%d %H:%M:%S UTC")
@@ -48,6 +51,8 @@ def current(args):
         if not inputs:
             sys.exit(f"FAIL handoff: {path} lists no inputs")
         print(f"{path} {sha256(path)} verdict {report.get('verdict')}")
+        if args.require_pass and report.get("verdict") != "PASS":
+            stale.append(f"{path} (verdict {report.get('verdict')}, not PASS)")
         for name, digest in sorted(inputs.items()):
             if not os.path.isfile(name):
                 stale.append(f"{name} (missing)")
@@ -56,7 +61,7 @@ def current(args):
             else:
                 print(f"  {name} {digest}")
     if stale:
-        print("FAIL handoff: the databases are not the ones signed off:", file=sys.stderr)
+        print("FAIL handoff: the databases are not the ones signed off, or the run did not pass:", file=sys.stderr)
         for name in stale:
             print(f"  {name}", file=sys.stderr)
         sys.exit(1)
@@ -110,6 +115,86 @@ def compare(args):
                   f"handoff {min(worst) * 1000:+.3f} ps" if worst else f"{name}: no handoff figure")
     print(f"{'FAILED' if failed else 'PASSED'}: {len(rows) - failed} of {len(rows)} figures within {args.tolerance_ps} ps")
     sys.exit(1 if failed else 0)
+
+
+# THE ENGINE'S LAYOUT
+
+# Total capacitance of every net in a SPEF, by net name.
+def net_capacitance(path):
+    names = {}
+    totals = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) == 2 and words[0].startswith("*") and words[0][1:].isdigit():
+                names[words[0]] = words[1]
+            elif words[:1] == ["*D_NET"]:
+                if len(words) != 3:
+                    sys.exit(f"FAIL handoff: {path}: '{line.strip()}' not understood")
+                totals[names.get(words[1], words[1])] = float(words[2])
+    if not totals:
+        sys.exit(f"FAIL handoff: no net in {path}")
+    return totals
+
+
+# The database, extraction and views are not read by sign-off. The database must write the signed-off
+# DEF again, a fresh extraction must give each net the flow's total capacitance (the extractor's threads
+# move the last digit), and views written again from the database must equal the ones handed off.
+def layout(args):
+    failures = []
+    signed, again = sha256(args.def_file), sha256(args.def_again)
+    if signed == again:
+        print(f"PASS handoff:def the database writes {args.def_file} again (sha256 {signed[:12]})")
+    else:
+        failures.append(f"def the database writes {args.def_again} (sha256 {again[:12]}), not the signed-off "
+                        f"{args.def_file} (sha256 {signed[:12]})")
+    flow, fresh = net_capacitance(args.spef), net_capacitance(args.spef_again)
+    if set(flow) != set(fresh):
+        failures.append(f"spef {len(set(flow) ^ set(fresh))} nets not in both {args.spef} and {args.spef_again}")
+    else:
+        worst, name = max((abs(fresh[net] - flow[net]) / max(abs(flow[net]), 1e-12), net) for net in flow)
+        if worst > args.cap_tolerance:
+            failures.append(f"spef net {name} has {fresh[name]:.6g} pF in a fresh extraction, {flow[name]:.6g} pF "
+                            f"in {args.spef}")
+        else:
+            print(f"PASS handoff:spef {len(flow)} nets of {args.spef} within {worst:.1e} of a fresh extraction "
+                  f"(limit {args.cap_tolerance:.0e})")
+    for pair in args.view:
+        kept, _, written = pair.partition("=")
+        if not written:
+            sys.exit(f"FAIL handoff: --view {pair} is not KEPT=WRITTEN")
+        if not os.path.isfile(kept) or not os.path.isfile(written):
+            failures.append(f"view {kept if not os.path.isfile(kept) else written} missing")
+        elif sha256(kept) != sha256(written):
+            failures.append(f"view {kept} differs from {written}, written again from the database")
+        else:
+            print(f"PASS handoff:view {kept} equals the view written again from the database")
+    for failure in failures:
+        print(f"FAIL handoff:{failure}")
+    sys.exit(1 if failures else 0)
+
+
+CLOCK = re.compile(r"^set engine_clock_mean\((\w+)\) (-?[0-9.]+)$")
+
+
+def clock(args):
+    means = {}
+    for path in args.files:
+        with open(path) as stream:
+            for line in stream:
+                match = CLOCK.match(line.strip())
+                if match:
+                    means[match.group(1)] = match.group(2)
+                elif line.strip():
+                    sys.exit(f"FAIL handoff: {path}: '{line.strip()}' not understood")
+    missing = [corner for corner in CORNERS.values() if corner not in means]
+    if missing:
+        sys.exit(f"FAIL handoff: no mean clock arrival at {', '.join(missing)}")
+    with open(args.out, "w") as out:
+        out.write("corner,mean_clock_arrival_ps\n")
+        for corner in CORNERS.values():
+            out.write(f"{corner},{means[corner]}\n")
+    print(f"{args.out}: " + ", ".join(f"{corner} {means[corner]} ps" for corner in CORNERS.values()))
 
 
 # SPARE CELLS
@@ -273,9 +358,6 @@ def git(*words):
     return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout
 
 
-CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
-
-
 def level_pairs(entries, option):
     result = {}
     for entry in entries:
@@ -286,14 +368,17 @@ def level_pairs(entries, option):
     return result
 
 
-# What made each file of the folder, by its path in it.
-def sources(commit, changed, layouts, runs, configs, eco_base):
-    table = {"timing_check.txt": "make handoff-timing: flat timing of each level from this folder alone, "
-                                 "against the setup and hold figures of its sign-off report"}
+# What made each file of the folder, by its path in it. The block is the engine, every other level a top.
+def sources(commit, changed, layouts, runs, configs, eco_base, block):
+    table = {}
+    if len(layouts) > 1:
+        table["timing_check.txt"] = ("timing of each level from this folder alone, against the setup and hold "
+                                     "figures of its sign-off report: the engine's from make handoff-engine, "
+                                     "the tops' from make handoff")
     for level, layout in layouts.items():
         run = runs[level]
         table[f"{level}/{level}.gds"] = f"copy of {layout}/final.gds, read by the sign-off run {run}" + (
-            ", with the engine merged in" if level == "ancud_ldpc" else "")
+            "" if level == block else ", with the engine merged in")
         table[f"{level}/{level}.spef"] = (f"copy of {run}/parasitics/SS.spef, the sign-off run's own extraction, "
                                           "the same at SS, TT and FF")
         for netlist, supplies in ((f"{level}.v", "without"), (f"{level}.pg.v", "with")):
@@ -302,7 +387,7 @@ def sources(commit, changed, layouts, runs, configs, eco_base):
         for mode in ("func", "shift"):
             for corner in CORNERS:
                 table[f"{level}/{level}.{mode}.{corner}.sdc"] = (
-                    f"written by scripts/handoff_sdc.tcl from constraints/{level}.sdc with SIGNOFF_MODE={mode}, "
+                    f"written by scripts/handoff_sdc.tcl with SIGNOFF_MODE={mode} from the level's constraints, "
                     f"on this folder's netlist and SPEF at {corner}")
         table[f"{level}/{level}.spares.csv"] = (
             f"written by scripts/handoff.py spares from {layout}/final.def: every spare cell with its master, "
@@ -312,16 +397,28 @@ def sources(commit, changed, layouts, runs, configs, eco_base):
             name = os.path.basename(config)
             state = "changed in the tree since" if config in changed else "as at"
             table[f"{level}/{name}"] = f"generated copy of {config}, {state} commit {commit[:7]}"
-    table["ldpc_engine/ldpc_engine.lef"] = "copy of build/pd/engine/ldpc_engine.lef, written by flow/engine/20_views.tcl"
-    table["ancud_ldpc/ancud_ldpc.lef"] = (f"written by flow/top/20_views.tcl from {layouts['ancud_ldpc']}/final.def, "
-                                          "the M9 straps added to the supply pins")
-    for corner, name in CORNERS.items():
-        table[f"ldpc_engine/ldpc_engine_{corner}.lib"] = (
-            f"copy of build/pd/engine/ldpc_engine_{name}.lib, written by flow/engine/20_views.tcl, "
-            "the view that the top's sign-off read")
-        table[f"ancud_ldpc/ancud_ldpc_{corner}.lib"] = (
-            f"written by flow/top/20_views.tcl at {corner} from {layouts['ancud_ldpc']}/final.def and "
-            "ancud_ldpc.spef, without the driving cell")
+        if level == block:
+            tie = (f"written by flow/engine/20_views.tcl from {layout}/final.odb, which writes the signed-off "
+                   f"{layout}/final.def again; make handoff-engine writes it again and finds it equal")
+            table[f"{level}/{level}.lef"] = f"copy of {layout}/{level}.lef, {tie}"
+            for corner, name in CORNERS.items():
+                table[f"{level}/{level}_{corner}.lib"] = f"copy of {layout}/{level}_{name}.lib, {tie}"
+            table[f"{level}/{level}.report.json"] = f"copy of {run}/report.json, the sign-off report"
+            table[f"{level}/{level}.clock.csv"] = (
+                f"written by flow/top/11_engine_clock.tcl and scripts/handoff.py clock from {layout}/final.odb "
+                "and final.spef: the mean clock arrival at the engine's registers at slow, typical and fast, in ps")
+            table[f"{level}/{level}.timing_check.txt"] = (
+                "make handoff-engine: timing of the engine from this folder alone, against the setup and hold "
+                "figures of its sign-off report")
+            table[f"{level}/manifest.json"] = ("written by make handoff-engine: the engine's sign-off run, "
+                                               "commit and the checksum of every file of this folder and kit/")
+        else:
+            table[f"{level}/{level}.lef"] = (f"written by flow/top/20_views.tcl from {layout}/final.def, "
+                                             "the M9 straps added to the supply pins")
+            for corner in CORNERS:
+                table[f"{level}/{level}_{corner}.lib"] = (
+                    f"written by flow/top/20_views.tcl at {corner} from {layout}/final.def and "
+                    f"{level}.spef, without the driving cell")
     for vt in ("RVT", "LVT", "SLVT"):
         for corner in CORNERS:
             name = f"asap7sc7p5t_SEQ_{vt}_{corner}_nldm_220123.lib"
@@ -355,14 +452,19 @@ def manifest(args):
     layouts = {level: values[-1] for level, values in level_pairs(args.layout, "--layout").items()}
     run_of = {level: values[-1] for level, values in level_pairs(args.run, "--run").items()}
     configs = level_pairs(args.config, "--config")
-    if set(layouts) != set(run_of) or set(layouts) != set(configs) or "ancud_ldpc" not in layouts:
-        sys.exit("FAIL handoff: every level needs --layout, --run and --config, the top among them")
+    if not layouts or set(layouts) != set(run_of) or set(layouts) != set(configs):
+        sys.exit("FAIL handoff: every level needs --layout, --run and --config")
+    if args.eco_base and "ancud_ldpc" not in layouts:
+        sys.exit("FAIL handoff: --eco-base names the top's base, but the top ancud_ldpc is not handed off")
     check_includes(folder, configs)
-    table = sources(commit, changed, layouts, run_of, configs, args.eco_base)
+    table = sources(commit, changed, layouts, run_of, configs, args.eco_base, args.block)
+    if args.only:
+        table = {name: source for name, source in table.items() if name.split("/")[0] in args.only}
     runs = {}
     for level, run in run_of.items():
         path, report = load_report(run)
         figures = report.get("figures", {})
+        inputs = report.get("inputs", {})
         runs[report["name"]] = {
             "level": level,
             "layout": layouts[level],
@@ -370,7 +472,10 @@ def manifest(args):
             "report": path,
             "sha256": sha256(path),
             "verdict": report.get("verdict"),
+            "release": report.get("release"),
             "time": run_time(path),
+            "def_sha256": inputs.get(f"{layouts[level]}/final.def"),
+            "gds_sha256": inputs.get(f"{layouts[level]}/final.gds"),
             "setup_slack_ns": figures.get("setup_slack_ns"),
             "hold_slack_ns": figures.get("hold_slack_ns"),
         }
@@ -379,27 +484,39 @@ def manifest(args):
         for name in sorted(names):
             path = os.path.join(root, name)
             relative = os.path.relpath(path, folder)
-            if relative == os.path.basename(args.out):
+            if relative == args.out or (args.only and relative.split("/")[0] not in args.only):
                 continue
             if relative not in table:
                 sys.exit(f"FAIL handoff: {relative} has no recorded source")
             files.append({"file": relative, "sha256": sha256(path), "bytes": os.path.getsize(path),
                           "made_by": table[relative]})
-    missing = sorted(set(table) - {entry["file"] for entry in files})
+    missing = sorted(set(table) - {entry["file"] for entry in files} - {args.out})
     if missing:
         sys.exit(f"FAIL handoff: recorded but not written: {', '.join(missing)}")
     record = {
         "design": "ancud_ldpc",
         "levels": list(layouts),
-        "top_release": "ECO on the released top" if args.eco_base else "released top",
         "commit": commit,
         "tree_clean": not changed,
         "tree_changes": changed,
         "target": args.target,
         "written": datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M:%S UTC"),
         "signoff_runs": runs,
-        "files": sorted(files, key=lambda entry: entry["file"]),
     }
+    if "ancud_ldpc" in layouts:
+        record["top_release"] = "ECO on the released top" if args.eco_base else "released top"
+    if args.gds_content:
+        with open(args.gds_content) as stream:
+            value, _, summary = stream.read().strip().partition(" ")
+        record["gds_content"] = {"sha256": value, "summary": summary, "made_by": "scripts/gds_content.py"}
+        if args.released:
+            with open(args.released) as stream:
+                wanted = [line.split()[1] for line in stream if line.startswith("gds_content_sha256 ")]
+            if len(wanted) != 1:
+                sys.exit(f"FAIL handoff: no gds_content_sha256 line in {args.released}")
+            record["gds_content"]["released"] = wanted[0]
+            record["gds_content"]["equals_released"] = value == wanted[0]
+    record["files"] = sorted(files, key=lambda entry: entry["file"])
     with open(os.path.join(folder, args.out), "w") as stream:
         json.dump(record, stream, indent=2)
         stream.write("\n")
@@ -411,6 +528,7 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     step = commands.add_parser("current")
+    step.add_argument("--require-pass", action="store_true", help="refuse a run whose verdict is not PASS")
     step.add_argument("runs", nargs="+")
     step.set_defaults(action=current)
     step = commands.add_parser("compare")
@@ -418,6 +536,18 @@ def main():
     step.add_argument("--tolerance-ps", type=float, required=True)
     step.add_argument("logs", nargs="+")
     step.set_defaults(action=compare)
+    step = commands.add_parser("layout")
+    step.add_argument("--def", dest="def_file", required=True, help="the DEF that sign-off read")
+    step.add_argument("--def-again", required=True, help="the DEF written again from the database")
+    step.add_argument("--spef", required=True, help="the flow's extraction")
+    step.add_argument("--spef-again", required=True, help="a fresh extraction of the database")
+    step.add_argument("--cap-tolerance", type=float, default=1e-4, help="relative, on each net's total")
+    step.add_argument("--view", action="append", default=[], metavar="KEPT=WRITTEN")
+    step.set_defaults(action=layout)
+    step = commands.add_parser("clock")
+    step.add_argument("--out", required=True)
+    step.add_argument("files", nargs="+", help="the engine_clock_CORNER.tcl files of flow/top/11_engine_clock.tcl")
+    step.set_defaults(action=clock)
     step = commands.add_parser("spares")
     step.add_argument("--def", dest="def_file", required=True)
     step.add_argument("--lef-dir", required=True, help="folder of the kit's cell LEF files")
@@ -439,6 +569,10 @@ def main():
     step.add_argument("--config", action="append", default=[], metavar="LEVEL=FILE",
                       help="the level's sign-off configuration first, then the files it includes")
     step.add_argument("--eco-base", help="the released top's layout folder, when the top is an ECO on it")
+    step.add_argument("--block", default="ldpc_engine", help="the level that the tops carry")
+    step.add_argument("--only", nargs="+", help="the subfolders to list, for the engine's own step")
+    step.add_argument("--gds-content", help="output of scripts/gds_content.py for the block's GDS")
+    step.add_argument("--released", help="the record of the released engine's GDS content")
     step.set_defaults(action=manifest)
     args = parser.parse_args()
     args.action(args)

@@ -1,6 +1,6 @@
 # HANDED-OFF DESIGN
 # One level at one corner, read from the handoff folder and the kit alone: the routed netlist, the
-# level's SPEF and, for the top, the engine's LEF and timing view. The sequential cells come from the
+# level's SPEF and, for a top, the engine's LEF and timing view. The sequential cells come from the
 # handoff's copy of the kit's library, whose clock gates pass the clock in shift mode.
 set repo_dir [file normalize [file dirname [info script]]/..]
 set level $::env(HANDOFF_LEVEL)
@@ -10,11 +10,11 @@ set handoff [file normalize $repo_dir/build/handoff]
 if {[info exists ::env(HANDOFF_DIR)]} {
   set handoff [file normalize $::env(HANDOFF_DIR)]
 }
-if {$level ni {ldpc_engine ancud_ldpc} || $mode ni {func shift} || $corner ni {SS TT FF}} {
-  puts "FAIL handoff: level '$level', mode '$mode', corner '$corner'"
+set level_dir $handoff/$level
+if {![file isdirectory $level_dir] || $mode ni {func shift} || $corner ni {SS TT FF}} {
+  puts "FAIL handoff: level '$level' (no folder $level_dir), mode '$mode', corner '$corner'"
   exit 1
 }
-set level_dir $handoff/$level
 
 set kit $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $kit/lib/NLDM

@@ -5,7 +5,11 @@ source [file dirname [info script]]/handoff_design.tcl
 # each corner, so every corner gets a file of its own. Everything else in it is the same at every corner.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
-read_sdc $repo_dir/constraints/$level.sdc
+set constraints $repo_dir/constraints/$level.sdc
+if {[info exists ::env(HANDOFF_CONSTRAINTS)]} {
+  set constraints [file normalize $::env(HANDOFF_CONSTRAINTS)]
+}
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 
 set sdc $level_dir/$level.$mode.$corner.sdc
