@@ -1,4 +1,4 @@
-.PHONY: flat-timing flat-timing-eco engine-utilization vt-share-final top-outline ir-budget ir-budget-eco ir-maps ir-maps-fault hold-cells hold-cells-fault hold-cell-classes \
+.PHONY: signoff-derivative flat-timing flat-timing-eco engine-utilization vt-share-final top-outline ir-budget ir-budget-eco ir-maps ir-maps-fault hold-cells hold-cells-fault hold-cell-classes \
     hold-cell-classes-fault engine-boundary spare-reach spare-reach-placed spare-reach-fault spare-cells spare-cells-placed \
     spare-cells-fault signoff-figures signoff-engine signoff-top signoff-top-eco signoff vt-share-eco vt-share-fault \
     check-floorplan-fault hold-cells-eco hold-cell-classes-eco spare-reach-eco spare-cells-eco
@@ -9,12 +9,13 @@
 # exits 0 and the script prints its PASSED line.
 FLAT_SESSIONS := func/slow func/fast shift/slow shift/fast
 
-# $(call flat_timing,LOG_DIR,TOP_LAYOUT)
+# $(call flat_timing,LOG_DIR,TOP_LAYOUT,SETTINGS) with SETTINGS the design, its RTL and the engine's netlist
+# and SPEF where they are not the eight-engine top's
 define flat_timing
 	@mkdir -p $(1)
 	@status=0; for session in $(FLAT_SESSIONS); do \
 	    mode=$${session%/*}; corner=$${session#*/}; log=$(1)/$${mode}_$$corner.log; \
-	    FLAT_TOP_NETLIST=$(2)/final.v FLAT_TOP_SPEF=$(2)/final.spef \
+	    FLAT_TOP_NETLIST=$(2)/final.v FLAT_TOP_SPEF=$(2)/final.spef FLAT_REPORT_DIR=$(1) $(3) \
 	    SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner $(PNR) scripts/flat_timing.tcl > $$log 2>&1; \
 	    code=$$?; \
 	    grep -E '^(PASS|FAIL) ' $$log; \
@@ -121,16 +122,18 @@ IR_MAP_ENGINE_TAG ?=
 IR_MAP_TOP_TAG ?=
 IR_MAP_ENGINE := build/signoff/ldpc_engine
 IR_MAP_TOP := build/signoff/ancud_ldpc
+IR_MAP_OUT ?= doc/images
 
 ir-maps:
 	@mkdir -p build/ir_maps
 	$(PYTHON) -c "import matplotlib" 2>/dev/null || $(PYTHON) -m pip install --quiet matplotlib
-	$(PYTHON) scripts/ir_map.py $(IR_MAP_ENGINE) $(IR_MAP_TOP) --out doc/images \
+	$(PYTHON) scripts/ir_map.py $(IR_MAP_ENGINE) $(IR_MAP_TOP) --out $(IR_MAP_OUT) \
 	    --engine-run "$(IR_MAP_ENGINE_RUN)" --top-run "$(IR_MAP_TOP_RUN)" \
 	    --engine-tag "$(IR_MAP_ENGINE_TAG)" --top-tag "$(IR_MAP_TOP_TAG)" | tee build/ir_maps/ir_maps.log
 
 # Bad copies of the engine's run, each with one file missing or spoilt. Every one must fail with its own
-# message.
+# message, and so must a top configuration that names no macro, which with its included files gives the
+# engine's size, and a top run whose power leaves out the engines' own.
 IR_MAP_FAULTS := missing_map:cannot.read unparsed_line:unparsed.line empty_map:no.voltage.in \
     no_supply:no.single.net other_run:is.not.the.report
 
@@ -157,20 +160,39 @@ ir-maps-fault:
 	        cat $$copy/ir_map.log; exit 1; }; \
 	    echo "$$fault: $$(grep -m1 '^FAIL' $$copy/ir_map.log)"; \
 	done
+	@log=build/ir_maps/fault/no_macro.log; \
+	if $(PYTHON) scripts/ir_map.py $(IR_MAP_ENGINE) $(ECO_TOP_RUN) --top-config signoff/top_modes.toml --top-only \
+	    --out build/ir_maps/fault/no_macro > $$log 2>&1; then echo "no_macro: the maps passed without engine sizes"; exit 1; fi; \
+	grep -q "^FAIL ir:map signoff/top_modes.toml names no macro" $$log || { echo "no_macro: failed for another cause"; cat $$log; exit 1; }; \
+	echo "no_macro: $$(grep -m1 '^FAIL' $$log)"
+	@copy=build/ir_maps/fault/no_engine_power; log=$$copy.log; mkdir -p $$copy; \
+	ln -s $(abspath $(ECO_TOP_RUN))/ir $(abspath $(ECO_TOP_RUN))/layout $$copy/; \
+	$(PYTHON) -c "import json, sys; report = json.load(open(sys.argv[1])); report['checks']['power']['notes'] = []; \
+	    json.dump(report, open(sys.argv[2], 'w'))" $(ECO_TOP_RUN)/report.json $$copy/report.json; \
+	if $(PYTHON) scripts/ir_map.py $(IR_MAP_ENGINE) $$copy --top-config signoff/ancud_ldpc_eco.toml --top-only \
+	    --out $$copy/images > $$log 2>&1; then echo "no_engine_power: the maps passed a top without the engines' power"; exit 1; fi; \
+	grep -q "^FAIL ir:map the top's run counts ldpc_engine with no mW" $$log || { echo "no_engine_power: failed for another cause"; cat $$log; exit 1; }; \
+	echo "no_engine_power: $$(grep -m1 '^FAIL' $$log)"
 
 # ENGINE COLUMN INPUTS
 # Earliest arrival of the top's data at the engines' ld_ and ctl_ inputs, from the engines' early mean
 # clock arrival, at FF and SS on the routed top (doc/integration.rst, Hold budget).
-engine-boundary:
-	@mkdir -p build/checks
+# $(call engine_boundary,LOG_PREFIX,SETTINGS)
+define engine_boundary
+	@mkdir -p $(dir $(1))
 	@for corner in fast slow; do \
-	    TIMING_CORNER=$$corner $(PNR) scripts/engine_boundary.tcl > build/checks/engine_boundary_$$corner.log 2>&1 \
-	        || { tail -5 build/checks/engine_boundary_$$corner.log; exit 1; }; \
-	    sed -n '/^earliest data/,$$p' build/checks/engine_boundary_$$corner.log; \
+	    $(2) TIMING_CORNER=$$corner $(PNR) scripts/engine_boundary.tcl > $(1)$$corner.log 2>&1 \
+	        || { tail -5 $(1)$$corner.log; exit 1; }; \
+	    sed -n '/^earliest data/,$$p' $(1)$$corner.log; \
 	done
+endef
+
+engine-boundary:
+	$(call engine_boundary,build/checks/engine_boundary_,)
 
 # HOLD CELLS
-# Counted by instance name in both sign-off runs' power tables, with the kit's cell sizes. The limits are
+# Counted by instance name in both sign-off runs' power tables, with the kit's cell sizes. The chip
+# holds the engine as often as the top's DEF places it, which must be eight here. The limits are
 # release 1.1's: at most 2,500 a level and 22,500 in the chip, and half the area of release 1.0's
 # (411.0 um2 in the engine and 598.5 um2 at the top, in the release run of dd6d310).
 HOLD_CELL_ARGS := --lef-dir $(FLOW_HOME)/platforms/asap7/lef --engines 8 \
@@ -220,7 +242,8 @@ hold-cell-classes-fault: build/pd/engine/9_place.odb
 	@grep -m1 "no hold cells" build/checks/hold_class_fault/run.log
 
 # A table without hold cells, one without its power column and a missing table must each fail, and so
-# must the real table with the engine's DEF from before the spares went in.
+# must the real table with the engine's DEF from before the spares went in. The top of release 1.3 held
+# to six engines must fail on the count that its DEF places.
 HOLD_CELL_FAULTS := no_hold:no.hold.cells no_power:has.no.columns missing:cannot.read no_spares:is.in.no.DEF
 
 hold-cells-fault: build/pd/engine/9_place.odb
@@ -238,6 +261,12 @@ hold-cells-fault: build/pd/engine/9_place.odb
 	        || { echo "$$name: failed, but not with '$$expect'"; cat $$fault/$$name.log; exit 1; }; \
 	    echo "$$name: $$(grep -m1 '^FAIL' $$fault/$$name.log)"; \
 	done
+	@log=build/checks/hold_fault/engines.log; \
+	if $(PYTHON) scripts/hold_cells.py $(HOLD_ENGINE_LEVEL) --level ancud_ldpc=$(ECO_TOP_RUN)/power/instances.tsv \
+	    --def ancud_ldpc=$(ECO_TOP_LAYOUT)/final.def $(HOLD_CELL_ARGS) --engines 6 > $$log 2>&1; then \
+	    echo "engines: passed a top of eight engines as one of six"; exit 1; fi; \
+	grep -q "^FAIL hold-cells the DEFs place 8 ldpc_engine, not 6" $$log || { echo "engines: failed for another cause"; cat $$log; exit 1; }; \
+	echo "engines: $$(grep -m1 '^FAIL' $$log)"
 
 # SPARE REACH
 # Every placed cell of a level within 30 um of the centroid of a cluster of free spares, on both routed
@@ -341,12 +370,265 @@ spare-cells-fault: build/pd/engine/9_spares.odb build/pd/engine/9_place.odb
 	    || { echo "used: the inverter is not counted once as used"; exit 1; }; \
 	echo "used: $$(grep -E '^  INVx1_ASAP7_75t_L ' $$fault/used.log)"
 
+# SIX-ENGINE DERIVATIVE
+# The own checks of release 1.4's derivative read its layout, sign-off run, configuration and RTL from
+# these variables, the engine's netlist and SPEF from the engine's hand-off and its views from the copy
+# that the derivative's layout read (mk/derivative_layout.mk). Scripts that source the top's settings get
+# the derivative's through CHECK_DERIVATIVE_SETTINGS, and find its layout as their top under PD_BUILD, so
+# the layout folder must be named top. Pointed at the eight-engine top, for example
+#   make top-outline-derivative CHECK_DERIVATIVE_LAYOUT=build/pd/top CHECK_DERIVATIVE_DESIGN=ancud_ldpc \
+#       CHECK_DERIVATIVE_SETTINGS="TOP_ENGINES=8 TOP_COLUMNS=4 TOP_DESIGN=ancud_ldpc"
+# they judge that top as the eight-engine targets do.
+CHECK_DERIVATIVE_LAYOUT ?= $(PD6_TOP)
+CHECK_DERIVATIVE_DESIGN ?= ancud_ldpc6
+CHECK_DERIVATIVE_RUN ?= build/signoff/$(CHECK_DERIVATIVE_DESIGN)
+CHECK_DERIVATIVE_CONFIG ?= signoff/$(CHECK_DERIVATIVE_DESIGN).toml
+CHECK_DERIVATIVE_RTL ?= build/derivative/src/rtl/ancud_ldpc.sv
+CHECK_DERIVATIVE_HANDOFF ?= $(HANDOFF_ENGINE)
+CHECK_DERIVATIVE_ENGINE_VIEWS ?= $(DERIVATIVE_VIEW_DIR)
+CHECK_DERIVATIVE_SETTINGS ?= $(DERIVATIVE_SETTINGS)
+CHECK_DERIVATIVE_ENV = PD_BUILD=$(abspath $(dir $(CHECK_DERIVATIVE_LAYOUT:%/=%))) \
+    ENGINE_LEF=$(abspath $(CHECK_DERIVATIVE_ENGINE_VIEWS))/ldpc_engine.lef $(CHECK_DERIVATIVE_SETTINGS)
+
+# The flow's scripts would make the folder that they do not find.
+define derivative_layout
+	@test "$(notdir $(CHECK_DERIVATIVE_LAYOUT:%/=%))" = top || { echo "FAIL: $(CHECK_DERIVATIVE_LAYOUT) is not named top"; exit 1; }
+	@test -d $(CHECK_DERIVATIVE_LAYOUT) || { echo "FAIL: no layout folder $(CHECK_DERIVATIVE_LAYOUT)"; exit 1; }
+endef
+
+.PHONY: flat-timing-derivative vt-share-derivative top-outline-derivative check-floorplan-derivative ir-budget-derivative \
+    ir-maps-derivative hold-cells-derivative hold-cell-classes-derivative engine-boundary-derivative \
+    spare-reach-derivative spare-cells-derivative flat-timing-fault top-outline-fault ir-budget-fault \
+    engine-boundary-fault top-released-def top-released-def-fault peak-memory-fault
+
+# Flat timing with the engine copies that the derivative's netlist holds, which must be as many as its
+# RTL asks for, each annotated from the hand-off's SPEF.
+FLAT_DERIVATIVE = FLAT_DESIGN=$(CHECK_DERIVATIVE_DESIGN) FLAT_RTL=$(CHECK_DERIVATIVE_RTL) \
+    FLAT_ENGINE_NETLIST=$(CHECK_DERIVATIVE_HANDOFF)/ldpc_engine.v FLAT_ENGINE_SPEF=$(CHECK_DERIVATIVE_HANDOFF)/ldpc_engine.spef
+
+flat-timing-derivative:
+	$(call flat_timing,build/checks/flat_derivative,$(CHECK_DERIVATIVE_LAYOUT),$(FLAT_DERIVATIVE))
+
+vt-share-derivative:
+	$(VT_SHARE) $(CHECK_DERIVATIVE_LAYOUT)/final.def
+
+# The aspect window is the derivative's own, from its settings.
+top-outline-derivative:
+	$(derivative_layout)
+	$(CHECK_DERIVATIVE_ENV) CHECK_LEVEL=top CHECK_PARTS="aspect channels" CHECK_DEF=$(CHECK_DERIVATIVE_LAYOUT)/final.def \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Layers, scan and floorplan of the placed derivative with its spares.
+check-floorplan-derivative:
+	$(derivative_layout)
+	$(CHECK_DERIVATIVE_ENV) CHECK_LEVEL=top CHECK_DEF=$(CHECK_DERIVATIVE_LAYOUT)/9_spares.def \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
+
+ir-budget-derivative:
+	$(PYTHON) scripts/ir_budget.py build/signoff/ldpc_engine $(CHECK_DERIVATIVE_RUN)
+
+# The engine's pictures are those of ir-maps, from the same engine run.
+ir-maps-derivative:
+	@mkdir -p build/ir_maps
+	$(PYTHON) -c "import matplotlib" 2>/dev/null || $(PYTHON) -m pip install --quiet matplotlib
+	$(PYTHON) scripts/ir_map.py $(IR_MAP_ENGINE) $(CHECK_DERIVATIVE_RUN) --top-config $(CHECK_DERIVATIVE_CONFIG) --top-only \
+	    --out $(IR_MAP_OUT) --top-run "$(IR_MAP_TOP_RUN)" --top-tag "$(IR_MAP_TOP_TAG)" \
+	    | tee build/ir_maps/ir_maps_derivative.log
+
+# Release 1.1's limits of 2,500 hold cells a level, in the chip 2,500 for every copy of a level it holds.
+HOLD_CELL_DERIVATIVE_ARGS = --lef-dir $(FLOW_HOME)/platforms/asap7/lef --max-cells ldpc_engine=2500 \
+    --max-cells $(CHECK_DERIVATIVE_DESIGN)=2500 --max-chip-cells-per-level 2500 --max-area ldpc_engine=205.5
+
+hold-cells-derivative:
+	@mkdir -p build/checks
+	$(PYTHON) scripts/hold_cells.py $(HOLD_ENGINE_LEVEL) \
+	    --level $(CHECK_DERIVATIVE_DESIGN)=$(CHECK_DERIVATIVE_RUN)/power/instances.tsv \
+	    --def $(CHECK_DERIVATIVE_DESIGN)=$(CHECK_DERIVATIVE_LAYOUT)/final.def $(HOLD_CELL_DERIVATIVE_ARGS) \
+	    | tee build/checks/hold_cells_derivative.txt
+
+hold-cell-classes-derivative:
+	@mkdir -p build/checks
+	@HOLD_LEVEL=top HOLD_DATABASE=$(CHECK_DERIVATIVE_LAYOUT)/final.odb $(PNR) scripts/hold_cell_classes.tcl \
+	    > build/checks/hold_cell_classes_derivative.log 2>&1; code=$$?; \
+	sed -n '/^hold cells of/,$$p' build/checks/hold_cell_classes_derivative.log; \
+	grep -E '^Error' build/checks/hold_cell_classes_derivative.log; exit $$code
+
+engine-boundary-derivative:
+	$(derivative_layout)
+	$(call engine_boundary,build/checks/engine_boundary_derivative_,$(CHECK_DERIVATIVE_ENV))
+
+spare-reach-derivative: PD_THREADS := 4
+spare-reach-derivative:
+	@mkdir -p build/checks
+	@status=0; $(call spare_reach,top,$(CHECK_DERIVATIVE_LAYOUT)/$(SPARE_STAGE).odb,build/checks/spare_reach_derivative_$(SPARE_STAGE).log); \
+	exit $$status
+
+spare-cells-derivative:
+	@mkdir -p build/checks
+	$(PYTHON) scripts/spare_cells.py $(SPARE_CELL_ARGS) $(if $(SPARE_MAX_USED),--max-used $(SPARE_MAX_USED)) \
+	    --level $(CHECK_DERIVATIVE_DESIGN)=$(CHECK_DERIVATIVE_LAYOUT)/$(SPARE_STAGE).def \
+	    --run $(CHECK_DERIVATIVE_DESIGN)=$(CHECK_DERIVATIVE_RUN) | tee build/checks/spare_cells_derivative_$(SPARE_STAGE).txt
+
+# FAULT RUNS OF THE DERIVATIVE'S CHECKS
+# Flat timing, hold session only: the eight-engine top against an RTL that asks for seven engines must fail
+# on the count, and a hand-off without the engine's SPEF on its inputs.
+FLAT_FAULT := build/checks/flat_fault
+FLAT_FAULTS := engines:flat.engines/func/fast.*8.engine.copies.in.ancud_ldpc,.7.in.the.RTL \
+    no_spef:flat.inputs/func/fast.*missing.*no_such_handoff/ldpc_engine.spef
+
+flat-timing-fault:
+	@rm -rf $(FLAT_FAULT) && mkdir -p $(FLAT_FAULT)
+	@sed 's/\(parameter *int *ENGINES *= *\)8/\17/' rtl/ancud_ldpc.sv > $(FLAT_FAULT)/ancud_ldpc.sv
+	@grep -q 'parameter *int *ENGINES *= *7' $(FLAT_FAULT)/ancud_ldpc.sv || { echo "no ENGINES default in rtl/ancud_ldpc.sv"; exit 1; }
+	@for entry in $(FLAT_FAULTS); do \
+	    name=$${entry%%:*}; expect=$${entry#*:}; log=$(FLAT_FAULT)/$$name.log; \
+	    case $$name in \
+	    engines) settings="FLAT_RTL=$(FLAT_FAULT)/ancud_ldpc.sv";; \
+	    no_spef) settings="FLAT_ENGINE_SPEF=$(FLAT_FAULT)/no_such_handoff/ldpc_engine.spef";; \
+	    esac; \
+	    if env $$settings FLAT_REPORT_DIR=$(FLAT_FAULT) SIGNOFF_MODE=func FLAT_CORNER=fast \
+	        $(PNR) scripts/flat_timing.tcl > $$log 2>&1; then echo "$$name: flat timing passed a bad input"; exit 1; fi; \
+	    grep -qE "^FAIL $$expect" $$log || { echo "$$name: failed, but not with '$$expect'"; tail -5 $$log; exit 1; }; \
+	    echo "$$name: $$(grep -m1 '^FAIL' $$log)"; \
+	done
+
+# The outline: the eight-engine top's placed DEF named as the derivative must fail the eight-engine
+# settings, and the derivative's window with the derivative's settings.
+OUTLINE_FAULT := build/checks/outline_fault
+
+top-outline-fault: build/pd/top/9_spares.odb
+	@rm -rf $(OUTLINE_FAULT) && mkdir -p $(OUTLINE_FAULT)
+	@sed 's/^DESIGN ancud_ldpc ;/DESIGN $(CHECK_DERIVATIVE_DESIGN) ;/' build/pd/top/9_spares.def > $(OUTLINE_FAULT)/renamed.def
+	@for entry in eight:"FAIL.setup:.*holds.$(CHECK_DERIVATIVE_DESIGN),.the.settings.are.those.of.ancud_ldpc" \
+	    derivative:"FAIL.floorplan:aspect.*window.*of.$(CHECK_DERIVATIVE_DESIGN)"; do \
+	    name=$${entry%%:*}; expect=$${entry#*:}; log=$(OUTLINE_FAULT)/$$name.log; \
+	    settings=""; [ $$name = derivative ] && settings="$(CHECK_DERIVATIVE_SETTINGS)"; \
+	    if env $$settings CHECK_LEVEL=top CHECK_PARTS=aspect CHECK_DEF=$(OUTLINE_FAULT)/renamed.def \
+	        openroad -no_init -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "$$name: the outline check passed the eight-engine die as the derivative"; exit 1; fi; \
+	    grep -qE "^$$expect" $$log || { echo "$$name: failed, but not with '$$expect'"; grep -E '^(PASS|FAIL)' $$log; exit 1; }; \
+	    echo "$$name: $$(grep -m1 '^FAIL' $$log)"; \
+	done
+
+# The budget: a top run without its layout, the engine's run given as the top, a top run whose power
+# leaves out the engines' own and the top of release 1.3 held to 2% must each fail.
+IR_BUDGET_FAULT := build/checks/ir_budget_fault
+IR_BUDGET_FAULTS := no_layout:ir.engines.*cannot.read no_engines:ir.engines.*0.ldpc_engine \
+    no_engine_power:ir.engines.*no.power.of.its.own.run over:ir.total/VSS
+
+ir-budget-fault:
+	@rm -rf $(IR_BUDGET_FAULT) && mkdir -p $(IR_BUDGET_FAULT)/no_layout $(IR_BUDGET_FAULT)/no_engine_power
+	@ln -s $(abspath $(ECO_TOP_RUN))/report.json $(abspath $(ECO_TOP_RUN))/ir $(IR_BUDGET_FAULT)/no_layout/
+	@ln -s $(abspath $(ECO_TOP_RUN))/ir $(abspath $(ECO_TOP_RUN))/layout $(IR_BUDGET_FAULT)/no_engine_power/
+	@$(PYTHON) -c "import json, sys; report = json.load(open(sys.argv[1])); report['checks']['power']['notes'] = []; \
+	    json.dump(report, open(sys.argv[2], 'w'))" $(ECO_TOP_RUN)/report.json $(IR_BUDGET_FAULT)/no_engine_power/report.json
+	@for entry in $(IR_BUDGET_FAULTS); do \
+	    name=$${entry%%:*}; expect=$${entry#*:}; log=$(IR_BUDGET_FAULT)/$$name.log; \
+	    case $$name in \
+	    no_layout) inputs="build/signoff/ldpc_engine $(IR_BUDGET_FAULT)/no_layout";; \
+	    no_engine_power) inputs="build/signoff/ldpc_engine $(IR_BUDGET_FAULT)/no_engine_power";; \
+	    no_engines) inputs="build/signoff/ldpc_engine build/signoff/ldpc_engine";; \
+	    over) inputs="build/signoff/ldpc_engine $(ECO_TOP_RUN) --total 2";; \
+	    esac; \
+	    if $(PYTHON) scripts/ir_budget.py $$inputs > $$log 2>&1; then echo "$$name: the budget passed a bad input"; exit 1; fi; \
+	    grep -qE "^FAIL $$expect" $$log || { echo "$$name: failed, but not with '$$expect'"; cat $$log; exit 1; }; \
+	    echo "$$name: $$(grep -m1 -E "^FAIL $$expect" $$log)"; \
+	done
+
+# The boundary report, in the derivative's settings: a layout folder without the engine's clock file
+# and engine views that are not there must each stop it.
+BOUNDARY_FAULT := build/checks/engine_boundary_fault
+
+engine-boundary-fault:
+	@rm -rf $(BOUNDARY_FAULT) && mkdir -p $(BOUNDARY_FAULT)/no_clock/top $(BOUNDARY_FAULT)/no_views/top
+	@for name in no_clock no_views; do \
+	    for file in final.odb final.spef engine_clock_fast.tcl; do \
+	        ln -s $(abspath build/pd/top)/$$file $(BOUNDARY_FAULT)/$$name/top/; \
+	    done; \
+	done
+	@rm $(BOUNDARY_FAULT)/no_clock/top/engine_clock_fast.tcl
+	@for name in no_clock no_views; do \
+	    views=$(abspath build/pd/engine); [ $$name = no_views ] && views=$(abspath $(BOUNDARY_FAULT)/no_views); \
+	    log=$(BOUNDARY_FAULT)/$$name.log; \
+	    if PD_BUILD=$(abspath $(BOUNDARY_FAULT)/$$name) ENGINE_LEF=$$views/ldpc_engine.lef $(CHECK_DERIVATIVE_SETTINGS) \
+	        TIMING_CORNER=fast $(PNR) scripts/engine_boundary.tcl > $$log 2>&1; then \
+	        echo "$$name: the boundary report ran without its inputs"; exit 1; fi; \
+	    grep -q "^earliest data" $$log && { echo "$$name: printed arrivals"; exit 1; }; \
+	    echo "$$name: stopped, $$(grep -m1 -iE 'error|cannot|no such' $$log)"; \
+	done
+
+# RELEASED TOP OF 1.2
+# The eight-engine top of release 1.2 can be held by its rebuilt DEF, byte for byte that release's (the
+# value is the DEF's that release 1.3's run of 89a5cd4 rebuilt, c688ba80 in the release record), in
+# place of a sign-off run of its own. The fault run changes one byte of a copy.
+RELEASED_TOP_DEF := build/pd/top/final.def
+RELEASED_TOP_DEF_SHA256 := c688ba80f8dbddde04510605db5c4c3f075e0d66d91b94a06a8643de8ebbb5d7
+
+# $(call released_def,DEF)
+define released_def
+	@test -s $(1) || { echo "FAIL released-def: no DEF $(1)"; exit 1; }
+	@actual=$$(sha256sum < $(1) | cut -d' ' -f1); \
+	if [ "$$actual" = $(RELEASED_TOP_DEF_SHA256) ]; then \
+	    echo "PASS released-def: $(1) sha256 $$actual, release 1.2's"; \
+	else \
+	    echo "FAIL released-def: $(1) sha256 $$actual, release 1.2's is $(RELEASED_TOP_DEF_SHA256)"; exit 1; \
+	fi
+endef
+
+top-released-def:
+	$(call released_def,$(RELEASED_TOP_DEF))
+
+top-released-def-fault:
+	@rm -rf build/checks/released_def_fault && mkdir -p build/checks/released_def_fault
+	@sed '1s/^\(.\)/\1 /' $(RELEASED_TOP_DEF) > build/checks/released_def_fault/final.def
+	@if $(MAKE) --no-print-directory top-released-def RELEASED_TOP_DEF=build/checks/released_def_fault/final.def \
+	    > build/checks/released_def_fault/run.log 2>&1; then echo "the check passed a changed DEF"; exit 1; fi
+	@grep '^FAIL released-def' build/checks/released_def_fault/run.log
+
+# PEAK MEMORY
+# A command that fails must keep its exit code and one killed by a signal must give 128 and the signal,
+# both with a record; a grandchild's gigabyte must count in its tree; a command that cannot start gives
+# 127 and a record that the table refuses. A process table with entries that cannot be read or that
+# have gone (a stand-in folder into which the command links its own entry) must still give the peak.
+MEMORY_FAULT := build/checks/memory_fault
+PEAK_MEMORY := $(PYTHON) scripts/peak_memory.py
+
+peak-memory-fault:
+	@rm -rf $(MEMORY_FAULT) && mkdir -p $(MEMORY_FAULT)/proc/4000001/stat $(MEMORY_FAULT)/proc/4000002 $(MEMORY_FAULT)/proc/4000003
+	@echo "4000002 (garbled" > $(MEMORY_FAULT)/proc/4000002/stat
+	@ln -s /proc/meminfo $(MEMORY_FAULT)/proc/meminfo
+	@$(PEAK_MEMORY) run --out $(MEMORY_FAULT)/failing.txt -- \
+	    $(PYTHON) -c "import subprocess, sys; sys.exit(subprocess.call(['$(PYTHON)', '-c', \
+	    'import time; block = bytearray(1 << 30); time.sleep(5)']) + 3)"; code=$$?; \
+	    [ $$code -eq 3 ] || { echo "failing: exit $$code, not 3"; exit 1; }; \
+	    grep -qx 'exit 3' $(MEMORY_FAULT)/failing.txt || { echo "failing: the record has no exit 3"; exit 1; }; \
+	    awk '$$1 == "peak_gb" && $$2 >= 1.07 { found = 1 } END { exit !found }' $(MEMORY_FAULT)/failing.txt \
+	        || { echo "failing: the grandchild's gigabyte is not in the peak"; cat $(MEMORY_FAULT)/failing.txt; exit 1; }; \
+	    echo "failing: exit 3, $$(grep '^peak_gb' $(MEMORY_FAULT)/failing.txt)"
+	@$(PEAK_MEMORY) run --out $(MEMORY_FAULT)/killed.txt -- sh -c 'kill -TERM $$$$'; code=$$?; \
+	    [ $$code -eq 143 ] && grep -qx 'exit 143' $(MEMORY_FAULT)/killed.txt || { echo "killed: exit $$code, not 143"; exit 1; }; \
+	    echo "killed: exit 143"
+	@$(PEAK_MEMORY) run --out $(MEMORY_FAULT)/missing.txt -- $(MEMORY_FAULT)/no_such_command; code=$$?; \
+	    [ $$code -eq 127 ] || { echo "missing: exit $$code, not 127"; exit 1; }; \
+	    if $(PEAK_MEMORY) table $(MEMORY_FAULT)/missing.txt > $(MEMORY_FAULT)/missing.log 2>&1; then \
+	        echo "missing: the table took a record without a peak"; exit 1; fi; \
+	    echo "missing: exit 127, $$(grep -m1 '^FAIL' $(MEMORY_FAULT)/missing.log)"
+	@$(PEAK_MEMORY) run --proc $(MEMORY_FAULT)/proc --out $(MEMORY_FAULT)/unreadable.txt -- \
+	    sh -c 'ln -s /proc/$$$$ $(MEMORY_FAULT)/proc/$$$$; sleep 5; rm $(MEMORY_FAULT)/proc/$$$$'; code=$$?; \
+	    [ $$code -eq 0 ] || { echo "unreadable: exit $$code"; exit 1; }; \
+	    awk '$$1 == "peak_gb" && $$2 > 0 { peak = 1 } $$1 == "entries" && $$3 > 0 && $$5 > 0 { both = 1 } \
+	        END { exit !(peak && both) }' FS='[ ,]+' $(MEMORY_FAULT)/unreadable.txt \
+	        || { echo "unreadable: no peak, or the entries were not counted"; cat $(MEMORY_FAULT)/unreadable.txt; exit 1; }; \
+	    echo "unreadable: $$(grep -E '^(peak_gb|entries)' $(MEMORY_FAULT)/unreadable.txt | tr '\n' ' ')"
+
 # SIGN-OFF FIGURES
-# Every figure of the three sign-off runs (engine, released top, top of release 1.3) into runs/signoff.csv,
-# which is committed after a release run.
+# Every figure of the sign-off runs of the release (engine, top of release 1.3, derivative, and the
+# released top when it had a run of its own) into runs/signoff.csv, which is committed after a release
+# run. Without that run the released top's rows stay as they were.
 signoff-figures:
-	$(PYTHON) scripts/signoff_figures.py build/signoff/ldpc_engine/report.json build/signoff/ancud_ldpc/report.json \
-	    build/signoff/ancud_ldpc_eco/report.json --out runs/signoff.csv
+	$(PYTHON) scripts/signoff_figures.py build/signoff/ldpc_engine/report.json \
+	    $(if $(filter 1,$(RELEASE_TOP_SIGNOFF)),build/signoff/ancud_ldpc/report.json,--keep ancud_ldpc) \
+	    build/signoff/ancud_ldpc_eco/report.json $(CHECK_DERIVATIVE_RUN)/report.json --out runs/signoff.csv
 
 # SIGN-OFF
 # Each level runs with the release bars, and only SIGNOFF PASS passes here, since an open item leaves
@@ -368,63 +650,102 @@ signoff-top-eco:
 	signoff run signoff/ancud_ldpc_eco.toml --release --out build/signoff/ancud_ldpc_eco 2>&1 | tee build/checks/signoff_ancud_ldpc_eco.log; \
 	    tail -1 build/checks/signoff_ancud_ldpc_eco.log | grep -qE '^SIGNOFF PASS( |$$)'
 
-# The top of release 1.3: its layout against the released one, the proof of the patch on its netlist,
-# flat timing with the engines, the own checks on its layout and sign-off run, the scan shift through the
-# changed chain and the reset tests on the patched RTL and on its netlist.
-ECO_SIGNOFF_STEPS := eco-compare:route-top-eco eco-proof:route-top-eco flat-timing-eco:route-top-eco \
-    vt-share-eco:route-top-eco ir-budget-eco:signoff-top-eco hold-cells-eco:signoff-top-eco \
-    hold-cell-classes-eco:route-top-eco scan-flush-top-eco:route-engine,route-top-eco \
-    spare-reach-eco:route-top-eco spare-cells-eco:signoff-top-eco eco-mutants eco-reset-4state \
-    eco-reset-4state-netlist:route-top-eco
+# The six-engine derivative, which reads the engine from its hand-off.
+signoff-derivative:
+	@mkdir -p build/checks
+	signoff run signoff/ancud_ldpc6.toml --release --out build/signoff/ancud_ldpc6 2>&1 | tee build/checks/signoff_ancud_ldpc6.log; \
+	    tail -1 build/checks/signoff_ancud_ldpc6.log | grep -qE '^SIGNOFF PASS( |$$)'
 
-# Every level from the sources to GDS, both sign-off runs and the own checks. Each step runs even when an
-# earlier one failed, unless it needs the result of a failed step (the names after the colon); the
-# target fails at the end if any step failed or was left out. Steps joined by + run side by side, each
-# with its own log under build/checks: the engine's sign-off beside the top's layout, and the released top's sign-off
-# beside the ECO stage of release 1.3.
+# RELEASE RUN
+# Every level from the sources to GDS, the sign-off runs and the own checks. A top's sign-off takes up to
+# about 40 GB of the machine's 47 (its mutant check alone near 33 GB), so it never runs beside another
+# top's sign-off or beside a top layout (route-top, route-top-eco, route-derivative), only beside a lane of
+# light own checks. The engine's sign-off and its hand-off may run beside a top layout. The released top
+# of 1.2 is held by its rebuilt DEF being release 1.2's (top-released-def); RELEASE_TOP_SIGNOFF=1 gives it
+# a sign-off run of its own as well, with the own checks that read that run.
+RELEASE_TOP_SIGNOFF ?= 0
+
+# Own checks by what they read, each with the steps whose results it needs.
+RTL_STEPS := eco-mutants eco-reset-4state derivative-reset-4state derivative-range-proof
+TOP_LAYOUT_STEPS := top-released-def:route-top flat-timing:route-engine,route-top engine-utilization:route-engine \
+    vt-share-final:route-engine,route-top top-outline:route-top hold-cell-classes:route-engine,route-top \
+    engine-boundary:route-top scan-flush:route-engine,route-top spare-reach:route-engine,route-top
+TOP_RUN_STEPS := ir-budget:signoff-engine,signoff-top hold-cells:signoff-engine,signoff-top
+ECO_LAYOUT_STEPS := eco-compare:route-top-eco eco-proof:route-top-eco flat-timing-eco:route-top-eco \
+    vt-share-eco:route-top-eco hold-cell-classes-eco:route-top-eco scan-flush-top-eco:route-engine,route-top-eco \
+    spare-reach-eco:route-top-eco eco-reset-4state-netlist:route-top-eco
+ECO_RUN_STEPS := ir-budget-eco:signoff-top-eco hold-cells-eco:signoff-top-eco spare-cells-eco:signoff-top-eco
+DERIVATIVE_LAYOUT_STEPS := flat-timing-derivative:route-derivative vt-share-derivative:route-derivative \
+    top-outline-derivative:route-derivative check-floorplan-derivative:route-derivative \
+    hold-cell-classes-derivative:route-derivative engine-boundary-derivative:route-derivative \
+    spare-reach-derivative:route-derivative scan-flush-derivative:route-derivative \
+    derivative-reset-4state-netlist:route-derivative
+DERIVATIVE_RUN_STEPS := ir-budget-derivative:signoff-engine,signoff-derivative \
+    hold-cells-derivative:signoff-engine,signoff-derivative spare-cells-derivative:signoff-derivative
+
+# $(call lane,STEPS): steps that run one after another
+lane = $(subst $(space),>,$(strip $(1)))
+
+TOP_SPARE_STEP := spare-cells:route-engine,route-top
+RELEASED_TOP_GROUPS := signoff-top:route-top,signoff-engine+$(call lane,$(ECO_RUN_STEPS)) \
+    $(call lane,$(TOP_RUN_STEPS) $(TOP_SPARE_STEP))
+HELD_TOP_GROUPS := $(call lane,$(ECO_RUN_STEPS) $(TOP_SPARE_STEP))
+
+# The groups run one after another, and the lanes of a group (joined by +) side by side. The derivative's
+# layout waits for the engine's hand-off, which waits for the engine's sign-off. The spare check of the
+# released top comes last, so that it states the spares' power when that top had a run of its own.
 SIGNOFF_STEPS := route-engine views-engine:route-engine \
-    signoff-engine:route-engine+route-top:views-engine signoff-top:route-top+route-top-eco:route-top \
-    signoff-top-eco:route-top-eco,signoff-engine \
-    flat-timing:route-engine,route-top engine-utilization:route-engine vt-share-final:route-engine,route-top \
-    top-outline:route-top ir-budget hold-cells hold-cell-classes:route-engine,route-top \
-    engine-boundary:route-top scan-flush:route-engine,route-top spare-reach:route-engine,route-top \
-    spare-cells:route-engine,route-top \
-    $(ECO_SIGNOFF_STEPS)
+    signoff-engine:views-engine+route-top:views-engine+$(call lane,engine-released:route-engine $(RTL_STEPS)) \
+    handoff-engine:signoff-engine+route-top-eco:route-top+$(call lane,$(TOP_LAYOUT_STEPS)) \
+    route-derivative:handoff-engine+$(call lane,$(ECO_LAYOUT_STEPS)) \
+    signoff-derivative:route-derivative+$(call lane,$(DERIVATIVE_LAYOUT_STEPS)) \
+    signoff-top-eco:route-top-eco,signoff-engine+$(call lane,$(DERIVATIVE_RUN_STEPS)) \
+    $(if $(filter 1,$(RELEASE_TOP_SIGNOFF)),$(RELEASED_TOP_GROUPS),$(HELD_TOP_GROUPS))
+
+# Each step runs under the memory recorder, even when an earlier one failed, unless it needs the result of
+# a step that did not pass. A group of one lane shows its output, the lanes of a larger group write to
+# their steps' logs. At the end come the steps' results and the schedule with each step's start, end and
+# peak memory (build/checks/signoff_schedule.txt); the target fails if a step failed or was left out, or
+# if a step's memory is unknown.
+SIGNOFF_RESULTS := build/checks/steps
+SIGNOFF_MEMORY := build/checks/memory
 
 signoff:
-	@mkdir -p build/checks
-	@failed=""; summary=build/checks/signoff_steps.txt; : > $$summary; \
-	for group in $(SIGNOFF_STEPS); do \
-	    pids=""; steps=""; \
-	    for entry in $$(echo $$group | tr + ' '); do \
-	        step=$${entry%%:*}; needs=""; \
-	        case $$entry in *:*) needs=$$(echo $${entry#*:} | tr , ' ');; esac; \
-	        blocked=""; \
-	        for need in $$needs; do case " $$failed " in *" $$need "*) blocked="$$blocked $$need";; esac; done; \
+	@rm -rf $(SIGNOFF_RESULTS) $(SIGNOFF_MEMORY) && mkdir -p $(SIGNOFF_RESULTS) $(SIGNOFF_MEMORY)
+	@run_lane() { \
+	    for entry in $$(echo "$$1" | tr '>' ' '); do \
+	        step=$${entry%%:*}; blocked=""; log=build/checks/step_$$step.log; \
+	        case $$entry in *:*) \
+	            for need in $$(echo $${entry#*:} | tr , ' '); do \
+	                grep -qx pass $(SIGNOFF_RESULTS)/$$need 2>/dev/null || blocked="$$blocked $$need"; \
+	            done;; \
+	        esac; \
 	        if [ -n "$$blocked" ]; then \
-	            echo "$$step: not run, needs$$blocked" >> $$summary; failed="$$failed $$step"; continue; \
+	            echo "not run, needs$$blocked" > $(SIGNOFF_RESULTS)/$$step; \
+	            printf 'step %s\nstatus not run, needs%s\n' $$step "$$blocked" > $(SIGNOFF_MEMORY)/$$step.txt; \
+	            echo "=== $$step: not run, needs$$blocked"; continue; \
 	        fi; \
 	        echo "=== $$step ($$(date +%T))"; \
-	        case $$group in \
-	        *+*) $(MAKE) --no-print-directory $$step > build/checks/step_$$step.log 2>&1 & \
-	             pids="$$pids $$!"; steps="$$steps $$step";; \
-	        *) if $(MAKE) --no-print-directory $$step; then \
-	               echo "$$step: pass" >> $$summary; \
-	           else \
-	               echo "$$step: FAIL" >> $$summary; failed="$$failed $$step"; \
-	           fi;; \
-	        esac; \
-	    done; \
-	    set -- $$steps; \
-	    for pid in $$pids; do \
-	        step=$$1; shift; \
-	        if wait $$pid; then \
-	            echo "$$step: pass" >> $$summary; \
+	        if [ "$$2" = alone ]; then \
+	            $(PEAK_MEMORY) run --out $(SIGNOFF_MEMORY)/$$step.txt -- $(MAKE) --no-print-directory $$step 2>&1 | tee $$log; \
 	        else \
-	            echo "$$step: FAIL" >> $$summary; failed="$$failed $$step"; \
+	            $(PEAK_MEMORY) run --out $(SIGNOFF_MEMORY)/$$step.txt -- $(MAKE) --no-print-directory $$step > $$log 2>&1; \
 	        fi; \
-	        echo "=== $$step ended ($$(date +%T)), log build/checks/step_$$step.log"; tail -3 build/checks/step_$$step.log; \
+	        if [ $$? -eq 0 ]; then echo pass; else echo FAIL; fi > $(SIGNOFF_RESULTS)/$$step; \
+	        echo "=== $$step: $$(cat $(SIGNOFF_RESULTS)/$$step) ($$(date +%T)), log $$log"; \
+	        [ "$$2" = alone ] || tail -3 $$log; \
 	    done; \
+	}; \
+	for group in $(foreach group,$(SIGNOFF_STEPS),'$(group)'); do \
+	    lanes=$$(echo "$$group" | tr + ' '); \
+	    if [ $$(echo $$lanes | wc -w) -eq 1 ]; then run_lane "$$lanes" alone; continue; fi; \
+	    pids=""; \
+	    for lane in $$lanes; do run_lane "$$lane" & pids="$$pids $$!"; done; \
+	    wait $$pids; \
 	done; \
-	echo "=== steps"; cat $$summary; \
-	test -z "$$failed"
+	for entry in $(subst >, ,$(subst +, ,$(SIGNOFF_STEPS))); do \
+	    step=$${entry%%:*}; echo "$$step: $$(cat $(SIGNOFF_RESULTS)/$$step 2>/dev/null || echo 'FAIL, no result')"; \
+	done > build/checks/signoff_steps.txt; \
+	echo "=== steps"; cat build/checks/signoff_steps.txt; \
+	echo "=== schedule"; $(PEAK_MEMORY) table $(SIGNOFF_MEMORY)/*.txt --out build/checks/signoff_schedule.txt; table=$$?; \
+	! grep -qv ': pass$$' build/checks/signoff_steps.txt && [ $$table -eq 0 ]

@@ -30,6 +30,12 @@ if {$level eq "top"} {
 }
 read_def $def_file
 set block [ord::get_db_block]
+
+# The top's settings are those of one design (TOP_DESIGN), and its windows hold only for that design.
+if {$level eq "top" && [$block getName] ne $design} {
+  puts "FAIL setup: $def_file holds [$block getName], the settings are those of $design"
+  exit 1
+}
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set failures 0
@@ -510,7 +516,7 @@ if {$level eq "top" && [wanted aspect]} {
   set height [expr {$die_uy - $die_ly}]
   set aspect [expr {$width / $height}]
   verdict floorplan:aspect [expr {$aspect >= [lindex $aspect_limits 0] && $aspect <= [lindex $aspect_limits 1]}] \
-    [format "%.1f x %.1f um, %.3f:1" $width $height $aspect]
+    [format "%.1f x %.1f um, %.3f:1, window %s to %s of %s" $width $height $aspect {*}$aspect_limits $design]
 }
 
 if {$level eq "top" && [wanted channels]} {
@@ -567,6 +573,10 @@ if {$level eq "top" && [wanted floorplan]} {
   set engine_height [microns [$master getHeight]]
   set spine_low [expr {$die_ly + $engine_height}]
   set spine_high [expr {$spine_low + $spine_height}]
+  # Four chain ports a slot come first. Those beyond the slots, as with fewer columns, are split between
+  # north and south like the top's own.
+  set first_own_chain [tcl::mathfunc::min {*}$scan_own_chains]
+  set slot_chains [expr {$first_own_chain - 4 * [dict size $engine_slots]}]
   set wrong {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -581,8 +591,10 @@ if {$level eq "top" && [wanted floorplan]} {
     } elseif {[matches_name $name $east_pins]} {
       set want east
     } elseif {[regexp "^(?:$scan_in_port|$scan_out_port)\\\[(\\d+)\\\]$" $name -> chain]} {
-      if {$chain < 32} {
+      if {$chain < 4 * [dict size $engine_slots]} {
         set want [lindex [dict get $engine_slots [expr {$chain / 4}]] 1]
+      } elseif {$chain < $first_own_chain} {
+        set want [expr {$chain - 4 * [dict size $engine_slots] < $slot_chains / 2 ? "north" : "south"}]
       } else {
         set want [expr {[lsearch $scan_own_chains $chain] < [llength $scan_own_chains] / 2 ? "north" : "south"}]
       }

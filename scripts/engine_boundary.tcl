@@ -49,7 +49,8 @@ foreach engine [engine_cells] {
     dict lappend groups $bus [expr {$arrival - $mean}]
   }
 }
-puts "earliest data at the engine inputs at $corner, from the engines' early mean register arrival"
+puts "earliest data at the inputs of the [llength [engine_cells]] engines of [[ord::get_db_block] getName] at $corner,\
+  from the engines' early mean register arrival"
 set all {}
 foreach bus [lsort [dict keys $groups]] {
   set values [dict get $groups $bus]

@@ -36,12 +36,17 @@ set top_spef [setting FLAT_TOP_SPEF build/pd/top/final.spef]
 set engine_netlist [setting FLAT_ENGINE_NETLIST build/pd/engine/final.v]
 set engine_spef [setting FLAT_ENGINE_SPEF build/pd/engine/final.spef]
 set report_dir [setting FLAT_REPORT_DIR build/checks/flat]
+set rtl_file [setting FLAT_RTL rtl/ancud_ldpc.sv]
+set design ancud_ldpc
+if {[info exists ::env(FLAT_DESIGN)]} {
+  set design $::env(FLAT_DESIGN)
+}
 file mkdir $report_dir
 
 # INPUTS
 
 set missing {}
-foreach file [list $top_netlist $top_spef $engine_netlist $engine_spef] {
+foreach file [list $top_netlist $top_spef $engine_netlist $engine_spef $rtl_file] {
   if {![file readable $file] || [file size $file] == 0} {
     lappend missing $file
   }
@@ -51,15 +56,15 @@ if {[llength $macro_libs] != 2} {
   lappend missing "register-file views in build/views ([llength $macro_libs] found)"
 }
 verdict inputs [expr {[llength $missing] == 0}] \
-  [expr {[llength $missing] ? "missing [join $missing {, }]" : "both netlists, both SPEF files and the register-file views"}]
+  [expr {[llength $missing] ? "missing [join $missing {, }]" : "both netlists, both SPEF files, the RTL and the register-file views"}]
 if {[llength $missing] > 0} {
   exit 1
 }
-puts "top $top_netlist, $top_spef"
+puts "top $design: $top_netlist, $top_spef"
 puts "engine $engine_netlist, $engine_spef"
 
 # The expected engine count is the top's parameter default.
-set rtl [open $repo_dir/rtl/ancud_ldpc.sv]
+set rtl [open $rtl_file]
 set expected_engines 0
 regexp {parameter\s+int\s+ENGINES\s*=\s*(\d+)} [read $rtl] -> expected_engines
 close $rtl
@@ -69,10 +74,10 @@ close $rtl
 read_corner_libs [list $corner]
 read_verilog $engine_netlist
 read_verilog $top_netlist
-link_design ancud_ldpc
+link_design $design
 set engines [lmap inst [get_cells -hierarchical -filter "ref_name == ldpc_engine" *] {get_full_name $inst}]
 verdict engines [expr {[llength $engines] == $expected_engines && $expected_engines > 0}] \
-  "[llength $engines] engine copies, $expected_engines in the RTL"
+  "[llength $engines] engine copies in $design, $expected_engines in the RTL ([file tail $rtl_file])"
 
 # PARASITICS
 

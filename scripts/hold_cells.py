@@ -17,11 +17,13 @@ parser.add_argument("--level", action="append", required=True, metavar="NAME=TAB
 parser.add_argument("--def", dest="defs", action="append", default=[], metavar="NAME=DEF",
                     help="the DEF that the level's sign-off run read, which tells used spares from free ones")
 parser.add_argument("--lef-dir", required=True, help="folder of the kit's cell LEF files")
-parser.add_argument("--engines", type=int, default=8, help="engines in the chip")
-parser.add_argument("--engine", default="ldpc_engine", help="the level that the chip holds --engines times")
+parser.add_argument("--engine", default="ldpc_engine", help="the level that the other levels' DEFs place")
+parser.add_argument("--engines", type=int, help="engines that the other levels' DEFs must place together")
 parser.add_argument("--max-cells", action="append", default=[], metavar="NAME=COUNT")
 parser.add_argument("--max-area", action="append", default=[], metavar="NAME=UM2")
 parser.add_argument("--max-chip-cells", type=int)
+parser.add_argument("--max-chip-cells-per-level", type=int,
+                    help="chip limit as this many for every level copy in the chip (engines and the rest)")
 arguments = parser.parse_args()
 
 
@@ -48,13 +50,6 @@ def pairs(entries, kind):
 
 # Spare cells count among the level's cells but never as hold cells, whatever their master. A used spare
 # is design logic like any other cell, and a free one is counted apart.
-def level_spares(name, def_path):
-    try:
-        return spares_of(read_def(def_path), masters)
-    except SpareError as error:
-        fail(f"{name}: {error}")
-
-
 def count_level(name, table, spares):
     try:
         handle = open(table, newline="")
@@ -110,11 +105,19 @@ def count_level(name, table, spares):
 
 defs = pairs(arguments.defs, str)
 levels = {}
+engines = 0
 for entry in arguments.level:
     name, _, table = entry.partition("=")
     if name not in defs:
         fail(f"{name}: no DEF given, so used spares cannot be told from free ones")
-    levels[name] = count_level(name, table, level_spares(name, defs[name]))
+    try:
+        layout = read_def(defs[name])
+        spares = spares_of(layout, masters)
+    except SpareError as error:
+        fail(f"{name}: {error}")
+    levels[name] = count_level(name, table, spares)
+    if name != arguments.engine:
+        engines += sum(master == arguments.engine for master, *_ in layout.components.values())
 
 print(f"{'level':<12} {'hold cells':>10} {'area um2':>9} {'of cells':>8} {'of area':>8} {'of power':>8}  masters")
 for name, level in levels.items():
@@ -127,14 +130,18 @@ for name, level in levels.items():
     print(f"{name}: {level['free_spares']} free spare cells among its cells, skipped as hold cells; "
           f"{level['used_spares']} used spares counted as design cells")
 
+# The chip holds the engine as often as the other levels' DEFs place it.
 status = 0
 chip = None
 if arguments.engine in levels and len(levels) > 1:
-    chip = sum(level["hold"] * (arguments.engines if name == arguments.engine else 1)
-               for name, level in levels.items())
-    chip_area = sum(level["hold_area"] * (arguments.engines if name == arguments.engine else 1)
+    if engines == 0:
+        fail(f"no {arguments.engine} placed in the DEFs of {', '.join(sorted(set(levels) - {arguments.engine}))}")
+    if arguments.engines is not None and engines != arguments.engines:
+        fail(f"the DEFs place {engines} {arguments.engine}, not {arguments.engines}")
+    chip = sum(level["hold"] * (engines if name == arguments.engine else 1) for name, level in levels.items())
+    chip_area = sum(level["hold_area"] * (engines if name == arguments.engine else 1)
                     for name, level in levels.items())
-    print(f"{'chip':<12} {chip:>10,} {chip_area:>9.1f}  ({arguments.engines} x {arguments.engine} and the rest once)")
+    print(f"{'chip':<12} {chip:>10,} {chip_area:>9.1f}  ({engines} x {arguments.engine} and the rest once)")
 
 for name, limit in pairs(arguments.max_cells, int).items():
     if name not in levels:
@@ -148,10 +155,15 @@ for name, limit in pairs(arguments.max_area, float).items():
     verdict = "PASS" if levels[name]["hold_area"] <= limit else "FAIL"
     status |= verdict == "FAIL"
     print(f"{verdict} hold-cells {name} {levels[name]['hold_area']:.1f} um2, at most {limit:.1f}")
-if arguments.max_chip_cells is not None:
+chip_limit = arguments.max_chip_cells
+if arguments.max_chip_cells_per_level is not None:
     if chip is None:
         fail("a chip limit needs the engine and the top")
-    verdict = "PASS" if chip <= arguments.max_chip_cells else "FAIL"
+    chip_limit = arguments.max_chip_cells_per_level * (engines + len(levels) - 1)
+if chip_limit is not None:
+    if chip is None:
+        fail("a chip limit needs the engine and the top")
+    verdict = "PASS" if chip <= chip_limit else "FAIL"
     status |= verdict == "FAIL"
-    print(f"{verdict} hold-cells chip {chip} cells, at most {arguments.max_chip_cells}")
+    print(f"{verdict} hold-cells chip {chip} cells, at most {chip_limit}")
 sys.exit(status)

@@ -10,6 +10,7 @@ parser.add_argument("engine", help="sign-off output folder of the engine")
 parser.add_argument("top", help="sign-off output folder of the top")
 parser.add_argument("--scale", type=float, default=1.25, help="power over the peak workload's")
 parser.add_argument("--total", type=float, default=3.0, help="drop of both levels together, percent of the supply")
+parser.add_argument("--engine-master", default="ldpc_engine", help="the engine's cell in the top's layout")
 arguments = parser.parse_args()
 
 failures = 0
@@ -27,6 +28,9 @@ def verdict(name, ok, detail):
 # and the solver's log of each net states the voltage that the net was analyzed at.
 ITEM = re.compile(r"^([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (.*)$")
 SUPPLY = re.compile(r"^Supply voltage\s*:\s*(\S+) V\s*$", re.M)
+# The power check's total, and its note on the power that each block was counted with.
+POWER = re.compile(r"^([0-9.]+) mW on the run (\S+), mode (\S+), corner (\S+)$")
+BLOCK_POWER = re.compile(r"^each (\S+) counts with the ([0-9.]+) mW of its own run$")
 
 
 def read_level(level, folder):
@@ -73,16 +77,58 @@ def read_level(level, folder):
             if abs(implied - volts) > 0.01 * volts:
                 problems.append(f"{rail}: {figures['mv']} mV is not {figures['percent']}% of {volts} V")
 
+    power = next((POWER.match(item.get("text", "")) for item in (report["checks"].get("power") or {}).get("items", [])
+                  if item.get("name") == "total"), None)
+    if not power:
+        problems.append("no power total with its run, mode and corner")
+    blocks = dict(match.groups() for match in (BLOCK_POWER.match(note) for note in
+                  (report["checks"].get("power") or {}).get("notes", [])) if match)
+
     rail_names = ", ".join(sorted(rails)) or "none"
     verdict(f"ir:report/{level}", not problems and len(rails) >= 2,
             "; ".join([f"{report_file}: rails {rail_names} at {volts:g} V, ir check {check.get('status')}"]
                       + problems))
     if problems or len(rails) < 2:
         return None
-    return {"volts": volts, "rails": rails}
+    return {"volts": volts, "rails": rails, "power": power.groups(), "blocks": blocks}
+
+
+# The top's drop is that of as many engines as its run's layout places, each drawing the power of the
+# engine's run at the same workload, mode and corner. A top run without the engine's power gives the top's
+# own drop alone.
+def placed_engines(folder):
+    path = Path(folder) / "layout" / "final.def"
+    count = 0
+    inside = False
+    try:
+        with open(path) as handle:
+            for line in handle:
+                if line.startswith("COMPONENTS "):
+                    inside = True
+                elif line.startswith("END COMPONENTS"):
+                    break
+                elif inside:
+                    words = line.split()
+                    count += words[:1] == ["-"] and words[2:3] == [arguments.engine_master]
+    except OSError as error:
+        return None, f"cannot read {path}: {error.strerror}"
+    return count, path
 
 
 levels = {"engine": read_level("engine", arguments.engine), "top": read_level("top", arguments.top)}
+engines, layout = placed_engines(arguments.top)
+if engines is None:
+    verdict("ir:engines", False, layout)
+elif None not in levels.values():
+    engine_mw, *engine_run = levels["engine"]["power"]
+    counted = levels["top"]["blocks"].get(arguments.engine_master)
+    same = counted is not None and abs(float(counted) - float(engine_mw)) < 0.01
+    same_run = engine_run == list(levels["top"]["power"][1:])
+    verdict("ir:engines", engines > 0 and same and same_run,
+            f"{engines} {arguments.engine_master} in {layout}, each with "
+            + (f"{counted} mW of its own run" if counted else "no power of its own run in the top's run")
+            + f", the engine's run {engine_mw} mW" + ("" if same_run else
+            f" on {', '.join(engine_run)} against the top's {', '.join(levels['top']['power'][1:])}"))
 if None in levels.values():
     sys.exit(1)
 

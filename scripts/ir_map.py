@@ -27,6 +27,7 @@ parser.add_argument("--top-tag", default="", help="appended to the top's file na
 parser.add_argument("--scale", type=float, default=1.25, help="power over the peak workload's")
 parser.add_argument("--total", type=float, default=3.0, help="drop of both levels together, percent of the supply")
 parser.add_argument("--out", default="doc/images")
+parser.add_argument("--top-only", action="store_true", help="draw the top's maps alone")
 arguments = parser.parse_args()
 
 
@@ -39,6 +40,7 @@ ITEM = re.compile(r"^([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (.*)$")
 SUPPLY = re.compile(r"^Supply voltage\s*:\s*(\S+) V\s*$", re.M)
 NET = re.compile(r"^Net\s*:\s*(\S+)\s*$", re.M)
 POWER = re.compile(r"^([0-9.]+) mW on the run (\S+), mode (\S+), corner (\S+)$")
+BLOCK_POWER = re.compile(r"^each (\S+) counts with the ([0-9.]+) mW of its own run$")
 SOURCE = re.compile(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]')
 HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage"
 
@@ -66,8 +68,10 @@ def read_report(folder):
             power = POWER.match(item.get("text", ""))
     if not power:
         raise InputError(f"{path}: no power total with its run, mode and corner")
+    blocks = dict(match.groups() for match in (BLOCK_POWER.match(note) for note in
+                  (checks.get("power") or {}).get("notes", [])) if match)
     return {"design": report.get("top") or report.get("name"), "items": rails, "workload": power.group(2),
-            "mode": power.group(3), "corner": power.group(4)}
+            "mode": power.group(3), "corner": power.group(4), "milliwatts": float(power.group(1)), "block_power": blocks}
 
 
 def read_log(path):
@@ -118,14 +122,32 @@ def read_sources(path, units):
     return [tuple(int(value) / units for value in match[1:]) for match in SOURCE.findall(line)]
 
 
-def read_lef_sizes(config_path):
+# Macros may stand in an included file, and their paths may name the configuration's own variables.
+def read_macros(config_path):
     try:
         config = tomllib.loads(Path(config_path).read_text())
     except (OSError, ValueError) as error:
         raise InputError(f"cannot read {config_path}: {error}")
+    macros, variables = [], {}
+    included_files = config.get("include", [])
+    for included in [included_files] if isinstance(included_files, str) else included_files:
+        more, more_variables = read_macros(included)
+        macros += more
+        variables.update(more_variables)
+    variables.update(config.get("vars", {}))
+    return macros + config.get("macro", []), variables
+
+
+def read_lef_sizes(config_path):
+    macros, variables = read_macros(config_path)
+    if not macros:
+        raise InputError(f"{config_path} names no macro")
     sizes = {}
-    for macro in config.get("macro", []):
-        lef = Path(os.path.expandvars(macro["lef"]))
+    for macro in macros:
+        lef = macro["lef"]
+        for name, value in sorted(variables.items(), key=lambda item: -len(item[0])):
+            lef = lef.replace(f"${name}", value)
+        lef = Path(os.path.expandvars(lef))
         try:
             text = lef.read_text()
         except OSError as error:
@@ -206,6 +228,12 @@ except InputError as error:
 same = [engine[key] == top[key] for key in ("workload", "mode", "corner")]
 if abs(engine["volts"] - top["volts"]) > 1e-6 or set(engine["rails"]) != set(top["rails"]) or not all(same):
     print("FAIL ir:map the levels differ in supply, rails, workload, mode or corner")
+    sys.exit(1)
+# Each engine must draw its own run's power in the top's run, or the top's map lacks the engines' current.
+counted = top["block_power"].get(engine["design"])
+if counted is None or abs(float(counted) - engine["milliwatts"]) >= 0.01:
+    print(f"FAIL ir:map the top's run counts {engine['design']} with {counted or 'no'} mW of its own run, "
+          f"the engine's run has {engine['milliwatts']:g} mW")
     sys.exit(1)
 
 
@@ -301,7 +329,8 @@ def draw(level, rail, run, tag, step, is_top):
 
 
 for rail in sorted(engine["rails"]):
-    draw(engine, rail, arguments.engine_run, arguments.engine_tag, 0.5, False)
+    if not arguments.top_only:
+        draw(engine, rail, arguments.engine_run, arguments.engine_tag, 0.5, False)
     draw(top, rail, arguments.top_run, arguments.top_tag, 1.0, True)
 
 

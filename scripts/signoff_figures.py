@@ -18,9 +18,23 @@ NEEDED = ("setup_slack_ns", "hold_slack_ns", "power_mw", "cell_area_um2", "synth
 parser = argparse.ArgumentParser()
 parser.add_argument("reports", nargs="+", help="report.json of each sign-off run")
 parser.add_argument("--out", required=True)
-arguments = parser.parse_args()
+parser.add_argument("--keep", action="append", default=[], metavar="NAME",
+                    help="a design without a run this time, whose rows stay as --out has them")
+arguments = parser.parse_intermixed_args()
 
-rows = []
+# The file as it stands gives the kept rows and the order of the designs.
+previous = []
+try:
+    with open(arguments.out, newline="") as handle:
+        previous = [tuple(row) for row in csv.reader(handle)][1:]
+except OSError as error:
+    if arguments.keep:
+        sys.exit(f"FAIL figures: cannot read {arguments.out}: {error.strerror}")
+for name in arguments.keep:
+    if not any(row[0] == name for row in previous):
+        sys.exit(f"FAIL figures: {arguments.out} has no rows of {name} to keep")
+
+rows = [row for row in previous if row[0] in arguments.keep]
 for path in arguments.reports:
     try:
         with open(path) as handle:
@@ -38,8 +52,11 @@ for path in arguments.reports:
         if isinstance(value, (int, float)) and not isinstance(value, bool):
             rows.append((report["name"], figure, f"{value:.6g}"))
 
+order = list(dict.fromkeys(row[0] for row in previous + rows))
+rows.sort(key=lambda row: order.index(row[0]))
 with open(arguments.out, "w", newline="") as handle:
     writer = csv.writer(handle, lineterminator="\n")
     writer.writerow(("name", "figure", "value"))
     writer.writerows(rows)
-print(f"{len(rows)} figures of {len(arguments.reports)} runs in {arguments.out}")
+print(f"{len(rows)} figures of {len(arguments.reports)} runs in {arguments.out}"
+      + (f", those of {', '.join(arguments.keep)} kept" if arguments.keep else ""))
