@@ -449,3 +449,213 @@ lower peak current no longer arise at eight.
   (limit 1,800), and 101 + 6,369 = 6,470 top flops are the 6,478 of the last
   fix less the eight flops of the four reset synchronizers (two pins, two
   crossings), which stay off the chains.
+
+
+Review of the six-engine derivative
+-----------------------------------
+
+Release 1.4 adds the top ``ancud_ldpc6``, six released engines under a new
+top, laid out by the top's flow with the engine and column counts as
+settings (specification, Six-engine derivative). The project team that
+planned the derivative reviewed it against the requirements, the plan, the
+RTL at six engines, the derivative's synthesis log
+(build/synth/ancud_ldpc6.log) and its placed layout (build/pd6/top, flow of
+commit 39fe623). Cases D1 to D5 were found when the release was planned, and
+D6 to D9 in this review. A run named with its make target and no result had
+not ended when this record was written, and its result comes from the
+release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 27 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - State
+   * - D1
+     - The derivative's layout reads the engine only from its hand-off, and
+       ``make handoff`` is the last step of the release run, after every
+       sign-off, the derivative's own included. The derivative's layout would
+       then wait for its own sign-off, which needs that layout, so ``make
+       signoff`` could never build it on a clean checkout.
+     - high
+     - ``make handoff-engine`` writes build/handoff/ldpc_engine right after
+       the engine's sign-off, keyed on that run alone. The derivative's
+       layout, sign-off and flat timing read the engine from there, and
+       ``make handoff`` stays last and adds the derivative's views.
+     - ``make handoff-engine`` and ``make handoff-engine-fault``. The placed
+       layout in build/pd6/top read the engine's LEF and slow Liberty from
+       copies of the hand-off's (build/pd6/engine_views, stages
+       ``1_floorplan`` and ``9_place``). figures: from the release run
+       (``make signoff`` builds the derivative from the hand-off).
+     - fixed, run open
+   * - D2
+     - Bump columns at 25 + 50k um, the eight-engine die's rule, stop at
+       375 um on the 419.040 um die. The 44 um east strip over engines 4 and 5
+       has no bump column, and engine 5 has two bumps of each rail over it.
+       Scaling engine 5's released drop by its nearby bumps gives about
+       11.6 mV on VDD against the top's share of 9.8 mV (1.4% at 0.7 V).
+     - high
+     - Bump columns centred on the die, from 34.5 um at 50 um: eight columns
+       by six rows, 24 VDD and 24 VSS bumps alternating. The edge strips
+       are 34.5 and 34.54 um, and engine 5 has three bumps of each rail over
+       it. M7 to M9 as on the eight-engine top.
+     - Bump map build/pd6/top/bumps.toml (stage ``4_grid``: columns from
+       34.500 um, 24 VDD and 24 VSS). ``python3 scripts/grid_sheet.py
+       --columns 3 --engine-mw 32.7 --bump-map build/pd6/top/bumps.toml``:
+       6.8 mV worst on both rails centred, against 8.0 mV on VDD at engine 5
+       with columns at 25 + 50k um. figures: from the release run (the
+       derivative's sign-off ``ir`` check, ``make ir-budget-derivative``).
+     - fixed, run open
+   * - D3
+     - The outline is not near 2:1. Six engines in three columns of two give
+       419.040 x 281.340 um, 1.489:1, and the outline check's window of 1.9
+       to 2.1 fails it. Near 2:1 needs an empty column, the eight-engine die
+       with a quarter of its slots unused.
+     - medium
+     - The outline and its derivation are stated in the specification
+       (Six-engine derivative, Outline). Near 2:1 stays the eight-engine
+       die's rule, and the outline check takes a window for each design,
+       1.45 to 1.55 for the derivative, from the flow's settings of the
+       design it checks. A DEF of another design fails the check's setup.
+     - Stage ``1_floorplan``: die 419.040 x 281.340 um, aspect 1.489.
+       ``make top-outline-derivative`` on the routed derivative and ``make
+       top-outline`` on the eight-engine top. figures: from the release run.
+     - fixed, run open
+   * - D4
+     - A GDS merged again from the released engine's DEF is not
+       byte-identical to the released one, because the merge writes time
+       stamps. A byte compare cannot show that the engine is the released
+       one, and a checksum in the record would fail on every rebuild.
+     - medium
+     - The routed DEF is compared by its checksum (952da7db), and the GDS by
+       a content hash of its cells, hierarchy and every shape by layer,
+       which leaves out time stamps and record order
+       (``scripts/gds_content.py``). The released hash is recorded.
+     - ``make engine-released``, and ``make engine-released-fault``, which
+       must fail a GDS with one shape moved and a DEF with one byte changed.
+       figures: from the release run.
+     - fixed, run open
+   * - D5
+     - Each top's mutant check in sign-off peaks near 33 GB of the 47 GB.
+       Two top sign-offs side by side, or a top sign-off beside a top layout,
+       pass the machine's memory. Release 1.3's run needed a 24 GB swap file
+       set up by hand.
+     - high
+     - ``make signoff`` never runs a top's sign-off beside another top's
+       sign-off or beside a top layout (``route-top``, ``route-top-eco``,
+       ``route-derivative``). The engine's sign-off may run beside a top
+       layout. Every step is run under ``scripts/peak_memory.py``, which
+       records its peak memory.
+     - ``make signoff``'s schedule and its table of steps with start, end
+       and peak memory (build/checks/signoff_schedule.txt). figures: from
+       the release run, on a machine with no swap.
+     - fixed, run open
+   * - D6
+     - At six engines the dispatcher's round robin reads ``free_ahead`` and
+       ``credit`` with a 3-bit engine number, which can name 6 and 7, past
+       their six entries, and synthesis warns of both reads (``top_dispatch.sv`` lines
+       91 and 159). Such a read gives X in simulation and any value in the
+       netlist, so if ``last_engine``, ``choice`` or ``target`` ever held 6 or
+       7, the RTL and the netlist would dispatch differently. At eight
+       engines the vectors have eight entries and no read passes their end.
+     - low
+     - None needed in the RTL. Reset sets ``last_engine`` to 5, and every
+       candidate wraps below ``ENGINES`` before it is chosen, so no index
+       past 5 is reached after the first reset.
+     - ``make derivative-range-proof``: assertions at both reads, armed by
+       the first reset, proven by k-induction for any input sequence.
+       ``make derivative-range-proof-fault``: without the wrap-around term,
+       or with the choice reset to 6, each fails at its own read. Both as
+       read in build/derivative/range_proof.
+     - covered
+   * - D7
+     - The bench takes the engine count from ``CONFIG``, and passes whatever
+       the count is. Run on a derivative whose RTL still had eight engines,
+       every case passes, and 7.35 M codewords/s meets the 5.34 M goal, so
+       the goal alone does not show that six engines were tested. Likewise
+       the flow took any count of six to eight engines, so the derivative's
+       netlist laid out without the derivative's settings would have stood
+       in the eight-engine die with two slots free, as seven engines did at
+       commit 1c2194c.
+     - medium
+     - ``make derivative-bench`` requires the bench's ``engines`` figure to
+       equal ``ENGINES`` of the derivative's RTL besides the goal. Stage
+       ``2_macros`` stops unless the netlist holds exactly ``TOP_ENGINES``
+       engines, and the floorplan check fails a DEF of another design.
+     - ``make derivative-bench``: ``CONFIG`` reads 6, 5,509,641 codewords/s
+       at rate 5/6, pass. ``make derivative-bench-fault``: the bench at
+       eight engines passes its own cases and fails the figure check.
+       Stage ``2_macros`` of build/pd6/top: 6 engines.
+     - covered
+   * - D8
+     - At six engines chains 24 to 31 have no flop. The RTL reads no
+       ``scan_in`` bit of theirs and drives their ``scan_out`` low. The top's
+       5,790 ``clk_core`` flops need only four chains (33 to 36), so chain 37
+       is tied off as well as 38 and 39. The first derivative configuration
+       (commit 4314d70) listed only 38 and 39 beside 24 to 31, so sign-off's
+       structure check would fail on ``scan_in[37]`` and ``scan_out[37]``,
+       and a test program written from the eight-engine top's chains would
+       expect flops on nine chains that hold none.
+     - low
+     - The configuration lists ``scan_in`` and ``scan_out`` of chains 24 to
+       31 and 37 to 39 with their reasons. The specification (Six-engine
+       derivative, Scan) and the integration notes give the derivative's
+       chain table.
+     - Stage ``8_scan_stitch``: chain 32 of 101 flops, chains 33 to 36 of
+       1,447 and 1,448, ports 37 to 39 tied off. ``make
+       scan-flush-derivative`` (every chain traced and shifted on the routed
+       netlist, chain 4e + k of engine e, the rest tied) and ``make
+       scan-flush-derivative-fault``. figures: from the release run, and
+       sign-off's structure check in the derivative's run.
+     - fixed, run open
+   * - D9
+     - The hand-off lacked two things that the derivative needs beyond the
+       engine's views. Stage ``11_engine_clock`` took the engine's mean
+       register arrival from the routed engine in build/pd/engine, so the
+       derivative's tree would have had no target for the engine pins. The
+       derivative's sign-off counts each engine at the power of the engine's
+       own sign-off run and checks its verdict (``levels``), and reads that
+       from the engine's sign-off report.
+     - medium
+     - The hand-off adds ``ldpc_engine.clock.csv``, the mean register
+       arrival at slow, typical and fast, and ``ldpc_engine.report.json``,
+       the engine's sign-off report. The derivative's layout makes its
+       clock settings from the first and fails when a corner is missing,
+       and its configuration names the second.
+     - Stage ``13_cts`` of build/pd6/top: engine means of 187.9, 142.8 and
+       117.3 ps from the hand-off's table, engine pins at 214.1 to 220.2 ps
+       against the target of 221.9 ps at SS. figures: from the release run
+       (``levels`` and ``power`` of the derivative's sign-off).
+     - fixed, run open
+
+Cases that hold
+~~~~~~~~~~~~~~~
+
+- ``CONFIG`` returns ``ENGINES``, which the derivative's patch sets to 6, and
+  the bench reads 6 from it (D7).
+- The release tracker keeps 2 x 6 = 12 records. A user then has at most 12
+  codewords in flight, fewer than the 16 values of its 4-bit tag, so no two
+  of its records share a tag. At eight engines the 16 records fill the tag
+  range exactly.
+- The status counters count delivered, failed and dropped codewords, one
+  delivery a cycle at most from the single egress, so neither their width
+  nor their increment depends on the engine count. The drop counter stands in
+  the ingress region and the rest of the status block in the egress region,
+  419 um apart at most against 560 um on the eight-engine die.
+- The spine's worst cut at six engines is 410 + 8 + 14 x 6 + 84 x 3 = 754
+  wires, under the 866 of the eight-engine bound. The global route of the
+  derivative ends its rip-up with no overflow (stage ``15_route_global``),
+  and the detailed route with no violation (stage ``16_route_detail``).
+- The load stage of column 2 is placed with its centroid at x = 244.9 um,
+  west of its engines (x = 283.4 to 419.0 um). A 200 um repeated wire of
+  about 150 ps still gives 95 + 150 + 60 = 305 ps of the 650 ps share of the
+  engine port budgets. The placed derivative met 1.0 ns at SS with +63.1 ps
+  on ideal clocks (stage ``9_place``).
+- The limit and strobe registers of the budget unit stand at the east end
+  (x = 371.7 to 374.9 um), 160 um from the budget's focus cluster of spares
+  at (211.8, 127.3) um. An ECO takes the nearest free spares, and the status
+  cluster at (377.4, 126.5) um lies within 8 um of them.

@@ -576,6 +576,13 @@ of both levels):
   ``shift``
 - the list of the level's spare cells, with each instance's name, master,
   cluster and location, and whether an ECO has used it
+- for the engine, its sign-off report (``ldpc_engine.report.json``), added
+  in release 1.4 because the derivative's sign-off checks the engine's run
+  from it
+- for the engine, the mean clock arrival at its registers at slow, typical
+  and fast in ps (``ldpc_engine.clock.csv``), which a top's clock tree and
+  port budgets count from and which the engine's timing views do not carry,
+  added in release 1.4 for the derivative's layout
 - for the top of release 1.3, the ECO change list (``ancud_ldpc.eco.rst``):
   the spares used, with master, cluster, location and what they now drive,
   the nets added and rewired, and the metal and via layers whose shapes
@@ -688,6 +695,226 @@ Setup is signed off at SS and hold at FF, in both modes, on extracted
 parasitics with 5% OCV. Power and drop are computed at TT. The register
 files have typical views only, so every path through them is an estimate,
 timed with a 10% derate on their arcs.
+
+
+Six-engine derivative
+---------------------
+
+``ancud_ldpc6`` is the six-engine derivative of release 1.4, a hard block of
+419.040 x 281.340 um in ASAP7, timed at 1.0 GHz at the slow corner. Six
+copies of the released engine stand in three columns of two about the same
+40.5 um spine, with the same 6.048 um channels and the same orientation as in
+``ancud_ldpc``. Its function is release 1.3's, and its ports, clocks,
+resets, modes and register map are those of ``ancud_ldpc``, except that
+``CONFIG`` reads 6. The cell name is its own, so both tops can stand in one
+library. Its figures come from the layout in build/pd6/top, made by the flow
+of commit 39fe623, unless they are marked as coming from the release run.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 419.040 x 281.340 um, 117,892.7 um2, 1.489:1
+   * - engines
+     - e = 0 to 5, column e / 2 from the west, even e in the north row (R0),
+       odd e in the south row (MX)
+   * - spine
+     - y = 120.420 to 160.920 um
+   * - layers
+     - signals on M2 to M7, power grid on M1, M2 and M7 to M9, as
+       ``ancud_ldpc``
+
+Stage ``5_pins`` places the pins by the rules of ``ancud_ldpc``, and the
+routed layout keeps them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 15 25
+
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+   * - west
+     - ``llr_*``
+     - 251 on M4, 178 on M6
+     - 429, y = 129.1 to 159.4 um
+   * - east
+     - ``out_*``, ``dl_strobe``, ``cfg_*``, ``clk_core``, ``clk_cfg``,
+       ``rst_core_n``, ``rst_cfg_n``, ``test_mode``, ``scan_en``
+     - 106 on M4, 79 on M6
+     - 185, y = 121.4 to 159.9 um
+   * - north
+     - ``scan_in`` and ``scan_out`` of chains 0 to 3, 8 to 11, 16 to 19,
+       24 to 27 and 32 to 35
+     - M7
+     - 40
+   * - south
+     - ``scan_in`` and ``scan_out`` of chains 4 to 7, 12 to 15, 20 to 23,
+       28 to 31 and 36 to 39
+     - M7
+     - 40
+
+The port list keeps all 40 chains, so that both tops have the same ports.
+At six engines eleven of them hold no flop (chain lengths from stage
+``8_scan_stitch``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Shift clock
+     - Flops
+   * - 4e to 4e + 3, engine e = 0 to 5
+     - ``clk_core``
+     - 1,782 or 1,783
+   * - 32
+     - ``clk_cfg``
+     - 101
+   * - 33 to 36
+     - ``clk_core``
+     - 1,447 or 1,448
+   * - 24 to 31, 37 to 39
+     - none
+     - 0, ``scan_in`` read by nothing, ``scan_out`` tied low
+
+A full load takes 1,783 shift cycles, as in ``ancud_ldpc``.
+
+figures: from the release run (polarity of every chain from ``make
+scan-flush-derivative``).
+
+Bumps and grid
+~~~~~~~~~~~~~~
+
+The bumps stand on a 50 um pitch in eight columns centred on the die
+(x = 34.5 to 384.5 um) and six rows from 25 um in at the south (y = 25 to
+275 um). VDD and VSS alternate along every row and column, so each rail has
+24 bumps and every column carries both.
+
+.. list-table:: Bumps of the derivative, north at the top
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y \\ x (um)
+     - 34.5
+     - 84.5
+     - 134.5
+     - 184.5
+     - 234.5
+     - 284.5
+     - 334.5
+     - 384.5
+   * - 275
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 225
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 175
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 125
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 75
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 25
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+Each bump column carries four M9 straps, VDD, VSS, VDD and VSS from west to
+east, 6 and 2 um west and 2 and 6 um east of the column, and M8 and M7 are
+those of ``ancud_ldpc``. Sign-off feeds each bump on both straps of its net,
+at its centre and at both ends of its 16 um footprint, at the points that the
+derivative's configuration lists, and the package must connect each bump the
+same way.
+
+Power
+~~~~~
+
+Each engine counts with the power of the released engine's sign-off run,
+32.7 mW at the peak workload at TT (build/signoff/ldpc_engine), register
+files included.
+
+figures: from the release run (power of the derivative at peak, total and
+the top's own logic, and the static drop of each rail at peak against the
+top's share of 1.4%, with the sum at the worst engine at 1.25 times peak).
+
+Budgets
+~~~~~~~
+
+The port budgets, clocks, uncertainty and drop share are those of
+``ancud_ldpc`` (Ports, Clocks and resets), locked for the derivative in
+``signoff/ancud_ldpc6.limits.toml``. The engine's hold budget at its
+``ld_`` and ``ctl_`` inputs applies unchanged (Hold budget).
+
+figures: from the release run (clock insertion delay at SS, TT and FF, port
+register skew and the worst clock-pin slew at TT).
+
+Views
+~~~~~
+
+``make handoff`` writes the derivative's views to build/handoff/ancud_ldpc6,
+beside those of the engine and of release 1.3's top, and its manifest names
+the derivative's sign-off run (build/signoff/ancud_ldpc6):
+
+- GDS with the six engines merged in, the engine's cell taken from the
+  engine's hand-off GDS
+- LEF abstract with the supply pins on the M9 straps
+- Liberty timing models at SS, TT and FF
+- netlists with and without supply pins
+- SPEF of the routed layout
+- SDC for ``func`` and for ``shift`` at each corner
+- the configurations ``ancud_ldpc6.toml``, ``ancud_ldpc6.limits.toml`` and
+  ``top_modes.toml``
+
+The derivative reads the engine only from the engine's hand-off
+(build/handoff/ldpc_engine), which ``make handoff-engine`` writes right after
+the engine's sign-off. The engine's sign-off report and its table of mean
+clock arrival were added to that hand-off for the derivative (Views and
+corners).
 
 
 Open items and differences from intent

@@ -57,7 +57,9 @@ Engine count
 ``ENGINES`` may be 6 to 8, and we build eight. The die is laid out for eight
 engines whatever the count, so an engine less saves no area, and only eight
 carry the uplink case (see Throughput). Eight engines hold the 176 register
-files that the specification names.
+files that the specification names. Release 1.4 adds a derivative of six
+engines on a die of its own for the three-stream uplink (see Six-engine
+derivative).
 
 The plan first took the count from 6 to 8 whose total lands nearest the
 223,000 cells that the specification estimates for the whole array. At
@@ -1503,8 +1505,9 @@ Engine outline
 ~~~~~~~~~~~~~~
 
 The outline is the core area that the netlist needs at 47%, shaped so that the
-top's die comes out 2:1. The floorplan stage of the placement run derives it
-as follows.
+top's die comes out 2:1. The six-engine derivative takes the same outline on
+a die near 1.49:1 (see Six-engine derivative). The floorplan stage of the
+placement run derives it as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1731,7 +1734,9 @@ still accepts six or seven. It then leaves the slots of the east column
 empty, south first, and makes them one region for the east-end logic and the
 load and drain stages of the east column. The budget and the reset
 synchronizers stay outside that region, because they drive every column. The
-seven-engine top of commit 1c2194c was placed this way.
+seven-engine top of commit 1c2194c was placed this way. With three columns
+the flow lays out the six-engine derivative on a die of its own instead (see
+Six-engine derivative).
 
 The ``llr_*`` inputs leave 350 ps from the pin to the first register (see Port
 budgets), too little to cross the spine. A region at the west end of the
@@ -1871,7 +1876,7 @@ section. Continuous integration runs both at both levels.
      - every register driven by a west input pin inside the ingress region
      - 1,298 registers, none outside
    * - aspect
-     - die 1.9:1 to 2.1:1
+     - die 1.9:1 to 2.1:1, the derivative's window in Six-engine derivative
      - 1.993:1
    * - pins
      - the engine's pins on its south edge, the top's pins on the edges of
@@ -2206,7 +2211,9 @@ checkerboard. The westmost column is 25 um in from the west edge, and rows are
 placed 25 um in from the south edge and every 50 um after. For the die of
 560.736 x 281.340 um the columns run from x = 25 to 525 um (eleven of them)
 and the rows from y = 25 to 275 um (six), so each rail has 33 bumps. The bump
-at column c and row r (both counted from 0) is VDD when c + r is even.
+at column c and row r (both counted from 0) is VDD when c + r is even. The
+six-engine derivative centres its columns on its die (see Six-engine
+derivative).
 
 Each bump column carries four M9 straps of 1.6 um, in the order VDD, VSS,
 VDD, VSS at 6 and 2 um west and 2 and 6 um east of the column. A bump of
@@ -3084,3 +3091,388 @@ two cross-domain reset synchronizers in test (see Scan chains).
 
 The failing cases that the reviews of the plan found, and the test or run that
 covers each one, are kept in the design review record.
+
+
+Six-engine derivative
+---------------------
+
+Release 1.4 adds a second product of the same design, the top
+``ancud_ldpc6`` with six engines. It has release 1.3's function, the engine
+exactly as released, and the eight-engine top's targets for timing, power,
+drop and test. The engine enters it only through the engine's hand-off
+views (integration notes, Six-engine derivative). The eight-engine top keeps
+its die, its rules and its releases.
+
+Unless a figure names another run, the figures below come from the layout in
+build/pd6/top, made by the top's flow of commit 39fe623 with
+``TOP_ENGINES=6 TOP_COLUMNS=3 TOP_DESIGN=ancud_ldpc6`` (``make
+route-derivative``), and from its synthesis log build/synth/ancud_ldpc6.log.
+The layout's last stages and the derivative's sign-off had not finished
+when this section was written, and every sign-off figure is marked as coming
+from the release run.
+
+Engine count of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three-stream access point sends 3,920 data tones x 12 bits x 3 streams
+every 13.6 us. In 1,944-bit codewords at rate 5/6 and eight iterations this
+is 5.34 M codewords/s. At the bench's 1,089 cycles a rate-5/6 codeword, six
+engines carry 6 x 10^9 / 1,089 = 5.51 M codewords/s, 3.2% above the need,
+and six is the smallest count that ``ENGINES`` takes. Sign-off's bench on the
+derivative's sources reads ``bench_engines`` = 6 from ``CONFIG`` and gives
+``r56_codewords_per_second`` = 5,509,641 with 123 cycles an iteration
+(``signoff run signoff/ancud_ldpc6.toml --only lock,design,bench``,
+build/derivative/signoff_bench).
+
+Synthesis of the derivative (``make synth-derivative``) gives 13,696 cells of
+the top's own, 5,899 of them registers, against 15,388 and 6,554 for release
+1.3's top of eight engines (build/synth/ancud_ldpc_eco.log). The two engines
+less take a column's load and drain stages and their per-engine signals in
+the dispatcher, release tracker and budget with them.
+
+Outline
+~~~~~~~
+
+Six engines stand in three columns of two, with the eight-engine top's
+channel and spine between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - width
+     - 3 x 135.648 + 2 x 6.048 = 419.040 um
+   * - height
+     - 2 x 120.420 + 40.5 = 281.340 um
+   * - area
+     - 117,892.7 um2, against the goal of at most 117,893 um2
+   * - aspect
+     - 1.489:1
+   * - window of the outline check for this die
+     - 1.45:1 to 1.55:1
+
+Near 2:1 stays the rule of the eight-engine die. Six engines reach it only
+with an empty column, which is the eight-engine die of 560.736 x 281.340 um
+with a quarter of its slots unused. Three columns of two keep every engine's
+pin edge towards the spine and every channel at 6.048 um, and give the
+smallest die for six engines in two rows about one spine. The outline check
+therefore takes a window for each design, and this die's window is centred
+on its 1.489:1.
+
+Spine regions
+~~~~~~~~~~~~~
+
+We place the top's units along the spine in the order of the data flow, from
+the ingress pins in the west to the egress pins in the east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 48
+
+   * - Units
+     - Where
+     - Reason
+   * - ingress port registers, staging buffer, framing, sequence check,
+       broadcast stage, drop counter of status
+     - region ``ingress_west``, 0 to 46.224 um, spine height, 3,656 cells
+       (742.3 um2)
+     - the ``llr_*`` inputs leave 350 ps to the first register, too little to
+       cross the spine, as on the eight-engine die
+   * - load and drain stages of column c
+     - free, on the spine between engines 2c and 2c + 1
+     - the two engines of a column share them
+   * - dispatcher, release tracker, budget
+     - free
+     - each drives or reads all six engines, so we leave them where the
+       placer puts their wires to the engines shortest
+   * - egress output stage (entries, output registers, skid buffer, east
+       beat), register port, crossings, status
+     - region ``egress_east``, 376.704 to 419.040 um, spine height, 3,542
+       cells (683.0 um2)
+     - ``out_*`` leave 550 ps and ``cfg_*`` run on their own clock, so their
+       registers must stand beside the east pins, as the ingress does beside
+       the west ones
+
+Both regions are sized by the ingress region's rule, from the area of their
+cells at 40% before the scan swap, and come to 48.5% and 48.9% after it
+against the limit of 55% (stage ``7_place_initial``). The egress region
+leaves out the drain stages of the columns and the drop counter, which stays
+with the ingress. The eight-engine die fences no east region and leaves its
+east-end logic to the placer. The derivative fences it, so that the registers
+of the east pins stand beside them whatever the placer does with the units in
+the middle of the spine.
+
+The placer puts the release tracker at the centre of the spine
+(x = 209.5 um) and the dispatcher 40 um west of it. The centroids below are
+those of the registers and clock gates of each unit, the only cells that
+carry its name, in the placed DEF (``9_spares.def``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Centroid
+     - Span in x
+   * - ``u_dispatch``
+     - 170
+     - (169.5, 137.3) um
+     - 48.3 to 209.6 um
+   * - ``u_release``
+     - 487
+     - (205.3, 143.4) um
+     - 164.4 to 374.5 um
+   * - ``u_budget``
+     - 31
+     - (261.6, 130.9) um
+     - 115.8 to 374.9 um
+
+The budget's registers split by use. The per-column copies of the limit,
+offset and early stop stand near their columns (x = 115.8 to 148.3, 208.4 to
+211.1 and 347.9 to 351.3 um), and the limit and the strobe registers near the
+``dl_strobe`` pin (x = 371.7 to 374.9 um).
+
+Pins
+~~~~
+
+The pins follow the rules of Top pins. Stage ``5_pins`` places them on the
+derivative's die as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Span
+   * - west
+     - 429, ``llr_*``
+     - 251 on M4, 178 on M6
+     - y = 129.1 to 159.4 um, within the spine
+   * - east
+     - 185, ``out_*``, ``dl_strobe``, ``cfg_*``, clocks, resets,
+       ``test_mode``, ``scan_en``
+     - 106 on M4, 79 on M6
+     - y = 121.4 to 159.9 um, within the spine
+   * - north
+     - 40, ``scan_in`` and ``scan_out`` of chains 0 to 3, 8 to 11, 16 to 19,
+       24 to 27 and 32 to 35
+     - M7
+     -
+   * - south
+     - 40, ``scan_in`` and ``scan_out`` of chains 4 to 7, 12 to 15, 20 to 23,
+       28 to 31 and 36 to 39
+     - M7
+     -
+
+Chains 24 to 31 have no engine at six engines. Their ports are split between
+the north and south edges like the top's own, and the floorplan check lets
+them stand on any edge.
+
+Bumps and grid
+~~~~~~~~~~~~~~
+
+The bumps keep the rules of Power: a 50 um pitch over the whole die, rows
+from 25 um in at the south, VDD and VSS alternating along rows and columns.
+The columns are centred on the die instead of starting 25 um in from the
+west edge.
+
+- Columns at 25 + 50k um stop at 375 um on this die. That leaves a strip of
+  44 um over the east ends of engines 4 and 5 with no bump column, and
+  engine 5 with only two bumps of each rail over it.
+- Centred, the eight columns run from x = 34.5 to 384.5 um, and the strips
+  at the west and east edges are 34.5 and 34.54 um, less than the 35.7 um
+  east strip of the eight-engine die.
+- Every engine then has two or three bump columns over it, and the engines
+  of the middle column one more within 7.2 um of each side. The south
+  engines have two bump rows over them and the north engines three.
+- With six rows (y = 25 to 275 um) there are 48 bumps, 24 VDD and 24 VSS.
+  The bump at column c and row r, both counted from 0, is VDD when c + r is
+  even.
+
+The grid stage writes the sources to build/pd6/top/bumps.toml (``bump
+columns from 34.500 um``, ``24 VDD and 24 VSS bumps`` in stage ``4_grid``).
+
+M7, M8 and M9 are those of the eight-engine top (see Power), and no wider
+strap is needed.
+
+- A bump carries 12.0 mA on average at the derivative's peak, against
+  11.6 mA on the eight-engine die, and an engine draws the same current on
+  both dies.
+- No engine lies farther from a bump column of either rail than on the
+  eight-engine die, so the path across on M8 is no longer.
+- The rule allows at most 2 um on M9, and two 1.6 um straps of each rail
+  already stand under every bump.
+
+Expected drop of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We estimated each rail's drop from the bump map before the derivative's
+sign-off, by the resistor sheet of Expected drop of the top, with each engine
+at its released power of 32.7 mW (the engine's sign-off run,
+build/signoff/ldpc_engine) and the top's own logic at the eight-engine top's
+4.9 mW (268.1 - 8 x 32.9 mW in release 1.0's sign-off), 201.1 mW in all, or
+287 mA a rail at 0.7 V::
+
+  python3 scripts/grid_sheet.py --columns 3 --engine-mw 32.7 \
+      --bump-map build/pd6/top/bumps.toml
+
+.. list-table:: Mean drop over each engine, mV
+   :header-rows: 1
+
+   * - Bumps
+     - Rail
+     - Engines 0 to 5
+     - Worst
+   * - columns at 25 + 50k um
+     - VDD
+     - 5.3, 5.3, 5.1, 5.4, 6.6, 8.0
+     - 8.0 at engine 5
+   * - columns at 25 + 50k um
+     - VSS
+     - 5.1, 6.0, 5.1, 5.3, 7.0, 6.7
+     - 7.0 at engine 4
+   * - centred
+     - VDD
+     - 6.0, 5.9, 5.1, 5.4, 5.7, 6.8
+     - 6.8 at engine 5
+   * - centred
+     - VSS
+     - 5.7, 6.8, 5.1, 5.4, 6.0, 5.9
+     - 6.8 at engine 1
+
+The bump map of the layout reads within 0.1 mV of the centred rule. On the
+eight-engine die the sheet reads 6.2 mV on VDD and 7.0 mV on VSS at the worst
+engine, where release 1.1's sign-off gave 7.43 and 8.83 mV, so sign-off came
+out 1.20 and 1.26 times the sheet. Scaled alike, the centred bumps give about
+8.2 mV (1.17%) on VDD and 8.6 mV (1.22%) on VSS, within the top's share of
+1.4%, which is 9.8 mV at sign-off's 0.7 V. Columns at 25 + 50k um give about
+9.6 to 10.1 mV on VDD at engine 5, at or above the share. The planning
+estimate, which scaled engine 5's released drop by the bumps near it, gave
+about 11.6 mV (design review, D2).
+
+figures: from the release run (sign-off ``ir`` of the derivative, both rails,
+and the sum with the engine's share at 1.25 times peak).
+
+Clock tree
+~~~~~~~~~~
+
+The derivative's tree is built as the eight-engine top's (see Clocking). The
+engine's mean register arrival comes from the hand-off's clock table
+(``ldpc_engine.clock.csv``) instead of the engine's routed layout: 187.9 ps
+at SS, 142.8 ps at TT and 117.3 ps at FF. Stage ``13_cts`` builds one tree on
+``clk_core`` with 5,800 sinks and 717 buffers, and one on ``clk_cfg`` with 105
+sinks and 8 buffers. It then brings each engine's clock pin to the port
+registers' mean arrival less the engine's mean, 409.8 - 187.9 = 221.9 ps at
+SS on placement estimates, with three buffers in front of engine pins. The
+six engine pins then arrive at 214.1 to 220.2 ps.
+
+figures: from the release run (mean arrival at the port registers, skew and
+clock-pin slew at TT).
+
+Scan
+~~~~
+
+Engine e drives chains 4e to 4e + 3, so the six engines take chains 0 to 23,
+of 1,782 and 1,783 flops. The top's own flops are stitched by clock as on the
+eight-engine top (stage ``8_scan_stitch``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Flops
+     - Chains
+     - Flops a chain
+   * - ``clk_core``, engine e
+     - 7,130 an engine
+     - 4e to 4e + 3
+     - 1,782 or 1,783
+   * - ``clk_cfg``
+     - 101
+     - 32
+     - 101
+   * - ``clk_core``
+     - 5,790
+     - 33 to 36
+     - 1,447 or 1,448
+   * - none
+     - 0
+     - 24 to 31, 37 to 39
+     - ports tied off
+   * - ``u_reset`` synchronizers
+     - 8
+     - none
+     -
+
+The top's 101 + 5,790 + 8 = 5,899 flops are those of the synthesized
+derivative. Its 5,790 ``clk_core`` flops need four chains at 1,500 flops a
+chain, so chain 37 holds no flop, besides 38 and 39 as at eight engines. The
+RTL drives ``scan_out`` only for the engines it has, so chains 24 to 31 read
+low, and their ``scan_in`` bits are read by nothing. There are 29 chains with
+flops, and the longest holds 1,783 flops.
+
+figures: from the release run (``make scan-flush-derivative`` on the routed
+netlist, every chain flushed).
+
+Spares
+~~~~~~
+
+Stage ``9_spares`` places clusters by the rules of release 1.2 (see Cluster
+sites). The focus units are those of the eight-engine top, with the load and
+drain stages of three columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clusters
+     - 43: 13 focus, 27 grid, 3 reach
+   * - in a region
+     - 4 in ``ingress_west``, 6 in ``egress_east``
+   * - cells
+     - 1,118, 105.3 um2
+   * - share of the cell area
+     - 3.5% of the 2,994 um2 placed before the spares (stage ``9_place``)
+   * - farthest cell from a cluster
+     - 23.7 um after legalization
+
+figures: from the release run (``make spare-reach-derivative`` and
+``make spare-cells-derivative`` on the routed layout).
+
+Flow settings
+~~~~~~~~~~~~~
+
+The top's flow takes the derivative's differences from three settings, not
+from a copy of its scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Setting
+     - Derivative
+     - What it sets
+   * - ``TOP_DESIGN``
+     - ``ancud_ldpc6``
+     - the netlist build/synth/ancud_ldpc6/synth.v and the top cell's name
+   * - ``TOP_ENGINES``
+     - 6
+     - the engine count that stage ``2_macros`` requires in the netlist
+   * - ``TOP_COLUMNS``
+     - 3
+     - the slots, the aspect window, centred bump columns, the
+       ``egress_east`` region, the edges of the chain ports without a slot,
+       and the spare focus units of the column stages
+
+``PD_BUILD`` puts the layout in build/pd6, and the engine's views are copies
+of the hand-off's in build/pd6/engine_views. Without these settings the flow
+takes eight engines in four columns, and every difference above depends on a
+column count other than four, so the eight-engine top and the ECO'd top of
+release 1.3 take the same settings as before.
+
+figures: from the release run (the eight-engine top and the ECO'd top rebuilt
+after the change, against the DEFs of releases 1.2 and 1.3, c688ba80 and
+bded5173).
