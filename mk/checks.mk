@@ -678,8 +678,10 @@ ECO_RUN_STEPS := ir-budget-eco:signoff-top-eco hold-cells-eco:signoff-top-eco sp
 DERIVATIVE_LAYOUT_STEPS := flat-timing-derivative:route-derivative vt-share-derivative:route-derivative \
     top-outline-derivative:route-derivative check-floorplan-derivative:route-derivative \
     hold-cell-classes-derivative:route-derivative engine-boundary-derivative:route-derivative \
-    spare-reach-derivative:route-derivative scan-flush-derivative:route-derivative \
-    derivative-reset-4state-netlist:route-derivative
+    spare-reach-derivative:route-derivative
+# The netlist simulations of the six engines build models of several GB, so they run on their own
+# rather than beside a top's sign-off.
+DERIVATIVE_NETLIST_STEPS := scan-flush-derivative:route-derivative derivative-reset-4state-netlist:route-derivative
 DERIVATIVE_RUN_STEPS := ir-budget-derivative:signoff-engine,signoff-derivative \
     hold-cells-derivative:signoff-engine,signoff-derivative spare-cells-derivative:signoff-derivative
 
@@ -698,6 +700,7 @@ SIGNOFF_STEPS := route-engine views-engine:route-engine \
     signoff-engine:views-engine+route-top:views-engine+$(call lane,engine-released:route-engine $(RTL_STEPS)) \
     handoff-engine:signoff-engine+route-top-eco:route-top+$(call lane,$(TOP_LAYOUT_STEPS)) \
     route-derivative:handoff-engine+$(call lane,$(ECO_LAYOUT_STEPS)) \
+    $(call lane,$(DERIVATIVE_NETLIST_STEPS)) \
     signoff-derivative:route-derivative+$(call lane,$(DERIVATIVE_LAYOUT_STEPS)) \
     signoff-top-eco:route-top-eco,signoff-engine+$(call lane,$(DERIVATIVE_RUN_STEPS)) \
     $(if $(filter 1,$(RELEASE_TOP_SIGNOFF)),$(RELEASED_TOP_GROUPS),$(HELD_TOP_GROUPS))

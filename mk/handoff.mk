@@ -36,7 +36,7 @@ RUN_ldpc_engine := build/signoff/ldpc_engine
 CONFIGS_ldpc_engine := signoff/ldpc_engine.toml signoff/ldpc_engine.limits.toml
 CONSTRAINTS_ldpc_engine := constraints/ldpc_engine.sdc
 
-HANDOFF_TOPS := ancud_ldpc
+HANDOFF_TOPS := ancud_ldpc ancud_ldpc6
 
 PD_ancud_ldpc := $(if $(HANDOFF_ECO),$(HANDOFF_TOP_LAYOUT),$(HANDOFF_BASE_TOP))
 RUN_ancud_ldpc := $(if $(HANDOFF_ECO),build/signoff/ancud_ldpc_eco,build/signoff/ancud_ldpc)
@@ -48,6 +48,16 @@ ENGINES_ancud_ldpc := 8
 ABSTRACT_ancud_ldpc := $(firstword $(wildcard $(PD_ancud_ldpc)/ldpc_engine.lef) $(HANDOFF_BASE_TOP)/ldpc_engine.lef)
 FLOW_ENV_ancud_ldpc :=
 KEY_EXTRA_ancud_ldpc := $(if $(HANDOFF_ECO),$(HANDOFF_BASE_TOP)/final.def)
+
+# The six-engine derivative of release 1.4.
+PD_ancud_ldpc6 := build/pd6/top
+RUN_ancud_ldpc6 := build/signoff/ancud_ldpc6
+CONFIGS_ancud_ldpc6 := signoff/ancud_ldpc6.toml signoff/ancud_ldpc6.limits.toml signoff/top_modes.toml
+CONSTRAINTS_ancud_ldpc6 := constraints/ancud_ldpc.sdc
+ENGINES_ancud_ldpc6 := 6
+ABSTRACT_ancud_ldpc6 := build/pd6/top/ldpc_engine.lef
+FLOW_ENV_ancud_ldpc6 := TOP_DESIGN=ancud_ldpc6 TOP_ENGINES=6 TOP_COLUMNS=3
+KEY_EXTRA_ancud_ldpc6 :=
 
 HANDOFF_LEVELS := ldpc_engine $(HANDOFF_TOPS)
 
