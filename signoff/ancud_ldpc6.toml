@@ -24,47 +24,52 @@ min = 5.34e6
 figure = "die_area_um2"
 max = 117893
 
-# The supply enters only at the bumps: 50 um apart in both directions, rows from 25 um in and columns
-# centred on the die (from 34.5 um in), VDD and VSS alternating along rows and columns, 24 of each.
+# The supply enters only at the bumps: 50 um apart in both directions, rows from 25 um in and nine
+# columns centred on the die (from 9.5 um in), VDD and VSS alternating along rows and columns, 27 of
+# each.
 # Each bump feeds the two M9 straps of its net under it at its centre and at the ends of its 16 um
 # footprint. The points are those that flow/top/4_grid.tcl writes to build/pd6/top/bumps.toml.
 # Each engine counts with the power of its own sign-off run, which includes its register files.
 [power]
 sources.VDD = [
-    ["M9", 28.5, 17.0], ["M9", 28.5, 25.0], ["M9", 28.5, 33.0], ["M9", 28.5, 117.0], ["M9", 28.5, 125.0], ["M9", 28.5, 133.0], ["M9", 28.5, 217.0], ["M9", 28.5, 225.0], ["M9", 28.5, 233.0],
-    ["M9", 36.5, 17.0], ["M9", 36.5, 25.0], ["M9", 36.5, 33.0], ["M9", 36.5, 117.0], ["M9", 36.5, 125.0], ["M9", 36.5, 133.0], ["M9", 36.5, 217.0], ["M9", 36.5, 225.0], ["M9", 36.5, 233.0],
-    ["M9", 78.5, 67.0], ["M9", 78.5, 75.0], ["M9", 78.5, 83.0], ["M9", 78.5, 167.0], ["M9", 78.5, 175.0], ["M9", 78.5, 183.0], ["M9", 78.5, 267.0], ["M9", 78.5, 275.0], ["M9", 78.5, 277.8],
-    ["M9", 86.5, 67.0], ["M9", 86.5, 75.0], ["M9", 86.5, 83.0], ["M9", 86.5, 167.0], ["M9", 86.5, 175.0], ["M9", 86.5, 183.0], ["M9", 86.5, 267.0], ["M9", 86.5, 275.0], ["M9", 86.5, 277.8],
-    ["M9", 128.5, 17.0], ["M9", 128.5, 25.0], ["M9", 128.5, 33.0], ["M9", 128.5, 117.0], ["M9", 128.5, 125.0], ["M9", 128.5, 133.0], ["M9", 128.5, 217.0], ["M9", 128.5, 225.0], ["M9", 128.5, 233.0],
-    ["M9", 136.5, 17.0], ["M9", 136.5, 25.0], ["M9", 136.5, 33.0], ["M9", 136.5, 117.0], ["M9", 136.5, 125.0], ["M9", 136.5, 133.0], ["M9", 136.5, 217.0], ["M9", 136.5, 225.0], ["M9", 136.5, 233.0],
-    ["M9", 178.5, 67.0], ["M9", 178.5, 75.0], ["M9", 178.5, 83.0], ["M9", 178.5, 167.0], ["M9", 178.5, 175.0], ["M9", 178.5, 183.0], ["M9", 178.5, 267.0], ["M9", 178.5, 275.0], ["M9", 178.5, 277.8],
-    ["M9", 186.5, 67.0], ["M9", 186.5, 75.0], ["M9", 186.5, 83.0], ["M9", 186.5, 167.0], ["M9", 186.5, 175.0], ["M9", 186.5, 183.0], ["M9", 186.5, 267.0], ["M9", 186.5, 275.0], ["M9", 186.5, 277.8],
-    ["M9", 228.5, 17.0], ["M9", 228.5, 25.0], ["M9", 228.5, 33.0], ["M9", 228.5, 117.0], ["M9", 228.5, 125.0], ["M9", 228.5, 133.0], ["M9", 228.5, 217.0], ["M9", 228.5, 225.0], ["M9", 228.5, 233.0],
-    ["M9", 236.5, 17.0], ["M9", 236.5, 25.0], ["M9", 236.5, 33.0], ["M9", 236.5, 117.0], ["M9", 236.5, 125.0], ["M9", 236.5, 133.0], ["M9", 236.5, 217.0], ["M9", 236.5, 225.0], ["M9", 236.5, 233.0],
-    ["M9", 278.5, 67.0], ["M9", 278.5, 75.0], ["M9", 278.5, 83.0], ["M9", 278.5, 167.0], ["M9", 278.5, 175.0], ["M9", 278.5, 183.0], ["M9", 278.5, 267.0], ["M9", 278.5, 275.0], ["M9", 278.5, 277.8],
-    ["M9", 286.5, 67.0], ["M9", 286.5, 75.0], ["M9", 286.5, 83.0], ["M9", 286.5, 167.0], ["M9", 286.5, 175.0], ["M9", 286.5, 183.0], ["M9", 286.5, 267.0], ["M9", 286.5, 275.0], ["M9", 286.5, 277.8],
-    ["M9", 328.5, 17.0], ["M9", 328.5, 25.0], ["M9", 328.5, 33.0], ["M9", 328.5, 117.0], ["M9", 328.5, 125.0], ["M9", 328.5, 133.0], ["M9", 328.5, 217.0], ["M9", 328.5, 225.0], ["M9", 328.5, 233.0],
-    ["M9", 336.5, 17.0], ["M9", 336.5, 25.0], ["M9", 336.5, 33.0], ["M9", 336.5, 117.0], ["M9", 336.5, 125.0], ["M9", 336.5, 133.0], ["M9", 336.5, 217.0], ["M9", 336.5, 225.0], ["M9", 336.5, 233.0],
-    ["M9", 378.5, 67.0], ["M9", 378.5, 75.0], ["M9", 378.5, 83.0], ["M9", 378.5, 167.0], ["M9", 378.5, 175.0], ["M9", 378.5, 183.0], ["M9", 378.5, 267.0], ["M9", 378.5, 275.0], ["M9", 378.5, 277.8],
-    ["M9", 386.5, 67.0], ["M9", 386.5, 75.0], ["M9", 386.5, 83.0], ["M9", 386.5, 167.0], ["M9", 386.5, 175.0], ["M9", 386.5, 183.0], ["M9", 386.5, 267.0], ["M9", 386.5, 275.0], ["M9", 386.5, 277.8],
+    ["M9", 3.5, 17.0], ["M9", 3.5, 25.0], ["M9", 3.5, 33.0], ["M9", 3.5, 117.0], ["M9", 3.5, 125.0], ["M9", 3.5, 133.0], ["M9", 3.5, 217.0], ["M9", 3.5, 225.0], ["M9", 3.5, 233.0],
+    ["M9", 11.5, 17.0], ["M9", 11.5, 25.0], ["M9", 11.5, 33.0], ["M9", 11.5, 117.0], ["M9", 11.5, 125.0], ["M9", 11.5, 133.0], ["M9", 11.5, 217.0], ["M9", 11.5, 225.0], ["M9", 11.5, 233.0],
+    ["M9", 53.5, 67.0], ["M9", 53.5, 75.0], ["M9", 53.5, 83.0], ["M9", 53.5, 167.0], ["M9", 53.5, 175.0], ["M9", 53.5, 183.0], ["M9", 53.5, 267.0], ["M9", 53.5, 275.0], ["M9", 53.5, 277.8],
+    ["M9", 61.5, 67.0], ["M9", 61.5, 75.0], ["M9", 61.5, 83.0], ["M9", 61.5, 167.0], ["M9", 61.5, 175.0], ["M9", 61.5, 183.0], ["M9", 61.5, 267.0], ["M9", 61.5, 275.0], ["M9", 61.5, 277.8],
+    ["M9", 103.5, 17.0], ["M9", 103.5, 25.0], ["M9", 103.5, 33.0], ["M9", 103.5, 117.0], ["M9", 103.5, 125.0], ["M9", 103.5, 133.0], ["M9", 103.5, 217.0], ["M9", 103.5, 225.0], ["M9", 103.5, 233.0],
+    ["M9", 111.5, 17.0], ["M9", 111.5, 25.0], ["M9", 111.5, 33.0], ["M9", 111.5, 117.0], ["M9", 111.5, 125.0], ["M9", 111.5, 133.0], ["M9", 111.5, 217.0], ["M9", 111.5, 225.0], ["M9", 111.5, 233.0],
+    ["M9", 153.5, 67.0], ["M9", 153.5, 75.0], ["M9", 153.5, 83.0], ["M9", 153.5, 167.0], ["M9", 153.5, 175.0], ["M9", 153.5, 183.0], ["M9", 153.5, 267.0], ["M9", 153.5, 275.0], ["M9", 153.5, 277.8],
+    ["M9", 161.5, 67.0], ["M9", 161.5, 75.0], ["M9", 161.5, 83.0], ["M9", 161.5, 167.0], ["M9", 161.5, 175.0], ["M9", 161.5, 183.0], ["M9", 161.5, 267.0], ["M9", 161.5, 275.0], ["M9", 161.5, 277.8],
+    ["M9", 203.5, 17.0], ["M9", 203.5, 25.0], ["M9", 203.5, 33.0], ["M9", 203.5, 117.0], ["M9", 203.5, 125.0], ["M9", 203.5, 133.0], ["M9", 203.5, 217.0], ["M9", 203.5, 225.0], ["M9", 203.5, 233.0],
+    ["M9", 211.5, 17.0], ["M9", 211.5, 25.0], ["M9", 211.5, 33.0], ["M9", 211.5, 117.0], ["M9", 211.5, 125.0], ["M9", 211.5, 133.0], ["M9", 211.5, 217.0], ["M9", 211.5, 225.0], ["M9", 211.5, 233.0],
+    ["M9", 253.5, 67.0], ["M9", 253.5, 75.0], ["M9", 253.5, 83.0], ["M9", 253.5, 167.0], ["M9", 253.5, 175.0], ["M9", 253.5, 183.0], ["M9", 253.5, 267.0], ["M9", 253.5, 275.0], ["M9", 253.5, 277.8],
+    ["M9", 261.5, 67.0], ["M9", 261.5, 75.0], ["M9", 261.5, 83.0], ["M9", 261.5, 167.0], ["M9", 261.5, 175.0], ["M9", 261.5, 183.0], ["M9", 261.5, 267.0], ["M9", 261.5, 275.0], ["M9", 261.5, 277.8],
+    ["M9", 303.5, 17.0], ["M9", 303.5, 25.0], ["M9", 303.5, 33.0], ["M9", 303.5, 117.0], ["M9", 303.5, 125.0], ["M9", 303.5, 133.0], ["M9", 303.5, 217.0], ["M9", 303.5, 225.0], ["M9", 303.5, 233.0],
+    ["M9", 311.5, 17.0], ["M9", 311.5, 25.0], ["M9", 311.5, 33.0], ["M9", 311.5, 117.0], ["M9", 311.5, 125.0], ["M9", 311.5, 133.0], ["M9", 311.5, 217.0], ["M9", 311.5, 225.0], ["M9", 311.5, 233.0],
+    ["M9", 353.5, 67.0], ["M9", 353.5, 75.0], ["M9", 353.5, 83.0], ["M9", 353.5, 167.0], ["M9", 353.5, 175.0], ["M9", 353.5, 183.0], ["M9", 353.5, 267.0], ["M9", 353.5, 275.0], ["M9", 353.5, 277.8],
+    ["M9", 361.5, 67.0], ["M9", 361.5, 75.0], ["M9", 361.5, 83.0], ["M9", 361.5, 167.0], ["M9", 361.5, 175.0], ["M9", 361.5, 183.0], ["M9", 361.5, 267.0], ["M9", 361.5, 275.0], ["M9", 361.5, 277.8],
+    ["M9", 403.5, 17.0], ["M9", 403.5, 25.0], ["M9", 403.5, 33.0], ["M9", 403.5, 117.0], ["M9", 403.5, 125.0], ["M9", 403.5, 133.0], ["M9", 403.5, 217.0], ["M9", 403.5, 225.0], ["M9", 403.5, 233.0],
+    ["M9", 411.5, 17.0], ["M9", 411.5, 25.0], ["M9", 411.5, 33.0], ["M9", 411.5, 117.0], ["M9", 411.5, 125.0], ["M9", 411.5, 133.0], ["M9", 411.5, 217.0], ["M9", 411.5, 225.0], ["M9", 411.5, 233.0],
 ]
 sources.VSS = [
-    ["M9", 32.5, 67.0], ["M9", 32.5, 75.0], ["M9", 32.5, 83.0], ["M9", 32.5, 167.0], ["M9", 32.5, 175.0], ["M9", 32.5, 183.0], ["M9", 32.5, 267.0], ["M9", 32.5, 272.8],
-    ["M9", 40.5, 67.0], ["M9", 40.5, 75.0], ["M9", 40.5, 83.0], ["M9", 40.5, 167.0], ["M9", 40.5, 175.0], ["M9", 40.5, 183.0], ["M9", 40.5, 267.0], ["M9", 40.5, 272.8],
-    ["M9", 82.5, 17.0], ["M9", 82.5, 25.0], ["M9", 82.5, 33.0], ["M9", 82.5, 117.0], ["M9", 82.5, 125.0], ["M9", 82.5, 133.0], ["M9", 82.5, 217.0], ["M9", 82.5, 225.0], ["M9", 82.5, 233.0],
-    ["M9", 90.5, 17.0], ["M9", 90.5, 25.0], ["M9", 90.5, 33.0], ["M9", 90.5, 117.0], ["M9", 90.5, 125.0], ["M9", 90.5, 133.0], ["M9", 90.5, 217.0], ["M9", 90.5, 225.0], ["M9", 90.5, 233.0],
-    ["M9", 132.5, 67.0], ["M9", 132.5, 75.0], ["M9", 132.5, 83.0], ["M9", 132.5, 167.0], ["M9", 132.5, 175.0], ["M9", 132.5, 183.0], ["M9", 132.5, 267.0], ["M9", 132.5, 272.8],
-    ["M9", 140.5, 67.0], ["M9", 140.5, 75.0], ["M9", 140.5, 83.0], ["M9", 140.5, 167.0], ["M9", 140.5, 175.0], ["M9", 140.5, 183.0], ["M9", 140.5, 267.0], ["M9", 140.5, 272.8],
-    ["M9", 182.5, 17.0], ["M9", 182.5, 25.0], ["M9", 182.5, 33.0], ["M9", 182.5, 117.0], ["M9", 182.5, 125.0], ["M9", 182.5, 133.0], ["M9", 182.5, 217.0], ["M9", 182.5, 225.0], ["M9", 182.5, 233.0],
-    ["M9", 190.5, 17.0], ["M9", 190.5, 25.0], ["M9", 190.5, 33.0], ["M9", 190.5, 117.0], ["M9", 190.5, 125.0], ["M9", 190.5, 133.0], ["M9", 190.5, 217.0], ["M9", 190.5, 225.0], ["M9", 190.5, 233.0],
-    ["M9", 232.5, 67.0], ["M9", 232.5, 75.0], ["M9", 232.5, 83.0], ["M9", 232.5, 167.0], ["M9", 232.5, 175.0], ["M9", 232.5, 183.0], ["M9", 232.5, 267.0], ["M9", 232.5, 272.8],
-    ["M9", 240.5, 67.0], ["M9", 240.5, 75.0], ["M9", 240.5, 83.0], ["M9", 240.5, 167.0], ["M9", 240.5, 175.0], ["M9", 240.5, 183.0], ["M9", 240.5, 267.0], ["M9", 240.5, 272.8],
-    ["M9", 282.5, 17.0], ["M9", 282.5, 25.0], ["M9", 282.5, 33.0], ["M9", 282.5, 117.0], ["M9", 282.5, 125.0], ["M9", 282.5, 133.0], ["M9", 282.5, 217.0], ["M9", 282.5, 225.0], ["M9", 282.5, 233.0],
-    ["M9", 290.5, 17.0], ["M9", 290.5, 25.0], ["M9", 290.5, 33.0], ["M9", 290.5, 117.0], ["M9", 290.5, 125.0], ["M9", 290.5, 133.0], ["M9", 290.5, 217.0], ["M9", 290.5, 225.0], ["M9", 290.5, 233.0],
-    ["M9", 332.5, 67.0], ["M9", 332.5, 75.0], ["M9", 332.5, 83.0], ["M9", 332.5, 167.0], ["M9", 332.5, 175.0], ["M9", 332.5, 183.0], ["M9", 332.5, 267.0], ["M9", 332.5, 272.8],
-    ["M9", 340.5, 67.0], ["M9", 340.5, 75.0], ["M9", 340.5, 83.0], ["M9", 340.5, 167.0], ["M9", 340.5, 175.0], ["M9", 340.5, 183.0], ["M9", 340.5, 267.0], ["M9", 340.5, 272.8],
-    ["M9", 382.5, 17.0], ["M9", 382.5, 25.0], ["M9", 382.5, 33.0], ["M9", 382.5, 117.0], ["M9", 382.5, 125.0], ["M9", 382.5, 133.0], ["M9", 382.5, 217.0], ["M9", 382.5, 225.0], ["M9", 382.5, 233.0],
-    ["M9", 390.5, 17.0], ["M9", 390.5, 25.0], ["M9", 390.5, 33.0], ["M9", 390.5, 117.0], ["M9", 390.5, 125.0], ["M9", 390.5, 133.0], ["M9", 390.5, 217.0], ["M9", 390.5, 225.0], ["M9", 390.5, 233.0],
+    ["M9", 7.5, 67.0], ["M9", 7.5, 75.0], ["M9", 7.5, 83.0], ["M9", 7.5, 167.0], ["M9", 7.5, 175.0], ["M9", 7.5, 183.0], ["M9", 7.5, 267.0], ["M9", 7.5, 272.8],
+    ["M9", 15.5, 67.0], ["M9", 15.5, 75.0], ["M9", 15.5, 83.0], ["M9", 15.5, 167.0], ["M9", 15.5, 175.0], ["M9", 15.5, 183.0], ["M9", 15.5, 267.0], ["M9", 15.5, 272.8],
+    ["M9", 57.5, 17.0], ["M9", 57.5, 25.0], ["M9", 57.5, 33.0], ["M9", 57.5, 117.0], ["M9", 57.5, 125.0], ["M9", 57.5, 133.0], ["M9", 57.5, 217.0], ["M9", 57.5, 225.0], ["M9", 57.5, 233.0],
+    ["M9", 65.5, 17.0], ["M9", 65.5, 25.0], ["M9", 65.5, 33.0], ["M9", 65.5, 117.0], ["M9", 65.5, 125.0], ["M9", 65.5, 133.0], ["M9", 65.5, 217.0], ["M9", 65.5, 225.0], ["M9", 65.5, 233.0],
+    ["M9", 107.5, 67.0], ["M9", 107.5, 75.0], ["M9", 107.5, 83.0], ["M9", 107.5, 167.0], ["M9", 107.5, 175.0], ["M9", 107.5, 183.0], ["M9", 107.5, 267.0], ["M9", 107.5, 272.8],
+    ["M9", 115.5, 67.0], ["M9", 115.5, 75.0], ["M9", 115.5, 83.0], ["M9", 115.5, 167.0], ["M9", 115.5, 175.0], ["M9", 115.5, 183.0], ["M9", 115.5, 267.0], ["M9", 115.5, 272.8],
+    ["M9", 157.5, 17.0], ["M9", 157.5, 25.0], ["M9", 157.5, 33.0], ["M9", 157.5, 117.0], ["M9", 157.5, 125.0], ["M9", 157.5, 133.0], ["M9", 157.5, 217.0], ["M9", 157.5, 225.0], ["M9", 157.5, 233.0],
+    ["M9", 165.5, 17.0], ["M9", 165.5, 25.0], ["M9", 165.5, 33.0], ["M9", 165.5, 117.0], ["M9", 165.5, 125.0], ["M9", 165.5, 133.0], ["M9", 165.5, 217.0], ["M9", 165.5, 225.0], ["M9", 165.5, 233.0],
+    ["M9", 207.5, 67.0], ["M9", 207.5, 75.0], ["M9", 207.5, 83.0], ["M9", 207.5, 167.0], ["M9", 207.5, 175.0], ["M9", 207.5, 183.0], ["M9", 207.5, 267.0], ["M9", 207.5, 272.8],
+    ["M9", 215.5, 67.0], ["M9", 215.5, 75.0], ["M9", 215.5, 83.0], ["M9", 215.5, 167.0], ["M9", 215.5, 175.0], ["M9", 215.5, 183.0], ["M9", 215.5, 267.0], ["M9", 215.5, 272.8],
+    ["M9", 257.5, 17.0], ["M9", 257.5, 25.0], ["M9", 257.5, 33.0], ["M9", 257.5, 117.0], ["M9", 257.5, 125.0], ["M9", 257.5, 133.0], ["M9", 257.5, 217.0], ["M9", 257.5, 225.0], ["M9", 257.5, 233.0],
+    ["M9", 265.5, 17.0], ["M9", 265.5, 25.0], ["M9", 265.5, 33.0], ["M9", 265.5, 117.0], ["M9", 265.5, 125.0], ["M9", 265.5, 133.0], ["M9", 265.5, 217.0], ["M9", 265.5, 225.0], ["M9", 265.5, 233.0],
+    ["M9", 307.5, 67.0], ["M9", 307.5, 75.0], ["M9", 307.5, 83.0], ["M9", 307.5, 167.0], ["M9", 307.5, 175.0], ["M9", 307.5, 183.0], ["M9", 307.5, 267.0], ["M9", 307.5, 272.8],
+    ["M9", 315.5, 67.0], ["M9", 315.5, 75.0], ["M9", 315.5, 83.0], ["M9", 315.5, 167.0], ["M9", 315.5, 175.0], ["M9", 315.5, 183.0], ["M9", 315.5, 267.0], ["M9", 315.5, 272.8],
+    ["M9", 357.5, 17.0], ["M9", 357.5, 25.0], ["M9", 357.5, 33.0], ["M9", 357.5, 117.0], ["M9", 357.5, 125.0], ["M9", 357.5, 133.0], ["M9", 357.5, 217.0], ["M9", 357.5, 225.0], ["M9", 357.5, 233.0],
+    ["M9", 365.5, 17.0], ["M9", 365.5, 25.0], ["M9", 365.5, 33.0], ["M9", 365.5, 117.0], ["M9", 365.5, 125.0], ["M9", 365.5, 133.0], ["M9", 365.5, 217.0], ["M9", 365.5, 225.0], ["M9", 365.5, 233.0],
+    ["M9", 407.5, 67.0], ["M9", 407.5, 75.0], ["M9", 407.5, 83.0], ["M9", 407.5, 167.0], ["M9", 407.5, 175.0], ["M9", 407.5, 183.0], ["M9", 407.5, 267.0], ["M9", 407.5, 272.8],
+    ["M9", 415.5, 67.0], ["M9", 415.5, 75.0], ["M9", 415.5, 83.0], ["M9", 415.5, 167.0], ["M9", 415.5, 175.0], ["M9", 415.5, 183.0], ["M9", 415.5, 267.0], ["M9", 415.5, 272.8],
 ]
 
 [[macro]]

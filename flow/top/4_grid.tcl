@@ -26,7 +26,7 @@ add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_spacing 
   -offset [expr {$m8_strap_pitch / 4}]
 set bump_offset_x $bump_offset
 if {$bump_columns_centred} {
-  set span [expr {floor(($die_width - 2 * $bump_offset) / $bump_pitch) * $bump_pitch}]
+  set span [expr {(ceil($die_width / $bump_pitch) - 1) * $bump_pitch}]
   set bump_offset_x [expr {floor(($die_width - $span) / 2 * 2) / 2}]
 }
 puts [format "bump columns from %.3f um, pitch %.1f um" $bump_offset_x $bump_pitch]

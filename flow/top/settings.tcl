@@ -90,7 +90,9 @@ set tap_distance 25
 set bump_pitch 50.0
 set bump_offset 25.0
 # The eight-engine die's columns start 25 um in from the west edge. On a narrower die that leaves an
-# east strip over whole engines without a column, so the derivative centres its columns on the die.
+# east strip over whole engines without a column, so the derivative centres its columns on the die,
+# as many as keep every point within half a pitch of one. Eight columns from 34.5 um left engine 1
+# 9.9 mV of VSS drop, over its 1.4% share.
 set bump_columns_centred [expr {$engine_columns != 4}]
 set bump_footprint 16.0            ;# the bump's contact along its straps, fed at three points
 set m9_strap_width 1.6             ;# the rule allows 2 um at most
