@@ -73,3 +73,28 @@ ancud_ldpc-eco,setup_slack_ns,0.018741
 ancud_ldpc-eco,synth_cells,15380
 ancud_ldpc-eco,timed_endpoints,33354
 ancud_ldpc-eco,wire_length_um,548727
+ancud_ldpc6,bench_codeword_overhead_cycles,0
+ancud_ldpc6,bench_cycles,13515
+ancud_ldpc6,bench_engines,6
+ancud_ldpc6,bench_r12_codeword_cycles,1720
+ancud_ldpc6,bench_r12_codewords_per_second,3.48837e+06
+ancud_ldpc6,bench_r12_iteration_cycles,215
+ancud_ldpc6,bench_r56_codeword_cycles,1089
+ancud_ldpc6,bench_r56_codewords_per_second,5.50964e+06
+ancud_ldpc6,bench_r56_iteration_cycles,123
+ancud_ldpc6,bench_r56_sweep_cycles,105
+ancud_ldpc6,bench_sustained_end_ns,11300
+ancud_ldpc6,bench_sustained_start_ns,2868
+ancud_ldpc6,cell_area_um2,3651.58
+ancud_ldpc6,core_area_um2,117893
+ancud_ldpc6,die_area_um2,117893
+ancud_ldpc6,excepted_endpoints,513
+ancud_ldpc6,exceptions,12
+ancud_ldpc6,hold_slack_ns,0.007598
+ancud_ldpc6,max_delays_ns,1
+ancud_ldpc6,period_ns,1
+ancud_ldpc6,power_mw,200.156
+ancud_ldpc6,setup_slack_ns,0.0269
+ancud_ldpc6,synth_cells,13690
+ancud_ldpc6,timed_endpoints,29022
+ancud_ldpc6,wire_length_um,437955
