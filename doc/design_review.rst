@@ -499,17 +499,19 @@ release run.
        Scaling engine 5's released drop by its nearby bumps gives about
        11.6 mV on VDD against the top's share of 9.8 mV (1.4% at 0.7 V).
      - high
-     - Bump columns centred on the die, from 34.5 um at 50 um: eight columns
-       by six rows, 24 VDD and 24 VSS bumps alternating. The edge strips
-       are 34.5 and 34.54 um, and engine 5 has three bumps of each rail over
-       it. M7 to M9 as on the eight-engine top.
+     - Bump columns centred on the die, as many as keep every point within
+       half a pitch of a column: nine columns from 9.5 um at 50 um by six
+       rows, 27 VDD and 27 VSS bumps alternating. Every engine has three or
+       four columns over it or at its edge. M7 to M9 as on the eight-engine
+       top. A first layout with eight centred columns from 34.5 um read
+       9.92 mV (1.42%) of VSS drop at engine 1 in sign-off.
      - Bump map build/pd6/top/bumps.toml (stage ``4_grid``: columns from
-       34.500 um, 24 VDD and 24 VSS). ``python3 scripts/grid_sheet.py
+       9.500 um, 27 VDD and 27 VSS). ``python3 scripts/grid_sheet.py
        --columns 3 --engine-mw 32.7 --bump-map build/pd6/top/bumps.toml``:
-       6.8 mV worst on both rails centred, against 8.0 mV on VDD at engine 5
-       with columns at 25 + 50k um. figures: from the release run (the
-       derivative's sign-off ``ir`` check, ``make ir-budget-derivative``).
-     - fixed, run open
+       5.3 and 5.4 mV worst. Sign-off ``ir`` of the derivative's working run
+       (runs/derivative.rst): 6.30 mV (0.90%) on VDD, 7.67 mV (1.10%) on
+       VSS.
+     - fixed
    * - D3
      - The outline is not near 2:1. Six engines in three columns of two give
        419.040 x 281.340 um, 1.489:1, and the outline check's window of 1.9

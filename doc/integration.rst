@@ -791,24 +791,25 @@ scan-flush-derivative``).
 Bumps and grid
 ~~~~~~~~~~~~~~
 
-The bumps stand on a 50 um pitch in eight columns centred on the die
-(x = 34.5 to 384.5 um) and six rows from 25 um in at the south (y = 25 to
+The bumps stand on a 50 um pitch in nine columns centred on the die
+(x = 9.5 to 409.5 um) and six rows from 25 um in at the south (y = 25 to
 275 um). VDD and VSS alternate along every row and column, so each rail has
-24 bumps and every column carries both.
+27 bumps and every column carries both.
 
 .. list-table:: Bumps of the derivative, north at the top
    :header-rows: 1
    :stub-columns: 1
 
    * - y \\ x (um)
-     - 34.5
-     - 84.5
-     - 134.5
-     - 184.5
-     - 234.5
-     - 284.5
-     - 334.5
-     - 384.5
+     - 9.5
+     - 59.5
+     - 109.5
+     - 159.5
+     - 209.5
+     - 259.5
+     - 309.5
+     - 359.5
+     - 409.5
    * - 275
      - VSS
      - VDD
@@ -818,6 +819,7 @@ The bumps stand on a 50 um pitch in eight columns centred on the die
      - VDD
      - VSS
      - VDD
+     - VSS
    * - 225
      - VDD
      - VSS
@@ -827,6 +829,7 @@ The bumps stand on a 50 um pitch in eight columns centred on the die
      - VSS
      - VDD
      - VSS
+     - VDD
    * - 175
      - VSS
      - VDD
@@ -836,6 +839,7 @@ The bumps stand on a 50 um pitch in eight columns centred on the die
      - VDD
      - VSS
      - VDD
+     - VSS
    * - 125
      - VDD
      - VSS
@@ -845,6 +849,7 @@ The bumps stand on a 50 um pitch in eight columns centred on the die
      - VSS
      - VDD
      - VSS
+     - VDD
    * - 75
      - VSS
      - VDD
@@ -854,6 +859,7 @@ The bumps stand on a 50 um pitch in eight columns centred on the die
      - VDD
      - VSS
      - VDD
+     - VSS
    * - 25
      - VDD
      - VSS
@@ -863,6 +869,7 @@ The bumps stand on a 50 um pitch in eight columns centred on the die
      - VSS
      - VDD
      - VSS
+     - VDD
 
 Each bump column carries four M9 straps, VDD, VSS, VDD and VSS from west to
 east, 6 and 2 um west and 2 and 6 um east of the column, and M8 and M7 are

@@ -3276,28 +3276,30 @@ Bumps and grid
 The bumps keep the rules of Power: a 50 um pitch over the whole die, rows
 from 25 um in at the south, VDD and VSS alternating along rows and columns.
 The columns are centred on the die instead of starting 25 um in from the
-west edge.
+west edge, and there are as many as keep every point of the die within half a
+pitch of a column.
 
 - Columns at 25 + 50k um stop at 375 um on this die. That leaves a strip of
   44 um over the east ends of engines 4 and 5 with no bump column, and
   engine 5 with only two bumps of each rail over it.
-- Centred, the eight columns run from x = 34.5 to 384.5 um, and the strips
-  at the west and east edges are 34.5 and 34.54 um, less than the 35.7 um
-  east strip of the eight-engine die.
-- Every engine then has two or three bump columns over it, and the engines
-  of the middle column one more within 7.2 um of each side. The south
-  engines have two bump rows over them and the north engines three.
-- With six rows (y = 25 to 275 um) there are 48 bumps, 24 VDD and 24 VSS.
+- Eight centred columns (x = 34.5 to 384.5 um) leave strips of 34.5 um at
+  both edges. The first layout had them, and sign-off read 9.92 mV (1.42%)
+  of VSS drop at engine 1, over the share (see Expected drop of the
+  derivative).
+- Nine centred columns run from x = 9.5 to 409.5 um, 9.5 um from each edge,
+  so every engine has three or four bump columns over it or at its edge. The
+  south engines have two bump rows over them and the north engines three.
+- With six rows (y = 25 to 275 um) there are 54 bumps, 27 VDD and 27 VSS.
   The bump at column c and row r, both counted from 0, is VDD when c + r is
   even.
 
 The grid stage writes the sources to build/pd6/top/bumps.toml (``bump
-columns from 34.500 um``, ``24 VDD and 24 VSS bumps`` in stage ``4_grid``).
+columns from 9.500 um``, ``27 VDD and 27 VSS bumps`` in stage ``4_grid``).
 
 M7, M8 and M9 are those of the eight-engine top (see Power), and no wider
 strap is needed.
 
-- A bump carries 12.0 mA on average at the derivative's peak, against
+- A bump carries 10.6 mA on average at the derivative's peak, against
   11.6 mA on the eight-engine die, and an engine draws the same current on
   both dies.
 - No engine lies farther from a bump column of either rail than on the
@@ -3333,27 +3335,40 @@ build/signoff/ldpc_engine) and the top's own logic at the eight-engine top's
      - VSS
      - 5.1, 6.0, 5.1, 5.3, 7.0, 6.7
      - 7.0 at engine 4
-   * - centred
+   * - eight centred columns
      - VDD
      - 6.0, 5.9, 5.1, 5.4, 5.7, 6.8
      - 6.8 at engine 5
-   * - centred
+   * - eight centred columns
      - VSS
      - 5.7, 6.8, 5.1, 5.4, 6.0, 5.9
      - 6.8 at engine 1
+   * - nine centred columns
+     - VDD
+     - 4.9, 5.0, 4.9, 5.3, 4.9, 5.0
+     - 5.3 at engine 3
+   * - nine centred columns
+     - VSS
+     - 4.8, 5.4, 5.0, 5.2, 4.8, 5.4
+     - 5.4 at engines 1 and 5
 
-The bump map of the layout reads within 0.1 mV of the centred rule. On the
-eight-engine die the sheet reads 6.2 mV on VDD and 7.0 mV on VSS at the worst
-engine, where release 1.1's sign-off gave 7.43 and 8.83 mV, so sign-off came
-out 1.20 and 1.26 times the sheet. Scaled alike, the centred bumps give about
-8.2 mV (1.17%) on VDD and 8.6 mV (1.22%) on VSS, within the top's share of
-1.4%, which is 9.8 mV at sign-off's 0.7 V. Columns at 25 + 50k um give about
-9.6 to 10.1 mV on VDD at engine 5, at or above the share. The planning
-estimate, which scaled engine 5's released drop by the bumps near it, gave
-about 11.6 mV (design review, D2).
+On the eight-engine die the sheet reads 6.2 mV on VDD and 7.0 mV on VSS at
+the worst engine, where release 1.1's sign-off gave 7.43 and 8.83 mV, so
+sign-off came out 1.20 and 1.26 times the sheet. Scaled alike, eight centred
+columns gave about 8.2 mV (1.17%) on VDD and 8.6 mV (1.22%) on VSS, within the
+top's share of 1.4%, which is 9.8 mV at sign-off's 0.7 V. Columns at 25 + 50k
+um give about 9.6 to 10.1 mV on VDD at engine 5, at or above the share. The
+planning estimate, which scaled engine 5's released drop by the bumps near
+it, gave about 11.6 mV (design review, D2).
 
-figures: from the release run (sign-off ``ir`` of the derivative, both rails,
-and the sum with the engine's share at 1.25 times peak).
+The first layout, with eight centred columns, read 7.97 mV (1.14%) on VDD and
+9.92 mV (1.42%) on VSS at engine 1 in sign-off, 1.17 and 1.46 times the
+sheet, so the VSS share was missed. The sheet spreads each engine's current
+evenly and has no vias, and it misses where an engine's current gathers
+between two bumps of a rail 50 um apart in x and y. Nine columns shorten that
+path. Scaled by the first layout's ratios, they give about 6.2 mV on VDD and
+7.9 mV on VSS. The derivative's working sign-off of the nine-column layout
+read 6.30 mV (0.90%) on VDD and 7.67 mV (1.10%) on VSS (runs/derivative.rst).
 
 Clock tree
 ~~~~~~~~~~

@@ -5,7 +5,9 @@ twelve QC-LDPC codes of IEEE Std 802.11 (648, 1,296 and 1,944-bit codewords at r
 with layered offset min-sum, in eight identical engines under one top, and releases each user's
 codewords in dispatch order. The target is ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C, 5% OCV) with a grid fed from a bump array. The design has two levels: the engine
-partition `ldpc_engine` (22 register files) and the top `ancud_ldpc`.
+partition `ldpc_engine` (22 register files) and the top `ancud_ldpc`. From release 1.4 a second
+product of the same design, the six-engine top `ancud_ldpc6` for the three-stream access point,
+takes the released engine from its hand-off views.
 
 ![Routed top: eight engines in two rows, the spine between them](doc/images/ancud_ldpc_routed.png)
 
@@ -14,6 +16,13 @@ layout of that release run (`make image-top-routed`): engines dark grey, the top
 along the spine. The routed engine of the same run is in `doc/images/ldpc_engine_routed.png`
 (`make image-engine`, copied from `build/pd/engine`). The top of release 1.3 is the same layout with
 four spares wired in on M1 to M4, shown close up in `doc/images/ancud_ldpc_eco.png`.
+
+![Routed six-engine derivative: three columns of two engines, the spine between the rows](doc/images/ancud_ldpc6_routed.png)
+
+The six-engine derivative of release 1.4 (`make image-derivative`, from the derivative's routed
+layout, DEF 9b0a6865): ingress fenced at the west end of the spine, the egress output stage,
+register port and status block at the east end, the dispatcher and release tracker near the
+centre.
 
 ## Releases
 
