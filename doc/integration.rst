@@ -785,8 +785,10 @@ At six engines eleven of them hold no flop (chain lengths from stage
 
 A full load takes 1,783 shift cycles, as in ``ancud_ldpc``.
 
-figures: from the release run (polarity of every chain from ``make
-scan-flush-derivative``).
+The scan flops have only an inverted output, so a chain inverts when it
+holds an odd number of flops: within each engine chains 1 and 3, and at the
+top chains 32, 33 and 35 (``make scan-flush-derivative``, which shifts every
+chain of the routed netlist).
 
 Bumps and grid
 ~~~~~~~~~~~~~~
@@ -885,9 +887,14 @@ Each engine counts with the power of the released engine's sign-off run,
 32.7 mW at the peak workload at TT (build/signoff/ldpc_engine), register
 files included.
 
-figures: from the release run (power of the derivative at peak, total and
-the top's own logic, and the static drop of each rail at peak against the
-top's share of 1.4%, with the sum at the worst engine at 1.25 times peak).
+At the peak workload the derivative draws 200.16 mW at TT: 196.24 mW in the
+six engines and 3.92 mW in the top's own logic, of which 1.49 mW is its clock
+tree. The top's static drop at peak is 6.30 mV (0.90%) on VDD at engine 1 and
+7.67 mV (1.10%) on VSS at engine 5, against the top's share of 1.4%. With the
+engine's own drop (2.11 and 3.26 mV) at 1.25 times peak, the worst engine sees
+10.51 mV (1.50%) on VDD and 13.66 mV (1.95%) on VSS, against 3%. Figures from
+the derivative's sign-off (runs/derivative.rst); maps in
+doc/images/ir_ancud_ldpc6_VDD.png and ir_ancud_ldpc6_VSS.png.
 
 Budgets
 ~~~~~~~
@@ -897,8 +904,10 @@ The port budgets, clocks, uncertainty and drop share are those of
 ``signoff/ancud_ldpc6.limits.toml``. The engine's hold budget at its
 ``ld_`` and ``ctl_`` inputs applies unchanged (Hold budget).
 
-figures: from the release run (clock insertion delay at SS, TT and FF, port
-register skew and the worst clock-pin slew at TT).
+The registers of ``clk_core`` see the clock 395.5 ps after the pin at SS,
+299.4 ps at TT and 244.7 ps at FF on average, and those of ``clk_cfg`` 79.8,
+59.4 and 48.2 ps. The port registers lie within 16.5 ps of that mean, and the
+worst clock-pin slew at TT is 49.9 ps.
 
 Views
 ~~~~~

@@ -3383,8 +3383,10 @@ registers' mean arrival less the engine's mean, 409.8 - 187.9 = 221.9 ps at
 SS on placement estimates, with three buffers in front of engine pins. The
 six engine pins then arrive at 214.1 to 220.2 ps.
 
-figures: from the release run (mean arrival at the port registers, skew and
-clock-pin slew at TT).
+In the derivative's sign-off (runs/derivative.rst) the registers of
+``clk_core`` see the clock at 395.5 ps at SS and 299.4 ps at TT on average,
+with 31.8 ps of skew. The port registers lie within 16.5 ps of that mean,
+against 50 ps, and the worst clock-pin slew at TT is 49.9 ps, against 60 ps.
 
 Scan
 ~~~~
@@ -3428,8 +3430,9 @@ RTL drives ``scan_out`` only for the engines it has, so chains 24 to 31 read
 low, and their ``scan_in`` bits are read by nothing. There are 29 chains with
 flops, and the longest holds 1,783 flops.
 
-figures: from the release run (``make scan-flush-derivative`` on the routed
-netlist, every chain flushed).
+``make scan-flush-derivative`` traces and shifts every chain of the routed
+netlist with the engine's hand-off netlist: 29 chains, 48,671 flops, the
+longest 1,783, in 2,111 cycles.
 
 Spares
 ~~~~~~
@@ -3454,8 +3457,10 @@ drain stages of three columns.
    * - farthest cell from a cluster
      - 23.7 um after legalization
 
-figures: from the release run (``make spare-reach-derivative`` and
-``make spare-cells-derivative`` on the routed layout).
+On the routed layout (``make spare-cells-derivative``, ``make
+spare-reach-derivative``) the 1,118 free spares in 43 clusters take 105.3 um2,
+2.88% of the 3,651.6 um2 of standard cells, and every placed cell lies within
+23.7 um of a cluster, against 30 um.
 
 Flow settings
 ~~~~~~~~~~~~~
@@ -3488,6 +3493,8 @@ takes eight engines in four columns, and every difference above depends on a
 column count other than four, so the eight-engine top and the ECO'd top of
 release 1.3 take the same settings as before.
 
-figures: from the release run (the eight-engine top and the ECO'd top rebuilt
-after the change, against the DEFs of releases 1.2 and 1.3, c688ba80 and
-bded5173).
+A clean clone of commit 39fe623, which made the change, rebuilt the
+eight-engine top to c688ba80 and the ECO'd top to bded5173, the DEFs of
+releases 1.2 and 1.3 (runs/derivative.rst). The later change to nine bump
+columns lies in the branch of the centred columns alone, and the release run
+checks the eight-engine top's DEF again (``make top-released-def``).

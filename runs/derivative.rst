@@ -80,7 +80,7 @@ hold 1,782 or 1,783 flops each. Chains 24 to 31 and 37 to 39 are tied off. ``mak
 scan-flush-derivative`` traces and shifts all 29 chains on the routed netlist with the engine's
 hand-off netlist: 48,671 flops, the longest chain 1,783, in 2,111 cycles.
 
-Bumps: eight columns from 34.5 um at 50 um and six rows from 25 um, 24 VDD and 24 VSS.
+Bumps: nine columns from 9.5 um at 50 um and six rows from 25 um, 27 VDD and 27 VSS (see Drop).
 
 Eight-engine tops
 -----------------
@@ -107,7 +107,86 @@ because that folder's GDS is another merge of the same DEF, equal by content but
 without that run the engines' power was missing from the derivative's power and drop (3.921 mW in
 all). The ``ir-budget`` and ``ir-maps`` checks now fail a run whose engines carry no power.
 
+Drop
+----
+
+The first layout had eight bump columns centred on the die, from 34.5 um. Its working sign-off
+(commit 496ee17, with the hand-off of ``make handoff-engine``) failed one check:
+
+::
+
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 1.4177 % (at most 1.4), 9.92 mV at g_engine[1].u_engine (67.824, 75.627)
+
+VDD read 7.97 mV (1.14%). The resistor sheet had given 6.8 mV on both rails for that map, so
+sign-off read 1.17 and 1.46 times the sheet, where the eight-engine die had read 1.20 and 1.26.
+Engine 1, in the south-west, had VSS bumps at (34.5, 75), (84.5, 25) and (134.5, 75) um, and its
+current gathered between bumps 50 um apart in both directions. The next layout centres as many
+columns as keep every point within half a pitch of a column: nine, from 9.5 um, 27 bumps a rail.
+Only the grid stage's column offset changed, so the placement and the tree came out as before
+and the flow's slack within 0.1 ps.
+
+=========================  ==================  ==================
+drop at peak, top share    eight columns       nine columns
+=========================  ==================  ==================
+VDD                        7.97 mV (1.14%)     6.30 mV (0.90%)
+VSS                        9.92 mV (1.42%)     7.67 mV (1.10%)
+1.25 x, with the engine    not run             VDD 1.50%, VSS 1.95%
+=========================  ==================  ==================
+
 Sign-off
 --------
 
-figures: from the working sign-off of build/pd6/top
+The working sign-off of the nine-column layout (commit 7570de3, DEF 9b0a6865, ``signoff run
+signoff/ancud_ldpc6.toml --release``, 46 minutes) passed every check but ``record``, since
+``runs/signoff.csv`` had no row for the derivative yet; ``make signoff-figures`` then wrote them.
+
+::
+
+    PASS  levels       1 of 1 items passed
+    PASS  goals        5 of 5 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for ancud_ldpc6: run once with --record, and commit it
+    SIGNOFF FAIL ancud_ldpc6 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+==========================================  ==========================================
+figure                                      working sign-off, layout 9b0a6865
+==========================================  ==========================================
+setup at SS, func / shift                   +26.9 ps / +514.4 ps
+hold at FF, func / shift                    +9.1 ps / +7.6 ps
+port registers from the mean arrival        16.5 ps
+clock-pin slew at TT                        49.9 ps
+mean clock arrival, clk_core, SS / TT / FF  395.5 / 299.4 / 244.7 ps
+power at peak (TT)                          200.16 mW, engines 196.24 mW, own logic 3.92 mW
+DRC, LVS                                    0 violations (244 of 1,218 windows); traced to pins
+coverage, lines / branches                  99.96% / 99.94%
+mutants, all / control                      90% / 90%
+==========================================  ==========================================
+
+The own checks on the same layout (build/checks, ``make *-derivative``):
+
+::
+
+    PASS flat:setup/func/slow         worst +29.967 ps, total negative 0.000 ps
+    PASS flat:hold/shift/fast         worst +6.491 ps, total negative 0.000 ps
+    PASS flat:column_hold/func/fast   worst +14.763 ps through 2532 ld_ and ctl_ inputs
+    PASS ir:total/VDD       1.25 x (2.11 + 6.30) = 10.51 mV, 1.50% of 0.7 V against 3% (21.0 mV)
+    PASS ir:total/VSS       1.25 x (3.26 + 7.67) = 13.66 mV, 1.95% of 0.7 V against 3% (21.0 mV)
+    PASS hold-cells ancud_ldpc6 1590 cells, at most 2500
+    PASS hold-cells chip 7794 cells, at most 17500
+    PASS vt:share SLVT 691 of 22140 cells (3.1%), LVT 21449, RVT 0, limit 32%
+    PASS spare:reach top final 23.74 um at most over free spares, limit 30 um
+    PASS spare:cells ancud_ldpc6 1118 free and 0 used spares in 43 clusters, 2.88% of the cell area free
+    SCAN PASS
+
+Hold cells by class: 1,507 on the ingress port inputs, 55 on scan inputs, 26 register to
+register, 2 on engine outputs. The worst flat hold is inside an engine: with the engine's
+sign-off SPEF from the hand-off it reads +6.5 ps, where the eight-engine top's flat timing, with
+the engine's flow SPEF, reads +8.6 ps.
+
+Peak memory of the working sign-off, summed over its process tree every 2 s
+(``scripts/peak_memory.py``): 40.0 GB, with the machine at 40.8 GB, while the own checks above ran
+beside it; the first layout's sign-off peaked at 41.5 GB (machine 42.6 GB).
+
+Not checked here: the engine's own figures, which come from its release run; the memory of the
+two netlist simulations of the derivative, which ran from results already made.

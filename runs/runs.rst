@@ -46,9 +46,13 @@ engine      spare ECO trial, d5d9440         metal ECO   +95.2    0           +6
 top         spare ECO trial, d5d9440         metal ECO   +18.7    0           +8.3            0    frozen: 0 cells changed, 4 nets rerouted
 top         release 1.3 ECO, 89c2ef0         metal ECO   +18.7    0           +8.3            0    0 cells changed, 14 nets on M1-M4, whole sign-off
 all         release 1.3, make signoff        GDS, ECO    +18.7    0           +8.3  0         0    SIGNOFF PASS at all three, 89a5cd4
+six         derivative, 8 bump columns       placement   +63.1    0                 0              419.0 x 281.3 um, 1.489:1, 496ee17
+six         derivative, 8 bump columns       GDS         +26.3    0           +8.3  0         0    VSS 1.42% over 1.4%, whole sign-off
+six         derivative, 9 bump columns       GDS         +26.9    0           +7.6  0         0    VDD 0.90%, VSS 1.10%, 7570de3, whole sign-off
 ==========  ===============================  ==========  =======  ==========  ====  ========  ===  ===============================
 
 Records of the runs that decided something:
+
 
 - ``trial_synthesis.rst``: cell counts by unit and the engine count
 - ``engine_placed_timing.rst``: the engine from -351 ps to +18 ps
@@ -81,3 +85,5 @@ Records of the runs that decided something:
   trial ECO and the top of release 1.3
 - ``top_eco_strobe.rst``: release 1.3, the deadline strobe's edge detection made on the routed top
   in metal alone from spares, its derived patch, routing under M5 and whole sign-off
+- ``derivative.rst``: the six-engine derivative of release 1.4, its layout from the engine's
+  hand-off, the hand-off gaps, the bump columns that the drop needed, its sign-off
