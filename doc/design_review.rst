@@ -461,9 +461,8 @@ planned the derivative reviewed it against the requirements, the plan, the
 RTL at six engines, the derivative's synthesis log
 (build/synth/ancud_ldpc6.log) and its placed layout (build/pd6/top, flow of
 commit 39fe623). Cases D1 to D5 were found when the release was planned, and
-D6 to D9 in this review. A run named with its make target and no result had
-not ended when this record was written, and its result comes from the
-release run.
+D6 to D9 in this review. Results named without a run come from the release
+1.4 run of commit 950f5c7 (run record Release runs).
 
 .. list-table::
    :header-rows: 1
@@ -489,9 +488,10 @@ release run.
      - ``make handoff-engine`` and ``make handoff-engine-fault``. The placed
        layout in build/pd6/top read the engine's LEF and slow Liberty from
        copies of the hand-off's (build/pd6/engine_views, stages
-       ``1_floorplan`` and ``9_place``). figures: from the release run
-       (``make signoff`` builds the derivative from the hand-off).
-     - fixed, run open
+       ``1_floorplan`` and ``9_place``). The release 1.4 run of commit
+       950f5c7 made the hand-off at 19:22 to 19:27, then the derivative's
+       layout from it, and signed the derivative off (runs/release_signoff.rst).
+     - fixed
    * - D2
      - Bump columns at 25 + 50k um, the eight-engine die's rule, stop at
        375 um on the 419.040 um die. The 44 um east strip over engines 4 and 5
@@ -525,8 +525,9 @@ release run.
        design it checks. A DEF of another design fails the check's setup.
      - Stage ``1_floorplan``: die 419.040 x 281.340 um, aspect 1.489.
        ``make top-outline-derivative`` on the routed derivative and ``make
-       top-outline`` on the eight-engine top. figures: from the release run.
-     - fixed, run open
+       top-outline`` on the eight-engine top, both passing in the release 1.4
+       run (1.489:1 and 1.993:1).
+     - fixed
    * - D4
      - A GDS merged again from the released engine's DEF is not
        byte-identical to the released one, because the merge writes time
@@ -539,8 +540,8 @@ release run.
        (``scripts/gds_content.py``). The released hash is recorded.
      - ``make engine-released``, and ``make engine-released-fault``, which
        must fail a GDS with one shape moved and a DEF with one byte changed.
-       figures: from the release run.
-     - fixed, run open
+       The release 1.4 run: DEF 952da7db and content hash e4bdb236, pass.
+     - fixed
    * - D5
      - Each top's mutant check in sign-off peaks near 33 GB of the 47 GB.
        Two top sign-offs side by side, or a top sign-off beside a top layout,
@@ -553,9 +554,11 @@ release run.
        layout. Every step is run under ``scripts/peak_memory.py``, which
        records its peak memory.
      - ``make signoff``'s schedule and its table of steps with start, end
-       and peak memory (build/checks/signoff_schedule.txt). figures: from
-       the release run, on a machine with no swap.
-     - fixed, run open
+       and peak memory (build/checks/signoff_schedule.txt). The release 1.4
+       run passed with no swap in 121 minutes; the derivative's sign-off took
+       the machine to 40.5 GB and the ECO'd top's to 50.45 of its 50.68 GB,
+       which leaves that step almost no headroom.
+     - fixed, margin open
    * - D6
      - At six engines the dispatcher's round robin reads ``free_ahead`` and
        ``credit`` with a 3-bit engine number, which can name 6 and 7, past
@@ -611,9 +614,9 @@ release run.
        1,447 and 1,448, ports 37 to 39 tied off. ``make
        scan-flush-derivative`` (every chain traced and shifted on the routed
        netlist, chain 4e + k of engine e, the rest tied) and ``make
-       scan-flush-derivative-fault``. figures: from the release run, and
-       sign-off's structure check in the derivative's run.
-     - fixed, run open
+       scan-flush-derivative-fault``, and sign-off's ``structure`` check,
+       all passing in the release 1.4 run.
+     - fixed
    * - D9
      - The hand-off lacked two things that the derivative needs beyond the
        engine's views. Stage ``11_engine_clock`` took the engine's mean
@@ -630,9 +633,10 @@ release run.
        and its configuration names the second.
      - Stage ``13_cts`` of build/pd6/top: engine means of 187.9, 142.8 and
        117.3 ps from the hand-off's table, engine pins at 214.1 to 220.2 ps
-       against the target of 221.9 ps at SS. figures: from the release run
-       (``levels`` and ``power`` of the derivative's sign-off).
-     - fixed, run open
+       against the target of 221.9 ps at SS. In the release 1.4 run the
+       derivative's ``levels`` passed on the hand-off's report and ``power``
+       counted each engine at 32.71 mW (200.16 mW in all).
+     - fixed
 
 Cases that hold
 ~~~~~~~~~~~~~~~

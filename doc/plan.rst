@@ -3104,12 +3104,13 @@ views (integration notes, Six-engine derivative). The eight-engine top keeps
 its die, its rules and its releases.
 
 Unless a figure names another run, the figures below come from the layout in
-build/pd6/top, made by the top's flow of commit 39fe623 with
-``TOP_ENGINES=6 TOP_COLUMNS=3 TOP_DESIGN=ancud_ldpc6`` (``make
-route-derivative``), and from its synthesis log build/synth/ancud_ldpc6.log.
-The layout's last stages and the derivative's sign-off had not finished
-when this section was written, and every sign-off figure is marked as coming
-from the release run.
+build/pd6/top, made by the top's flow with ``TOP_ENGINES=6 TOP_COLUMNS=3
+TOP_DESIGN=ancud_ldpc6`` (``make route-derivative``, placement of commit
+39fe623, nine bump columns from commit 7570de3, DEF 9b0a6865), from its
+synthesis log build/synth/ancud_ldpc6.log and from its sign-off
+(runs/derivative.rst). The release 1.4 run of commit 950f5c7 rebuilt the same
+DEF, and its sign-off figures equal those of the working run (sign-off's
+record check).
 
 Engine count of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

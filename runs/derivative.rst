@@ -5,7 +5,10 @@ The derivative ``ancud_ldpc6`` is release 1.3's function at ``ENGINES = 6`` on a
 laid out by the top's flow with the engine and column counts as settings and fed with the engine
 only through the engine's hand-off. This record covers the working layout and sign-off of the
 derivative, the hand-off gaps that it found, and the check that the eight-engine tops still
-rebuild unchanged. The release run is in release_signoff.rst.
+rebuild unchanged. The release 1.4 run of commit 950f5c7 rebuilt the same DEF (9b0a6865) and
+signed it off with the same figures (release_signoff.rst)::
+
+    SIGNOFF PASS ancud_ldpc6: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Sources and function
 --------------------

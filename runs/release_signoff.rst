@@ -156,6 +156,140 @@ within 0.001 ps (setup at SS +96.472 and +20.437 ps, hold at FF +6.197 and +8.28
 manifest records the tree as changed in the two tracked files that the first two commands had
 rewritten.
 
+Release 1.4
+-----------
+
+We cloned commit 950f5c7 into an empty folder beside a copy of the shared folder that sign-off's
+lock check reads, linked an empty build folder and ran ``make signoff`` with eight threads a layout
+stage, on the 15-core machine with no swap (``swapon --show`` empty) and nothing else running. The
+run took 121 minutes (18:58:07 to 20:59:34) and every one of its 47 steps passed. The released top
+of 1.2 was held by its DEF (``RELEASE_TOP_SIGNOFF`` left at 0).
+
+::
+
+    route-engine: pass
+    views-engine: pass
+    signoff-engine: pass
+    route-top: pass
+    engine-released: pass
+    eco-mutants: pass
+    eco-reset-4state: pass
+    derivative-reset-4state: pass
+    derivative-range-proof: pass
+    handoff-engine: pass
+    route-top-eco: pass
+    top-released-def: pass
+    flat-timing: pass
+    engine-utilization: pass
+    vt-share-final: pass
+    top-outline: pass
+    hold-cell-classes: pass
+    engine-boundary: pass
+    scan-flush: pass
+    spare-reach: pass
+    route-derivative: pass
+    eco-compare: pass
+    eco-proof: pass
+    flat-timing-eco: pass
+    vt-share-eco: pass
+    hold-cell-classes-eco: pass
+    scan-flush-top-eco: pass
+    spare-reach-eco: pass
+    eco-reset-4state-netlist: pass
+    scan-flush-derivative: pass
+    derivative-reset-4state-netlist: pass
+    signoff-derivative: pass
+    flat-timing-derivative: pass
+    vt-share-derivative: pass
+    top-outline-derivative: pass
+    check-floorplan-derivative: pass
+    hold-cell-classes-derivative: pass
+    engine-boundary-derivative: pass
+    spare-reach-derivative: pass
+    signoff-top-eco: pass
+    ir-budget-derivative: pass
+    hold-cells-derivative: pass
+    spare-cells-derivative: pass
+    ir-budget-eco: pass
+    hold-cells-eco: pass
+    spare-cells-eco: pass
+    spare-cells: pass
+
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ancud_ldpc6: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS ancud_ldpc-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The routed DEFs are byte-identical to the releases' and to the derivative's working run: engine
+952da7db (``engine-released``, with its GDS content hash e4bdb236 equal to the recorded one),
+released top c688ba80 (``top-released-def``), top of 1.3 bded5173, derivative 9b0a6865. The
+record check passed in all three runs, the derivative's against the rows of its working run.
+
+The schedule that ``make signoff`` printed at its end (``build/checks/signoff_schedule.txt``). A
+step's peak is its process tree's resident memory summed every 2 s, which counts shared pages
+more than once; "machine" is MemTotal less MemAvailable at the same samples, in decimal GB, of
+the machine's 50.68 GB. Steps of a second or two were not sampled (0.00).
+
+::
+
+    steps from 18:58:07 to 20:59:34, 121 minutes
+    step                                start      end minutes  peak GB machine GB  exit
+    route-engine                     18:58:07 19:02:09     4.0     1.22      1.867  0
+    views-engine                     19:02:09 19:02:39     0.5     0.60      1.326  0
+    engine-released                  19:02:39 19:03:13     0.6     0.42      3.709  0
+    route-top                        19:02:39 19:13:59    11.3     1.90     23.181  0
+    signoff-engine                   19:02:39 19:22:24    19.8    21.07     23.182  0
+    eco-mutants                      19:03:14 19:04:21     1.1     0.63      9.326  0
+    eco-reset-4state                 19:04:22 19:04:43     0.3     0.40     13.641  0
+    derivative-reset-4state          19:04:44 19:04:58     0.2     0.32     14.769  0
+    derivative-range-proof           19:04:59 19:05:04     0.1     0.08     15.193  0
+    handoff-engine                   19:22:24 19:27:52     5.5     2.74      5.624  0
+    route-top-eco                    19:22:24 19:24:30     2.1     1.65      5.631  0
+    top-released-def                 19:22:24 19:22:25     0.0     0.00      0.833  0
+    flat-timing                      19:22:25 19:23:20     0.9     1.87      5.654  0
+    engine-utilization               19:23:20 19:23:34     0.2     0.43      4.230  0
+    vt-share-final                   19:23:34 19:23:47     0.2     0.35      4.579  0
+    top-outline                      19:23:47 19:24:02     0.2     0.99      4.363  0
+    hold-cell-classes                19:24:02 19:24:04     0.0     0.00      3.172  0
+    engine-boundary                  19:24:04 19:24:10     0.1     0.62      3.964  0
+    scan-flush                       19:24:10 19:24:23     0.2     1.37      4.581  0
+    spare-reach                      19:24:24 19:24:26     0.0     0.00      3.717  0
+    eco-compare                      19:27:52 19:28:37     0.8     1.89      3.553  0
+    route-derivative                 19:27:52 19:35:09     7.3     1.77      4.253  0
+    eco-proof                        19:28:38 19:29:24     0.8     0.64      2.773  0
+    flat-timing-eco                  19:29:25 19:30:31     1.1     1.88      4.180  0
+    vt-share-eco                     19:30:31 19:30:43     0.2     0.35      2.799  0
+    hold-cell-classes-eco            19:30:44 19:30:45     0.0     0.00      2.645  0
+    scan-flush-top-eco               19:30:45 19:30:56     0.2     0.72      3.457  0
+    spare-reach-eco                  19:30:56 19:30:57     0.0     0.00      2.761  0
+    eco-reset-4state-netlist         19:30:58 19:31:21     0.4     0.91      3.513  0
+    scan-flush-derivative            19:35:10 19:35:20     0.2     0.60      1.665  0
+    derivative-reset-4state-netlist  19:35:21 19:35:46     0.4     1.44      2.074  0
+    flat-timing-derivative           19:35:47 19:36:55     1.1     1.46      6.063  0
+    signoff-derivative               19:35:47 20:13:13    37.4    39.71     40.499  0
+    vt-share-derivative              19:36:55 19:37:07     0.2     0.25      6.804  0
+    top-outline-derivative           19:37:08 19:37:26     0.3     0.74     13.972  0
+    check-floorplan-derivative       19:37:27 19:37:43     0.3     0.25     14.417  0
+    hold-cell-classes-derivative     19:37:44 19:37:45     0.0     0.00     14.145  0
+    engine-boundary-derivative       19:37:46 19:37:55     0.1     0.58     15.110  0
+    spare-reach-derivative           19:37:56 19:37:57     0.0     0.01     14.272  0
+    ir-budget-derivative             20:13:14 20:13:16     0.0     0.02      0.962  0
+    signoff-top-eco                  20:13:14 20:58:43    45.5    50.09     50.452  0
+    hold-cells-derivative            20:13:17 20:13:31     0.2     0.35      2.256  0
+    spare-cells-derivative           20:13:31 20:13:42     0.2     0.26      2.448  0
+    ir-budget-eco                    20:58:44 20:58:46     0.0     0.02      0.917  0
+    hold-cells-eco                   20:58:46 20:59:01     0.2     0.43      1.229  0
+    spare-cells-eco                  20:59:02 20:59:17     0.2     0.36      1.135  0
+    spare-cells                      20:59:17 20:59:34     0.3     0.45      1.235  0
+
+The heavy steps ran as planned: the engine's sign-off beside the top's layout and a lane of RTL
+checks (machine 23.2 GB), the engine's hand-off beside the ECO stage and the released top's
+checks, the derivative's layout beside the ECO's checks, then each top's sign-off alone beside a
+lane of light checks. The derivative's sign-off took the machine to 40.5 GB. The ECO'd top's
+sign-off took it to 50.45 GB, all but 0.2 GB of its memory, in its mutant step; the run passed,
+but without swap that step has almost no headroom (README, Open items). Against the estimate of
+about 2 h 50 min, the layouts and sign-offs were shorter: route-derivative 7.3 minutes,
+signoff-derivative 37.4, signoff-top-eco 45.5.
+
 Release 1.3
 -----------
 

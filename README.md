@@ -28,15 +28,62 @@ centre.
 
 Releases are named by their commit. Each is the commit of one `make signoff` on a clean checkout
 that gave `SIGNOFF PASS` at every level with the release bars and passed every own check. From
-release 1.3 that run signs off three designs: the engine, the released top of 1.2 that `make`
-rebuilds, and the ECO'd top of 1.3 against it.
+release 1.3 that run signs off the engine, the released top of 1.2 that `make` rebuilds, and the
+ECO'd top of 1.3 against it. From release 1.4 it also signs off the six-engine derivative, and it
+holds the top of 1.2, which the ECO'd top supersedes at the hand-off, by its rebuilt DEF being
+byte-identical to release 1.2's instead of a sign-off run of its own (`RELEASE_TOP_SIGNOFF=1` runs
+that too).
 
 | release | commit | run | what it brought |
 |---|---|---|---|
+| 1.4 | 950f5c7 | `make signoff` on a clean checkout with no swap, 121 minutes (runs/release_signoff.rst) | the six-engine derivative `ancud_ldpc6` for the three-stream uplink, built from the engine's hand-off views (runs/derivative.rst); the engine's hand-off made right after its sign-off; a release run with no hand setup |
 | 1.3 | 89a5cd4 | `make signoff` on a clean checkout, 152 minutes (runs/release_signoff.rst) | the deadline strobe lowers the limit once per rising edge: a functional ECO of the top in metal only, on spares of release 1.2's base layers (runs/top_eco_strobe.rst); the hand-off top is this ECO'd top on the 1.2 base |
 | 1.2 | 70acb73 | `make signoff` on a clean checkout, 73 minutes (runs/release_signoff.rst) | spare cells in the base layers of both levels, ready for metal-only ECOs (runs/spare_cells.rst, runs/spare_eco_trial.rst) |
 | 1.1 | fc2eecf | `make signoff` on a clean checkout, 76 minutes (runs/release_signoff.rst) | hold cells recovered: 10,384 in the chip, against 59,581 (runs/hold_recovery.rst) |
 | 1.0 | dd6d310 | `make signoff` on a clean checkout, 79 minutes (runs/release_signoff.rst) | both levels signed off |
+
+## Release 1.4
+
+Release 1.4 adds a second product of the same design: `ancud_ldpc6`, release 1.3's function with
+six engines, for the three-stream access point (5.34 M codewords/s at rate 5/6 and eight
+iterations; six engines give 5.51 M at the bench's 1,089 cycles a codeword). The frozen sources
+take the patches of `eco/` and then `derivative/engines6.patch`, which sets `ENGINES` to 6 and
+names the top `ancud_ldpc6`, so that both tops can stand in one library (`make
+derivative-sources`). No RTL fix was needed at six engines; the dispatcher's reads that synthesis
+flags at six entries are proved in range (`make derivative-range-proof`). The eight-engine top
+keeps every target and its releases.
+
+The top's flow takes the engine count and the column count as settings (`TOP_ENGINES`,
+`TOP_COLUMNS`, `TOP_DESIGN`), and `make route-derivative` lays out the derivative in `build/pd6`
+from the engine's hand-off alone: `make handoff-engine` writes the engine's views right after
+its sign-off, and two views that the derivative needed were added to that hand-off (the engine's
+sign-off report and its mean clock arrival). After the change the eight-engine top and the ECO'd
+top rebuild to the DEFs of releases 1.2 and 1.3. The engine is the released one: its routed DEF
+equals release 1.2's and its GDS equals the released one by content (`make engine-released`).
+
+| derivative | figure |
+|---|---|
+| outline | 419.040 x 281.340 um, 1.489:1 (six engines in three columns of two, 6.048 um channels, 40.5 um spine); 117,892.7 um2 against the goal of 117,893 |
+| spine | ingress fenced at the west end; egress output stage, register port and status block fenced at the east end; dispatcher and release tracker near the centre, where their wires to the six engines are shortest |
+| bumps | 50 um pitch, nine columns centred on the die (from 9.5 um), six rows from 25 um, 27 VDD and 27 VSS alternating; eight columns from 34.5 um read 9.92 mV of VSS drop at engine 1, over the share |
+| scan | 29 chains flushed on the routed netlist: 24 through the engines (1,782 or 1,783 flops), 5 of the top's own (101 on `clk_cfg`, 1,447 or 1,448 on `clk_core`), the longest 1,783; chains 24 to 31 and 37 to 39 tied off |
+| spares | 1,118 free in 43 clusters, 2.88% of the cell area, every cell within 23.7 um of a cluster |
+
+`make signoff` on a clean checkout of commit 950f5c7, on a machine with no swap, rebuilt the
+engine, the released top and the ECO'd top to DEFs byte-identical to releases 1.2 and 1.3 (engine
+952da7db, top c688ba80, top of 1.3 bded5173) and the derivative to the DEF of its working run
+(9b0a6865). It ran the three whole sign-offs with the release bars and 38 own checks, all 47 steps
+passing, in 121 minutes:
+
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ancud_ldpc6: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS ancud_ldpc-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The released top of 1.2 had no sign-off run of its own: its rebuilt DEF is byte-identical to
+release 1.2's (`make top-released-def`), and its figures below come from release 1.3's run.
+There is no `signoff/pending`. The record check passed in all three runs, and `make
+signoff-figures` in the release checkout wrote `runs/signoff.csv` equal to the committed file.
+The schedule, each step's peak memory and the hand-off are in runs/release_signoff.rst.
 
 ## Release 1.3
 
@@ -110,12 +157,35 @@ top's figures of release 1.3's run equal those of release 1.2's.
 
 ## Targets and results
 
-From the release 1.3 run of commit 89a5cd4. "Top" is the released top of 1.2, rebuilt by that
-run; "top of 1.3" is the ECO'd top, which the hand-off delivers. The bars marked 1.2 and 1.3 are
-those that each release set for itself on top of the specification's.
+From the release 1.4 run of commit 950f5c7 for the derivative, the engine and the top of 1.3, and
+from the release 1.3 run of commit 89a5cd4 for the released top of 1.2, whose rebuilt DEF the
+release 1.4 run found byte-identical. "Derivative" is the six-engine top `ancud_ldpc6`, "top" the
+released top of 1.2, and "top of 1.3" the ECO'd top, which the hand-off delivers with the
+derivative. The bars marked 1.2 and 1.3 are those that each release set for itself on top of the
+specification's; the derivative's bars are those of release 1.4.
 
 | target (specification) | bound | measured | run |
 |---|---|---|---|
+| sign-off, derivative | SIGNOFF PASS with the release bars, the engine's `levels` included | SIGNOFF PASS, 30 checks passed, release bars; `levels` read the engine's run from its hand-off | `make signoff-derivative` |
+| setup at SS / hold at FF, derivative | >= +10 ps / >= +5 ps, both modes | +26.9 ps (func), +514.4 ps (shift) / +9.1 ps (func), +7.6 ps (shift) | sign-off `slack` |
+| flat timing with the six engines | slack >= 0, both modes, the engines' column inputs included | setup +30.0 ps (func), +497.8 ps (shift); hold +6.5 ps; column inputs +14.8 ps through 2,532 inputs | `make flat-timing-derivative` |
+| port registers near the mean clock arrival / clock-pin slew at TT, derivative | <= 50 ps / <= 60 ps | 16.5 ps / 49.9 ps | sign-off `clocks` |
+| static drop at peak, derivative's share | <= 1.4% | VDD 0.90% (6.30 mV), VSS 1.10% (7.67 mV) at 0.7 V | sign-off `ir` |
+| static drop at 1.25 x peak, engine and derivative | <= 3% a rail | VDD 1.50%, VSS 1.95% at the worst engine; maps `doc/images/ir_ancud_ldpc6_*.png` | `make ir-budget-derivative`, `make ir-maps-derivative` |
+| power at peak, derivative | stated with each engine's | 200.16 mW: six engines at 32.71 mW (196.24 mW) and 3.92 mW of the top's own logic | sign-off `power` |
+| hold cells, derivative / chip of six engines | <= 2,500 | 1,590 (114.7 um2) / 7,794 | `make hold-cells-derivative` |
+| SLVT share, derivative | <= 32% | 3.1% | `make vt-share-derivative` |
+| uplink, three streams, rate 5/6, eight iterations | >= 5.34 M codewords/s | 5.51 M (six engines, 1,089 cycles a codeword) | bench `test=r56` (goal) |
+| iteration / load and drain, derivative | as released | 123 cycles at rate 5/6, 215 at rate 1/2, overhead 0 | bench (goals) |
+| die area, derivative | <= 117,893 um2 | 117,892.7 um2 (419.040 x 281.340 um) | sign-off `goals` |
+| die aspect, plain channels, derivative | 1.45 to 1.55:1 (its own window); <= 12 um | 1.489:1; 6.05 um | `make top-outline-derivative` |
+| spares, derivative | >= 1% of the cell area; every cell within 30 um of free spares | 2.88%; 23.7 um | `make spare-cells-derivative`, `make spare-reach-derivative` |
+| scan, derivative | every chain flushed on the routed netlist | 29 chains, the longest 1,783 flops | `make scan-flush-derivative` |
+| reset, derivative | no control output unknown; the bench's reset cases pass | RTL and routed netlist pass; bench and gate-level runs 24 of 24 | `make derivative-reset-4state`, `make derivative-reset-4state-netlist`, sign-off `gatesim` |
+| coverage / mutants, derivative | 90% / 85% and 70% | 99.96% / 99.94%; 90% / 90% | sign-off `coverage`, `mutants` |
+| engine as released | DEF of release 1.2, GDS equal by content | DEF 952da7db; GDS content hash e4bdb236 | `make engine-released` |
+| top of 1.2 as released | DEF of release 1.2 | c688ba80 | `make top-released-def` |
+| release run without hand setup | no swap; no top sign-off beside another or beside a top layout | passed with no swap; top sign-offs one at a time; peak of the derivative's sign-off 39.7 GB summed over its processes (machine 40.5 GB), of the ECO'd top's 50.1 GB (machine 50.45 of its 50.68 GB) | `make signoff` (build/checks/signoff_schedule.txt) |
 | sign-off, top of 1.3 (ECO'd top against the released DEF) | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, release bars | `make signoff-top-eco` |
 | metal-only change, top of 1.3 | 1.3: no cell added, removed, moved or resized; nets rerouted as the change needs | 0 / 0 / 0 / 0; 14 nets rerouted (10 rewired, 4 moved by the router), goal at most 14 | sign-off `frozen`, `goals` |
 | masks changed, top of 1.3 | 1.3: M1 to M4 and their vias only | M1, V1, M2, V2, M3, V3, M4; no shape from V4 up | sign-off `frozen` (`layers`), `make eco-compare` |
@@ -128,7 +198,7 @@ those that each release set for itself on top of the specification's.
 | the ECO's terms under test | every mutant of a new term caught | 6 of 6 (4 by the bench, 2 by the reset run's register check) | `make eco-mutants` |
 | no control output unknown after reset, patched RTL and top of 1.3 | none | none, the new register included | `make eco-reset-4state`, `make eco-reset-4state-netlist` |
 | sign-off, engine | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, release bars | `make signoff-engine` |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, release bars | `make signoff-top` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, release bars (release 1.3 run; held by its DEF in release 1.4) | `make signoff-top`, `make top-released-def` |
 | setup at SS, engine (func, extracted, 5% OCV, 30 ps) | slack >= 0; 1.2: >= +50 ps | +95.2 ps | sign-off `slack` |
 | hold at FF, engine (8 ps) | slack >= 0; 1.2: >= +5 ps | +6.4 ps | sign-off `slack` |
 | setup at SS, top (views of the routed engine) | slack >= 0; 1.2: >= +10 ps | +18.7 ps (func), +434.9 ps (shift) | sign-off `slack` |
@@ -167,6 +237,22 @@ Release 1.1 (fc2eecf) and 1.0 (dd6d310) are recorded in runs/release_signoff.rst
 
 ## Open items
 
+- The derivative's flat timing reads the engine's sign-off SPEF from the hand-off beside the
+  derivative's flow SPEF, where the eight-engine top's reads the engine's flow SPEF. The worst
+  hold, inside an engine, reads +6.5 ps with the first and +8.6 ps with the second, so the two
+  tops' flat figures are not alike. The engine's hand-off ties its database, flow extraction and
+  views to the signed-off DEF, but compares the extraction by each net's total capacitance only,
+  and its clock table comes from the engine's flow extraction, as the eight-engine top's does.
+- The four-state reset runs on routed netlists start the clock gates closed only where they are
+  ICGx1; the router resized 22 of the derivative's gates and 52 of the engine's 96, which run from
+  the kit's models (release 1.3's netlist run has the same gap).
+- The dispatcher's reads are proved in range only from the first reset on; before it, or after a
+  scan shift, the derivative's netlist may read any value there.
+- The ECO'd top's sign-off took the machine to 50.45 GB of its 50.68 GB (decimal GB, MemTotal less
+  MemAvailable, sampled every 2 s) in the release 1.4 run, with only a lane of light checks
+  beside it; its process tree summed 50.1 GB. The run passed with no swap but with almost no
+  memory left. The derivative's sign-off peaked at 40.5 GB. Fewer cores for sign-off's mutant
+  step (`-j`) would lower the peak; that was not tried.
 - Hold repair still adds 1,034 cells to the engine and 2,074 to the top. The top's largest class
   is its ingress pins (1,578 cells), whose external minimum delay stays 0 ps as the requirements
   have it; one buffer per pin ahead of the fork to the three entries overflowed the global route.
@@ -225,26 +311,33 @@ and of the placed engine with the RTL; the engine's layout through global placem
 gates and the floorplan and scan check; the top placed on the engine's early views with the same
 gates; the SLVT share; the spare cells of both placed levels; `signoff run --early` at both
 levels; and the scan flush through every chain and the four-state reset runs, each with its bad
-inputs; and the parts of release 1.3: the patches applied to a copy, the top's sign-off bench on
+inputs; the parts of release 1.3: the patches applied to a copy, the top's sign-off bench on
 it, that bench failing on release 1.2's RTL, the mutants of the ECO's terms and the four-state
-reset run on the patched RTL. The parts run side by side in five lanes with their thread counts
-pinned (`mk/ci.mk`), and each leaves its log and verdict in `build/ci/`. The last run on a clean
+reset run on the patched RTL; and the parts of release 1.4: the derivative's sources, its
+sign-off bench with the engine count and uplink checked, the range proof of the dispatcher and
+the four-state reset run on its RTL, each with its fault run. The parts run side by side in five
+lanes with their thread counts pinned (`mk/ci.mk`), and each leaves its log and verdict in
+`build/ci/`. The last run on a clean
 checkout, of commit 71a003f through `.ci/run` with an empty HOME, took 22 minutes (1,320 s), with
 all 35 parts passed; the top's mutants set that time (1,317 s). It ran beside the last 15 minutes
 of the release 1.3 run and its hand-off. A run of cf11c11, with the release 1.3 parts in the grant
 check's lane and beside the release run's DRC, took 1,553 s, also with all 35 parts passed.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, makes the ECO of release 1.3 on
-the routed top, runs the whole sign-off of the engine, the released top and the ECO'd top with the
-release bars, and then the project's own checks (flat timing, engine utilization, SLVT share, top
-outline, IR at 1.25 times peak, the hold cells by count and by class, the arrivals at the engines'
-column inputs, the scan flush of the routed netlists, and the spare cells' reach, mix and share;
-and for the ECO'd top its comparison with the released layout, the proof of its patch, flat
-timing, SLVT share, IR budget, hold cells, scan flush, spares, the ECO's mutants and the reset
-runs). The engine's sign-off runs beside the top's layout, and the released top's sign-off beside
-the ECO stage. It runs outside continuous integration; on a clean checkout of 89a5cd4 it took
-152 minutes on 15 cores, with a swap file of 24 GB for the mutant checks' peaks.
-`make signoff-figures` then writes the main figures of the three sign-off runs into
+`make signoff` rebuilds every level from a clean checkout to GDS: the engine, the released top of
+1.2, the ECO of release 1.3 on it, the engine's hand-off (`make handoff-engine`) and the six-engine
+derivative from that hand-off. It runs the whole sign-off of the engine, the ECO'd top and the
+derivative with the release bars, checks that the released top's DEF is release 1.2's and that the
+engine's DEF and GDS are the released ones, and runs the project's own checks on each level (flat
+timing, SLVT share, outline, IR at 1.25 times peak, hold cells by count and class, the arrivals at
+the engines' column inputs, scan flush, spare reach and cells, the ECO's comparison and proof, the
+reset runs and the mutants of the ECO's terms). A top's sign-off needs up to about 42 GB, so it
+never runs beside another top's sign-off or beside a top's layout; the engine's sign-off runs
+beside the top's layout, and lanes of light checks beside each sign-off. Every step runs under a
+peak-memory recorder, and the run ends with a table of each step's start, end and peak
+(`build/checks/signoff_schedule.txt`). `RELEASE_TOP_SIGNOFF=1` adds the released top's own
+sign-off and the checks that read it. It runs outside continuous integration; on a clean checkout
+of 950f5c7 it took 121 minutes on 15 cores with no swap.
+`make signoff-figures` then writes the main figures of the sign-off runs into
 `runs/signoff.csv`, which sign-off's record check holds the next run to.
 `make handoff` then collects the views for chip integration, and `make ir-maps` draws the drop
 maps from the sign-off runs.
@@ -258,6 +351,10 @@ maps from the sign-off runs.
 | `make hold-cells`, `make hold-cell-classes` | the hold cells of both levels from the sign-off power tables, and by the class of path they pad in the routed layouts |
 | `make spare-reach`, `make spare-cells` | the distance from every placed cell to the nearest cluster of free spares in both routed layouts, and the spares by master (placed, used, free) with the free share of the cell area, mix, ties and power |
 | `make spare-reach-eco`, `make spare-cells-eco`, `make vt-share-eco`, `make hold-cells-eco`, `make hold-cell-classes-eco`, `make scan-flush-top-eco` | the same checks on the top of release 1.3 (`ECO_TOP_LAYOUT`, by default `build/pd/top_eco`), whose used spares count as design logic (runs/spare_use.rst) |
+| `make derivative-sources`, `make synth-derivative`, `make route-derivative`, `make signoff-derivative`, `make image-derivative` | the six-engine derivative: the patches of `eco/` and `derivative/` applied to a copy, its synthesis, its layout from the engine's hand-off into `build/pd6`, its whole sign-off, and its picture (runs/derivative.rst) |
+| `make derivative-bench`, `make derivative-range-proof`, `make derivative-reset-4state`, `make derivative-reset-4state-netlist`, `make scan-flush-derivative` | the derivative's sign-off bench with its engine count and uplink checked, the proof that the dispatcher's reads stay in range at six entries, the four-state reset runs on its RTL and routed netlist, and the scan flush of its routed netlist, each with a `-fault` run |
+| `make flat-timing-derivative`, `make ir-budget-derivative`, `make ir-maps-derivative`, `make hold-cells-derivative`, `make hold-cell-classes-derivative`, `make vt-share-derivative`, `make top-outline-derivative`, `make check-floorplan-derivative`, `make engine-boundary-derivative`, `make spare-reach-derivative`, `make spare-cells-derivative` | the own checks on the derivative, with the engine taken from its hand-off |
+| `make handoff-engine`, `make engine-released`, `make top-released-def` | the engine's hand-off views right after its sign-off, with its report and clock table; the engine's DEF and GDS content against the released ones (`runs/engine_gds_content.txt`); the released top's DEF against release 1.2's; each with a fault run |
 | `make route-top-eco`, `make signoff-top-eco` | the ECO of release 1.3 on the routed top (synthesis of the patched copy, patch derivation, wiring onto spares, routing under M5, timing of both layouts, GDS) into `build/pd/top_eco`, and its whole sign-off (runs/top_eco_strobe.rst) |
 | `make eco-sources`, `make eco-bench`, `make eco-bench-fault`, `make eco-mutants`, `make eco-reset-4state`, `make eco-reset-4state-netlist` | the patches of `eco/` applied to a copy of the frozen sources, the top's sign-off bench on it, that bench failing on release 1.2's RTL, the mutants of the ECO's terms, and the four-state reset runs on the patched RTL and on a top netlist |
 | `make eco-compare`, `make eco-proof`, `make flat-timing-eco`, `make ir-budget-eco`, `make image-top-eco` | the ECO layout against the released DEF by component and by layer, the proof of its netlist against the patched RTL's, flat timing and the IR budget with the ECO'd top, and its close-up picture (`doc/images/ancud_ldpc_eco.png`); `eco-compare` and `eco-proof` have fault runs |
@@ -265,7 +362,7 @@ maps from the sign-off runs.
 | `make engine-boundary` | the earliest arrival of the top's column data at the engines' inputs, at FF and SS |
 | `make ir-maps` | the drop maps of both rails at both levels at 1.25 times peak, from the sign-off runs (doc/images) |
 | `make mutant-proofs` | equivalence proofs of the mutants that only the register-file wrappers hold |
-| `make handoff`, `make handoff-timing` | the views of both levels for chip integration in `build/handoff`, from the databases of the last sign-off runs, and their timing from that folder alone against the sign-off figures (runs/handoff.rst); the top of release 1.3 (`HANDOFF_TOP_LAYOUT`) takes the released top's place once its layout is there, with its ECO change list |
+| `make handoff`, `make handoff-timing` | the views of the engine, the top of 1.3 and the derivative for chip integration in `build/handoff`, from the databases of the last sign-off runs, and their timing from that folder alone against the sign-off figures (runs/handoff.rst); the top of release 1.3 (`HANDOFF_TOP_LAYOUT`) takes the released top's place once its layout is there, with its ECO change list |
 | `make vectors` | regenerates `rtl/eng_tables.sv` and `tests/cases/` from the model |
 | `make synth`, `make synth-units` | flat netlists of both levels, and cell counts by unit |
 | `make model` | the Murphi models of the release protocol and the tracker pipeline |
@@ -290,6 +387,7 @@ maps from the sign-off runs.
 | `tb/` | the top-level testbench, the grant checker, the scan-flush and reset benches, the register-file models |
 | `tests/cases/` | vector sets generated by `model/vectors.py`, the reset faults of `make reset-4state`, the mutant patches of `make mutant-proofs` |
 | `eco/` | the patches of release 1.3 to the frozen RTL, bench and reset test, and the mutants of the ECO's terms (`eco/mutants/`) |
+| `derivative/` | the patch of release 1.4 that makes the six-engine derivative, and the range proof's patches (`derivative/proof/`) |
 | `constraints/` | one SDC a level, with the `func`, `shift` and layout modes |
 | `flow/` | the layout stages of both levels and their settings |
 | `mk/` | make rules of the top's layout, the own checks, the verification runs, coverage, continuous integration, the hand-off and the mutant proofs |
