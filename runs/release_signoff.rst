@@ -290,6 +290,13 @@ but without swap that step has almost no headroom (README, Open items). Against 
 about 2 h 50 min, the layouts and sign-offs were shorter: route-derivative 7.3 minutes,
 signoff-derivative 37.4, signoff-top-eco 45.5.
 
+After it, in the same checkout, ``make signoff-figures`` wrote ``runs/signoff.csv`` equal to the
+committed file, and ``make handoff handoff-timing`` (25 minutes) collected 69 files for the
+engine, the top of 1.3 and the derivative, whose GDS holds six instances of ``ldpc_engine``. The
+timing check read the 12 setup and hold figures of each of the three back from that folder
+alone, each equal to sign-off's (derivative setup +26.900 ps, hold +7.598 ps). Continuous
+integration ran on a clean clone of ce59710 beside the hand-off: 43 parts passed in 1,387 s.
+
 Release 1.3
 -----------
 

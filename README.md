@@ -231,7 +231,7 @@ specification's; the derivative's bars are those of release 1.4.
 | SLVT share, each level | <= 32% | engine 0.1%, top 4.2% | `make vt-share-final` |
 | scan chains flushed, routed netlists | every chain | engine 4 chains of 1,782 and 1,783 flops; top 38 chains (32 through the engines); spare flops on none | `make scan-flush` |
 | no control output unknown after reset | none | none, with every gate enable low at the start | `make reset-4state` (continuous integration) |
-| hand-off views equal to the signed-off ones | every figure | 46 files in `build/handoff` of the release 1.3 checkout: the engine and the top of 1.3, with its ECO change list (`ancud_ldpc.eco.rst`: 4 spares used, 14 nets, masks M1 to M4 and V1 to V3) and the spare lists marking the used spares; the 24 setup and hold figures of the engine and the top of 1.3, read back from that folder alone, each equal to sign-off's to the 0.001 ps printed | `make handoff`, `make handoff-timing` |
+| hand-off views equal to the signed-off ones | every figure | 69 files in `build/handoff` of the release 1.4 checkout: the engine (with its sign-off report and clock table, made by `make handoff-engine` right after its sign-off), the top of 1.3 with its ECO change list, and the derivative with six engines in its GDS; the 12 setup and hold figures of each of the three, read back from that folder alone, equal to sign-off's to the 0.001 ps printed (derivative +26.900 / +7.598 ps) | `make handoff-engine`, `make handoff`, `make handoff-timing` |
 
 Release 1.1 (fc2eecf) and 1.0 (dd6d310) are recorded in runs/release_signoff.rst.
 
@@ -317,11 +317,10 @@ reset run on the patched RTL; and the parts of release 1.4: the derivative's sou
 sign-off bench with the engine count and uplink checked, the range proof of the dispatcher and
 the four-state reset run on its RTL, each with its fault run. The parts run side by side in five
 lanes with their thread counts pinned (`mk/ci.mk`), and each leaves its log and verdict in
-`build/ci/`. The last run on a clean
-checkout, of commit 71a003f through `.ci/run` with an empty HOME, took 22 minutes (1,320 s), with
-all 35 parts passed; the top's mutants set that time (1,317 s). It ran beside the last 15 minutes
-of the release 1.3 run and its hand-off. A run of cf11c11, with the release 1.3 parts in the grant
-check's lane and beside the release run's DRC, took 1,553 s, also with all 35 parts passed.
+`build/ci/`. The last run on a clean checkout, of commit ce59710 through `.ci/run` with an empty
+HOME, took 23 minutes (1,387 s), with all 43 parts passed; the top's mutants set that time
+(1,386 s), and the grant check's lane with the derivative's parts took 902 s. It ran beside the
+release 1.4 run's hand-off. The commits after ce59710 change documents only.
 
 `make signoff` rebuilds every level from a clean checkout to GDS: the engine, the released top of
 1.2, the ECO of release 1.3 on it, the engine's hand-off (`make handoff-engine`) and the six-engine
