@@ -34,7 +34,8 @@ Top ports
      - in
      - 1
      -
-     - register-port clock, 250 MHz, asynchronous to ``clk_core``
+     - register-port clock, 250 MHz, or any rate down to 125 MHz,
+       asynchronous to ``clk_core``
    * - ``rst_core_n``
      - in
      - 1
@@ -211,7 +212,8 @@ Codes, and size 3 is invalid.
   codeword as dropped and never dispatches it.
 - A beat without ``llr_first`` outside a codeword, after a core reset or
   beyond a codeword's 24th beat, is dropped. Each run of such beats counts
-  once.
+  once. A run ends at the next beat with ``llr_first`` high or at a core
+  reset. Cycles without a beat do not end it.
 - After a core reset, beats are therefore dropped until the next beat with
   ``llr_first`` high.
 
@@ -310,6 +312,10 @@ An access is a four-phase handshake on ``clk_cfg``.
 4. The design lowers ``cfg_ack`` after it has sampled ``cfg_req`` low. The
    master raises its next request only after it has seen ``cfg_ack`` low.
 
+An access to a ``clk_cfg`` register, and an access to a core register while
+the core is in reset, has ``cfg_ack`` high from the edge that first samples
+``cfg_req`` high.
+
 The design's behaviour is undefined when the master breaks these rules.
 
 Register map
@@ -390,21 +396,30 @@ completes without error. Unused bits read 0 and ignore writes.
   completes there. The core holds a copy of both as one configuration, which
   is sent after every write, after a register-port reset and when the core
   leaves reset. The transfer takes some cycles after the write's ``cfg_ack``
-  rises, and until it lands the core decides with the old values. Writes
-  closer together than a transfer may be merged, so that the core sees only
-  the latest values, and the fields of both registers always change together.
+  rises and lands within 8 ``clk_cfg`` cycles of it. The configuration sent
+  after a reset lands within 8 ``clk_cfg`` cycles of that reset's F (the later
+  F when both resets overlap). Until it lands the core decides with the old
+  values. Writes closer together than a transfer may be merged, so that the
+  core sees only the latest values, and the fields of both registers always
+  change together.
 - Accesses to core registers cross to ``clk_core`` and back by handshake.
+- A flag or count changes within 4 ``clk_core`` cycles of the edge that takes
+  the beat that causes it, and a run of beats outside a codeword counts at its
+  first beat. A read of a core register returns the value at one ``clk_core``
+  edge between the first sample of its ``cfg_req`` and its ``cfg_ack``.
 - ``DONE_COUNT`` counts each taken beat with ``out_last`` high, and
   ``FAIL_COUNT`` each such beat with ``out_parity_ok`` low.
 - ``DROP_COUNT`` counts once for each of these: a first beat with an invalid
   code, a partial codeword aborted by a first beat, and a run of beats outside
-  a codeword. A first beat that aborts a codeword and has an invalid code
-  counts twice.
+  a codeword. A codeword with an invalid code counts once, also when a first
+  beat ends it early. A first beat with an invalid code that aborts a
+  codeword with a valid code counts twice.
 - Writing 1 to a bit of ``SEQ_GAP`` or ``SEQ_REPEAT`` clears it, and writing 0
   leaves it.
 - ``OFFSET`` takes effect in the engines from an unspecified layer on, so a
   verifier changes it only while no codeword is in flight. ``EARLY_STOP`` is
-  sampled at each decision, like the limit.
+  sampled at each decision, like the limit, and reaches every engine within
+  40 cycles of its landing.
 
 
 Engine ports
@@ -637,10 +652,10 @@ Core reset alone
   usual. The register port learns of the core's reset through a two-flop
   synchronizer on ``clk_cfg``. An access to a core register whose ``cfg_req``
   is first sampled high from the fourth ``clk_cfg`` edge after the core's E3
-  up to the core's F completes at once with ``cfg_rdata`` = 0 and
-  ``cfg_error`` = 1. One first sampled high at the fourth ``clk_cfg`` edge
-  after the core's F or later is served as usual, and between the core's F
-  and that edge either outcome may occur.
+  up to the core's F completes at once (Register port), with ``cfg_rdata`` =
+  0 and ``cfg_error`` = 1. One first sampled high at the fourth ``clk_cfg``
+  edge after the core's F or later is served as usual, and between the core's
+  F and that edge either outcome may occur.
 - Engines. ``rst_n`` falls for every engine. After the reset the ``clk_cfg``
   side sends the complete configuration once more, and dispatch waits for it
   to arrive.
@@ -652,7 +667,8 @@ Register-port reset alone
   again. An access in progress is abandoned on both sides and must be
   repeated.
 - The registers return to their reset values, and the core receives them as a
-  new configuration after F.
+  new configuration after F. Their landing leaves the live limit, as a
+  landing after a write does.
 - A request that is high at E3 belongs to an abandoned handshake. The port
   ignores it until it has sampled ``cfg_req`` low at a later edge. A low
   ``cfg_req`` at E3 or at any later edge, during the reset or after it, arms
@@ -698,6 +714,10 @@ Where requests meet
    * - ``cfg_req`` low at an edge during a register-port reset and high when
        it ends
      - served from F on
+   * - a register-port reset that asserts after F of a core reset, before the
+       configuration sent after that reset has landed
+     - the limit becomes the kept ``ITER_MAX`` or the reset one, either may
+       occur, and the reset values land after the port's F
    * - ``dl_strobe`` high in two consecutive cycles, or held for n cycles
      - 1.3: one step, so the limit is lowered once. 1.2: the limit is lowered
        two or n times, never below ``ITER_MIN``
