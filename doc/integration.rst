@@ -173,45 +173,19 @@ The worst clock-pin slew at TT is 44.4 ps, against 60 ps.
 Clocks and resets
 -----------------
 
-``clk_core`` runs at 1.0 GHz and ``clk_cfg`` at 250 MHz, and the two are
-asynchronous. The chip may drive them from unrelated sources. Every crossing
-passes a ``sync_2ff`` or a handshake whose data stay held until it returns.
-The constraints bound each crossing's wire to one core period and check no
-hold between the clocks. Setup uncertainty is 30 ps on ``clk_core`` and
-120 ps on ``clk_cfg``, hold uncertainty 8 ps on both. In ``shift`` both
+``clk_core`` runs at 1.0 GHz. ``clk_cfg`` is asynchronous to it, at a rate
+that the interface specification gives (Top ports), and the chip may drive the
+two from unrelated sources. The constraints time ``clk_cfg`` at 250 MHz. Every
+crossing passes a ``sync_2ff`` or a handshake whose data stay held until it
+returns. The constraints bound each crossing's wire to one core period and
+check no hold between the clocks. Setup uncertainty is 30 ps on ``clk_core``
+and 120 ps on ``clk_cfg``, hold uncertainty 8 ps on both. In ``shift`` both
 clocks run at 10 ns.
 
-Both resets are active low and asynchronous. Each passes a two-flop
-synchronizer of its own domain, for assertion and release alike, and a legal
-pulse is low across at least two rising edges of its clock. The core logic
-runs again at the 17th ``clk_core`` edge after the synchronizer's second high
-sample, and ``llr_ready`` rises at about the 19th edge after ``rst_core_n``
-rises. The register-port logic runs again at the 5th ``clk_cfg`` edge. The
-interface specification, section Resets, gives the edges.
-
-A core reset alone has these effects:
-
-- every codeword in flight is lost, and the release order, the sequence
-  flags and the counters start afresh
-- ``llr_ready`` and ``out_valid`` fall, and a codeword whose beats had begun
-  to leave stays incomplete, so the MAC must drop a codeword that a new
-  ``out_first`` interrupts
-- ingress drops beats until one arrives with ``llr_first``
-- every engine is reset through its ``rst_n``
-- ``CTRL`` and ``ITER`` keep their values and are sent to the core again, and
-  dispatch waits for them
-- while the core is in reset, an access to a core register completes at once
-  with zero data and ``cfg_error`` set
-
-A register-port reset alone has these effects:
-
-- ``CTRL`` and ``ITER`` return to their reset values, which the core takes as
-  a new configuration
-- ``cfg_ack`` stays low, and an access in progress is abandoned and must be
-  repeated
-- a request that is high when the reset asserts is ignored until
-  ``cfg_req`` has been seen low
-- ingress, egress, the engines and the core's flags and counters go on
+Both resets are active low and asynchronous, and each passes a two-flop
+synchronizer of its own domain. The interface specification gives their edges
+and their effects (Resets, Core reset alone, Register-port reset alone, Where
+requests meet).
 
 In ``test_mode`` the reset synchronizers are bypassed, and each pin drives its
 domain's synchronous reset directly.
