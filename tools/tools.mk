@@ -176,6 +176,25 @@ export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
 ECO_TOOL_FILES := tools/eco_hooks.tcl
 export ECO_HOOKS := $(abspath tools/eco_hooks.tcl)
 
+# SYNTHESIS OF RELEASE 1.4.1
+# The eight-engine top by the same script, from the copy that make fix-sources patches.
+FIX_SOURCES ?= build/fix/src/applied
+FIX_RTL_DIR ?= $(dir $(FIX_SOURCES))rtl
+FIX_TOP_RTL := $(patsubst rtl/%,$(FIX_RTL_DIR)/%,$(TOP_RTL))
+
+$(FIX_TOP_RTL): $(FIX_SOURCES) ;
+
+build/synth/ancud_ldpc_fix.key: tools/synth.tcl tools/libraries.tcl constraints/ancud_ldpc.sdc $(FIX_TOP_RTL) $(REGFILE_VIEWS) FORCE
+	$(content_key)
+
+build/synth/ancud_ldpc_fix/synth.v: build/synth/ancud_ldpc_fix.key
+	rm -rf $(@D) && mkdir -p $(@D)
+	gatesyn tools/synth.tcl ancud_ldpc $(@D) constraints/ancud_ldpc.sdc ldpc_engine $(FIX_TOP_RTL) > $(@D).log 2>&1 \
+	    || { tail -20 $(@D).log; exit 1; }
+
+.PHONY: synth-fix
+synth-fix: build/synth/ancud_ldpc_fix/synth.v
+
 # SYNTHESIS OF THE RELEASE 1.4 DERIVATIVE
 # The six-engine top (ancud_ldpc6) by the same script, from the copy that make derivative-sources patches.
 DERIVATIVE_SOURCES ?= build/derivative/src/applied
