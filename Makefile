@@ -144,6 +144,10 @@ include mk/top_eco.mk
 include mk/eco.mk
 include mk/eco_rtl.mk
 
+# RELEASE 1.4.1 MENDED TOP
+include mk/fix.mk
+include mk/fix_layout.mk
+
 # RELEASE 1.4 SIX-ENGINE DERIVATIVE
 include mk/derivative.mk
 include mk/derivative_layout.mk
