@@ -9,14 +9,13 @@
 # out from it before any top is signed off. make handoff takes each top's engine from that engine's step
 # and adds the tops. Neither reruns layout or sign-off, and each refuses to start when an input of a run
 # it reads has changed since. Each step below reruns when its inputs' content changes.
-# The top of release 1.3 (HANDOFF_TOP_LAYOUT, an ECO on the released top's base layers) takes the
-# released top's place when its DEF is there, with its own sign-off run and configuration, and the
-# handoff then lists the changes against the released top.
+# The eight-engine top handed off is that of release 1.4.1, laid out anew in build/pd_fix. The top of
+# release 1.3 was an ECO on the released top's base layers, handed off with a list of its changes against
+# that top; with HANDOFF_TOP_LAYOUT=build/pd/top_eco at commit 950f5c7 this step made that hand-off.
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
-HANDOFF_TOP_LAYOUT ?= build/pd/top_eco
 HANDOFF_BASE_TOP := build/pd/top
-HANDOFF_ECO := $(if $(filter-out $(HANDOFF_BASE_TOP),$(HANDOFF_TOP_LAYOUT:%/=%)),$(wildcard $(HANDOFF_TOP_LAYOUT)/final.def))
+HANDOFF_ECO :=
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SESSIONS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(mode)/$(corner)))
 HANDOFF_TOLERANCE_PS := 0.1
@@ -59,21 +58,21 @@ RECORD_ldpc_engine_g11 :=
 FLOW_ENV_ldpc_engine_g11 := ENGINE_DESIGN=ldpc_engine_g11
 PERIOD_ldpc_engine_g11 = $(GRADE_PERIOD_CHECK); export CORE_PERIOD_PS=$$period;
 
-HANDOFF_TOPS := ancud_ldpc ancud_ldpc6 ancud_ldpc_g11
+# The grade's top is left out of the hand-off until the grade is signed off.
+HANDOFF_TOPS := ancud_ldpc ancud_ldpc6
 
-PD_ancud_ldpc := $(if $(HANDOFF_ECO),$(HANDOFF_TOP_LAYOUT),$(HANDOFF_BASE_TOP))
-RUN_ancud_ldpc := $(if $(HANDOFF_ECO),build/signoff/ancud_ldpc_eco,build/signoff/ancud_ldpc)
-CONFIGS_ancud_ldpc := $(if $(HANDOFF_ECO),signoff/ancud_ldpc_eco.toml,signoff/ancud_ldpc.toml) \
+PD_ancud_ldpc := build/pd_fix/top
+RUN_ancud_ldpc := build/signoff/ancud_ldpc_fix
+CONFIGS_ancud_ldpc := signoff/ancud_ldpc_fix.toml \
     signoff/ancud_ldpc.limits.toml signoff/top_modes.toml signoff/ancud_ldpc_bumps.toml signoff/ancud_ldpc_common.toml
 CONSTRAINTS_ancud_ldpc := constraints/ancud_ldpc.sdc
 BLOCK_ancud_ldpc := ldpc_engine
 ENGINES_ancud_ldpc := 8
-# A metal-only ECO keeps the released top's abstract of the engine.
-ABSTRACT_ancud_ldpc := $(firstword $(wildcard $(PD_ancud_ldpc)/ldpc_engine.lef) $(HANDOFF_BASE_TOP)/ldpc_engine.lef)
-FLOW_ENV_ancud_ldpc :=
-KEY_EXTRA_ancud_ldpc := $(if $(HANDOFF_ECO),$(HANDOFF_BASE_TOP)/final.def)
+ABSTRACT_ancud_ldpc := build/pd_fix/top/ldpc_engine.lef
+FLOW_ENV_ancud_ldpc := $(FIX_SETTINGS)
+KEY_EXTRA_ancud_ldpc :=
 
-# The six-engine derivative of release 1.4.
+# The six-engine derivative.
 PD_ancud_ldpc6 := build/pd6/top
 RUN_ancud_ldpc6 := build/signoff/ancud_ldpc6
 CONFIGS_ancud_ldpc6 := signoff/ancud_ldpc6.toml signoff/ancud_ldpc6.limits.toml signoff/top_modes.toml
