@@ -146,6 +146,7 @@ include mk/eco_rtl.mk
 
 # RELEASE 1.4.1 MENDED TOP
 include mk/fix.mk
+include mk/fix_checks.mk
 include mk/fix_layout.mk
 include mk/fix_release.mk
 

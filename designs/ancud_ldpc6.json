@@ -65,10 +65,10 @@
       "+test=codes",
       "+test=early_stop",
       "+test=deadline",
-      "+test=regs",
+      "+test=regs +drop_runs",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=cfg_reset +cfg_reset_limit",
       "+test=sequence",
       "+test=offset",
       "+test=pairs"

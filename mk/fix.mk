@@ -7,7 +7,7 @@
 FIX_BUILD := build/fix
 FIX_SRC := $(FIX_BUILD)/src
 FIX_PATCH_DIR := fix
-FIX_PATCHES := fix/rtl.patch
+FIX_PATCHES := fix/rtl.patch fix/bench.patch
 
 $(FIX_BUILD)/src.key: $(ECO_PATCHES) $(sort $(FIX_PATCHES) $(wildcard $(FIX_PATCH_DIR)/*.patch)) $(ECO_FROZEN) FORCE
 	$(content_key)
