@@ -866,7 +866,8 @@ behind it, both of which the buffer sends over. Assertions compare the copy
 with the buffer's live head.
 
 - Ingress takes in a codeword with an invalid code and throws it away without
-  dispatching it.
+  dispatching it. Its beats are counted to 24 like those of a kept codeword,
+  so that beats after its 24th are a run of their own.
 - When a new first beat arrives before the current codeword is complete, the
   partial codeword is abandoned. Some of its beats may already sit in an
   engine, so the dispatcher completes it there with pad beats on that engine's
@@ -939,7 +940,11 @@ A reset of the core alone has these effects:
 A reset of the register port alone has these effects:
 
 - the registers go back to their reset values, and the core takes these as a
-  new configuration
+  new configuration once the reset has ended
+- the configuration's toggle and data and the status access's toggle keep
+  their values, so the reset itself is no transfer, and a transfer in flight
+  keeps its data until it is answered; only both resets together clear the
+  toggles
 - ``cfg_ack`` stays low as long as the reset lasts
 - an access under way is dropped on both sides of the crossing
 

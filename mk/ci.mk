@@ -30,11 +30,10 @@ ci-early-top: build/synth/ancud_ldpc/synth.v
 # The lanes hold about 15 threads together: four each, eight in the layout stages, and the top's mutants
 # one or two while they are drawn (two netlist steps of about 16 GB each) and eight once they run. A lane
 # is stopped after 90 minutes, so that a hung part fails ci well inside the time that CI allows. The
-# release 1.3 parts end the layout lane, which without them is about 160 s shorter than the grant
-# check's lane, the longest with them. The derivative's parts of release 1.4 and the grade's of release
-# 1.5 need no layout and follow the grant check, which is the shortest lane without them. The grade's
-# seven parts took 212 s run on their own beside layouts, where that lane took 902 s and the top's
-# mutants 1,386 s in the CI run of ce59710.
+# parts of the mended top of release 1.4.1 (its sources, bench, the bench on release 1.3's RTL, the
+# mutants of the mend and of release 1.3's terms, and the four-state reset runs) end the layout lane,
+# with the bench of release 1.3 on release 1.2's RTL. The derivative's parts and the grade's need no
+# layout and follow the grant check, which is the shortest lane without them.
 CI_TOP_MUTANT_JOBS := 8
 CI_MAKE_VARS := ENGINE_VIEW_DIR=build/pd/engine/placed PD_THREADS=8
 CI_LANE_LIMIT := 90m
@@ -54,8 +53,9 @@ CI_LANE_layout := synth equiv:synth place-engine:synth equiv-placed:place-engine
     gate-top:place-top check-floorplan-top:place-top vt-share:place-top spare-reach-placed:place-top \
     spare-cells-placed:place-top spare-reach-fault:place-engine spare-cells-fault:place-engine \
     vt-share-fault:place-engine check-floorplan-fault:place-engine scan-flush:place-top \
-    scan-flush-fault:scan-flush reset-4state reset-4state-fault:reset-4state eco-sources eco-bench:eco-sources \
-    eco-bench-fault:eco-sources eco-mutants:eco-sources eco-reset-4state:eco-sources
+    scan-flush-fault:scan-flush reset-4state reset-4state-fault:reset-4state eco-sources eco-bench-fault:eco-sources \
+    fix-sources fix-sources-fault fix-bench:fix-sources fix-bench-fault:fix-sources,eco-sources \
+    fix-cfg-after-core-reset:fix-sources fix-mutants:fix-sources fix-reset-4state:fix-sources
 
 ci-lane-%:
 	@failed=""; for entry in $(CI_LANE_$*); do \
