@@ -85,19 +85,19 @@ ancud_ldpc6,bench_r56_iteration_cycles,123
 ancud_ldpc6,bench_r56_sweep_cycles,105
 ancud_ldpc6,bench_sustained_end_ns,11300
 ancud_ldpc6,bench_sustained_start_ns,2868
-ancud_ldpc6,cell_area_um2,3651.58
+ancud_ldpc6,cell_area_um2,3668.5
 ancud_ldpc6,core_area_um2,117893
 ancud_ldpc6,die_area_um2,117893
 ancud_ldpc6,excepted_endpoints,513
 ancud_ldpc6,exceptions,12
-ancud_ldpc6,hold_slack_ns,0.007598
+ancud_ldpc6,hold_slack_ns,0.005729
 ancud_ldpc6,max_delays_ns,1
 ancud_ldpc6,period_ns,1
-ancud_ldpc6,power_mw,200.156
-ancud_ldpc6,setup_slack_ns,0.0269
-ancud_ldpc6,synth_cells,13690
-ancud_ldpc6,timed_endpoints,29022
-ancud_ldpc6,wire_length_um,437955
+ancud_ldpc6,power_mw,200.278
+ancud_ldpc6,setup_slack_ns,0.036473
+ancud_ldpc6,synth_cells,13758
+ancud_ldpc6,timed_endpoints,29026
+ancud_ldpc6,wire_length_um,429525
 ldpc_engine_g11,bench_codeword_overhead_cycles,0
 ldpc_engine_g11,bench_cycles,10272
 ldpc_engine_g11,bench_engines,8
@@ -155,3 +155,28 @@ ancud_ldpc_g11,setup_slack_ns,-0.031058
 ancud_ldpc_g11,synth_cells,15358
 ancud_ldpc_g11,timed_endpoints,33354
 ancud_ldpc_g11,wire_length_um,551627
+ancud_ldpc-fix,bench_codeword_overhead_cycles,0
+ancud_ldpc-fix,bench_cycles,10239
+ancud_ldpc-fix,bench_engines,8
+ancud_ldpc-fix,bench_r12_codeword_cycles,1720
+ancud_ldpc-fix,bench_r12_codewords_per_second,4.65116e+06
+ancud_ldpc-fix,bench_r12_iteration_cycles,215
+ancud_ldpc-fix,bench_r56_codeword_cycles,1089
+ancud_ldpc-fix,bench_r56_codewords_per_second,7.34619e+06
+ancud_ldpc-fix,bench_r56_iteration_cycles,123
+ancud_ldpc-fix,bench_r56_sweep_cycles,105
+ancud_ldpc-fix,bench_sustained_end_ns,9509
+ancud_ldpc-fix,bench_sustained_start_ns,2998
+ancud_ldpc-fix,cell_area_um2,4212.1
+ancud_ldpc-fix,core_area_um2,157757
+ancud_ldpc-fix,die_area_um2,157757
+ancud_ldpc-fix,excepted_endpoints,522
+ancud_ldpc-fix,exceptions,12
+ancud_ldpc-fix,hold_slack_ns,0.007898
+ancud_ldpc-fix,max_delays_ns,1
+ancud_ldpc-fix,period_ns,1
+ancud_ldpc-fix,power_mw,266.646
+ancud_ldpc-fix,setup_slack_ns,0.0101
+ancud_ldpc-fix,synth_cells,15377
+ancud_ldpc-fix,timed_endpoints,33358
+ancud_ldpc-fix,wire_length_um,551371
