@@ -28,8 +28,10 @@ fix-bench-fault: $(FIX_SRC)/applied $(ECO_SRC)/applied
 	done; exit $$status
 
 # MUTANTS
-# Each patch in fix/mutants takes back one term of the mend in a copy of the patched RTL, and the
-# strobe mutants of eco/mutants run as well, since fix/ leaves top_budget as release 1.3 has it. A
+# Each patch in fix/mutants takes back one term of the mend in a copy of the patched RTL, or makes a
+# change that sign-off's mutant run of the top left alive (strobe_without_reset, its survivor 6 in the
+# release 1.4.1 run). The strobe mutants of eco/mutants run as well, since fix/ leaves top_budget as
+# release 1.3 has it. A
 # mutant is caught when a run of the bench or of the four-state reset test fails or hangs, the new
 # cases first. Without a mutant every run must pass, and a mutant that no run catches fails the target.
 #

@@ -15,8 +15,9 @@ vt-share-fix:
 	$(VT_SHARE) $(FIX_TOP_LAYOUT)/final.def || status=1; \
 	exit $$status
 
+# The check reads the engine's abstract from the layout's own folder.
 top-outline-fix:
-	CHECK_LEVEL=top CHECK_PARTS="aspect channels" CHECK_DEF=$(FIX_TOP_LAYOUT)/final.def \
+	$(FIX_ENV) CHECK_LEVEL=top CHECK_PARTS="aspect channels" CHECK_DEF=$(FIX_TOP_LAYOUT)/final.def \
 	    openroad -no_init -exit scripts/check_floorplan.tcl
 
 hold-cell-classes-fix:
