@@ -461,8 +461,9 @@ define handoff_timing
 	exit $$status
 endef
 
+# The levels that make handoff writes: the tops and the engine they carry.
 handoff-timing:
-	$(call handoff_timing,$(HANDOFF_LEVELS))
+	$(call handoff_timing,$(HANDOFF_BLOCKS) $(HANDOFF_TOPS))
 
 # BAD SPEF
 # Copies of the handoff with the top's SPEF spoilt, each checked as above, and each must fail. In
