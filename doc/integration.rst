@@ -14,7 +14,9 @@ power grid, so nothing of the chip may route over it. Its figures come from
 ``make signoff`` on a clean checkout of commit fc2eecf (release 1.1), which
 signed off both levels with the release bars, unless a figure names another
 run. Release 1.1 changed the hold repair only, so the ports, pins, grid and
-bumps are those of release 1.0 (commit dd6d310).
+bumps are those of release 1.0 (commit dd6d310). The top handed off from
+release 1.4.1 is laid out anew with the same floorplan, pins, grid and bumps,
+and its own figures are in section Release 1.4.1.
 
 
 Ports
@@ -557,10 +559,6 @@ of both levels):
   and fast in ps (``ldpc_engine.clock.csv``), which a top's clock tree and
   port budgets count from and which the engine's timing views do not carry,
   added in release 1.4 for the derivative's layout
-- for the top of release 1.3, the ECO change list (``ancud_ldpc.eco.rst``):
-  the spares used, with master, cluster, location and what they now drive,
-  the nets added and rewired, and the metal and via layers whose shapes
-  differ from the released top, which are the masks to make again
 
 Release 1.3 changes what ``dl_strobe`` does: the limit is lowered once per
 rising edge, so PHY timing may hold the strobe high for more than one cycle
@@ -569,13 +567,14 @@ specification, Deadline strobe and iteration limit). Ports, pins, timing
 budgets, views' pin lists and the base layers are those of release 1.2. Only
 the masks of M1 to M4 and V1 to V3 change.
 
-The top of release 1.3 is a metal-only ECO on the released top. Once its
-layout is there (``HANDOFF_TOP_LAYOUT``, by default ``build/pd/top_eco``), its
-views, sign-off run (``build/signoff/ancud_ldpc_eco``) and configuration
-(``signoff/ancud_ldpc_eco.toml`` with the files it includes) take the
-released top's place, and the manifest names that run. A spare that an ECO
-wired in keeps its name, so the lists mark it as used: its output is on a
-net. Only spares marked free can be taken for a later ECO.
+The top of release 1.3 was a metal-only ECO on the released top, handed off
+with a list of its changes. From release 1.4.1 the hand-off top is laid out
+anew (Release 1.4.1 below): its views come from ``build/pd_fix/top``, its
+sign-off run ``build/signoff/ancud_ldpc_fix`` and its configuration
+``signoff/ancud_ldpc_fix.toml`` with the files it includes, and the manifest
+names that run. Every mask of the top changes against release 1.3. A spare
+that an ECO wires in keeps its name, so the lists mark it as used: its output
+is on a net. Only spares marked free can be taken for a later ECO.
 
 From release 1.2 both levels carry clusters of spare cells in their base
 layers (specification, Spare cells). Their inputs are tied low through tie
@@ -671,18 +670,66 @@ files have typical views only, so every path through them is an estimate,
 timed with a 10% derate on their arcs.
 
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes two behaviours of the top, both to what the interface
+specification gives (Ingress and Register map, ``DROP_COUNT``; Register-port
+reset alone). A run of beats without ``llr_first`` after a codeword with an
+invalid code now counts in ``DROP_COUNT``, and a register-port reset alone no
+longer hands the core the reset configuration before F. Ports, registers,
+clocks, constraints and port budgets are unchanged.
+
+The top is laid out anew from the mended RTL, on the released floorplan,
+pins, grid and bumps and on the released engine, so every mask of the top
+changes and the engine's do not. Its figures come from ``make signoff`` of
+commit 11b37c9 (build/signoff/ancud_ldpc_fix):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - setup at SS, ``func`` / ``shift``
+     - +10.1 ps / +432.9 ps
+   * - hold at FF, both modes
+     - +7.9 ps
+   * - power at the peak workload, TT
+     - 266.65 mW: eight engines at 32.71 mW (261.65 mW) and 5.00 mW of the
+       top's own logic, 2.01 mW of it the clock tree
+   * - static drop at peak, top's share (1.4%)
+     - VDD 7.40 mV (1.06%) at engine 5, VSS 8.79 mV (1.26%) at engine 7
+   * - with the engine's drop, 1.25 x peak (3%)
+     - VDD 11.89 mV (1.70%), VSS 15.06 mV (2.15%)
+   * - ``clk_core`` at the registers, SS / TT / FF
+     - 468.1 / 362.0 / 300.6 ps on average; ``clk_cfg`` 163.0 / 129.1 /
+       108.8 ps
+   * - port registers from the mean / clock-pin slew at TT
+     - within 13.7 ps / 52.3 ps
+   * - hold cells
+     - 1,387 (118.7 um2), 1,193 of them on the ingress pins
+   * - spares
+     - 1,534 in 59 clusters, 3.43% of the cell area, every cell within
+       24.6 um of a cluster
+
+The earliest column data reach the engines' ``ld_`` and ``ctl_`` inputs
+20.2 ps (FF) and 54.9 ps (SS) after the engine's early mean arrival, and flat
+timing holds them by +11.6 ps (Hold budget).
+
+
 Six-engine derivative
 ---------------------
 
-``ancud_ldpc6`` is the six-engine derivative of release 1.4, a hard block of
+``ancud_ldpc6`` is the six-engine derivative, a hard block of
 419.040 x 281.340 um in ASAP7, timed at 1.0 GHz at the slow corner. Six
 copies of the released engine stand in three columns of two about the same
 40.5 um spine, with the same 6.048 um channels and the same orientation as in
-``ancud_ldpc``. Its function is release 1.3's, and its ports, clocks,
+``ancud_ldpc``. Its function is release 1.4.1's, and its ports, clocks,
 resets, modes and register map are those of ``ancud_ldpc``, except that
 ``CONFIG`` reads 6. The cell name is its own, so both tops can stand in one
-library. Its figures come from the layout in build/pd6/top, made by the flow
-of commit 39fe623, unless they are marked as coming from the release run.
+library. It was added in release 1.4 and laid out anew with the mend of
+release 1.4.1 on the same floorplan, pins, grid and bumps. Its figures come
+from ``make signoff`` of commit 11b37c9 (release 1.4.1), DEF d8f94c9d.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -861,14 +908,15 @@ Each engine counts with the power of the released engine's sign-off run,
 32.7 mW at the peak workload at TT (build/signoff/ldpc_engine), register
 files included.
 
-At the peak workload the derivative draws 200.16 mW at TT: 196.24 mW in the
-six engines and 3.92 mW in the top's own logic, of which 1.49 mW is its clock
-tree. The top's static drop at peak is 6.30 mV (0.90%) on VDD at engine 1 and
+At the peak workload the derivative draws 200.28 mW at TT: 196.24 mW in the
+six engines and 4.04 mW in the top's own logic, of which 1.62 mW is its clock
+tree. The top's static drop at peak is 6.29 mV (0.90%) on VDD at engine 1 and
 7.67 mV (1.10%) on VSS at engine 5, against the top's share of 1.4%. With the
 engine's own drop (2.11 and 3.26 mV) at 1.25 times peak, the worst engine sees
-10.51 mV (1.50%) on VDD and 13.66 mV (1.95%) on VSS, against 3%. Figures from
-the derivative's sign-off (runs/derivative.rst); maps in
-doc/images/ir_ancud_ldpc6_VDD.png and ir_ancud_ldpc6_VSS.png.
+10.50 mV (1.50%) on VDD and 13.66 mV (1.95%) on VSS, against 3%. The maps in
+doc/images/ir_ancud_ldpc6_VDD.png and ir_ancud_ldpc6_VSS.png are those of
+release 1.4's layout (runs/derivative.rst), whose drop was within 0.01 mV of
+these.
 
 Budgets
 ~~~~~~~
@@ -878,16 +926,18 @@ The port budgets, clocks, uncertainty and drop share are those of
 ``signoff/ancud_ldpc6.limits.toml``. The engine's hold budget at its
 ``ld_`` and ``ctl_`` inputs applies unchanged (Hold budget).
 
-The registers of ``clk_core`` see the clock 395.5 ps after the pin at SS,
-299.4 ps at TT and 244.7 ps at FF on average, and those of ``clk_cfg`` 79.8,
-59.4 and 48.2 ps. The port registers lie within 16.5 ps of that mean, and the
-worst clock-pin slew at TT is 49.9 ps.
+The registers of ``clk_core`` see the clock 410.1 ps after the pin at SS,
+312.6 ps at TT and 257.2 ps at FF on average, and those of ``clk_cfg`` 81.2,
+60.3 and 48.8 ps. The port registers lie within 16.5 ps of that mean, and the
+worst clock-pin slew at TT is 54.0 ps. Setup at SS is +36.5 ps (``func``) and
++509.1 ps (``shift``), hold at FF +8.4 ps and +5.7 ps, and hold repair left
+1,604 cells.
 
 Views
 ~~~~~
 
 ``make handoff`` writes the derivative's views to build/handoff/ancud_ldpc6,
-beside those of the engine and of release 1.3's top, and its manifest names
+beside those of the engine and of release 1.4.1's top, and its manifest names
 the derivative's sign-off run (build/signoff/ancud_ldpc6):
 
 - GDS with the six engines merged in, the engine's cell taken from the
@@ -914,10 +964,10 @@ Open items and differences from intent
   planned. Three ways of building the early offset into the engine's tree
   failed (run record Register-file clocks ahead of the registers, three
   attempts).
-- Hold repair still adds cells: 1,034 in the engine and 2,074 at the top,
-  10,346 in the chip, against 59,581 in release 1.0 (run records Hold-cell
-  recovery for release 1.1 and Spare cells at both levels). The largest
-  classes are the top's ingress pins (1,578 cells), whose minimum delay stays
+- Hold repair still adds cells: 1,034 in the engine and 1,387 at the top of
+  release 1.4.1, 9,659 in the chip, against 59,581 in release 1.0 (run records
+  Hold-cell recovery for release 1.1 and Spare cells at both levels). The
+  largest classes are the top's ingress pins (1,193 cells), whose minimum delay stays
   0 ps, and the engine's register to register paths (658) and register-file
   inputs (341).
 - Sign-off reads the hold of the top's ingress pins 4 to 6 ps below the
@@ -942,7 +992,13 @@ Mutants survive in the sign-off runs of releases 1.0 to 1.2: five of the engine'
 draw (30, 90, 93, 99 and 103) and four of the top's (14, 26, 91 and 104), with
 29 of 30 and 28 of 30 caught in all. Four of them are answered outside the
 sign-off bench, and five stay misses. The specification (Verification,
-Mutants) gives each one's logic and answer.
+Mutants) gives each one's logic and answer. The draws of release 1.4.1 over
+the mended RTL left the top's 6, 14, 26 and 104 and the derivative's 6, 13,
+17 and 98. Survivor 6 of both, the strobe port register without its reset,
+is caught by the four-state reset run (``make fix-mutants``). The top's 14
+and 104 are those above, and the derivative's 13 and 98 the same logic at
+other numbers of the draw. The derivative's 17, the reset term of a register
+file's read clock gate inverted, was not tried outside sign-off.
 
 .. list-table::
    :header-rows: 1

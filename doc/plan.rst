@@ -2207,6 +2207,22 @@ frozen table that keeps the base layers, ports, pins, pin order, outline and
 the layers from V4 to M9, and goals of no cell added, removed, moved or
 resized. The run record is runs/top_eco_strobe.rst.
 
+Release 1.4.1
+~~~~~~~~~~~~~
+
+Release 1.4.1 mends the ingress framing and the configuration crossing as
+described under Ingress and dispatch and under Clocks, resets and test. The mend is a patch in
+``fix/`` that ``make fix-sources`` applies after those of ``eco/``, with a
+bench patch that adds the cases of both faults. It changes 17 registers'
+reset terms and adds one register with its counting logic, in both tops, so
+both are laid out anew from the patched RTL by the top's flow, with nothing
+of the flow changed: the eight-engine top in ``build/pd_fix`` on the routed
+engine (``make route-top-fix``) and the derivative from the engine's
+hand-off. The engine is unchanged. The ECO stage of release 1.3 and the
+released top of 1.2 are no longer part of the release run. The sign-off
+configuration is ``signoff/ancud_ldpc_fix.toml``, and the run record is
+runs/top_fix.rst.
+
 Power
 -----
 
@@ -3102,7 +3118,8 @@ Six-engine derivative
 ---------------------
 
 Release 1.4 adds a second product of the same design, the top
-``ancud_ldpc6`` with six engines. It has release 1.3's function, the engine
+``ancud_ldpc6`` with six engines. It has the eight-engine top's function
+(release 1.4.1's from that release), the engine
 exactly as released, and the eight-engine top's targets for timing, power,
 drop and test. The engine enters it only through the engine's hand-off
 views (integration notes, Six-engine derivative). The eight-engine top keeps

@@ -156,6 +156,91 @@ within 0.001 ps (setup at SS +96.472 and +20.437 ps, hold at FF +6.197 and +8.28
 manifest records the tree as changed in the two tracked files that the first two commands had
 rewritten.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1's run builds and signs off the engine, the mended eight-engine top and the derivative
+(runs/top_fix.rst). The released top of 1.2, the ECO of release 1.3 and the speed grade are not in
+it. We cloned each commit into an empty folder beside a copy of the shared folder that sign-off's
+lock check reads, linked an empty build folder and ran ``make signoff``, on the 15-core machine with
+no swap and nothing else running.
+
+The first run, of commit 04389d7, took 128 minutes (05:33:43 to 07:41:31). All three sign-offs
+passed, and 31 of the 32 own checks, with the layouts' DEFs equal to the working runs' (engine
+952da7db, top 321ef06d, derivative d8f94c9d)::
+
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ancud_ldpc-fix: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS ancud_ldpc6: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    top-outline-fix: FAIL
+
+``top-outline-fix`` stopped at ``ORD-0001``: the floorplan check read the engine's abstract from
+``build/pd/top``, which the working tree had and a clean checkout makes only later, for the top's
+sign-off. Commit 11b37c9 runs the check with the settings of the top's own layout, and adds the
+mutant of sign-off's survivor 6. The run was then made again on a clean checkout of 11b37c9.
+
+The second run, of commit 11b37c9, took 109 minutes (07:45:38 to 09:34:39) with no swap
+(``swapon --show`` empty), and every one of its 43 steps passed, the 32 own checks among them.
+The DEFs are those of the first run and of the working layouts (engine 952da7db with its GDS
+content hash e4bdb236, top 321ef06d, derivative d8f94c9d). The record check passed in all three
+sign-offs, and ``make signoff-figures`` in the release checkout wrote ``runs/signoff.csv`` equal
+to the committed file::
+
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ancud_ldpc-fix: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS ancud_ldpc6: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The schedule that the run printed at its end (``build/checks/signoff_schedule.txt``; peaks as
+for release 1.4). The top's sign-off at 4 cores took the machine to 83.5%, against the run's limit
+of 98%::
+
+    steps from 07:45:38 to 09:34:39, 109 minutes
+    step                                start      end minutes  peak GB machine GB machine %  exit
+    fix-sources                      07:45:38 07:45:39     0.0     0.00      0.735       1.5  0
+    views                            07:45:38 07:45:38     0.0     0.00      0.722       1.4  0
+    derivative-sources               07:45:39 07:45:40     0.0     0.00      0.737       1.5  0
+    fix-sources-fault                07:45:40 07:45:41     0.0     0.00      0.754       1.5  0
+    route-engine                     07:45:40 07:47:54     2.2     1.20      4.908       9.7  0
+    fix-bench-fault                  07:45:42 07:45:47     0.1     0.60      1.607       3.2  0
+    fix-cfg-after-core-reset         07:45:47 07:45:50     0.1     0.44      1.607       3.2  0
+    fix-mutants                      07:45:50 07:47:54     2.1     0.86      4.837       9.5  0
+    fix-reset-4state                 07:47:54 07:47:59     0.1     0.47      3.853       7.6  0
+    views-engine                     07:47:54 07:48:05     0.2     0.60      3.935       7.8  0
+    derivative-reset-4state          07:47:59 07:48:03     0.1     0.30      3.611       7.1  0
+    derivative-range-proof           07:48:03 07:48:04     0.0     0.00      3.328       6.6  0
+    engine-released                  07:48:05 07:48:17     0.2     0.37      3.088       6.1  0
+    route-top-fix                    07:48:18 07:53:56     5.6     1.87     28.986      57.2  0
+    signoff-engine                   07:48:18 07:59:55    11.6    26.53     29.027      57.3  0
+    flat-timing-fix                  07:53:56 07:55:17     1.4     1.91     20.876      41.2  0
+    engine-utilization               07:55:18 07:55:30     0.2     0.43     16.790      33.1  0
+    vt-share-fix                     07:55:30 07:55:41     0.2     0.35     16.001      31.6  0
+    top-outline-fix                  07:55:42 07:55:57     0.2     0.99     13.491      26.6  0
+    hold-cell-classes-fix            07:55:57 07:56:00     0.1     0.55     11.799      23.3  0
+    engine-boundary-fix              07:56:00 07:56:08     0.1     0.72     12.259      24.2  0
+    spare-reach-fix                  07:56:09 07:56:11     0.0     0.33     11.521      22.7  0
+    scan-flush-fix                   07:56:12 07:56:25     0.2     0.71     11.462      22.6  0
+    fix-reset-4state-netlist         07:56:25 07:56:43     0.3     0.61     11.472      22.6  0
+    handoff-engine                   07:59:55 08:03:23     3.5     2.47      3.162       6.2  0
+    route-derivative                 08:03:23 08:05:23     2.0     1.74      2.459       4.9  0
+    flat-timing-derivative           08:05:23 08:05:52     0.5     1.51      2.321       4.6  0
+    vt-share-derivative              08:05:52 08:05:56     0.1     0.21      1.063       2.1  0
+    top-outline-derivative           08:05:56 08:06:03     0.1     0.72      1.534       3.0  0
+    check-floorplan-derivative       08:06:04 08:06:09     0.1     0.25      1.065       2.1  0
+    hold-cell-classes-derivative     08:06:10 08:06:10     0.0     0.00      0.860       1.7  0
+    engine-boundary-derivative       08:06:11 08:06:14     0.1     0.45      1.085       2.1  0
+    spare-reach-derivative           08:06:14 08:06:15     0.0     0.00      0.926       1.8  0
+    scan-flush-derivative            08:06:15 08:06:20     0.1     1.13      1.762       3.5  0
+    derivative-reset-4state-netlist  08:06:20 08:06:32     0.2     0.93      2.226       4.4  0
+    signoff-top-fix                  08:06:32 09:09:08    62.6    40.76     42.314      83.5  0
+    ir-budget-fix                    09:09:08 09:09:10     0.0     0.00      1.018       2.0  0
+    signoff-derivative               09:09:08 09:34:27    25.3    35.87     37.360      73.7  0
+    hold-cells-fix                   09:09:10 09:09:18     0.1     0.45      2.423       4.8  0
+    spare-cells-fix                  09:09:18 09:09:27     0.1     0.45      4.634       9.1  0
+    ir-budget-derivative             09:34:27 09:34:28     0.0     0.00      1.089       2.1  0
+    hold-cells-derivative            09:34:28 09:34:34     0.1     0.32      1.351       2.7  0
+    spare-cells-derivative           09:34:34 09:34:39     0.1     0.26      1.179       2.3  0
+    machine's highest sample 83.5% of 50.678 GB, during signoff-top-fix; limit under 98%
+
 Release 1.4
 -----------
 
@@ -492,6 +577,10 @@ Release 1.5 (plan)
 ------------------
 
 Release 1.5 adds the 1.1 GHz speed grade (``ldpc_engine_g11``, ``ancud_ldpc_g11``) to the run.
+This plan was made on release 1.4's run. Release 1.4.1 took the released top of 1.2 and the ECO of
+1.3 out of the run and lays out and signs off its own top and the derivative instead, so the
+grade's steps below join that run when the grade returns, with the grade's sources taking
+``fix/`` first.
 ``make signoff`` rebuilds every level from the sources and signs off the engine, the ECO'd top of
 1.3, the grade's engine and the grade's top with the release bars. The released top of 1.2 and the
 six-engine derivative are laid out again and held by their DEFs (``top-released-def`` c688ba80,

@@ -54,6 +54,11 @@ grade       engine at 909 ps, 10.5 ps ECO    GDS         +19.9    0           +8
 grade       top, names only                  GDS         -138.1               +7.7  0         0    sign-off --only, ingress pins
 grade       top, ingress gates from ready_q  GDS         -48.1                +7.9  0         0    sign-off --only, entries 15-31 ps early
 grade       top, FF trim of hold cells       GDS         -31.8    0           +9.9  0         0    flow figures, 6e4a84bb
+top         first mend of 1.4.1, b7e58c3f    GDS         +17.2    0           +8.3  0         0    sign-off at 4 cores, stopped in drc
+six         first mend of 1.4.1, 485627a9    GDS         +21.2    0           +10.1 0         0    flow figures, not kept
+top         release 1.4.1, 321ef06d          GDS         +10.1    0           +7.9  0         0    1,387 hold cells, whole sign-off
+six         release 1.4.1, d8f94c9d          GDS         +36.5    0           +5.7  0         0    1,604 hold cells, whole sign-off
+all         release 1.4.1, make signoff      GDS         +10.1    0           +5.7  0         0    SIGNOFF PASS at all three, 04389d7
 ==========  ===============================  ==========  =======  ==========  ====  ========  ===  ===============================
 
 Records of the runs that decided something:
@@ -90,6 +95,8 @@ Records of the runs that decided something:
   trial ECO and the top of release 1.3
 - ``top_eco_strobe.rst``: release 1.3, the deadline strobe's edge detection made on the routed top
   in metal alone from spares, its derived patch, routing under M5 and whole sign-off
+- ``top_fix.rst``: release 1.4.1, the two faults of the top's RTL, their mend and tests, the new
+  layouts of both tops and the sign-off's memory at 4 cores
 - ``speed_grade.rst``: the 1.1 GHz speed grade of release 1.5, the released layouts timed at
   909 ps, the ingress window and the layouts that narrowed it, the grade's engine, grid and
   sign-off runs
